@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: metric ranges, window and
+latency counts, sector framing, per-sector overhead, resets at port edges, scan, and the floorplan's track budget.
+Each row gives the failing case, its fix as now specified, and the test or run that covers it. Tests are runs of
+``tb/tdmr_sova_tb.sv`` (``+test=NAME``); runs are records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12-bit modulo metrics: two weights of 255 and saturated squares give BM = 1,020 and a candidate spread of
+       3,060, which reads as -1,036 in 12 bits, so the wrong survivor is kept.
+     - serious
+     - BM saturated to 0..1023 after the sum, 13-bit modulo metrics (3 x 1023 < 4096), restart values 0 and 512.
+     - ``fullscale``; model known-answer test of the wrap
+   * - With the first stage table, ``m[k]`` had 14 decisions when it left, and 16 decisions took 25 cycles.
+     - serious
+     - Tap products registered at E0, window counted in decisions (main 16, adjacent 17), latency 24.
+     - ``workload`` (``FIGURE latency_cycles``, goal at most 24); model test of the decision count
+   * - Drain and reload cost about 27 cycles a sector, so a detector on alternate sectors falls behind; a figure
+       taken inside one sector hides it.
+     - serious
+     - Drain buffer at sector end with an immediate restart; reload only on a zone change or a written set.
+     - ``workload`` (``FIGURE llr_bits_per_kcycle`` over five back-to-back sectors, goal at least 2000; gap at a zone
+       change checked as 5 cycles)
+   * - A registered ``smp_ready`` from registered flags fell a cycle late, so a new sector's first sample entered
+       with the old zone set; dropping ready at the pins instead deadlocked. A reset mid-sector or a missing
+       ``smp_eos`` had no recovery.
+     - serious
+     - The ``smp_sos`` sample is taken and held in E0 (with a skid slot) while the set loads; a ``smp_sos`` inside
+       an open sector cuts it and counts; a sample outside a sector is dropped and counted.
+     - ``framing``, ``short``, ``det_reset``, ``workload``
+   * - A fixed 16-cycle drain gave 16 pairs for a one-sample sector and N+1 for longer ones; a credit that counted
+       only stage valid bits overflowed the FIFO in a long stall across ``smp_eos``.
+     - serious
+     - Exactly N pairs per sector, output suppressed until the window is full, drain of min(N, 17) pairs, credit of
+       32 counted as samples taken less pairs popped.
+     - ``short`` (1, 2, 16, 17, 18 samples), ``stalls`` (60-cycle sink stall across a sector end)
+   * - A registered ``smp_ready`` or ``apb_pready`` is still high at the edge where the synchronous reset acts, so
+       that transfer is taken and lost.
+     - serious
+     - Both, and ``llr_valid`` and ``fbus_out_valid``, are ANDed with their raw reset input at the port, bounded by
+       ``set_max_delay``.
+     - ``det_reset``, ``apb_reset``, ``fab_reset``
+   * - Chains stitched by location join flops under different clock gates; with ``scan_en`` held in the flow's SDC
+       those shift paths are never timed.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free; the sign-off modes set it by case analysis.
+     - ``signoff run`` in mode ``shift`` at FF; chain flush simulation
+   * - Two sectors shorter than 17 samples in a row: the second sector's drain is copied while the first is still
+       emitting, so two pairs are due in one cycle.
+     - serious
+     - ``sova_input`` holds a sector-ending sample in E0 until the earlier drain will have ended.
+     - ``short``, ``random``
+   * - A 5-bit clip of the raw metric difference holds almost every reliability at 31.
+     - minor
+     - ``LLR_SCALE`` shifts the difference before the clip.
+     - ``scaling``
+   * - ``llr_sos`` and ``llr_eos`` came from unreset FIFO storage and were unknown after reset.
+     - minor
+     - The output register's valid and flag bits are reset.
+     - four-state simulation after reset
+   * - The fabric bus has no ready and cannot refuse a beat in reset.
+     - minor
+     - ``fab_rst_n`` blocks the stage output while the domain is in reset; beats in reset are dropped, and the beat
+       at the first edge after release passes.
+     - ``fab_reset``
+   * - A chain that ends on a synchronizer's first stage fails the crossing structure.
+     - minor
+     - The stitcher keeps each synchronizer's stages adjacent and ends no chain on a first stage.
+     - ``signoff run`` crossings after layout
+   * - A zone rewrite straddling a ``smp_sos``, a bit-wise synchronized counter or a scaling change mid-sector can be
+       read half old and half new.
+     - minor
+     - Rules in ``interface.rst``; scaling taken when the ``smp_sos`` sample is taken; status read through the
+       handshake.
+     - ``tables``, ``scaling``
+   * - Latency grows with gaps and stalls.
+     - minor
+     - The bound is stated for a gap-free stream; a gap or stall of g cycles adds g.
+     - ``stalls``
+   * - Hold, port and clock buffers add several thousand cells after synthesis.
+     - minor
+     - The 50,000 is a placed count; ``PREDICTOR_SETS`` is chosen on the expected placed count.
+     - sizing table in ``specification.rst``
+   * - Bus, loader and table wires over the SRAM row would use about 89% of the M6 tracks there.
+     - minor
+     - Loader and table buses run in the cell band above the row.
+     - placement record in ``runs/``
+   * - A cut that also changes zone: the cutting sample's tap products were formed with the previous set.
+     - minor
+     - Specified as such (the products use the set loaded when the sample enters E0); the history is not zero only
+       after a cut, so normal sectors are unaffected.
+     - ``framing``

@@ -1,0 +1,335 @@
+tdmr_sova interface
+===================
+
+The block has three clock domains and five interfaces: the sample stream and LLR stream on ``det_clk``, the APB4
+slave on ``pclk``, the fabric bus on ``fab_clk``, and scan. A transfer on a stream happens at a rising edge of
+``det_clk`` where both valid and ready are high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``det_clk``
+     - in
+     - 1
+     -
+     - detector clock, 850 MHz
+   * - ``det_rst_n``
+     - in
+     - 1
+     - async
+     - detector reset, active low
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``det_clk``
+     - a sample pair is presented
+   * - ``smp_ready``
+     - out
+     - 1
+     - ``det_clk``
+     - the block takes the pair at this edge
+   * - ``smp_data0``, ``smp_data1``
+     - in
+     - 6 each
+     - ``det_clk``
+     - sample of reader 0 and reader 1, two's complement
+   * - ``smp_sos``
+     - in
+     - 1
+     - ``det_clk``
+     - first sample of a sector
+   * - ``smp_eos``
+     - in
+     - 1
+     - ``det_clk``
+     - last sample of a sector
+   * - ``smp_zone``
+     - in
+     - 6
+     - ``det_clk``
+     - zone of the sector, read with ``smp_sos``
+   * - ``llr_valid``
+     - out
+     - 1
+     - ``det_clk``
+     - an LLR pair is presented
+   * - ``llr_ready``
+     - in
+     - 1
+     - ``det_clk``
+     - the sink takes the pair at this edge
+   * - ``llr_main``, ``llr_adj``
+     - out
+     - 6 each
+     - ``det_clk``
+     - LLR of the main and adjacent track bit, two's complement, positive for a 0 bit
+   * - ``llr_sos``, ``llr_eos``
+     - out
+     - 1 each
+     - ``det_clk``
+     - first and last pair of a sector
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 15
+     - ``pclk``
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - write strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``pclk``
+     - ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - APB4 response
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 533 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``fbus_in_valid``
+     - in
+     - 1
+     - ``fab_clk``
+     - a bus beat is presented
+   * - ``fbus_in_data``
+     - in
+     - 288
+     - ``fab_clk``
+     - bus beat
+   * - ``fbus_out_valid``
+     - out
+     - 1
+     - ``fab_clk``
+     - the beat leaves, two cycles after it entered
+   * - ``fbus_out_data``
+     - out
+     - 288
+     - ``fab_clk``
+     - bus beat
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS`` each
+     - per chain
+     - chain ends; ``scan_out`` is 0 until the chains are stitched
+
+Sample stream
+-------------
+
+A pair is taken at an edge where ``smp_valid`` and ``smp_ready`` are high. The source may change ``smp_valid`` and
+the data at any time; the block looks only at taken pairs. ``smp_ready`` comes from a register, ANDed with
+``det_rst_n``. It is low while the block is in reset, while 32 taken samples have not yet left as LLR pairs, and for
+a few cycles at a zone load (5 cycles) or after a short sector (see below).
+
+Samples form sectors:
+
+* A taken sample with ``smp_sos`` opens a sector in zone ``smp_zone``. If a sector was open, that one ends first, as
+  if its last sample had carried ``smp_eos``, and ``ERRORS.CUTS`` counts one.
+* A taken sample with ``smp_eos`` closes the sector. ``smp_sos`` and ``smp_eos`` together make a sector of one sample.
+* A taken sample without ``smp_sos`` while no sector is open is dropped and counted in ``ERRORS.DROPS``. It gives no
+  LLR pair.
+* A sector of ``N`` samples gives exactly ``N`` LLR pairs, in the order of its samples.
+* A sector that is never closed keeps its last 17 pairs until a later ``smp_sos`` or ``det_rst_n``.
+
+The loaded zone set is read again at a sector start when the zone differs, when none is loaded, or when the loaded set
+has been written since it was loaded. That start costs 5 cycles of ``smp_ready``. A sector that ends fewer than 17
+cycles after the previous sector ended (which only a sector shorter than 17 samples can do) is held until the
+previous sector's last pair has been emitted.
+
+LLR stream
+----------
+
+``llr_valid`` and the pair stay until a transfer. ``llr_valid`` is a register ANDed with ``det_rst_n``.
+The latency from the edge that takes a sample to the edge that takes its pair is 24 cycles when neither stream has a
+gap or stall between them, and grows by the length of each gap or stall. Back-to-back sectors of one zone give one
+pair per cycle with no gap between sectors.
+
+``llr_main`` is ``+rel`` for a 0 bit and ``-rel`` for a 1 bit, with ``rel`` from 0 to 31. The last two main-track
+pairs and the last adjacent-track pair of a sector have ``rel = 31``, since no competing path was compared for them.
+
+APB4 slave
+----------
+
+Byte addresses on ``apb_paddr``, 32-bit registers. An access to a detector register or to the table crosses to
+``det_clk`` and takes about six ``pclk`` cycles. Other accesses complete without wait states. ``apb_pprot`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Bits
+     - Reset
+   * - 0x0000
+     - ``ID``
+     - RO
+     - pclk
+     - [31:16] 0x5356, [15:8] 0x01, [7:0] ``PREDICTOR_SETS``
+     - 0x5356_0108
+   * - 0x0004
+     - ``CONTROL``
+     - WO
+     - det
+     - [0] ``CLEAR``: write 1 to clear ``SECTORS`` and ``ERRORS``; [1] ``RELOAD``: write 1 to mark the loaded set
+       for reload at the next sector start. Reads 0.
+     - 0
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - det
+     - [0] loader busy, [1] reload pending, [2] a set is loaded, [3] sector open, [13:8] loaded zone
+     - 0
+   * - 0x000C
+     - ``SECTORS``
+     - RO
+     - det
+     - [15:0] sector starts taken, wraps
+     - 0
+   * - 0x0010
+     - ``ERRORS``
+     - RO
+     - det
+     - [15:0] ``CUTS``, [31:16] ``DROPS``, each saturating at 0xFFFF
+     - 0
+   * - 0x0014
+     - ``LLR_SCALE``
+     - RW
+     - det
+     - [2:0] right shift of the metric difference before the 5-bit clip
+     - 2
+   * - 0x4000 - 0x7FFF
+     - ``TABLE``
+     - RW
+     - det
+     - word ``w = paddr[13:3] = 32 * zone + pattern``; ``paddr[2]`` selects bits [31:0] (0) or [63:32] (1)
+     - not reset
+
+Responses:
+
+* ``apb_pslverr`` is returned, with no effect, for an unmapped address, a write to a read-only register, a write
+  with ``apb_pstrb`` other than 0xF, and any access to a ``det`` register or to the table (but a write of the low
+  half) while the detector domain is in reset as seen from ``pclk``. ``apb_prdata`` is 0 with an error.
+* A write of a low table half (``paddr[2] = 0``) goes into a staging register on ``pclk`` and completes at once. A
+  write of a high half writes ``{pwdata, staging}`` into word ``w``. Firmware writes the low half first.
+* A table read returns the requested half of word ``w`` from the SRAM.
+* The first read or write of a table word after ``det_rst_n`` works as any other; the SRAM contents survive every
+  reset.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Loader and APB table access
+     - The loader has the SRAMs for its four beats; the APB access waits with ``apb_pready`` low and then completes.
+   * - APB write to the loaded zone, mid-sector
+     - The running sector keeps the loaded registers. The set is marked for reload, and the next sector start loads
+       it again, also in the same zone.
+   * - APB write to a zone while the loader reads it
+     - The load reads the old word, the write follows and marks the set for reload.
+   * - ``LLR_SCALE`` write mid-sector
+     - Used from the next sector whose ``smp_sos`` is taken after the write completed.
+   * - ``CONTROL.CLEAR`` in the cycle of a counted event
+     - The clear wins and the event is not counted.
+   * - ``smp_sos`` inside an open sector
+     - Cut: the open sector ends with all its pairs, ``llr_eos`` on its last, and the new sector starts.
+   * - Sample outside a sector
+     - Dropped and counted.
+   * - APB access while ``det_rst_n`` is asserted
+     - ``apb_pslverr`` as above. An access already waiting on the crossing when the reset arrives ends with
+       ``apb_pslverr``; a write may or may not have taken effect.
+
+Resets
+------
+
+Each reset input must be held low for at least three cycles of its own clock; ``det_rst_n`` also for three ``pclk``
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``det_rst_n``
+     - ``smp_ready`` and ``llr_valid`` fall at once. Two ``det_clk`` edges later the detector is cleared: samples and
+       pairs in flight are lost, no sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. The
+       APB side answers detector and table accesses with ``apb_pslverr`` from at most three ``pclk`` edges after
+       assertion until at most three after release. SRAM contents and the fabric bus are untouched.
+   * - ``presetn``
+     - ``apb_pready`` falls at once. Two ``pclk`` edges later the APB slave and the staging register are cleared and
+       an access in flight is dropped without a response. The detector keeps running; a write that had reached the
+       crossing may or may not take effect.
+   * - ``fab_rst_n``
+     - ``fbus_out_valid`` falls at once and stays low until two ``fab_clk`` edges after release, so beats in the
+       stages and beats presented during the reset are dropped. The stage registers themselves are not reset, so the
+       beat presented at the first edge after release leaves normally.
+
+After any reset ends, the first transfer on each port works normally: the first sample taken after ``det_rst_n``
+starts a sector if it carries ``smp_sos``, and the first APB access after ``presetn`` completes normally.
+
+Fabric bus
+----------
+
+A beat with ``fbus_in_valid`` high at a ``fab_clk`` edge leaves on ``fbus_out_*`` two cycles later. The bus has no
+ready. ``fbus_out_data`` holds the last beat while ``fbus_out_valid`` is low.
+
+Scan
+----
+
+``scan_en`` high shifts every chain by one bit per edge of its clock; clock gates are open while it is high.
+Chains are numbered by domain: the ``det_clk`` chains first, then ``fab_clk``, then ``pclk``. The chain count
+``SCAN_CHAINS`` and each chain's length are listed in ``doc/integration.rst``.

@@ -1,0 +1,393 @@
+tdmr_sova specification
+=======================
+
+``tdmr_sova`` is the joint two-track soft-output Viterbi detector of a two-reader TDMR read channel. Each detector
+cycle it takes one 6-bit sample from each reader and returns one 6-bit LLR for the main track and one for the adjacent
+track. The drive SoC runs two detectors on alternate sectors, so each one must sustain one bit per track per cycle at
+850 MHz. Eight 256x64 SRAMs hold the active head's 64 zone tables, and a 288-bit fabric bus crosses the block on its
+own clock. The block is built flat on ASAP7 with OpenROAD-flow-scripts.
+
+This document gives the arithmetic bit-exactly, the pipeline, the clocking and the floorplan. Ports and registers are
+in ``interface.rst``. The reference model (``model/``) implements the arithmetic and sector framing of this document.
+
+Detection algorithm
+-------------------
+
+We detect with noise-predictive branch metrics in the additive form of *Signal Detection for Pattern Dependent Noise
+Channel*, section 2 (the variance enters as an additive, pattern-dependent bias), with two-tap pattern-dependent
+predictors as in *Pattern-Dependent Noise Prediction in Signal-Dependent Noise*, section II. Soft outputs come from a
+register-exchange SOVA with the Hagenauer update, as discussed in section VI of the same paper.
+
+Trellis
+~~~~~~~
+
+Main-track bits are ``m[k]`` and adjacent-track bits ``a[k]``. The state before step ``k`` is
+``s = {m[k-1], m[k-2], a[k-1]}`` (``s[2]`` is ``m[k-1]``), so there are 8 states. Step ``k`` takes the input pair
+``(m[k], a[k])`` and moves to ``{m[k], m[k-1], a[k]}``. Each state has four incoming branches, and the 32 branches are
+the 32 joint patterns
+
+    ``j = {m[k], m[k-1], m[k-2], a[k], a[k-1]}``  (``j[4]`` is ``m[k]``, ``j[0]`` is ``a[k-1]``).
+
+For a next state ``n = {m0, m1, a0}`` the four predecessors are ``{m1, q[1], q[0]}`` for ``q = 0..3``, where the
+predecessor index ``q = {m[k-2], a[k-1]}``. The branch from predecessor ``q`` into ``n`` has pattern
+``{m0, m1, q[1], a0, q[0]}``.
+
+Number formats
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - sample ``y``
+     - 6-bit two's complement, 1 LSB
+     - -32..31
+   * - predictor tap ``t1``, ``t2``
+     - 8-bit two's complement, value ``t/64``
+     - -2.0..1.984
+   * - filter output ``f``
+     - 9-bit two's complement, quarter LSB
+     - -256..255
+   * - level
+     - 8-bit two's complement, quarter LSB
+     - -128..127
+   * - residual ``e``
+     - 10-bit two's complement, quarter LSB
+     - -383..383
+   * - squared residual ``sq``
+     - 9-bit unsigned, LSB squared
+     - 0..511
+   * - weight
+     - 8-bit unsigned
+     - 0..255
+   * - branch metric ``BM``
+     - 10-bit unsigned
+     - 0..1023
+   * - state metric
+     - 13-bit, modulo 8192
+     -
+   * - reliability
+     - 5-bit unsigned
+     - 0..31
+   * - LLR
+     - 6-bit two's complement
+     - -31..31
+
+Zone set
+~~~~~~~~
+
+A zone set holds one 64-bit word for each pattern ``j``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - ``level(0, j)``
+   * - 15:8
+     - ``level(1, j)``
+   * - 23:16
+     - ``weight(0, j)``
+   * - 31:24
+     - ``weight(1, j)``
+   * - 39:32
+     - ``t1`` of reader 0
+   * - 47:40
+     - ``t2`` of reader 0
+   * - 55:48
+     - ``t1`` of reader 1
+   * - 63:56
+     - ``t2`` of reader 1
+
+Each reader has ``P`` predictor sets (parameter ``PREDICTOR_SETS``, 4, 8 or 16; 8 as built). Set ``p`` takes its taps
+from the word of pattern ``p * 32 / P``; the tap fields of the other words are stored but unused. Pattern ``j`` uses
+set ``p(j) = j >> (5 - log2 P)``, which for ``P = 8`` is the three main-track bits ``j[4:2]``.
+
+Filter bank
+~~~~~~~~~~~
+
+For reader ``r`` and set ``p``, with ``h1`` and ``h2`` the reader's previous two samples of the sector:
+
+    ``f(r, p) = sat9((64 * y - t1 * h1 - t2 * h2) >>> 4)``
+
+``>>>`` is an arithmetic shift (rounds towards minus infinity) and ``sat9`` clips to -256..255. The history ``h1``,
+``h2`` is zero for the first sample after ``det_rst_n`` and after a sample with ``smp_eos``; ``h2`` is zero for the
+second. Otherwise it is the previous one or two samples that entered the detector, across a framing error as well
+(see `Sector framing`_). The products use the taps that are loaded when the sample enters stage E0.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+    ``e(r, j) = f(r, p(j)) - level(r, j)``
+
+    ``sq(r, j) = min((e * e) >> 4, 511)``
+
+    ``BM(j) = min(sq(0, j) + sq(1, j) + weight(0, j) + weight(1, j), 1023)``
+
+A residual of 91 quarter LSB or more gives 511, so the squarer needs only 7 bits of ``|e|``.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+State metrics ``M`` are 13-bit and wrap modulo 8192; a smaller metric is better. For next state ``n`` the candidates
+are ``c(q) = M(pred(n, q)) + BM(branch(n, q))`` modulo 8192. Candidate ``a`` beats candidate ``b`` when the 13-bit
+difference ``c(a) - c(b)``, read as two's complement, is negative, or when it is zero and ``a < b``. The survivor is
+the candidate that beats the other three, and the runner-up is the best of the other three. The new metric is the
+survivor's candidate.
+
+At the first step of a sector the predecessor metrics are replaced by the restart values: 0 for state 0 and 512 for
+the others.
+
+The modulo compare is exact because any state reaches any other in two steps. The metrics of all states then lie
+within ``2 * 1023`` of each other, candidates within ``3 * 1023 = 3069``, which is below ``2^12``. Restart values
+spread by 512, which is below that bound too.
+
+The best state after a step is the state with the best metric by the same rule (the lower index wins a tie).
+
+Reliability update
+~~~~~~~~~~~~~~~~~~
+
+For every state ``n`` the step gives
+
+    ``delta(n) = min((c(runner) - c(survivor)) mod 8192 >> scale, 31)``
+
+where ``scale`` (0..7) is the sector's LLR scaling setting.
+
+Each state holds a row of 16 main-track entries and 17 adjacent-track entries, each a decision bit and a 5-bit
+reliability. After step ``k`` the row of state ``n`` holds ``m[k-2]`` .. ``m[k-17]`` as ``main[0]`` .. ``main[15]``
+and ``a[k-1]`` .. ``a[k-17]`` as ``adj[0]`` .. ``adj[16]``. The newer bits ``m[k]``, ``m[k-1]`` and ``a[k]`` are the
+state's own bits. With ``S`` the survivor predecessor and ``R`` the runner-up predecessor of ``n``, and ``qS``,
+``qR`` their predecessor indices:
+
+* ``main[0].bit = qS[1]``, and ``main[0].rel`` is ``delta(n)`` where ``qS[1] != qR[1]``, else 31.
+* ``adj[0].bit = qS[0]``, and ``adj[0].rel`` is ``delta(n)`` where ``qS[0] != qR[0]``, else 31.
+* For ``i >= 1``, ``main[i]`` is ``S.main[i-1]``, with its reliability lowered to ``min(rel, delta(n))`` where
+  ``S.main[i-1].bit != R.main[i-1].bit``. ``adj[i]`` follows ``S.adj[i-1]`` by the same rule.
+
+So ``m[k]`` is first compared at step ``k + 2`` and has 16 decisions when it leaves at step ``k + 17``, and ``a[k]``
+is first compared at step ``k + 1`` and has 17 decisions when it leaves with ``m[k]``. Entries that stem from before
+the sector's first step are never emitted, and each entry's reliability depends only on its own history, so rows are
+not cleared at a sector start.
+
+LLR formation
+~~~~~~~~~~~~~
+
+A bit ``b`` with reliability ``rel`` gives ``LLR = rel`` for ``b = 0`` and ``-rel`` for ``b = 1``.
+
+Sector framing
+~~~~~~~~~~~~~~
+
+Steps of a sector are numbered ``k = 0 .. N-1``. At step ``k >= 17`` the pair ``(m[k-17], a[k-17])`` is taken from
+``main[15]`` and ``adj[16]`` of the best state after that step. At the sector's last step the remaining
+``L = min(N, 17)`` pairs ``k = N-L .. N-1`` are taken from the best state ``b`` of that step: ``main[N-3-k]`` and
+``adj[N-2-k]`` where those exist, ``m[N-2] = b[1]``, ``m[N-1] = b[2]`` and ``a[N-1] = b[0]``, each of these three with
+reliability 31. So a sector of ``N`` samples gives exactly ``N`` LLR pairs, in order. ``llr_sos`` marks the pair of
+``k = 0`` and ``llr_eos`` that of ``k = N-1``.
+
+A sector is opened by a sample with ``smp_sos`` and closed by one with ``smp_eos``; one sample may carry both. A
+sample with ``smp_sos`` while a sector is open ends the open sector as if its last sample had carried ``smp_eos``
+(a cut), and counts a flag error. A sample without ``smp_sos`` while no sector is open is accepted, dropped and
+counted. After ``det_rst_n`` no sector is open. A sector that is never closed keeps its last 17 pairs inside until the
+next ``smp_sos`` cuts it or a reset clears it.
+
+The zone number of a sector is ``smp_zone`` on its ``smp_sos`` sample, and its scaling setting is ``LLR_SCALE`` when
+that sample is accepted at the port.
+
+Pipeline
+--------
+
+Stage ``E0`` is the edge at which a sample enters the detector. In a gap-free stream each stage is one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Unit
+     - Registered result
+   * - E0
+     - ``sova_input``, ``sova_filter_bank``
+     - sample pair, flags, scale; the tap products ``t1 * h1`` and ``t2 * h2`` of every set and reader (they need only
+       earlier samples)
+   * - E1
+     - ``sova_filter_bank``
+     - ``f(r, p)``
+   * - E2
+     - ``sova_bmu``
+     - ``sq(r, j)``
+   * - E3
+     - ``sova_bmu``
+     - ``BM(j)``
+   * - E4
+     - ``sova_acs``
+     - state metrics, survivor and runner-up index and runner-up candidate of every state
+   * - E5
+     - ``sova_rex``
+     - reliability rows, best state, sector step count
+   * - E6
+     - ``sova_output``
+     - LLR pair of step ``k - 17`` in the output register (``E23`` of that bit's own sample)
+
+Bit ``m[k]`` leaves the window at step ``k + 17``, whose E5 is the E22 of sample ``k``, so its LLR pair is in the
+output register after E23 of sample ``k`` and is taken by the sink at the next edge. The latency from the accepting
+edge at ``smp_*`` to the accepting edge at ``llr_*`` is therefore 24 cycles, exactly the specification's bound, for a
+sample stream and sink without gaps. A gap or stall of ``g`` cycles adds ``g``. No stage can be added.
+
+The sector's last step copies the tail of the best row into a drain buffer at E6, and the buffer gives one pair per
+cycle from E7 on. For a sector of 17 samples or more, the next sector's first pair leaves at its own step 17, which is
+one cycle after the drain ends, so back-to-back sectors of one zone run with no gap. A cut copies the tail at the E5
+of the cutting sample, before its step overwrites the rows. Two drains must not overlap: when a sector shorter than 17
+samples follows, ``sova_input`` holds its sector-ending sample in E0 until the earlier drain will have finished.
+
+Flow control
+~~~~~~~~~~~~
+
+* E0 has a second, skid register, so ``smp_ready`` is a register output and the stream runs at one sample per cycle.
+* E1 to E3 carry a valid bit and may hold bubbles. The ACS and REX step, and their clock gates open, only on a valid
+  step.
+* ``smp_ready`` is high when fewer than 32 samples are in flight, counting accepted, not dropped samples less pairs
+  taken at ``llr_*``. The output FIFO has 32 entries behind the output register, so it never overflows and the drain
+  never waits. The loop from acceptance to the pop is 24 cycles plus one for the registered ready, so 32 sustains the
+  full rate.
+* ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed at the port with their domain's reset
+  input, so no transfer is taken at the edge that resets the domain.
+
+Zone loading
+~~~~~~~~~~~~
+
+A sector start loads its zone set when its zone differs from the loaded one, when no set has been loaded since
+``det_rst_n``, or when the loaded set was written over APB (or by ``CONTROL.reload``) since it was loaded. The
+``smp_sos`` sample then waits in E0. In the four cycles after it entered E0 the loader reads beat ``b = 0..3``
+(word ``4 * zone + b`` of all eight SRAMs together, which is patterns ``8b .. 8b+7``), and each beat is written into
+the zone registers one edge after its read. The sample moves to E1 at the edge after the last write, five edges later
+than it would have. Earlier samples are at least one stage ahead, so their last use of a level (E2) or a weight (E3)
+comes no later than the edge that writes the first beat. The stream loses 5 cycles at such a start. A sector in the loaded, unwritten
+zone starts with no gap.
+
+SRAM map
+~~~~~~~~
+
+Pattern ``j`` of zone ``z`` lives in SRAM ``j[2:0]`` at address ``4 * z + j[4:3]``. The 64 zones fill all 256 words of
+each SRAM.
+
+Units
+-----
+
+One module per file in ``rtl/``. All detector units run on ``det_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``tdmr_sova``
+     - top: ports, reset synchronizers, units, port gating by the raw reset inputs
+   * - ``sova_input``
+     - port register with skid, sector framing, drop and cut, in-flight count and ``smp_ready``, E0 sample register,
+       filter history, E0 holds for loading and drains, status counters
+   * - ``sova_filter_bank``
+     - E0 tap products and E1 filter outputs, ``2 * P`` filters
+   * - ``sova_bmu``
+     - E2 residuals and squares, E3 branch metrics, 32 patterns
+   * - ``sova_acs``
+     - E4 add-compare-select, 8 states
+   * - ``sova_rex``
+     - E5 reliability rows, best state, step count
+   * - ``sova_output``
+     - drain buffer, output register, 32-entry FIFO, ``llr_*``
+   * - ``sova_zone_regs``
+     - levels, weights and taps of the loaded zone set
+   * - ``sova_loader``
+     - loaded zone, reload decision, four read beats
+   * - ``sova_table``
+     - eight ``sova_sram``, loader and register-port arbitration
+   * - ``sova_regs``
+     - ``det_clk`` side of the APB crossing, detector CSRs, table access
+   * - ``sova_apb``
+     - APB4 slave on ``pclk``, ID register, table staging register, request side of the crossing
+   * - ``sova_fabric_bus``
+     - the two 288-bit bus stages on ``fab_clk``
+   * - ``sova_sram``
+     - wrapper of ``fakeram_256x64``
+   * - ``sova_clock_gate``
+     - wrapper of the ASAP7 ICG cell, test enable on ``scan_en``
+   * - ``sova_sync``
+     - two-flop synchronizer
+   * - ``sova_reset_sync``
+     - two-flop reset synchronizer
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - ``det_clk``
+     - 1.176 ns (850 MHz)
+     - 35 / 8 ps
+     - detector, loader, tables, SRAMs, detector CSRs
+   * - ``fab_clk``
+     - 1.876 ns (533 MHz)
+     - 55 / 8 ps
+     - fabric bus stages
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 300 / 8 ps
+     - APB slave
+
+The clocks are mutually asynchronous. The only crossing is between ``pclk`` and ``det_clk``: a four-phase
+request/acknowledge handshake whose address, data and read data are held stable while they are sampled. Each reset
+input is active low and asynchronous at the port. It is synchronized into its domain by two flops, and the logic
+behind it uses synchronous reset, because no ASAP7 scan flop has an asynchronous clear. Datapath registers that are
+qualified by a valid bit have no reset.
+
+Every multi-bit register group with an enable sits behind a ``sova_clock_gate``.
+
+Modes: ``func``, and ``shift`` with ``scan_en`` high and every clock at 10 ns. Scan chains hold at most 350 flops and
+stay within one clock domain.
+
+Budgets
+-------
+
+Port delays count from the mean clock arrival at the registers. Every port is registered next to its pin except the
+APB read data, which passes one read multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External delay
+     - Left inside (period less delay and setup uncertainty)
+   * - ``smp_*`` in, ``smp_ready`` out
+     - 530 ps
+     - 611 ps
+   * - ``llr_*``
+     - 590 ps
+     - 551 ps
+   * - ``fbus_*``
+     - 1,030 ps
+     - 791 ps
+   * - ``apb_*``
+     - 4.0 ns
+     - 5.7 ns
+   * - ``scan_*`` in shift
+     - 4.0 ns (40%)
+     - 5.965 ns
+
+Floorplan
+---------
+
+The die is twice as wide as high and sized for 46% starting utilization, counting standard cells after scan
+replacement and the eight macros over the core area. The eight SRAMs (16.72 x 42 um each) sit in one row on the south
+edge, in four facing pairs (MY beside R0) whose pin edges open into a 10 um channel with cell rows for hold buffers.
+The gap between the second and third pair takes the sample input stage. Above the row the detector flows north:
+filter bank and zone registers, BMU lanes, then the ACS and REX in the upper centre and the output stage at the north
+centre. The fabric bus enters on the west edge and leaves on the east edge within the height of the SRAM row; its
+stage-to-stage wires run over the SRAMs on M6, and the loader and table buses stay in the cell band above the row.
+APB logic sits in the south-west corner. Signals use M2 to M7, and M8 and M9 carry power only.
