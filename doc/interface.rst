@@ -200,7 +200,9 @@ APB4 slave
 ----------
 
 Byte addresses on ``apb_paddr``, 32-bit registers. An access to a detector register or to the table crosses to
-``det_clk`` and takes about six ``pclk`` cycles. Other accesses complete without wait states. ``apb_pprot`` is ignored.
+``det_clk`` and takes about six ``pclk`` cycles. Other accesses complete without wait states, except an access that
+starts in the first two cycles after ``presetn`` is released, which waits until the reset synchronizer has released
+the slave (at most two wait states). ``apb_pprot`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +218,7 @@ Byte addresses on ``apb_paddr``, 32-bit registers. An access to a detector regis
      - RO
      - pclk
      - [31:16] 0x5356, [15:8] 0x01, [7:0] ``PREDICTOR_SETS``
-     - 0x5356_0108
+     - 0x5356_0104
    * - 0x0004
      - ``CONTROL``
      - WO

@@ -102,7 +102,7 @@ A zone set holds one 64-bit word for each pattern ``j``:
    * - 63:56
      - ``t2`` of reader 1
 
-Each reader has ``P`` predictor sets (parameter ``PREDICTOR_SETS``, 4, 8 or 16; 8 as built). Set ``p`` takes its taps
+Each reader has ``P`` predictor sets (parameter ``PREDICTOR_SETS``, 4, 8 or 16; 4 as built, see `Sizing`_). Set ``p`` takes its taps
 from the word of pattern ``p * 32 / P``; the tap fields of the other words are stored but unused. Pattern ``j`` uses
 set ``p(j) = j >> (5 - log2 P)``, which for ``P = 8`` is the three main-track bits ``j[4:2]``.
 
@@ -239,7 +239,9 @@ The sector's last step copies the tail of the best row into a drain buffer at E6
 cycle from E7 on. For a sector of 17 samples or more, the next sector's first pair leaves at its own step 17, which is
 one cycle after the drain ends, so back-to-back sectors of one zone run with no gap. A cut copies the tail at the E5
 of the cutting sample, before its step overwrites the rows. Two drains must not overlap: when a sector shorter than 17
-samples follows, ``sova_input`` holds its sector-ending sample in E0 until the earlier drain will have finished.
+samples follows, ``sova_input`` holds its sector-ending sample in E0 until the earlier drain will have finished. A
+cutting sample that also carries ``smp_eos`` ends two sectors one edge apart; its one pair waits in the drain stage
+and follows the cut sector's tail.
 
 Flow control
 ~~~~~~~~~~~~
@@ -317,6 +319,59 @@ One module per file in ``rtl/``. All detector units run on ``det_clk``.
      - two-flop synchronizer
    * - ``sova_reset_sync``
      - two-flop reset synchronizer
+
+Sizing
+------
+
+``PREDICTOR_SETS`` scales only the filter bank and the tap registers. The specification's 50,000 is a count of placed
+cells (taps, fill and decap not counted), so we counted the first synthesis and the placed design at 8 sets, and
+chose the legal value whose expected placed count lies nearest. Counts per unit come from a hierarchical synthesis
+of the same RTL (it keeps module boundaries, so its total is higher than the flat one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, hierarchical synthesis, 8 sets
+   * - ``sova_rex``
+     - 24,153
+   * - ``sova_bmu``
+     - 23,114
+   * - ``sova_filter_bank``
+     - 11,626
+   * - ``sova_acs``
+     - 11,607
+   * - ``sova_zone_regs``
+     - 2,566
+   * - ``sova_output``
+     - 2,251
+   * - ``sova_fabric_bus``
+     - 1,157
+   * - ``sova_table``
+     - 916
+   * - ``sova_regs``, ``sova_input``, ``sova_apb``, ``sova_loader``
+     - 1,502
+   * - total
+     - 79,070
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - 8 sets
+     - 4 sets
+   * - flat synthesis
+     - 70,275
+     - SYNTH4
+   * - after global placement and repair
+     - 68,350
+     - PLACED4
+
+At 8 sets the unit-level synthesis of the filter bank gave 11,308 cells against 5,831 at 4 sets, and the other units
+do not change, so 4 sets was expected to place about 5,500 cells fewer. Both values lie above 50,000; 4 is the nearer,
+and it is the value built. The register exchange and the ACS came out larger than the plan's estimate: the ACS
+compares through a carry-save form to keep one carry chain in its loop, and the exchange selects over four
+predecessors for each of its 1,584 entry bits.
 
 Clocks and resets
 -----------------

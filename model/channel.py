@@ -61,7 +61,7 @@ class Channel:
     # Levels are the mean filtered sample per pattern in quarter LSB, and
     # weights the log of each pattern's residual power over the smallest one,
     # scaled by that power (the additive form of the variance term).
-    def zone_set(self, predictor_sets=8, training=24000, tap_limit=24, fixed_taps=None):
+    def zone_set(self, predictor_sets=4, training=24000, tap_limit=24, fixed_taps=None):
         trainer = Channel(self.seed + TRAINING_SEED_OFFSET, **self._settings())
         main, adjacent, samples0, samples1 = trainer.sector(training)
         shift = predictor_shift(predictor_sets)

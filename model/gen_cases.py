@@ -488,7 +488,7 @@ def check_case(directory, name, predictor_sets):
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Write or check the testbench cases.")
     parser.add_argument("--out", default="tests/cases", help="case directory")
-    parser.add_argument("--predictor-sets", type=int, default=8, choices=(4, 8, 16))
+    parser.add_argument("--predictor-sets", type=int, default=4, choices=(4, 8, 16))
     parser.add_argument("--case", action="append", choices=sorted(CASES), help="only this case (repeatable)")
     parser.add_argument("--check", action="store_true",
                         help="replay the written .cmd files through the model and compare .exp and .cnt")

@@ -144,7 +144,7 @@ class Row:
 
 
 class SovaDetector:
-    def __init__(self, predictor_sets=8):
+    def __init__(self, predictor_sets=4):
         self.predictor_sets = predictor_sets
         self.table = [None] * TABLE_WORDS
         self.rows = [Row([(0, 0)] * MAIN_ENTRIES, [(0, 0)] * ADJ_ENTRIES) for _ in range(STATES)]

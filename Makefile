@@ -1,0 +1,124 @@
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN := tdmr_sova
+
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+STAMPS := $(BUILD)/stamps
+SAVED := $(BUILD)/$(DESIGN)
+PLATFORM_DIR := $(BUILD)/platform/asap7
+RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
+LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/base
+REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
+
+export FLOW_HOME
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD)/flow \
+	PLATFORM_HOME=$(BUILD)/platform NUM_CORES=$(NUM_CORES)
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# STAGE INPUTS
+SETUP_INPUTS := flow/setup_platform.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/config.mk \
+	$(wildcard constraints/*.sdc constraints/*.tcl)
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/size_die.tcl flow/floorplan.tcl \
+	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl
+
+# A stage runs again when the content of its inputs, the stamps of the stages before it or its own
+# command changes; dates are never compared. $(1) stage, $(2) inputs, $(3) result, $(4) recipe.
+define staged
+	@mkdir -p $(STAMPS) $(SAVED)
+	@sha256sum $(2) > /dev/null || exit 1; \
+	hash=$$( (sha256sum $(2); echo '$(4)') | sha256sum | cut -c1-64); \
+	if [ -f $(STAMPS)/$(1) ] && [ -f $(3) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1) && $(4) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all setup synth floorplan place cts route final signoff
+all: place
+
+setup:
+	$(call staged,setup,$(SETUP_INPUTS),$(PLATFORM_DIR)/config.mk,\
+		tclsh flow/setup_platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR))
+
+# A name in the flow's SDC that matches nothing stops synthesis.
+synth: setup
+	$(call staged,synth,$(SYNTH_INPUTS),$(SAVED)/synth.odb,\
+		rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(SAVED)/die_area.mk && \
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+		! grep -E "WARNING STA-[0-9]+.*(not found|no valid objects)" $(LOGS)/1_synth.log && \
+		cp $(RESULTS)/1_2_yosys.v $(SAVED)/synth.v && \
+		cp $(RESULTS)/1_synth.sdc $(SAVED)/synth.sdc && \
+		cp $(RESULTS)/1_synth.odb $(SAVED)/synth.odb)
+
+floorplan: synth
+	$(call staged,floorplan,$(FLOORPLAN_INPUTS),$(SAVED)/floorplan.odb,\
+		SYNTH_ODB=$(SAVED)/synth.odb DIE_AREA_FILE=$(SAVED)/die_area.mk $(OPENROAD) flow/size_die.tcl && \
+		$(ORFS) do-floorplan && \
+		cp $(RESULTS)/2_1_floorplan.odb $(SAVED)/floorplan_start.odb && \
+		cp $(RESULTS)/2_floorplan.odb $(SAVED)/floorplan.odb && \
+		cp $(RESULTS)/2_floorplan.sdc $(SAVED)/floorplan.sdc)
+
+place: floorplan
+	$(call staged,place,$(PLACE_INPUTS),$(SAVED)/placed.odb,\
+		$(ORFS) do-place && \
+		cp $(RESULTS)/3_3_place_gp.odb $(SAVED)/global_placed.odb && \
+		cp $(RESULTS)/3_place.odb $(SAVED)/placed.odb && \
+		cp $(RESULTS)/3_place.sdc $(SAVED)/placed.sdc)
+
+cts route final signoff:
+	@echo "$@: not part of the flow yet" && false
+
+# CHECKS
+# The floorplan check reads the routing layers from the flow's own settings.
+FLOW_LAYERS = $$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed -n 's/^\(M[A-Z]*_ROUTING_LAYER\): /\1=/p')
+CHECK_FLOORPLAN = env $(FLOW_LAYERS) FLOORPLAN_ODB=$(SAVED)/floorplan_start.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fails ci-flow
+check-floorplan: place
+	PLACED_ODB=$(SAVED)/placed.odb $(CHECK_FLOORPLAN)
+
+check-floorplan-fails: place
+	@mkdir -p $(BUILD)/checks
+	SOURCE_ODB=$(SAVED)/placed.odb BROKEN_ODB=$(BUILD)/checks/broken.odb $(OPENROAD) tests/cases/break_floorplan.tcl
+	@if PLACED_ODB=$(BUILD)/checks/broken.odb $(CHECK_FLOORPLAN) > $(BUILD)/checks/broken.log 2>&1; then \
+		echo "check_floorplan passed a broken database"; exit 1; \
+	fi
+	@for item in macro_orientation bus_order pin_side scan_flops; do \
+		grep -q "^FAIL $$item:" $(BUILD)/checks/broken.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+	@grep "^FAIL" $(BUILD)/checks/broken.log
+	@echo "check_floorplan failed the broken database, as it must"
+
+ci-flow: place check-floorplan check-floorplan-fails
+
+# MODEL AND VECTORS
+.PHONY: vectors vectors-check model-test
+vectors:
+	python3 model/gen_cases.py --out tests/cases
+
+# The committed cases must be exactly what the generator writes.
+vectors-check:
+	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r -x '*.tcl' $(BUILD)/cases tests/cases
+	python3 model/gen_cases.py --out tests/cases --check
+
+model-test:
+	python3 model/test_model.py
+
+# SIGN-OFF
+SIGNOFF := signoff run signoff/tdmr_sova.toml -j $(NUM_CORES)
+
+.PHONY: bench early ci
+bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+early: place
+	$(SIGNOFF) --early $(SAVED)/placed.odb --out $(BUILD)/signoff/early
+
+ci: model-test vectors-check bench ci-flow early

@@ -1,0 +1,2 @@
+set mode flow
+source constraints/common.tcl

@@ -1,0 +1,21 @@
+# CONSTRAINED LOGIC
+# Unclocked registers, unconstrained endpoints and loops stop the flow. Scan inputs (SI) stay open until the
+# chains are stitched, so they alone are let through.
+sta::redirect_string_begin
+check_setup -verbose
+set findings [split [string trim [sta::redirect_string_end]] \n]
+set open_scan_inputs [llength [lsearch -all -glob $findings {*/SI}]]
+set findings [lsearch -all -inline -not -glob $findings {*/SI}]
+set findings [lsearch -all -inline -not -regexp $findings {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
+if {$open_scan_inputs} { puts "global_place: $open_scan_inputs scan inputs wait for stitching" }
+if {[llength $findings]} {
+    puts [join $findings \n]
+    error "global_place: check_setup found unconstrained logic"
+}
+
+# TIMING AFTER GLOBAL PLACEMENT
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1

@@ -1,0 +1,24 @@
+// One 256-word by 64-bit zone table SRAM.
+`default_nettype none
+
+module sova_sram (
+  input  wire         clk,
+  input  wire         ce,
+  input  wire         we,
+  input  wire  [7:0]  addr,
+  input  wire  [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,1856 @@
+`timescale 1ns/1ps
+
+module tdmr_sova_tb;
+
+  // LIMITS AND CONSTANTS
+  localparam int CMD_DEPTH = 32768;
+  localparam int PAIR_DEPTH = 32768;
+  localparam int SECTOR_DEPTH = 4096;
+  localparam int RING = 8192;
+  localparam int IN_FLIGHT_LIMIT = 32;
+  localparam int LATENCY = 24;
+  localparam int WINDOW = 17;
+  localparam int LOAD_GAP = 5;
+  localparam int LONG_STALL = 72;
+
+  localparam real FAB_PERIOD = 1.876;
+  localparam real APB_PERIOD = 10.0;
+
+  localparam logic [14:0] ADDR_ID = 15'h0000;
+  localparam logic [14:0] ADDR_CONTROL = 15'h0004;
+  localparam logic [14:0] ADDR_STATUS = 15'h0008;
+  localparam logic [14:0] ADDR_SECTORS = 15'h000C;
+  localparam logic [14:0] ADDR_ERRORS = 15'h0010;
+  localparam logic [14:0] ADDR_LLR_SCALE = 15'h0014;
+  localparam logic [14:0] ADDR_TABLE = 15'h4000;
+  localparam logic [31:0] ID_VALUE = 32'h5356_0104;
+
+  localparam logic [3:0] OP_END = 4'd0;
+  localparam logic [3:0] OP_TABLE = 4'd1;
+  localparam logic [3:0] OP_SCALE = 4'd2;
+  localparam logic [3:0] OP_SAMPLE = 4'd3;
+  localparam logic [3:0] OP_CONTROL = 4'd4;
+  localparam logic [3:0] OP_IDLE = 4'd5;
+
+  localparam int OPEN = 0;
+  localparam int CLOSED_EOS = 1;
+  localparam int CLOSED_CUT = 2;
+
+  localparam int OWNER_DRIVER = 1;
+  localparam int OWNER_BACKGROUND = 2;
+  localparam int OWNER_TEST = 3;
+
+  // RUN SETTINGS
+  string test_name;
+  string case_name;
+  int seed;
+  real det_period;
+  real watchdog_ns;
+  int src_gap_permille;
+  int src_gap_max;
+  int sink_stall_permille;
+  int sink_stall_max;
+  bit background_on;
+  bit background_wanted;
+
+  // CLOCKS
+  logic det_clk;
+  logic fab_clk;
+  logic pclk;
+
+  initial begin
+    det_period = 1.176;
+    void'($value$plusargs("period_ns=%f", det_period));
+    det_clk = 1'b0;
+    #0.3;
+    forever #(det_period / 2.0) det_clk = ~det_clk;
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #0.5;
+    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1.7;
+    forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // DESIGN
+  logic det_rst_n;
+  logic fab_rst_n;
+  logic presetn;
+
+  logic smp_valid;
+  logic smp_ready;
+  logic [5:0] smp_data0;
+  logic [5:0] smp_data1;
+  logic smp_sos;
+  logic smp_eos;
+  logic [5:0] smp_zone;
+
+  logic llr_valid;
+  logic llr_ready;
+  logic [5:0] llr_main;
+  logic [5:0] llr_adj;
+  logic llr_sos;
+  logic llr_eos;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [14:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [3:0] apb_pstrb;
+  logic [2:0] apb_pprot;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic fbus_in_valid;
+  logic [287:0] fbus_in_data;
+  logic fbus_out_valid;
+  logic [287:0] fbus_out_data;
+
+  logic scan_en;
+
+  tdmr_sova dut (
+    .det_clk        (det_clk),
+    .det_rst_n      (det_rst_n),
+    .smp_valid      (smp_valid),
+    .smp_ready      (smp_ready),
+    .smp_data0      (smp_data0),
+    .smp_data1      (smp_data1),
+    .smp_sos        (smp_sos),
+    .smp_eos        (smp_eos),
+    .smp_zone       (smp_zone),
+    .llr_valid      (llr_valid),
+    .llr_ready      (llr_ready),
+    .llr_main       (llr_main),
+    .llr_adj        (llr_adj),
+    .llr_sos        (llr_sos),
+    .llr_eos        (llr_eos),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .fab_clk        (fab_clk),
+    .fab_rst_n      (fab_rst_n),
+    .fbus_in_valid  (fbus_in_valid),
+    .fbus_in_data   (fbus_in_data),
+    .fbus_out_valid (fbus_out_valid),
+    .fbus_out_data  (fbus_out_data),
+    .scan_en        (scan_en),
+    .scan_in        ('0),
+    .scan_out       ()
+  );
+
+  // ERRORS
+  int error_count;
+  string first_error;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count == 1)
+      first_error = message;
+    $display("%0.3f ns, det_clk edge %0d: %s", $realtime, det_cycle - 1, message);
+    $display("BENCH FAIL %s", message);
+    $error("%s", message);
+  endfunction
+
+  function automatic string pair_text(input logic [13:0] pair);
+    return $sformatf("sos %0d eos %0d adj %0d main %0d", pair[13], pair[12], $signed(pair[11:6]), $signed(pair[5:0]));
+  endfunction
+
+  // CASE FILES
+  logic [95:0] cmd_mem [0:CMD_DEPTH-1];
+  logic [15:0] exp_mem [0:PAIR_DEPTH-1];
+  logic [63:0] cnt_mem [0:0];
+  int exp_count;
+
+  // case layout, from the commands
+  int case_first_sample;
+  bit case_leading_tables_only;
+  int case_sector_total;
+  int cs_sos_cmd [0:SECTOR_DEPTH-1];
+  int cs_eos_cmd [0:SECTOR_DEPTH-1];
+  int cs_length [0:SECTOR_DEPTH-1];
+  int cs_zone [0:SECTOR_DEPTH-1];
+  int cs_close [0:SECTOR_DEPTH-1];
+  int cs_first_ordinal [0:SECTOR_DEPTH-1];
+  bit case_zone_used [0:63];
+
+  function automatic void scan_case();
+    bit open;
+    int ordinal;
+    int sector;
+    logic [95:0] command;
+    case_first_sample = -1;
+    case_leading_tables_only = 1'b1;
+    case_sector_total = 0;
+    for (int zone = 0; zone < 64; zone++)
+      case_zone_used[zone] = 1'b0;
+    open = 1'b0;
+    ordinal = 0;
+    sector = -1;
+    for (int index = 0; index < CMD_DEPTH; index++) begin
+      command = cmd_mem[index];
+      if (command[95:92] == OP_END)
+        break;
+      if (command[95:92] > OP_IDLE) begin
+        fail($sformatf("case %s: command %0d has opcode %0d, or the file has no end command", case_name, index,
+                       command[95:92]));
+        break;
+      end
+      if (command[95:92] == OP_TABLE)
+        case_zone_used[command[74:69]] = 1'b1;
+      if (command[95:92] != OP_SAMPLE) begin
+        if (case_first_sample < 0 && command[95:92] != OP_TABLE)
+          case_leading_tables_only = 1'b0;
+        continue;
+      end
+      if (case_first_sample < 0)
+        case_first_sample = index;
+      if (command[19]) begin
+        if (open) begin
+          cs_close[sector] = CLOSED_CUT;
+          cs_eos_cmd[sector] = index;
+        end
+        sector = case_sector_total;
+        case_sector_total++;
+        cs_sos_cmd[sector] = index;
+        cs_eos_cmd[sector] = -1;
+        cs_length[sector] = 0;
+        cs_zone[sector] = int'(command[17:12]);
+        cs_close[sector] = OPEN;
+        cs_first_ordinal[sector] = ordinal;
+        open = 1'b1;
+      end
+      if (open) begin
+        cs_length[sector]++;
+        ordinal++;
+        if (command[18]) begin
+          cs_close[sector] = CLOSED_EOS;
+          cs_eos_cmd[sector] = index;
+          open = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  task automatic load_case(input string name);
+    case_name = name;
+    for (int index = 0; index < CMD_DEPTH; index++)
+      cmd_mem[index] = '1;
+    for (int index = 0; index < PAIR_DEPTH; index++)
+      exp_mem[index] = '1;
+    cnt_mem[0] = '1;
+    $readmemh({"tests/cases/", name, ".cmd"}, cmd_mem);
+    $readmemh({"tests/cases/", name, ".exp"}, exp_mem);
+    $readmemh({"tests/cases/", name, ".cnt"}, cnt_mem);
+    exp_count = 0;
+    while (exp_count < PAIR_DEPTH && exp_mem[exp_count] != 16'hFFFF)
+      exp_count++;
+    if (cnt_mem[0][63:48] != 16'h0)
+      fail($sformatf("case %s has no counter line", name));
+    if (cmd_mem[0] == '1)
+      fail($sformatf("case %s has no commands", name));
+    if (exp_count == 0)
+      fail($sformatf("case %s has no expected pairs", name));
+    scan_case();
+    $display("case %s: %0d sectors, %0d expected pairs, counters %012h", name, case_sector_total, exp_count,
+             cnt_mem[0][47:0]);
+  endtask
+
+  // DETECTOR SCOREBOARD
+  int trace_first;
+  int trace_last;
+  int det_cycle;
+  int det_reset_edges;
+  bit det_checks;
+  bit case_live;
+  bit smp_fired;
+
+  // samples and pairs of the running case
+  int samples_kept;
+  int pairs_taken;
+  int smp_edge [0:PAIR_DEPTH-1];
+  int smp_sector [0:PAIR_DEPTH-1];
+  int sector_total;
+  bit sector_open;
+  int sec_zone [0:SECTOR_DEPTH-1];
+  int sec_first [0:SECTOR_DEPTH-1];
+  int sec_length [0:SECTOR_DEPTH-1];
+  int sec_state [0:SECTOR_DEPTH-1];
+  int sec_end_edge [0:SECTOR_DEPTH-1];
+  int sec_sos_cmd [0:SECTOR_DEPTH-1];
+  int sec_eos_cmd [0:SECTOR_DEPTH-1];
+  int sec_first_pair_edge [0:SECTOR_DEPTH-1];
+  int sec_last_pair_edge [0:SECTOR_DEPTH-1];
+  int sec_pairs [0:SECTOR_DEPTH-1];
+  int sec_gap [0:SECTOR_DEPTH-1];
+  bit sec_load [0:SECTOR_DEPTH-1];
+  int sample_cmd;
+
+  // loaded set as the documents define it
+  bit ld_valid;
+  int ld_zone;
+  bit ld_dirty;
+  logic [2:0] scale_shadow;
+
+  // gaps and stalls
+  int gap_total;
+  int gap_ring [0:RING-1];
+  int last_stall_edge;
+  int last_valid_low_edge;
+  int max_in_flight;
+
+  // output hold
+  bit prev_llr_valid;
+  bit prev_llr_ready;
+  bit prev_det_rst_n;
+  logic [13:0] prev_pair;
+
+  // latency
+  int clean_pairs;
+  int clean_latency_max;
+  int latency_max;
+
+  // load gap measurement
+  bit gm_active;
+  int gm_start;
+  int gm_sector;
+  int gm_expect;
+  int gm_taken;
+  int gm_stalls;
+  bit gm_continuous;
+  bit gm_usable;
+  int loads_measured;
+  int starts_measured;
+
+  function automatic void reset_scoreboard();
+    samples_kept = 0;
+    pairs_taken = 0;
+    sector_total = 0;
+    sector_open = 1'b0;
+    clean_pairs = 0;
+    clean_latency_max = 0;
+    latency_max = 0;
+    max_in_flight = 0;
+    gm_active = 1'b0;
+    loads_measured = 0;
+    starts_measured = 0;
+  endfunction
+
+  function automatic void flush_detector();
+    sector_open = 1'b0;
+    ld_valid = 1'b0;
+    ld_zone = 0;
+    ld_dirty = 1'b0;
+    scale_shadow = 3'd2;
+    gm_active = 1'b0;
+  endfunction
+
+  function automatic bit no_gap(input int first, input int last);
+    if (last < first)
+      return 1'b1;
+    if (last - first >= RING - 2 || first < 1)
+      return 1'b0;
+    return gap_ring[last % RING] == gap_ring[(first - 1) % RING];
+  endfunction
+
+  function automatic void close_sector(input int sector, input int how, input int end_edge);
+    sec_state[sector] = how;
+    sec_end_edge[sector] = end_edge;
+    sector_open = 1'b0;
+  endfunction
+
+  function automatic bit take_sample(input int now);
+    bit kept;
+    int sector;
+    if (smp_sos) begin
+      if (sector_open) begin
+        close_sector(sector_total - 1, CLOSED_CUT, now);
+        sec_eos_cmd[sector_total - 1] = sample_cmd;
+      end
+      if (sector_total >= SECTOR_DEPTH) begin
+        fail("too many sectors for the scoreboard");
+        return 1'b0;
+      end
+      sector = sector_total;
+      sector_total++;
+      sec_zone[sector] = int'(smp_zone);
+      sec_first[sector] = samples_kept;
+      sec_length[sector] = 0;
+      sec_state[sector] = OPEN;
+      sec_end_edge[sector] = 0;
+      sec_sos_cmd[sector] = sample_cmd;
+      sec_eos_cmd[sector] = -1;
+      sec_first_pair_edge[sector] = -1;
+      sec_last_pair_edge[sector] = -1;
+      sec_pairs[sector] = 0;
+      sec_gap[sector] = -1;
+      sec_load[sector] = !ld_valid || ld_zone != int'(smp_zone) || ld_dirty;
+      gm_active = 1'b1;
+      gm_start = now;
+      gm_sector = sector;
+      gm_expect = sec_load[sector] ? LOAD_GAP : 0;
+      gm_taken = 0;
+      gm_stalls = 0;
+      gm_continuous = 1'b1;
+      gm_usable = sector == 0 || sec_state[sector - 1] == OPEN || sec_length[sector - 1] >= WINDOW;
+      ld_valid = 1'b1;
+      ld_zone = int'(smp_zone);
+      ld_dirty = 1'b0;
+      sector_open = 1'b1;
+    end
+    kept = sector_open;
+    if (!kept)
+      return 1'b0;
+    if (samples_kept >= PAIR_DEPTH) begin
+      fail("too many samples for the scoreboard");
+      return 1'b0;
+    end
+    sector = sector_total - 1;
+    smp_edge[samples_kept] = now;
+    smp_sector[samples_kept] = sector;
+    samples_kept++;
+    sec_length[sector]++;
+    if (smp_eos) begin
+      close_sector(sector, CLOSED_EOS, now);
+      sec_eos_cmd[sector] = sample_cmd;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void take_pair(input int now);
+    logic [13:0] pair;
+    int ordinal;
+    int sector;
+    int step;
+    int latency;
+    int tail;
+    int low;
+    bit clean;
+    pair = {llr_sos, llr_eos, llr_adj, llr_main};
+    ordinal = pairs_taken;
+    if (!case_live) begin
+      fail($sformatf("LLR pair %s taken while no case is running", pair_text(pair)));
+      return;
+    end
+    if (ordinal >= exp_count) begin
+      fail($sformatf("case %s: pair %0d (%s) is beyond the %0d expected pairs", case_name, ordinal, pair_text(pair),
+                     exp_count));
+      return;
+    end
+    if (ordinal >= samples_kept) begin
+      fail($sformatf("case %s: pair %0d left before its sample was taken", case_name, ordinal));
+      return;
+    end
+    if (pair !== exp_mem[ordinal][13:0])
+      fail($sformatf("case %s: pair %0d is %s, expected %s", case_name, ordinal, pair_text(pair),
+                     pair_text(exp_mem[ordinal][13:0])));
+    pairs_taken++;
+
+    // latency of this pair
+    sector = smp_sector[ordinal];
+    step = ordinal - sec_first[sector];
+    latency = now - smp_edge[ordinal];
+    if (latency > latency_max)
+      latency_max = latency;
+    if (sec_first_pair_edge[sector] < 0)
+      sec_first_pair_edge[sector] = now;
+    sec_last_pair_edge[sector] = now;
+    sec_pairs[sector]++;
+    tail = sec_length[sector] < WINDOW ? sec_length[sector] : WINDOW;
+    low = sec_state[sector] != OPEN && sec_length[sector] < WINDOW ? sec_length[sector] + 7 : LATENCY;
+    if (latency < low)
+      fail($sformatf("case %s: pair %0d left %0d cycles after its sample, sooner than the pipeline allows (%0d)",
+                     case_name, ordinal, latency, low));
+
+    // a pair with no gap or stall between its sample and itself
+    clean = no_gap(smp_edge[ordinal], now - 1) && last_stall_edge < last_valid_low_edge;
+    if (sec_state[sector] == CLOSED_CUT && step >= sec_length[sector] - tail)
+      clean = 1'b0;
+    if (!clean)
+      return;
+    clean_pairs++;
+    if (latency > clean_latency_max)
+      clean_latency_max = latency;
+    if (sec_state[sector] != OPEN && sec_length[sector] < WINDOW) begin
+      if (latency > LATENCY)
+        fail($sformatf("case %s: pair %0d of a %0d-sample sector took %0d cycles with no gap or stall", case_name,
+                       ordinal, sec_length[sector], latency));
+    end else if (latency != LATENCY)
+      fail($sformatf("case %s: pair %0d took %0d cycles with no gap or stall, not %0d", case_name, ordinal, latency,
+                     LATENCY));
+  endfunction
+
+  function automatic void measure_load_gap(input int now, input bit took, input bit kept);
+    if (!gm_active || now == gm_start)
+      return;
+    if (!smp_valid)
+      gm_continuous = 1'b0;
+    else if (!smp_ready)
+      gm_stalls++;
+    if (samples_kept - pairs_taken > IN_FLIGHT_LIMIT - 4)
+      gm_usable = 1'b0;
+    if (!took)
+      return;
+    if (!kept || smp_sos || smp_eos) begin
+      gm_active = 1'b0;
+      return;
+    end
+    gm_taken++;
+    if (gm_taken < 8)
+      return;
+    gm_active = 1'b0;
+    if (!gm_continuous || !gm_usable)
+      return;
+    sec_gap[gm_sector] = gm_stalls;
+    starts_measured++;
+    if (gm_expect != 0)
+      loads_measured++;
+    if (gm_stalls != gm_expect)
+      fail($sformatf("case %s: sector %0d (zone %0d, %s) started with %0d stall cycles on smp_ready, expected %0d",
+                     case_name, gm_sector, sec_zone[gm_sector], gm_expect != 0 ? "a load" : "no load", gm_stalls,
+                     gm_expect));
+  endfunction
+
+  always @(posedge det_clk) begin
+    int now;
+    bit took;
+    bit kept;
+    bit popped;
+    now = det_cycle;
+    det_cycle++;
+    took = 1'b0;
+    kept = 1'b0;
+    popped = 1'b0;
+    if (det_rst_n !== 1'b1) begin
+      det_reset_edges++;
+      if (det_reset_edges >= 2)
+        det_checks = 1'b1;
+      if (det_checks && (smp_ready !== 1'b0 || llr_valid !== 1'b0))
+        fail($sformatf("smp_ready %b and llr_valid %b while det_rst_n is low", smp_ready, llr_valid));
+      flush_detector();
+      last_valid_low_edge = now;
+    end else if (det_checks) begin
+      if ($isunknown({smp_ready, llr_valid}))
+        fail("smp_ready or llr_valid is unknown");
+      took = smp_valid && smp_ready;
+      popped = llr_valid && llr_ready;
+
+      // the pair stays until it is taken
+      if (prev_det_rst_n && prev_llr_valid && !prev_llr_ready) begin
+        if (!llr_valid)
+          fail("llr_valid fell without a transfer");
+        else if ({llr_sos, llr_eos, llr_adj, llr_main} !== prev_pair)
+          fail("the LLR pair changed while it waited for llr_ready");
+      end
+
+      if (took && case_live)
+        kept = take_sample(now);
+      if (popped)
+        take_pair(now);
+      if (now >= trace_first && now <= trace_last)
+        $display("cycle %0d: sample %0d %0s %b%b zone %0d data %0d %0d | pair %0d %0s %s | in flight %0d", now,
+                 samples_kept, took ? (kept ? "kept" : "dropped") : "-", smp_sos, smp_eos, smp_zone,
+                 $signed(smp_data0), $signed(smp_data1), pairs_taken, popped ? "taken" : (llr_valid ? "waits" : "-"),
+                 pair_text({llr_sos, llr_eos, llr_adj, llr_main}), samples_kept - pairs_taken);
+      measure_load_gap(now, took, kept);
+      if (samples_kept - pairs_taken > max_in_flight)
+        max_in_flight = samples_kept - pairs_taken;
+      if (samples_kept - pairs_taken > IN_FLIGHT_LIMIT)
+        fail($sformatf("%0d samples in flight, more than %0d", samples_kept - pairs_taken, IN_FLIGHT_LIMIT));
+      if (!llr_valid)
+        last_valid_low_edge = now;
+      else if (!llr_ready)
+        last_stall_edge = now;
+    end
+    if (!(took && kept))
+      gap_total++;
+    gap_ring[now % RING] = gap_total;
+    smp_fired = took;
+    prev_det_rst_n = det_rst_n;
+    prev_llr_valid = llr_valid;
+    prev_llr_ready = llr_ready;
+    prev_pair = {llr_sos, llr_eos, llr_adj, llr_main};
+  end
+
+  // FABRIC BUS
+  int fab_reset_edges;
+  bit fab_checks;
+  bit fab_manual;
+  int fab_beats_out;
+  bit fab_v0, fab_v1, fab_v2;
+  bit fab_r0, fab_r1, fab_r2, fab_r3;
+  logic [287:0] fab_d0, fab_d1, fab_d2;
+  logic [287:0] fab_last_out;
+  logic [287:0] fab_marker;
+  bit fab_marker_seen;
+
+  function automatic logic [287:0] random_beat();
+    logic [287:0] beat;
+    for (int word = 0; word < 9; word++)
+      beat[word*32 +: 32] = $urandom;
+    return beat;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    bit expected;
+    fab_v2 = fab_v1;
+    fab_d2 = fab_d1;
+    fab_v1 = fab_v0;
+    fab_d1 = fab_d0;
+    fab_r3 = fab_r2;
+    fab_r2 = fab_r1;
+    fab_r1 = fab_r0;
+    fab_v0 = fbus_in_valid;
+    fab_d0 = fbus_in_data;
+    fab_r0 = fab_rst_n === 1'b1;
+    if (!fab_r0) begin
+      fab_reset_edges++;
+      if (fab_reset_edges >= 2)
+        fab_checks = 1'b1;
+    end
+    if (fab_checks) begin
+      expected = fab_v2 && fab_r2 && fab_r1 && fab_r0;
+      if (fbus_out_valid !== expected)
+        fail($sformatf("fbus_out_valid is %b, expected %b", fbus_out_valid, expected));
+      else if (expected && fbus_out_data !== fab_d2)
+        fail("fbus_out_data is not the beat that entered two cycles earlier");
+      else if (!expected && fab_r0 && fab_r1 && fab_r2 && fab_r3 && fbus_out_data !== fab_last_out)
+        fail("fbus_out_data changed while fbus_out_valid was low");
+      if (expected) begin
+        fab_beats_out++;
+        if (fbus_out_data === fab_marker)
+          fab_marker_seen = 1'b1;
+      end
+    end
+    fab_last_out = fbus_out_data;
+  end
+
+  initial begin
+    fbus_in_valid = 1'b0;
+    fbus_in_data = '0;
+    forever begin
+      @(negedge fab_clk);
+      if (!fab_manual) begin
+        fbus_in_valid = $urandom_range(99) < 55;
+        fbus_in_data = random_beat();
+      end
+    end
+  end
+
+  // APB MASTER
+  bit apb_checks;
+  int apb_reset_edges;
+  logic apb_seen_ready;
+  logic apb_seen_error;
+  logic [31:0] apb_seen_rdata;
+  int apb_owner;
+  int apb_depth;
+
+  always @(posedge pclk) begin
+    apb_seen_ready = apb_pready;
+    apb_seen_error = apb_pslverr;
+    apb_seen_rdata = apb_prdata;
+    if (presetn !== 1'b1) begin
+      apb_reset_edges++;
+      if (apb_reset_edges >= 2)
+        apb_checks = 1'b1;
+      if (apb_checks && apb_pready !== 1'b0)
+        fail("apb_pready is high while presetn is low");
+    end else if (apb_checks && $isunknown(apb_pready))
+      fail("apb_pready is unknown");
+  end
+
+  task automatic apb_claim(input int who);
+    if (apb_owner != who) begin
+      do
+        wait (apb_owner == 0);
+      while (apb_owner != 0);
+      apb_owner = who;
+    end
+    apb_depth++;
+  endtask
+
+  task automatic apb_release(input int who);
+    apb_depth--;
+    if (apb_depth == 0)
+      apb_owner = 0;
+  endtask
+
+  task automatic apb_setup(input bit write, input logic [14:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : $urandom;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'($urandom);
+  endtask
+
+  task automatic apb_idle();
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'($urandom);
+    apb_paddr = 15'($urandom);
+    apb_pwdata = $urandom;
+    apb_pstrb = 4'($urandom);
+  endtask
+
+  // One access, from a pclk edge to the edge with apb_pready.
+  task automatic apb_transfer(input bit write, input logic [14:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, output logic [31:0] rdata, output bit error,
+                              output int waits);
+    @(posedge pclk);
+    #1;
+    apb_setup(write, address, data, strobe);
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      #1;
+      if (apb_seen_ready === 1'b1)
+        break;
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB %s of %04h got no apb_pready", write ? "write" : "read", address));
+        break;
+      end
+    end
+    rdata = apb_seen_rdata;
+    error = apb_seen_error === 1'b1;
+    if (error && rdata !== 32'h0)
+      fail($sformatf("apb_prdata is %08h with apb_pslverr at %04h", rdata, address));
+    apb_idle();
+  endtask
+
+  task automatic apb_access(input int who, input bit write, input logic [14:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] rdata, output bit error,
+                            output int waits);
+    apb_claim(who);
+    apb_transfer(write, address, data, strobe, rdata, error, waits);
+    apb_release(who);
+  endtask
+
+  // REGISTER AND TABLE SHADOWS
+  logic [63:0] table_shadow [0:2047];
+  bit table_known [0:2047];
+  int known_words [$];
+  logic [31:0] staging_shadow;
+  bit loader_busy_seen;
+
+  function automatic void note_table_write(input int word, input logic [63:0] value);
+    if (!table_known[word])
+      known_words.push_back(word);
+    table_known[word] = 1'b1;
+    table_shadow[word] = value;
+    if (ld_valid && ld_zone == word / 32)
+      ld_dirty = 1'b1;
+  endfunction
+
+  function automatic void note_register_write(input logic [14:0] address, input logic [31:0] value);
+    if (address == ADDR_LLR_SCALE)
+      scale_shadow = value[2:0];
+    if (address == ADDR_CONTROL && value[1] && ld_valid)
+      ld_dirty = 1'b1;
+  endfunction
+
+  task automatic reg_read(input int who, input logic [14:0] address, output logic [31:0] value);
+    bit error;
+    int waits;
+    apb_access(who, 1'b0, address, 32'h0, 4'h0, value, error, waits);
+    if (error)
+      fail($sformatf("read of %04h answered with apb_pslverr", address));
+  endtask
+
+  task automatic reg_check(input int who, input logic [14:0] address, input logic [31:0] expected,
+                           input string what);
+    logic [31:0] value;
+    reg_read(who, address, value);
+    if (value !== expected)
+      fail($sformatf("%s: read %08h, expected %08h", what, value, expected));
+  endtask
+
+  task automatic reg_write(input int who, input logic [14:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(who, 1'b1, address, value, 4'hF, rdata, error, waits);
+    if (error)
+      fail($sformatf("write of %08h to %04h answered with apb_pslverr", value, address));
+    else
+      note_register_write(address, value);
+  endtask
+
+  task automatic id_check(input int who);
+    logic [31:0] value;
+    bit error;
+    int waits;
+    apb_access(who, 1'b0, ADDR_ID, 32'h0, 4'h0, value, error, waits);
+    if (error || value !== ID_VALUE || waits != 0)
+      fail($sformatf("ID read gave %08h, pslverr %0d, %0d wait states", value, error, waits));
+  endtask
+
+  task automatic expect_error(input int who, input bit write, input logic [14:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, input bit no_wait, input string what);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_access(who, write, address, data, strobe, rdata, error, waits);
+    if (!error)
+      fail($sformatf("%s: no apb_pslverr", what));
+    if (no_wait && waits != 0)
+      fail($sformatf("%s: %0d wait states", what, waits));
+  endtask
+
+  task automatic table_write(input int who, input int word, input logic [63:0] value);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    apb_claim(who);
+    apb_transfer(1'b1, ADDR_TABLE + 15'(word * 8), value[31:0], 4'hF, rdata, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("low half of table word %0d: pslverr %0d, %0d wait states", word, error, waits));
+    else
+      staging_shadow = value[31:0];
+    apb_transfer(1'b1, ADDR_TABLE + 15'(word * 8 + 4), value[63:32], 4'hF, rdata, error, waits);
+    if (error)
+      fail($sformatf("high half of table word %0d answered with apb_pslverr", word));
+    else
+      note_table_write(word, {value[63:32], staging_shadow});
+    apb_release(who);
+  endtask
+
+  task automatic table_check(input int who, input int word);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_claim(who);
+    reg_read(who, ADDR_TABLE + 15'(word * 8), low);
+    reg_read(who, ADDR_TABLE + 15'(word * 8 + 4), high);
+    apb_release(who);
+    if (table_known[word] && {high, low} !== table_shadow[word])
+      fail($sformatf("table word %0d reads %016h, expected %016h", word, {high, low}, table_shadow[word]));
+  endtask
+
+  function automatic logic [31:0] expected_status();
+    return {18'h0, ld_valid ? 6'(ld_zone) : 6'd0, 4'h0, sector_open, ld_valid, ld_dirty, 1'b0};
+  endfunction
+
+  // BACKGROUND APB TRAFFIC
+  task automatic background_access();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    case ($urandom_range(5))
+      0: id_check(OWNER_BACKGROUND);
+      1: begin
+        apb_claim(OWNER_BACKGROUND);
+        reg_read(OWNER_BACKGROUND, ADDR_LLR_SCALE, value);
+        if (value !== {29'h0, scale_shadow})
+          fail($sformatf("LLR_SCALE reads %08h, expected %0d", value, scale_shadow));
+        apb_release(OWNER_BACKGROUND);
+      end
+      2: if (known_words.size() > 0)
+        table_check(OWNER_BACKGROUND, known_words[$urandom_range(known_words.size() - 1)]);
+      3: begin
+        reg_read(OWNER_BACKGROUND, ADDR_STATUS, value);
+        if (value[31:14] != 0 || value[7:4] != 0)
+          fail($sformatf("STATUS reads %08h, with reserved bits set", value));
+        if (value[0])
+          loader_busy_seen = 1'b1;
+      end
+      4: expect_error(OWNER_BACKGROUND, 1'b0, 15'h0018 + 15'($urandom_range(2047) * 4), 32'h0, 4'h0, 1'b1,
+                      "read of an unmapped address");
+      default: reg_check(OWNER_BACKGROUND, ADDR_CONTROL, 32'h0, "CONTROL read");
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge pclk);
+      if (background_on) begin
+        repeat ($urandom_range(10)) @(posedge pclk);
+        if (background_on)
+          background_access();
+      end
+    end
+  end
+
+  // SAMPLE SOURCE
+  bit driver_abort;
+  bit driver_busy;
+  bit first_offer;
+  int hook_count;
+
+  task automatic source_idle();
+    smp_valid = 1'b0;
+    smp_data0 = 6'($urandom);
+    smp_data1 = 6'($urandom);
+    smp_sos = 1'($urandom);
+    smp_eos = 1'($urandom);
+    smp_zone = 6'($urandom);
+  endtask
+
+  // quiet stretch of the stress run
+  int quiet_first;
+  int quiet_last;
+
+  function automatic bit quiet();
+    return samples_kept >= quiet_first && samples_kept <= quiet_last;
+  endfunction
+
+  task automatic offer_sample(input logic [95:0] command, input int index);
+    int waited;
+    if (samples_kept == quiet_first && quiet_first >= 0) begin
+      source_idle();
+      repeat (16) @(negedge det_clk);
+    end else if (!first_offer && !quiet() && src_gap_permille > 0 && $urandom_range(999) < src_gap_permille) begin
+      source_idle();
+      repeat ($urandom_range(src_gap_max, 1)) @(negedge det_clk);
+    end
+    first_offer = 1'b0;
+    sample_cmd = index;
+    smp_valid = 1'b1;
+    smp_data0 = command[5:0];
+    smp_data1 = command[11:6];
+    smp_zone = command[17:12];
+    smp_eos = command[18];
+    smp_sos = command[19];
+    waited = 0;
+    do begin
+      @(negedge det_clk);
+      if (driver_abort)
+        return;
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("case %s: sample of command %0d waited %0d cycles for smp_ready", case_name, index, waited));
+        return;
+      end
+    end while (!smp_fired);
+  endtask
+
+  // Starts at a det_clk falling edge and returns at one.
+  task automatic drive_commands(input int start);
+    logic [95:0] command;
+    int index;
+    driver_busy = 1'b1;
+    first_offer = 1'b1;
+    index = start;
+    while (!driver_abort && index < CMD_DEPTH) begin
+      run_hook(index);
+      command = cmd_mem[index];
+      if (command[95:92] == OP_END)
+        break;
+      case (command[95:92])
+        OP_TABLE: begin
+          source_idle();
+          table_write(OWNER_DRIVER, int'(command[74:64]), command[63:0]);
+          @(negedge det_clk);
+        end
+        OP_SCALE: begin
+          source_idle();
+          reg_write(OWNER_DRIVER, ADDR_LLR_SCALE, {29'h0, command[2:0]});
+          @(negedge det_clk);
+        end
+        OP_SAMPLE:
+          offer_sample(command, index);
+        OP_CONTROL: begin
+          source_idle();
+          reg_write(OWNER_DRIVER, ADDR_CONTROL, {30'h0, command[1:0]});
+          @(negedge det_clk);
+        end
+        OP_IDLE: begin
+          source_idle();
+          repeat (int'(command[15:0])) @(negedge det_clk);
+        end
+        default: begin
+          fail($sformatf("case %s: command %0d has opcode %0d", case_name, index, command[95:92]));
+          break;
+        end
+      endcase
+      index++;
+    end
+    source_idle();
+    driver_busy = 1'b0;
+  endtask
+
+  // LLR SINK
+  int sink_stall_left;
+  int long_stall_left;
+  int long_stall_at [0:1];
+  int long_stall_next;
+  int long_stall_first [0:1];
+  int long_stall_last [0:1];
+
+  initial begin
+    llr_ready = 1'b0;
+    forever begin
+      @(negedge det_clk);
+      if (long_stall_next < 2 && long_stall_at[long_stall_next] >= 0 && case_live
+          && samples_kept >= long_stall_at[long_stall_next]) begin
+        long_stall_left = LONG_STALL;
+        long_stall_first[long_stall_next] = det_cycle;
+        long_stall_last[long_stall_next] = det_cycle + LONG_STALL - 1;
+        long_stall_next++;
+      end
+      if (long_stall_left > 0) begin
+        llr_ready = 1'b0;
+        long_stall_left--;
+      end else if (sink_stall_left > 0 && !quiet()) begin
+        llr_ready = 1'b0;
+        sink_stall_left--;
+      end else if (sink_stall_permille > 0 && !quiet() && $urandom_range(999) < sink_stall_permille) begin
+        llr_ready = 1'b0;
+        sink_stall_left = $urandom_range(sink_stall_max, 1) - 1;
+      end else
+        llr_ready = 1'b1;
+    end
+  end
+
+  // CASE RUNS
+  task automatic start_case();
+    reset_scoreboard();
+    case_live = 1'b1;
+  endtask
+
+  task automatic finish_case();
+    int waited;
+    int last;
+    logic [31:0] sectors;
+    logic [31:0] errors;
+    waited = 0;
+    last = pairs_taken;
+    while (pairs_taken < exp_count && waited < 4000) begin
+      @(negedge det_clk);
+      waited = pairs_taken == last ? waited + 1 : 0;
+      last = pairs_taken;
+    end
+    if (pairs_taken < exp_count)
+      fail($sformatf("case %s: %0d of %0d pairs arrived", case_name, pairs_taken, exp_count));
+    repeat (100) @(negedge det_clk);
+
+    apb_claim(OWNER_TEST);
+    reg_read(OWNER_TEST, ADDR_SECTORS, sectors);
+    reg_read(OWNER_TEST, ADDR_ERRORS, errors);
+    if (sectors !== {16'h0, cnt_mem[0][47:32]} || errors !== {cnt_mem[0][15:0], cnt_mem[0][31:16]})
+      fail($sformatf("case %s: SECTORS %08h ERRORS %08h, expected %0d sectors, %0d cuts, %0d drops", case_name,
+                     sectors, errors, cnt_mem[0][47:32], cnt_mem[0][31:16], cnt_mem[0][15:0]));
+    reg_check(OWNER_TEST, ADDR_STATUS, expected_status(), $sformatf("case %s: STATUS at the end", case_name));
+    apb_release(OWNER_TEST);
+    $display("case %s: %0d pairs checked, %0d with no gap or stall (latency at most %0d, %0d overall), at most %0d samples in flight, %0d sector starts timed",
+             case_name, pairs_taken, clean_pairs, clean_latency_max, latency_max, max_in_flight, starts_measured);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    run_loaded_case();
+  endtask
+
+  task automatic run_loaded_case();
+    start_case();
+    @(negedge det_clk);
+    drive_commands(0);
+    finish_case();
+  endtask
+
+  // HOOKS
+  int hook_mid_write;
+  int hook_status_after;
+  int hook_mid_reload;
+  int hook_sweep_first;
+  int hook_sweep_offset;
+  int tables_sector_a;
+  int tables_sector_b;
+
+  task automatic guard_idle();
+    source_idle();
+    repeat (64) @(negedge det_clk);
+  endtask
+
+  task automatic sweep_access(input bit status_read, input int word);
+    logic [31:0] value;
+    apb_claim(OWNER_TEST);
+    if (status_read) begin
+      reg_read(OWNER_TEST, ADDR_STATUS, value);
+      if (value[31:14] != 0 || value[7:4] != 0 || value[13:8] != 6'(ld_zone))
+        fail($sformatf("STATUS reads %08h during a load of zone %0d", value, ld_zone));
+      if (value[0])
+        loader_busy_seen = 1'b1;
+    end else
+      table_check(OWNER_TEST, word);
+    apb_release(OWNER_TEST);
+  endtask
+
+  task automatic run_hook(input int index);
+    int word;
+    int sector;
+    logic [63:0] value;
+    if (test_name != "tables")
+      return;
+
+    // loaded zone rewritten mid-sector, then restored
+    if (index == hook_mid_write) begin
+      guard_idle();
+      word = cs_zone[tables_sector_a] * 32;
+      value = table_shadow[word];
+      table_write(OWNER_DRIVER, word, ~value);
+      reg_check(OWNER_DRIVER, ADDR_STATUS, {18'h0, 6'(cs_zone[tables_sector_a]), 8'b0000_1110},
+                "STATUS after a write to the loaded zone");
+      table_write(OWNER_DRIVER, word, value);
+      table_check(OWNER_DRIVER, word);
+      hook_count++;
+      @(negedge det_clk);
+    end
+
+    // reload done at the next start
+    if (index == hook_status_after) begin
+      guard_idle();
+      reg_check(OWNER_DRIVER, ADDR_STATUS, {18'h0, 6'(cs_zone[tables_sector_a]), 8'b0000_1100},
+                "STATUS after the reload");
+      hook_count++;
+      @(negedge det_clk);
+    end
+
+    // CONTROL.RELOAD mid-sector
+    if (index == hook_mid_reload) begin
+      guard_idle();
+      reg_write(OWNER_DRIVER, ADDR_CONTROL, 32'h2);
+      reg_check(OWNER_DRIVER, ADDR_STATUS, {18'h0, 6'(cs_zone[tables_sector_b]), 8'b0000_1110},
+                "STATUS after CONTROL.RELOAD");
+      hook_count++;
+      @(negedge det_clk);
+    end
+
+    // loads against waiting APB accesses
+    for (sector = hook_sweep_first; sector >= 0 && sector < case_sector_total; sector++) begin
+      if (cs_sos_cmd[sector] != index)
+        continue;
+      guard_idle();
+      reg_write(OWNER_DRIVER, ADDR_CONTROL, 32'h2);
+      word = cs_zone[sector] * 32 + (sector * 7) % 32;
+      fork
+        sweep_access(sector % 3 == 2, word);
+      join_none
+      wait (apb_psel === 1'b1);
+      @(negedge det_clk);
+      repeat (hook_sweep_offset) @(negedge det_clk);
+      hook_sweep_offset += 2;
+      hook_count++;
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int best_first;
+    int best_count;
+    int first;
+    int count;
+    int pairs;
+    int cycles;
+    int rate;
+    run_case(case_name);
+
+    // longest run of back-to-back sectors of one zone
+    best_first = 0;
+    best_count = 0;
+    first = 0;
+    while (first < sector_total) begin
+      count = 1;
+      while (first + count < sector_total && sec_zone[first + count] == sec_zone[first]
+             && sec_state[first + count - 1] == CLOSED_EOS && sec_state[first + count] == CLOSED_EOS
+             && sec_sos_cmd[first + count] == sec_eos_cmd[first + count - 1] + 1)
+        count++;
+      if (sec_state[first] == CLOSED_EOS && count > best_count) begin
+        best_first = first;
+        best_count = count;
+      end
+      first += count;
+    end
+    if (best_count < 4) begin
+      fail($sformatf("case %s has no four back-to-back sectors of one zone", case_name));
+      return;
+    end
+    pairs = 0;
+    for (int sector = best_first; sector < best_first + best_count; sector++)
+      pairs += sec_pairs[sector];
+    cycles = sec_last_pair_edge[best_first + best_count - 1] - sec_first_pair_edge[best_first] + 1;
+    rate = 2 * pairs * 1000 / cycles;
+    $display("throughput: %0d pairs of %0d sectors in zone %0d over %0d cycles", pairs, best_count,
+             sec_zone[best_first], cycles);
+    $display("zone loads timed: %0d of %0d sector starts, each %0d cycles", loads_measured, starts_measured,
+             LOAD_GAP);
+    if (rate < 2000)
+      fail($sformatf("back-to-back sectors of one zone gave %0d LLR bits per 1000 cycles", rate));
+    if (loads_measured < 1 || starts_measured - loads_measured < 3)
+      fail("the workload timed too few sector starts");
+    if (clean_pairs < exp_count / 2)
+      fail($sformatf("only %0d pairs had no gap or stall", clean_pairs));
+    $display("FIGURE llr_bits_per_kcycle %0d", rate);
+    $display("FIGURE latency_cycles %0d", clean_latency_max);
+  endtask
+
+  task automatic test_stalls();
+    int sector;
+    int across;
+    bit crossed;
+    load_case(case_name);
+
+    // one stall across a sector end, one that fills the in-flight limit
+    across = -1;
+    for (sector = 0; sector < case_sector_total; sector++)
+      if (cs_close[sector] == CLOSED_EOS && cs_length[sector] >= 30) begin
+        across = sector;
+        long_stall_at[0] = cs_first_ordinal[sector] + cs_length[sector];
+        break;
+      end
+    for (sector = across + 1; across >= 0 && sector < case_sector_total; sector++)
+      if (cs_length[sector] >= 64) begin
+        long_stall_at[1] = cs_first_ordinal[sector] + 10;
+        break;
+      end
+    for (sector = case_sector_total - 1; sector > across + 1; sector--)
+      if (cs_length[sector] >= 48 && cs_first_ordinal[sector] > long_stall_at[1] + 40) begin
+        quiet_first = cs_first_ordinal[sector];
+        quiet_last = quiet_first + cs_length[sector] - 1;
+        break;
+      end
+    if (long_stall_at[0] < 0 || long_stall_at[1] < 0 || quiet_first < 0)
+      fail($sformatf("case %s has no sectors long enough for the long stalls", case_name));
+    start_case();
+    @(negedge det_clk);
+    drive_commands(0);
+    finish_case();
+    crossed = 1'b0;
+    for (sector = 0; sector < sector_total; sector++)
+      if (sec_state[sector] == CLOSED_EOS && sec_end_edge[sector] >= long_stall_first[0] - 1
+          && sec_end_edge[sector] + WINDOW <= long_stall_last[0])
+        crossed = 1'b1;
+    if (long_stall_next < 2 || !crossed)
+      fail("the long llr_ready stall did not cover a sector end");
+    else
+      $display("llr_ready held low for %0d cycles across a sector end, and %0d cycles inside a sector", LONG_STALL,
+               LONG_STALL);
+    if (max_in_flight != IN_FLIGHT_LIMIT)
+      fail($sformatf("a long stall reached %0d samples in flight, not the limit of %0d", max_in_flight,
+                     IN_FLIGHT_LIMIT));
+    if (clean_pairs < 20)
+      fail($sformatf("only %0d pairs had no gap or stall for the latency check", clean_pairs));
+  endtask
+
+  task automatic det_reset_in_reset_checks();
+    int word;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    word = cs_zone[0] * 32 + 3;
+    id_check(OWNER_TEST);
+    expect_error(OWNER_TEST, 1'b0, ADDR_STATUS, 32'h0, 4'h0, 1'b0, "STATUS read in detector reset");
+    expect_error(OWNER_TEST, 1'b0, ADDR_SECTORS, 32'h0, 4'h0, 1'b0, "SECTORS read in detector reset");
+    expect_error(OWNER_TEST, 1'b0, ADDR_ERRORS, 32'h0, 4'h0, 1'b0, "ERRORS read in detector reset");
+    expect_error(OWNER_TEST, 1'b0, ADDR_LLR_SCALE, 32'h0, 4'h0, 1'b0, "LLR_SCALE read in detector reset");
+    expect_error(OWNER_TEST, 1'b0, ADDR_CONTROL, 32'h0, 4'h0, 1'b0, "CONTROL read in detector reset");
+    expect_error(OWNER_TEST, 1'b1, ADDR_LLR_SCALE, 32'h6, 4'hF, 1'b0, "LLR_SCALE write in detector reset");
+    expect_error(OWNER_TEST, 1'b1, ADDR_CONTROL, 32'h3, 4'hF, 1'b0, "CONTROL write in detector reset");
+    expect_error(OWNER_TEST, 1'b0, ADDR_TABLE + 15'(word * 8 + 4), 32'h0, 4'h0, 1'b0,
+                 "table read in detector reset");
+    apb_access(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8), 32'h1234_5678, 4'hF, value, error, waits);
+    if (error || waits != 0)
+      fail("low table half written in detector reset: not completed at once");
+    else
+      staging_shadow = 32'h1234_5678;
+    expect_error(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8 + 4), 32'h8765_4321, 4'hF, 1'b0,
+                 "high table half written in detector reset");
+    expect_error(OWNER_TEST, 1'b0, 15'h0100, 32'h0, 4'h0, 1'b1, "unmapped read in detector reset");
+    id_check(OWNER_TEST);
+  endtask
+
+  // results of an access forked off while the test goes on
+  bit fork_done;
+  bit fork_error;
+  logic [31:0] fork_rdata;
+
+  task automatic forked_read(input logic [14:0] address);
+    int waits;
+    fork_done = 1'b0;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, fork_rdata, fork_error, waits);
+    fork_done = 1'b1;
+  endtask
+
+  task automatic test_det_reset();
+    int tries;
+    int attempts;
+    bit moving;
+    int pairs_before;
+    int word;
+    load_case(case_name);
+    if (!case_leading_tables_only || case_first_sample < 0)
+      fail($sformatf("case %s must begin with table writes and then samples", case_name));
+    start_case();
+    @(negedge det_clk);
+    fork
+      drive_commands(0);
+    join_none
+    wait (samples_kept >= 100);
+
+    // reset just before an edge with both streams moving, while a STATUS read waits
+    apb_claim(OWNER_TEST);
+    attempts = 0;
+    forever begin
+      fork
+        forked_read(ADDR_STATUS);
+      join_none
+      wait (apb_psel === 1'b1);
+      tries = 0;
+      do begin
+        @(negedge det_clk);
+        #(det_period / 2.0 - 0.05);
+        moving = smp_valid && smp_ready && llr_valid;
+        tries++;
+      end while (!moving && tries < 6);
+      if (moving)
+        break;
+      wait (fork_done);
+      if (fork_error)
+        fail("a STATUS read answered with apb_pslverr");
+      attempts++;
+      if (attempts > 100) begin
+        fail("the streams never moved together before the detector reset");
+        break;
+      end
+    end
+    pairs_before = pairs_taken;
+    det_rst_n = 1'b0;
+    case_live = 1'b0;
+    #0.01;
+    if (smp_ready !== 1'b0 || llr_valid !== 1'b0)
+      fail("smp_ready or llr_valid did not fall at once with det_rst_n");
+    driver_abort = 1'b1;
+    wait (!driver_busy);
+    wait (fork_done);
+    if (!fork_error)
+      fail("a STATUS read met by det_rst_n completed without apb_pslverr");
+    $display("det_rst_n asserted after %0d pairs, all of them in order", pairs_before);
+    if (pairs_before < 10)
+      fail("too few pairs before the detector reset");
+
+    // detector domain in reset
+    repeat (4) @(posedge pclk);
+    det_reset_in_reset_checks();
+    repeat (3) @(posedge pclk);
+
+    // release, with the fresh case's first sample offered at once
+    word = cs_zone[0] * 32 + 3;
+    @(negedge det_clk);
+    det_rst_n = 1'b1;
+    driver_abort = 1'b0;
+    start_case();
+    fork
+      begin
+        repeat (6) @(posedge pclk);
+        apb_release(OWNER_TEST);
+      end
+    join_none
+    drive_commands(case_first_sample);
+    finish_case();
+    table_check(OWNER_TEST, word);
+
+    // reset values after a quiet reset
+    apb_claim(OWNER_TEST);
+    reg_write(OWNER_TEST, ADDR_LLR_SCALE, 32'h5);
+    reg_check(OWNER_TEST, ADDR_LLR_SCALE, 32'h5, "LLR_SCALE before the second reset");
+    reg_check(OWNER_TEST, ADDR_STATUS, expected_status(), "STATUS before the second reset");
+    @(negedge det_clk);
+    det_rst_n = 1'b0;
+    repeat (5) @(posedge pclk);
+    @(negedge det_clk);
+    det_rst_n = 1'b1;
+    repeat (5) @(posedge pclk);
+    reg_check(OWNER_TEST, ADDR_STATUS, 32'h0, "STATUS after det_rst_n");
+    reg_check(OWNER_TEST, ADDR_SECTORS, 32'h0, "SECTORS after det_rst_n");
+    reg_check(OWNER_TEST, ADDR_ERRORS, 32'h0, "ERRORS after det_rst_n");
+    reg_check(OWNER_TEST, ADDR_LLR_SCALE, 32'h2, "LLR_SCALE after det_rst_n");
+    reg_check(OWNER_TEST, ADDR_CONTROL, 32'h0, "CONTROL after det_rst_n");
+    table_check(OWNER_TEST, word);
+    table_check(OWNER_TEST, cs_zone[0] * 32 + 31);
+    apb_release(OWNER_TEST);
+  endtask
+
+  task automatic test_apb_reset();
+    int unused_zone;
+    int unused_word;
+    int known;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    load_case(case_name);
+    unused_zone = -1;
+    for (int zone = 63; zone >= 0; zone--)
+      if (!case_zone_used[zone]) begin
+        unused_zone = zone;
+        break;
+      end
+    unused_word = unused_zone * 32 + 5;
+    start_case();
+    @(negedge det_clk);
+    fork
+      drive_commands(0);
+    join_none
+    wait (samples_kept >= 40);
+    apb_claim(OWNER_TEST);
+    known = known_words[0];
+
+    // low half staged before the reset
+    apb_transfer(1'b1, ADDR_TABLE + 15'(unused_word * 8), 32'hA5A5_0F0F, 4'hF, rdata, error, waits);
+    if (error)
+      fail("low table half answered with apb_pslverr");
+
+    // presetn during a table read that waits on the crossing
+    @(posedge pclk);
+    #1;
+    apb_setup(1'b0, ADDR_TABLE + 15'(known * 8), 32'h0, 4'h0);
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    #1;
+    if (apb_seen_ready === 1'b1)
+      fail("a table read completed without crossing to det_clk");
+    #(APB_PERIOD - 2.0);
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready !== 1'b0)
+      fail("apb_pready did not fall at once with presetn");
+    apb_idle();
+    staging_shadow = 32'h0;
+    repeat (4) @(posedge pclk);
+
+    // first access after the release
+    #2;
+    presetn = 1'b1;
+    apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(posedge pclk);
+      #1;
+      waits++;
+    end while (apb_seen_ready !== 1'b1 && waits < 20);
+    if (waits > 3 || apb_seen_error !== 1'b0 || apb_seen_rdata !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after presetn: %0d wait states, pslverr %b, data %08h", waits - 1,
+                     apb_seen_error, apb_seen_rdata));
+    $display("ID read in the first cycle after presetn: %0d wait states", waits - 1);
+    apb_idle();
+
+    // presetn while a zero-wait access is about to complete
+    apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    #(APB_PERIOD - 2.0);
+    if (apb_pready !== 1'b1)
+      fail("an ID read showed no apb_pready in its access phase");
+    presetn = 1'b0;
+    #0.01;
+    if (apb_pready !== 1'b0)
+      fail("apb_pready did not fall at once with presetn");
+    apb_idle();
+    repeat (3) @(posedge pclk);
+    #2;
+    presetn = 1'b1;
+
+    // the crossing works again and the staging register was cleared
+    reg_check(OWNER_TEST, ADDR_LLR_SCALE, {29'h0, scale_shadow}, "LLR_SCALE after presetn");
+    table_check(OWNER_TEST, known);
+    apb_transfer(1'b1, ADDR_TABLE + 15'(unused_word * 8 + 4), 32'h3C3C_5A5A, 4'hF, rdata, error, waits);
+    if (error)
+      fail("high table half after presetn answered with apb_pslverr");
+    else
+      note_table_write(unused_word, {32'h3C3C_5A5A, staging_shadow});
+    table_check(OWNER_TEST, unused_word);
+    id_check(OWNER_TEST);
+    apb_release(OWNER_TEST);
+    if (pairs_taken == 0 || !driver_busy)
+      fail("presetn was not applied in mid-traffic");
+
+    wait (!driver_busy);
+    finish_case();
+  endtask
+
+  task automatic test_fab_reset();
+    load_case(case_name);
+    start_case();
+    @(negedge det_clk);
+    fork
+      drive_commands(0);
+    join_none
+    wait (samples_kept >= 30);
+
+    // beats in flight when the reset arrives
+    fab_manual = 1'b1;
+    repeat (3) begin
+      @(negedge fab_clk);
+      fbus_in_valid = 1'b1;
+      fbus_in_data = random_beat();
+    end
+    #(FAB_PERIOD / 2.0 - 0.05);
+    if (fbus_out_valid !== 1'b1)
+      fail("no fabric beat was in flight before fab_rst_n");
+    fab_rst_n = 1'b0;
+    #0.01;
+    if (fbus_out_valid !== 1'b0)
+      fail("fbus_out_valid did not fall at once with fab_rst_n");
+    repeat (4) begin
+      @(negedge fab_clk);
+      fbus_in_valid = 1'b1;
+      fbus_in_data = random_beat();
+    end
+
+    // the first beat after the release passes
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    fab_marker = random_beat();
+    fab_marker_seen = 1'b0;
+    fbus_in_valid = 1'b1;
+    fbus_in_data = fab_marker;
+    @(negedge fab_clk);
+    fab_manual = 1'b0;
+    repeat (4) @(negedge fab_clk);
+    if (!fab_marker_seen)
+      fail("the first fabric beat after fab_rst_n did not pass");
+    if (!driver_busy)
+      fail("fab_rst_n was not applied in mid-traffic");
+    wait (!driver_busy);
+    finish_case();
+  endtask
+
+  task automatic apb_error_cases();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int word;
+
+    // unmapped addresses
+    expect_error(OWNER_TEST, 1'b0, 15'h0018, 32'h0, 4'h0, 1'b1, "read of 0x0018");
+    expect_error(OWNER_TEST, 1'b1, 15'h001C, 32'h1, 4'hF, 1'b1, "write of 0x001C");
+    expect_error(OWNER_TEST, 1'b0, 15'h0100, 32'h0, 4'h0, 1'b1, "read of 0x0100");
+    expect_error(OWNER_TEST, 1'b1, 15'h2000, 32'h1, 4'hF, 1'b1, "write of 0x2000");
+    expect_error(OWNER_TEST, 1'b0, 15'h3FFC, 32'h0, 4'h0, 1'b1, "read of 0x3FFC");
+
+    // read-only registers
+    expect_error(OWNER_TEST, 1'b1, ADDR_ID, 32'h0, 4'hF, 1'b1, "write of ID");
+    expect_error(OWNER_TEST, 1'b1, ADDR_STATUS, 32'hFFFF_FFFF, 4'hF, 1'b0, "write of STATUS");
+    expect_error(OWNER_TEST, 1'b1, ADDR_SECTORS, 32'h0, 4'hF, 1'b0, "write of SECTORS");
+    expect_error(OWNER_TEST, 1'b1, ADDR_ERRORS, 32'h0, 4'hF, 1'b0, "write of ERRORS");
+    id_check(OWNER_TEST);
+
+    // partial strobes
+    expect_error(OWNER_TEST, 1'b1, ADDR_LLR_SCALE, 32'h7, 4'h1, 1'b0, "LLR_SCALE write with strobes 0001");
+    expect_error(OWNER_TEST, 1'b1, ADDR_LLR_SCALE, 32'h6, 4'h0, 1'b0, "LLR_SCALE write with strobes 0000");
+    expect_error(OWNER_TEST, 1'b1, ADDR_LLR_SCALE, 32'h5, 4'h7, 1'b0, "LLR_SCALE write with strobes 0111");
+    reg_check(OWNER_TEST, ADDR_LLR_SCALE, {29'h0, scale_shadow}, "LLR_SCALE after refused writes");
+    expect_error(OWNER_TEST, 1'b1, ADDR_CONTROL, 32'h3, 4'hE, 1'b0, "CONTROL write with strobes 1110");
+    expect_error(OWNER_TEST, 1'b1, ADDR_ID, 32'h0, 4'h3, 1'b1, "ID write with strobes 0011");
+
+    // table halves with partial strobes leave staging and word alone
+    word = 40 * 32 + 9;
+    table_write(OWNER_TEST, word, 64'h0123_4567_89AB_CDEF);
+    apb_access(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8), 32'h1111_1111, 4'hF, value, error, waits);
+    if (error || waits != 0)
+      fail("low table half: not completed at once");
+    staging_shadow = 32'h1111_1111;
+    expect_error(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8), 32'h2222_2222, 4'h1, 1'b0,
+                 "low table half with strobes 0001");
+    expect_error(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8 + 4), 32'h3333_3333, 4'h8, 1'b0,
+                 "high table half with strobes 1000");
+    table_check(OWNER_TEST, word);
+    apb_access(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8 + 4), 32'h4444_4444, 4'hF, value, error, waits);
+    if (error)
+      fail("high table half answered with apb_pslverr");
+    else
+      note_table_write(word, {32'h4444_4444, staging_shadow});
+    table_check(OWNER_TEST, word);
+  endtask
+
+  task automatic test_tables();
+    logic [63:0] value;
+    logic [31:0] sectors;
+    logic [31:0] errors;
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    int zones [6];
+    int word;
+    int sector;
+    apb_claim(OWNER_TEST);
+
+    // reset values and plain register behaviour
+    id_check(OWNER_TEST);
+    reg_check(OWNER_TEST, ADDR_STATUS, 32'h0, "STATUS after reset");
+    reg_check(OWNER_TEST, ADDR_SECTORS, 32'h0, "SECTORS after reset");
+    reg_check(OWNER_TEST, ADDR_ERRORS, 32'h0, "ERRORS after reset");
+    reg_check(OWNER_TEST, ADDR_LLR_SCALE, 32'h2, "LLR_SCALE after reset");
+    reg_check(OWNER_TEST, ADDR_CONTROL, 32'h0, "CONTROL read");
+    apb_error_cases();
+
+    // table write and read-back in several zones
+    zones = '{0, 1, 12, 33, 62, 63};
+    foreach (zones[z]) begin
+      for (int pattern = 0; pattern < 32; pattern += (z == 2 ? 1 : 5)) begin
+        word = zones[z] * 32 + pattern;
+        value = {$urandom, $urandom};
+        table_write(OWNER_TEST, word, value);
+      end
+    end
+    foreach (known_words[k])
+      table_check(OWNER_TEST, known_words[k]);
+
+    // the last low half written is the one committed
+    word = 7 * 32 + 31;
+    apb_access(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8), 32'hDEAD_0001, 4'hF, rdata, error, waits);
+    apb_access(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8), 32'hBEEF_0003, 4'hF, rdata, error, waits);
+    staging_shadow = 32'hBEEF_0003;
+    apb_access(OWNER_TEST, 1'b1, ADDR_TABLE + 15'(word * 8 + 4), 32'hFACE_0002, 4'hF, rdata, error, waits);
+    if (error)
+      fail("high table half answered with apb_pslverr");
+    note_table_write(word, {32'hFACE_0002, staging_shadow});
+    table_check(OWNER_TEST, word);
+    apb_release(OWNER_TEST);
+
+    // the case, with firmware actions on the loaded zone
+    load_case(case_name);
+    tables_sector_a = -1;
+    for (sector = 0; sector + 2 < case_sector_total; sector++)
+      if (cs_length[sector] >= 40 && cs_zone[sector + 1] == cs_zone[sector] && cs_length[sector + 1] >= WINDOW
+          && cs_zone[sector + 2] == cs_zone[sector] && cs_close[sector] == CLOSED_EOS
+          && cs_close[sector + 1] == CLOSED_EOS) begin
+        tables_sector_a = sector;
+        break;
+      end
+    tables_sector_b = -1;
+    for (sector = tables_sector_a + 2; sector >= 2 && sector + 1 < case_sector_total; sector++)
+      if (cs_length[sector] >= 40 && cs_zone[sector + 1] == cs_zone[sector] && cs_close[sector] == CLOSED_EOS) begin
+        tables_sector_b = sector;
+        break;
+      end
+    if (tables_sector_a < 0 || tables_sector_b < 0 || tables_sector_b + 5 > case_sector_total) begin
+      fail($sformatf("case %s lacks the sectors that the table test needs", case_name));
+      return;
+    end
+    hook_mid_write = cs_sos_cmd[tables_sector_a] + cs_length[tables_sector_a] / 2;
+    hook_status_after = cs_sos_cmd[tables_sector_a + 1] + 12;
+    hook_mid_reload = cs_sos_cmd[tables_sector_b] + cs_length[tables_sector_b] / 2;
+    hook_sweep_first = tables_sector_b + 2;
+    hook_sweep_offset = 2;
+    hook_count = 0;
+    run_loaded_case();
+    if (hook_count < 3 + case_sector_total - hook_sweep_first)
+      fail($sformatf("only %0d of the table actions ran", hook_count));
+    if (sec_gap[tables_sector_a + 1] != LOAD_GAP || sec_gap[tables_sector_a + 2] != 0
+        || sec_gap[tables_sector_b + 1] != LOAD_GAP)
+      fail($sformatf("sector starts after a rewrite, in the same zone, after RELOAD took %0d, %0d, %0d cycles",
+                     sec_gap[tables_sector_a + 1], sec_gap[tables_sector_a + 2], sec_gap[tables_sector_b + 1]));
+    $display("loads timed: %0d; loader busy %0s in STATUS", loads_measured, loader_busy_seen ? "seen" : "not seen");
+
+    // counters after the case
+    apb_claim(OWNER_TEST);
+    reg_read(OWNER_TEST, ADDR_SECTORS, sectors);
+    reg_read(OWNER_TEST, ADDR_ERRORS, errors);
+    expect_error(OWNER_TEST, 1'b1, ADDR_SECTORS, 32'h0, 4'hF, 1'b0, "write of SECTORS");
+    expect_error(OWNER_TEST, 1'b1, ADDR_ERRORS, 32'h0, 4'hF, 1'b0, "write of ERRORS");
+    expect_error(OWNER_TEST, 1'b1, ADDR_CONTROL, 32'h1, 4'h1, 1'b0, "CONTROL.CLEAR with strobes 0001");
+    reg_check(OWNER_TEST, ADDR_SECTORS, sectors, "SECTORS after refused writes");
+    reg_check(OWNER_TEST, ADDR_ERRORS, errors, "ERRORS after refused writes");
+    if (sectors == 0)
+      fail("the table case counted no sectors");
+    reg_write(OWNER_TEST, ADDR_CONTROL, 32'h1);
+    reg_check(OWNER_TEST, ADDR_SECTORS, 32'h0, "SECTORS after CONTROL.CLEAR");
+    reg_check(OWNER_TEST, ADDR_ERRORS, 32'h0, "ERRORS after CONTROL.CLEAR");
+    reg_check(OWNER_TEST, ADDR_CONTROL, 32'h0, "CONTROL read");
+    reg_check(OWNER_TEST, ADDR_STATUS, expected_status(), "STATUS after CONTROL.CLEAR");
+
+    // LLR_SCALE read-back
+    for (int scale = 0; scale < 8; scale++) begin
+      reg_write(OWNER_TEST, ADDR_LLR_SCALE, scale);
+      reg_check(OWNER_TEST, ADDR_LLR_SCALE, scale, "LLR_SCALE read-back");
+    end
+    apb_release(OWNER_TEST);
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #1;
+    forever begin
+      #1000;
+      if (watchdog_ns > 0.0 && $realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        $finish;
+      end
+    end
+  end
+
+  // MAIN
+  initial begin
+    error_count = 0;
+    first_error = "";
+    det_cycle = 0;
+    det_reset_edges = 0;
+    det_checks = 1'b0;
+    case_live = 1'b0;
+    smp_fired = 1'b0;
+    gap_total = 0;
+    last_stall_edge = -1;
+    last_valid_low_edge = 0;
+    prev_llr_valid = 1'b0;
+    prev_llr_ready = 1'b0;
+    prev_det_rst_n = 1'b0;
+    prev_pair = '0;
+    fab_reset_edges = 0;
+    fab_checks = 1'b0;
+    fab_manual = 1'b0;
+    fab_beats_out = 0;
+    {fab_v0, fab_v1, fab_v2, fab_r0, fab_r1, fab_r2, fab_r3} = '0;
+    fab_marker = '0;
+    fab_marker_seen = 1'b0;
+    apb_checks = 1'b0;
+    apb_reset_edges = 0;
+    apb_owner = 0;
+    apb_depth = 0;
+    staging_shadow = 32'h0;
+    loader_busy_seen = 1'b0;
+    for (int word = 0; word < 2048; word++)
+      table_known[word] = 1'b0;
+    driver_abort = 1'b0;
+    driver_busy = 1'b0;
+    sample_cmd = 0;
+    sink_stall_left = 0;
+    long_stall_left = 0;
+    long_stall_next = 0;
+    for (int stall = 0; stall < 2; stall++) begin
+      long_stall_at[stall] = -1;
+      long_stall_first[stall] = 0;
+      long_stall_last[stall] = -1;
+    end
+    fork_done = 1'b0;
+    fork_error = 1'b0;
+    quiet_first = -1;
+    quiet_last = -2;
+    hook_mid_write = -1;
+    hook_status_after = -1;
+    hook_mid_reload = -1;
+    hook_sweep_first = -1;
+    hook_count = 0;
+    background_on = 1'b0;
+    flush_detector();
+    reset_scoreboard();
+
+    det_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    source_idle();
+    apb_idle();
+
+    // run settings
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case_name = test_name;
+    src_gap_permille = 10;
+    src_gap_max = 4;
+    sink_stall_permille = 10;
+    sink_stall_max = 4;
+    background_wanted = 1'b1;
+    watchdog_ns = 200000.0;
+    case (test_name)
+      "workload": begin
+        src_gap_permille = 0;
+        sink_stall_permille = 0;
+      end
+      "stalls": begin
+        case_name = "stress";
+        src_gap_permille = 25;
+        src_gap_max = 12;
+        sink_stall_permille = 25;
+        sink_stall_max = 12;
+      end
+      "short", "framing", "fullscale", "scaling", "random": ;
+      "det_reset": begin
+        case_name = "short";
+        src_gap_permille = 0;
+        background_wanted = 1'b0;
+      end
+      "apb_reset":
+        case_name = "fullscale";
+      "fab_reset":
+        case_name = "stress";
+      "tables": begin
+        case_name = "scaling";
+        src_gap_permille = 0;
+        sink_stall_permille = 0;
+        background_wanted = 1'b0;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    trace_first = -1;
+    trace_last = -2;
+    void'($value$plusargs("trace_first=%d", trace_first));
+    void'($value$plusargs("trace_last=%d", trace_last));
+    $display("test %s, case %s, seed %0d, det_clk period %0.3f ns", test_name, case_name, seed, det_period);
+
+    // all domains reset together
+    #100;
+    @(negedge det_clk);
+    det_rst_n = 1'b1;
+    @(negedge fab_clk);
+    fab_rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    background_on = background_wanted;
+
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "det_reset": test_det_reset();
+      "apb_reset": test_apb_reset();
+      "fab_reset": test_fab_reset();
+      "tables": test_tables();
+      default: run_case(case_name);
+    endcase
+
+    background_on = 1'b0;
+    wait (apb_owner == 0);
+    repeat (4) @(posedge pclk);
+    if (fab_beats_out == 0)
+      fail("no fabric beat was checked");
+    $display("fabric beats checked: %0d, simulated %0.1f us", fab_beats_out, $realtime / 1000.0);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,46 @@
+read_db $::env(SOURCE_ODB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# macro_orientation: the first SRAM of a pair faces away from its channel
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst getOrient] eq "MY"} {
+        set x [[$inst getBBox] xMin]
+        set y [[$inst getBBox] yMin]
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# bus_order: bit 5 moves above bit 7, and its output twin stays
+set box [lindex [[lindex [[$block findBTerm {fbus_in_data[7]}] getBPins] 0] getBoxes] 0]
+set height [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu + 0.048}]
+place_pin -pin_name {fbus_in_data[5]} -layer M4 -location [list 0.15 $height] -pin_size {0.3 0.024} \
+    -force_to_die_boundary
+
+# pin_side: an LLR pin on the south edge
+set die [$block getDieArea]
+place_pin -pin_name llr_valid -layer M5 -location [list [expr {double([$die xMax]) / $dbu / 2 + 0.012}] 0.15] \
+    -pin_size {0.024 0.3} -force_to_die_boundary
+
+# scan_flops: one flop back to DFFHQN
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regsub {^SDFH(x[0-9]+_)} [[$inst getMaster] getName] {DFFHQN\1} plain]} continue
+    set nets {}
+    foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
+    lassign [$inst getLocation] x y
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [$db findMaster $plain] $name]
+    dict for {pin net} $nets { [$flop findITerm $pin] connect $net }
+    $flop setLocation $x $y
+    $flop setPlacementStatus PLACED
+    break
+}
+
+file mkdir [file dirname $::env(BROKEN_ODB)]
+write_db $::env(BROKEN_ODB)
