@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is det_clk setup at SS with 5% OCV and 35 ps uncertainty,
+with ideal clocks before the tree, from the flow's own reports. Cells are placed cells without taps, fill or decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Die (um)
+   * - `r01 <r01_place_8_sets.rst>`_
+     - 8 sets, working tree before c90b2cc
+     - placement
+     - 0 (worst +47.6)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 68,350
+     - 258.12 x 129.06
+   * - `r02 <r02_place_4_sets.rst>`_
+     - c90b2cc, 4 sets
+     - placement
+     - 0 (worst +65.4)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 64,489
+     - 252.72 x 126.36

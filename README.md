@@ -1,0 +1,66 @@
+# tdmr_sova
+
+`tdmr_sova` is the joint two-track soft-output Viterbi detector of a two-reader TDMR hard-disk read channel. Each
+850 MHz cycle it takes one 6-bit sample from each reader and returns a 6-bit LLR for the main and for the adjacent
+track: noise-predictive branch metrics for 32 joint patterns, an 8-state radix-4 add-compare-select array, and a
+register-exchange reliability unit with a 16-decision window on both tracks. Eight 256x64 SRAMs hold 64 zone tables,
+written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
+OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
+
+![placed layout, run r02](runs/r02_placed.png)
+
+**Status: not signed off.** The flow reaches global placement at 850 MHz with positive slack (ideal clocks). Scan
+stitching, the clock trees, routing, GDS and the full `signoff` run are the next work.
+
+## Targets and results
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | worst slack +65.4 ps after placement, ideal clocks | r02, c90b2cc |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | bench `workload`, c90b2cc |
+| Latency | at most 24 detector cycles | 24 | bench `workload`, c90b2cc |
+| Size | about 50,000 placed cells | 64,489 placed at `PREDICTOR_SETS = 4` | r02 |
+| Outline | 2:1 at 46% starting utilization | 252.72 x 126.36 um, 46.19% | r02 |
+| SLVT share | at most 32% of cells | 0% after placement | r02 |
+| Fabric and APB clocks | 533 MHz, 100 MHz | met after placement | r02 |
+| Scan | chains of at most 350 flops, one domain each | every flop a scan flop; chains not stitched | r02 |
+| Layers | signals M1 to M7, M8/M9 power | flow limited to M7; not routed | r02 |
+| Static IR drop | at most 3% per rail | not run | |
+| Layer RC correlation, stage margins | 5% mean and 10% per path; margin table | not run | |
+
+Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface (ports, registers, resets), design review table |
+| `rtl/` | SystemVerilog, one module per file, top `tdmr_sova` |
+| `model/` | bit-exact Python reference model and the case generator |
+| `tests/cases/` | generated test cases, and a generator of a broken floorplan for the floorplan check |
+| `tb/` | self-checking testbench and simulation models of the ICG cell and the SRAM |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `flow/` | platform set-up, ORFS configuration and hooks |
+| `scripts/` | floorplan and scan check, layout picture |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table and records |
+
+## Tools
+
+The machine must have OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with
+`read_slang`, Verilator, Python 3, GNU make, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from `signoff`
+counts as signed off. The flow derives its platform into `build/` at build time; nothing of the kit is copied here.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's tests, checks that the committed cases equal the generator's output, runs `signoff` on the lock,
+the design description, the testbench and its mutants, takes the flow through global placement with the floorplan
+and scan check (and that check's failing test), and runs `signoff --early` on the placed database.
+
+Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place` (each stage reruns only when the
+content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`. `NUM_CORES` (default
+8) sets the threads of every flow step.
