@@ -17,13 +17,19 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PLATFORM_HOME=$(BUILD)/platform NUM_CORES=$(NUM_CORES)
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# From the clock tree on, ORFS reads flow/backend.mk, which includes flow/config.mk.
+ORFS_BACKEND := $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/backend.mk
+
 # STAGE INPUTS
 SETUP_INPUTS := flow/setup_platform.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/config.mk \
 	$(wildcard constraints/*.sdc constraints/*.tcl)
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/size_die.tcl flow/floorplan.tcl \
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl
+FINAL_INPUTS := $(STAMPS)/route flow/backend.mk flow/final_report.tcl
 
 # A stage runs again when the content of its inputs, the stamps of the stages before it or its own
 # command changes; dates are never compared. $(1) stage, $(2) inputs, $(3) result, $(4) recipe.
@@ -70,8 +76,29 @@ place: floorplan
 		cp $(RESULTS)/3_place.odb $(SAVED)/placed.odb && \
 		cp $(RESULTS)/3_place.sdc $(SAVED)/placed.sdc)
 
-cts route final signoff:
-	@echo "$@: not part of the flow yet" && false
+cts: place
+	$(call staged,cts,$(CTS_INPUTS),$(SAVED)/cts.odb,\
+		$(ORFS_BACKEND) do-cts && \
+		cp $(RESULTS)/4_cts.odb $(SAVED)/cts.odb && \
+		cp $(RESULTS)/4_cts.sdc $(SAVED)/cts.sdc)
+
+# The globally routed database is kept as well: its congestion and timing are judged before detailed routing.
+route: cts
+	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
+		$(ORFS_BACKEND) do-5_1_grt && \
+		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
+		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \
+		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp $(RESULTS)/5_route.odb $(SAVED)/routed.odb && \
+		cp $(RESULTS)/5_route.sdc $(SAVED)/routed.sdc)
+
+final: route
+	$(call staged,final,$(FINAL_INPUTS),$(SAVED)/final.gds,\
+		$(ORFS_BACKEND) do-finish do-gds && \
+		cp $(RESULTS)/6_final.odb $(SAVED)/final.odb && \
+		cp $(RESULTS)/6_final.sdc $(SAVED)/final.sdc && \
+		cp $(RESULTS)/6_final.v $(SAVED)/final.v && \
+		cp $(RESULTS)/6_final.gds $(SAVED)/final.gds)
 
 # CHECKS
 # The floorplan check reads the routing layers from the flow's own settings.
@@ -88,9 +115,10 @@ check-floorplan-fails: place
 	@if PLACED_ODB=$(BUILD)/checks/broken.odb $(CHECK_FLOORPLAN) > $(BUILD)/checks/broken.log 2>&1; then \
 		echo "check_floorplan passed a broken database"; exit 1; \
 	fi
-	@for item in macro_orientation bus_order pin_side scan_flops; do \
+	@for item in macro_orientation bus_order pin_side scan_flops scan_chains; do \
 		grep -q "^FAIL $$item:" $(BUILD)/checks/broken.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
+	@grep -q "^FAIL scan_chains:.*first stage" $(BUILD)/checks/broken.log || { echo "check_floorplan missed the synchronizer order"; exit 1; }
 	@grep "^FAIL" $(BUILD)/checks/broken.log
 	@echo "check_floorplan failed the broken database, as it must"
 
@@ -120,5 +148,8 @@ bench:
 
 early: place
 	$(SIGNOFF) --early $(SAVED)/placed.odb --out $(BUILD)/signoff/early
+
+signoff: final
+	$(SIGNOFF) --out $(BUILD)/signoff/full
 
 ci: model-test vectors-check bench ci-flow early

@@ -362,14 +362,14 @@ of the same RTL (it keeps module boundaries, so its total is higher than the fla
      - 4 sets
    * - flat synthesis
      - 70,275
-     - SYNTH4
+     - 66,271
    * - after global placement and repair
      - 68,350
-     - PLACED4
+     - 64,489
 
 At 8 sets the unit-level synthesis of the filter bank gave 11,308 cells against 5,831 at 4 sets, and the other units
-do not change, so 4 sets was expected to place about 5,500 cells fewer. Both values lie above 50,000; 4 is the nearer,
-and it is the value built. The register exchange and the ACS came out larger than the plan's estimate: the ACS
+do not change, so 4 sets was expected to place about 5,500 cells fewer; the flat count fell by 4,000 and the placed
+count by 3,861 (runs r01 and r02). Both values lie above 50,000, 4 is the nearer, and it is the value built. The register exchange and the ACS came out larger than the plan's estimate: the ACS
 compares through a carry-save form to keep one carry chain in its loop, and the exchange selects over four
 predecessors for each of its 1,584 entry bits.
 

@@ -1,13 +1,11 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # CONSTRAINED LOGIC
-# Unclocked registers, unconstrained endpoints and loops stop the flow. Scan inputs (SI) stay open until the
-# chains are stitched, so they alone are let through.
+# Unclocked registers, unconstrained endpoints and loops stop the flow.
 sta::redirect_string_begin
 check_setup -verbose
 set findings [split [string trim [sta::redirect_string_end]] \n]
-set open_scan_inputs [llength [lsearch -all -glob $findings {*/SI}]]
-set findings [lsearch -all -inline -not -glob $findings {*/SI}]
 set findings [lsearch -all -inline -not -regexp $findings {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
-if {$open_scan_inputs} { puts "global_place: $open_scan_inputs scan inputs wait for stitching" }
 if {[llength $findings]} {
     puts [join $findings \n]
     error "global_place: check_setup found unconstrained logic"

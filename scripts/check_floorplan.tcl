@@ -364,8 +364,9 @@ proc input_count {inst} {
     return $count
 }
 
-# The scan inputs and scan outputs that a net reaches through buffers and inverters.
-proc scan_loads {net depth} {
+# The flop pins (SI or D) and scan outputs that a net reaches through buffers and inverters. Hold repair
+# can put several buffers into one link.
+proc flop_loads {net pin depth} {
     set found {}
     foreach bterm [$net getBTerms] {
         if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
@@ -373,12 +374,12 @@ proc scan_loads {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        if {[[$iterm getMTerm] getName] eq $pin && [is_flop [$inst getMaster]]} {
             lappend found [list flop $inst]
         } elseif {$depth > 0 && [input_count $inst] == 1} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found {*}[scan_loads [$output getNet] [expr {$depth - 1}]]
+                    lappend found {*}[flop_loads [$output getNet] $pin [expr {$depth - 1}]]
                 }
             }
         }
@@ -387,48 +388,70 @@ proc scan_loads {net depth} {
 }
 
 check scan_chains {
-    set stitched 0
-    foreach inst [$block getInsts] {
-        if {[is_flop [$inst getMaster]] && [set si [$inst findITerm SI]] ne "NULL" && [$si getNet] ne "NULL"} {
-            incr stitched
-        }
+    set expected [tcl::mathop::+ {*}[dict values $scan_chains]]
+    set bad {}
+    set ports [dict create scan_in 0 scan_out 0]
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(scan_in|scan_out)\[\d+\]$} [$bterm getName] -> kind]} { dict incr ports $kind }
     }
-    if {!$stitched} {
-        puts "SKIP scan_chains: no SI pin is connected yet, so chains are checked once they are stitched"
-    } else {
-        set expected [tcl::mathop::+ {*}[dict values $scan_chains]]
-        set bad {}
-        set on_chain 0
-        set chain 0
-        dict for {clock count} $scan_chains {
-            for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
-                set port [$block findBTerm "scan_in\[$chain\]"]
-                if {$port eq "NULL"} { lappend bad "no scan_in\[$chain\]"; continue }
-                set net [$port getNet]
-                set length 0
-                set domains {}
-                while {1} {
-                    set loads [scan_loads $net 4]
-                    if {[llength $loads] != 1} { lappend bad "chain $chain splits or ends open after $length flops"; break }
-                    lassign [lindex $loads 0] kind target
-                    if {$kind eq "port"} {
-                        if {$target ne "scan_out\[$chain\]"} { lappend bad "chain $chain ends on $target" }
-                        break
-                    }
-                    incr length
-                    dict set domains [source_port [[$target findITerm CLK] getNet]] 1
-                    set net [[$target findITerm QN] getNet]
-                    if {$length > 100000} { lappend bad "chain $chain loops"; break }
+    dict for {kind count} $ports {
+        if {$count != $expected} { lappend bad "$count $kind ports, $expected chains listed" }
+    }
+
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[is_flop [$inst getMaster]]} { incr flops }
+    }
+
+    # Trace each chain from its scan_in to its scan_out
+    set on_chain 0
+    set first_stages 0
+    set chain 0
+    dict for {clock count} $scan_chains {
+        for {set last [expr {$chain + $count}]} {$chain < $last} {incr chain} {
+            set port [$block findBTerm "scan_in\[$chain\]"]
+            if {$port eq "NULL" || [$port getNet] eq "NULL"} { lappend bad "scan_in\[$chain\] missing or open"; continue }
+            set net [$port getNet]
+            set sequence {}
+            set domains {}
+            while {1} {
+                set loads [flop_loads $net SI 16]
+                if {[llength $loads] != 1} {
+                    lappend bad "chain $chain splits or ends open after [llength $sequence] flops"
+                    break
                 }
-                incr on_chain $length
-                if {$length > $scan_chain_limit} { lappend bad "chain $chain has $length flops" }
-                if {[dict keys $domains] ne [list $clock]} { lappend bad "chain $chain on [dict keys $domains], not $clock" }
+                lassign [lindex $loads 0] kind target
+                if {$kind eq "port"} {
+                    if {$target ne "scan_out\[$chain\]"} { lappend bad "chain $chain ends on $target" }
+                    break
+                }
+                lappend sequence $target
+                dict set domains [source_port [[$target findITerm CLK] getNet]] 1
+                set net [[$target findITerm QN] getNet]
+                if {$net eq "NULL"} { lappend bad "chain $chain ends open at [$target getName]"; break }
+                if {[llength $sequence] > 100000} { lappend bad "chain $chain loops"; break }
+            }
+            incr on_chain [llength $sequence]
+            if {[llength $sequence] > $scan_chain_limit} { lappend bad "chain $chain has [llength $sequence] flops" }
+            if {[dict keys $domains] ne [list $clock]} { lappend bad "chain $chain on [dict keys $domains], not $clock" }
+
+            # A synchronizer's first stage shifts straight into the flop that it feeds.
+            foreach inst $sequence next [lrange $sequence 1 end] {
+                if {![string match *.first_stage* [$inst getName]]} continue
+                incr first_stages
+                set fed [lmap load [flop_loads [[$inst findITerm QN] getNet] D 2] { lindex $load 1 }]
+                if {$next eq ""} {
+                    lappend bad "chain $chain ends on the first stage [$inst getName]"
+                } elseif {$next ni $fed} {
+                    lappend bad "first stage [$inst getName] shifts into [$next getName], not the flop that it feeds"
+                }
             }
         }
-        if {$on_chain != $stitched} { lappend bad "$on_chain flops on chains, $stitched with SI connected" }
-        item scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
-            "$expected chains, $on_chain flops, at most $scan_chain_limit a chain, one domain each"}]
     }
+    if {!$first_stages} { lappend bad "no synchronizer first stage on any chain" }
+    if {$on_chain != $flops} { lappend bad "$on_chain of $flops flops on chains" }
+    item scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
+        "$expected chains, $on_chain flops, at most $scan_chain_limit a chain, one domain each, $first_stages synchronizers whole"}]
 }
 
 puts "check_floorplan: $failures failed"

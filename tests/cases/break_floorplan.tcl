@@ -42,5 +42,39 @@ foreach inst [$block getInsts] {
     break
 }
 
+# scan_chains: a synchronizer's two stages swap places on their chain, so the first stage no longer shifts
+# into the flop that it feeds
+proc next_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+        set outputs [lmap pin [[$iterm getInst] getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+        if {$depth > 0 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+            set found [next_scan_input [[lindex $outputs 0] getNet] [expr {$depth - 1}]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+
+set swapped 0
+foreach first [$block getInsts] {
+    if {![string match *.first_stage* [$first getName]]} continue
+    set second_input [next_scan_input [[$first findITerm QN] getNet] 16]
+    if {$second_input eq ""} continue
+    set second [$second_input getInst]
+    set third_input [next_scan_input [[$second findITerm QN] getNet] 16]
+    if {$third_input eq ""} continue
+    set before [[$first findITerm SI] getNet]
+    set after_first [$second_input getNet]
+    set after_second [$third_input getNet]
+    $second_input connect $before
+    [$first findITerm SI] connect $after_second
+    $third_input connect $after_first
+    set swapped 1
+    break
+}
+if {!$swapped} { error "break_floorplan: no synchronizer in the middle of a chain" }
+
 file mkdir [file dirname $::env(BROKEN_ODB)]
 write_db $::env(BROKEN_ODB)
