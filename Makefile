@@ -152,4 +152,25 @@ early: place
 signoff: final
 	$(SIGNOFF) --out $(BUILD)/signoff/full
 
-ci: model-test vectors-check bench ci-flow early
+ci: model-test vectors-check xcheck xcheck-fails bench ci-flow early
+
+# FOUR-STATE CHECK
+# Icarus, from X at power-up: no control output may be unknown once the resets have acted.
+XCHECK_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v
+define xcheck
+	@mkdir -p $(2)
+	iverilog -g2012 -o $(2)/xcheck.vvp -s xcheck_tb tb/xcheck_tb.sv $(1) $(XCHECK_MODELS)
+	vvp -n $(2)/xcheck.vvp | tee $(2)/xcheck.log
+endef
+
+.PHONY: xcheck xcheck-fails
+xcheck:
+	$(call xcheck,$(sort $(wildcard rtl/*.sv)),$(BUILD)/xcheck)
+	@grep -qx "1 passed, 0 failed" $(BUILD)/xcheck/xcheck.log
+
+# The same check on a copy of the RTL whose output valid bit has lost its reset must fail.
+xcheck-fails:
+	@rm -rf $(BUILD)/xcheck_bad && mkdir -p $(BUILD)/xcheck_bad && cp -r rtl $(BUILD)/xcheck_bad/
+	cd $(BUILD)/xcheck_bad && patch -s -p1 < $(ROOT)/tests/cases/xcheck_unreset_valid.patch
+	$(call xcheck,$(BUILD)/xcheck_bad/rtl/*.sv,$(BUILD)/xcheck_bad)
+	@grep -q "^FAIL after reset" $(BUILD)/xcheck_bad/xcheck.log && echo "xcheck failed the broken RTL, as it must"
