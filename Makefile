@@ -144,7 +144,7 @@ SIGNOFF := signoff run signoff/tdmr_sova.toml -j $(NUM_CORES)
 
 .PHONY: bench early ci
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 early: place
 	$(SIGNOFF) --early $(SAVED)/placed.odb --out $(BUILD)/signoff/early

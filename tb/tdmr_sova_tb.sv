@@ -326,6 +326,16 @@ module tdmr_sova_tb;
   int clean_latency_max;
   int latency_max;
 
+  // E0 occupancy and drain slots, for the expected smp_ready
+  int e0_entry_last;
+  int e0_exit_last;
+  int drain_last;
+  bit ready_armed;
+  int ready_release_edges;
+  int ready_edges;
+  int ready_stalls;
+  int drain_holds;
+
   // load gap measurement
   bit gm_active;
   int gm_start;
@@ -350,6 +360,9 @@ module tdmr_sova_tb;
     gm_active = 1'b0;
     loads_measured = 0;
     starts_measured = 0;
+    ready_edges = 0;
+    ready_stalls = 0;
+    drain_holds = 0;
   endfunction
 
   function automatic void flush_detector();
@@ -359,6 +372,39 @@ module tdmr_sova_tb;
     ld_dirty = 1'b0;
     scale_shadow = 3'd2;
     gm_active = 1'b0;
+    e0_entry_last = -1000;
+    e0_exit_last = -1000;
+    drain_last = -1000;
+    ready_armed = 1'b0;
+    ready_release_edges = 0;
+  endfunction
+
+  // A kept sample enters E0 when the one before it leaves, and leaves one edge later unless a zone
+  // load or a drain holds it. A drain gives one pair per edge, from the E7 of a sector-ending sample
+  // or the E6 of a cutting one, and never overlaps the drain before it. drain_last is the edge at which
+  // a sink that is always ready takes the last pair of the latest drain.
+  function automatic void e0_take(input int now, input bit load, input bit cut, input int cut_length,
+                                  input bit close, input int length);
+    int entry;
+    int leave;
+    int held;
+    entry = now > e0_exit_last ? now : e0_exit_last;
+    leave = entry + 1;
+    if (load)
+      leave = entry + 1 + LOAD_GAP;
+    held = leave;
+    if (cut && leave < drain_last - 5)
+      leave = drain_last - 5;
+    else if (!cut && close && leave < drain_last - 6)
+      leave = drain_last - 6;
+    if (leave > held)
+      drain_holds++;
+    if (cut)
+      drain_last = leave + 5 + (cut_length < WINDOW ? cut_length : WINDOW) + (close ? 1 : 0);
+    else if (close)
+      drain_last = leave + 6 + (length < WINDOW ? length : WINDOW);
+    e0_entry_last = entry;
+    e0_exit_last = leave;
   endfunction
 
   function automatic bit no_gap(input int first, input int last);
@@ -377,7 +423,11 @@ module tdmr_sova_tb;
 
   function automatic bit take_sample(input int now);
     bit kept;
+    bit cut;
+    int cut_length;
     int sector;
+    cut = smp_sos && sector_open;
+    cut_length = cut ? sec_length[sector_total - 1] : 0;
     if (smp_sos) begin
       if (sector_open) begin
         close_sector(sector_total - 1, CLOSED_CUT, now);
@@ -430,6 +480,7 @@ module tdmr_sova_tb;
       close_sector(sector, CLOSED_EOS, now);
       sec_eos_cmd[sector] = sample_cmd;
     end
+    e0_take(now, smp_sos && sec_load[sector], cut, cut_length, smp_eos, sec_length[sector]);
     return 1'b1;
   endfunction
 
@@ -529,6 +580,7 @@ module tdmr_sova_tb;
 
   always @(posedge det_clk) begin
     int now;
+    bit expect_ready;
     bit took;
     bit kept;
     bit popped;
@@ -550,6 +602,24 @@ module tdmr_sova_tb;
         fail("smp_ready or llr_valid is unknown");
       took = smp_valid && smp_ready;
       popped = llr_valid && llr_ready;
+
+      // smp_ready from E0 occupancy and the in-flight count after the previous edge
+      if (!ready_armed) begin
+        ready_release_edges++;
+        if (smp_ready === 1'b1)
+          ready_armed = 1'b1;
+        else if (ready_release_edges == 8)
+          fail("smp_ready stayed low after det_rst_n was released");
+      end else if (case_live) begin
+        expect_ready = e0_entry_last < now && samples_kept - pairs_taken < IN_FLIGHT_LIMIT;
+        ready_edges++;
+        if (!expect_ready && smp_valid)
+          ready_stalls++;
+        if (smp_ready !== expect_ready)
+          fail($sformatf("case %s: smp_ready is %b, expected %b (%0d samples in flight, last sample in E0 from edge %0d to %0d, drain slots until edge %0d)",
+                         case_name, smp_ready, expect_ready, samples_kept - pairs_taken, e0_entry_last,
+                         e0_exit_last, drain_last));
+      end
 
       // the pair stays until it is taken
       if (prev_det_rst_n && prev_llr_valid && !prev_llr_ready) begin
@@ -1056,6 +1126,8 @@ module tdmr_sova_tb;
     apb_release(OWNER_TEST);
     $display("case %s: %0d pairs checked, %0d with no gap or stall (latency at most %0d, %0d overall), at most %0d samples in flight, %0d sector starts timed",
              case_name, pairs_taken, clean_pairs, clean_latency_max, latency_max, max_in_flight, starts_measured);
+    $display("case %s: smp_ready checked at %0d edges, %0d stalls expected and seen, %0d samples held for a drain",
+             case_name, ready_edges, ready_stalls, drain_holds);
   endtask
 
   task automatic run_case(input string name);
