@@ -122,7 +122,7 @@ check-floorplan-fails: place
 	@grep "^FAIL" $(BUILD)/checks/broken.log
 	@echo "check_floorplan failed the broken database, as it must"
 
-ci-flow: place check-floorplan check-floorplan-fails
+ci-flow: place check-floorplan check-floorplan-fails check-vt check-vt-fails
 
 # MODEL AND VECTORS
 .PHONY: vectors vectors-check model-test
@@ -174,3 +174,17 @@ xcheck-fails:
 	cd $(BUILD)/xcheck_bad && patch -s -p1 < $(ROOT)/tests/cases/xcheck_unreset_valid.patch
 	$(call xcheck,$(BUILD)/xcheck_bad/rtl/*.sv,$(BUILD)/xcheck_bad)
 	@grep -q "^FAIL after reset" $(BUILD)/xcheck_bad/xcheck.log && echo "xcheck failed the broken RTL, as it must"
+
+# VT SHARE
+VT_ODB ?= $(SAVED)/placed.odb
+.PHONY: check-vt check-vt-fails
+check-vt: place
+	CHECK_ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+check-vt-fails: place
+	@mkdir -p $(BUILD)/checks
+	SOURCE_ODB=$(SAVED)/placed.odb BROKEN_ODB=$(BUILD)/checks/broken_vt.odb $(OPENROAD) tests/cases/break_vt.tcl
+	@if CHECK_ODB=$(BUILD)/checks/broken_vt.odb $(OPENROAD) scripts/check_vt.tcl; then \
+		echo "check_vt passed a database over the SLVT cap"; exit 1; \
+	fi
+	@echo "check_vt failed the broken database, as it must"
