@@ -203,6 +203,12 @@ def case_short(predictor_sets):
         case.idle(gaps[index % len(gaps)])
         inner = {length // 2: 3} if length >= 4 and index % 2 else None
         case.channel_sector(channels[zone], length, zone, gaps=inner)
+
+    # runs of short sectors in the loaded zone, rising lengths and then alternating ones
+    for lengths in ((1, 2, 2, 3, 5, 8, 13, 16), (1, 2, 1, 2, 1, 2, 2, 1, 1, 3, 1)):
+        case.idle(40)
+        for length in lengths:
+            case.channel_sector(channel_a, length, zone_a)
     return case
 
 

@@ -616,9 +616,9 @@ module tdmr_sova_tb;
         if (!expect_ready && smp_valid)
           ready_stalls++;
         if (smp_ready !== expect_ready)
-          fail($sformatf("case %s: smp_ready is %b, expected %b (%0d samples in flight, last sample in E0 from edge %0d to %0d, drain slots until edge %0d)",
-                         case_name, smp_ready, expect_ready, samples_kept - pairs_taken, e0_entry_last,
-                         e0_exit_last, drain_last));
+          fail({$sformatf("case %s: smp_ready is %b, expected %b ", case_name, smp_ready, expect_ready),
+                $sformatf("(%0d samples in flight, last sample in E0 from edge %0d to %0d, drain until edge %0d)",
+                          samples_kept - pairs_taken, e0_entry_last, e0_exit_last, drain_last)});
       end
 
       // the pair stays until it is taken
@@ -1464,6 +1464,35 @@ module tdmr_sova_tb;
     apb_release(OWNER_TEST);
   endtask
 
+  // An ID read whose setup phase is in the given pclk cycle after presetn was released, called between
+  // the release and the first edge after it. Only the first two cycles may add wait states, at most two.
+  task automatic id_read_after_presetn(input int cycle);
+    int waits;
+    int allowed;
+    repeat (cycle - 1) begin
+      @(posedge pclk);
+      #1;
+    end
+    apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      #1;
+      if (apb_seen_ready === 1'b1 || waits == 20)
+        break;
+      waits++;
+    end
+    allowed = cycle <= 2 ? 2 : 0;
+    if (waits > allowed || apb_seen_error !== 1'b0 || apb_seen_rdata !== ID_VALUE)
+      fail($sformatf("ID read from cycle %0d after presetn: %0d wait states (at most %0d), pslverr %b, data %08h",
+                     cycle, waits, allowed, apb_seen_error, apb_seen_rdata));
+    $display("ID read from cycle %0d after presetn: %0d wait states", cycle, waits);
+    apb_idle();
+  endtask
+
   task automatic test_apb_reset();
     int unused_zone;
     int unused_word;
@@ -1516,21 +1545,7 @@ module tdmr_sova_tb;
     // first access after the release
     #2;
     presetn = 1'b1;
-    apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
-    @(posedge pclk);
-    #1;
-    apb_penable = 1'b1;
-    waits = 0;
-    do begin
-      @(posedge pclk);
-      #1;
-      waits++;
-    end while (apb_seen_ready !== 1'b1 && waits < 20);
-    if (waits > 3 || apb_seen_error !== 1'b0 || apb_seen_rdata !== ID_VALUE)
-      fail($sformatf("ID read in the first cycle after presetn: %0d wait states, pslverr %b, data %08h", waits - 1,
-                     apb_seen_error, apb_seen_rdata));
-    $display("ID read in the first cycle after presetn: %0d wait states", waits - 1);
-    apb_idle();
+    id_read_after_presetn(1);
 
     // presetn while a zero-wait access is about to complete
     apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
@@ -1558,6 +1573,19 @@ module tdmr_sova_tb;
     else
       note_table_write(unused_word, {32'h3C3C_5A5A, staging_shadow});
     table_check(OWNER_TEST, unused_word);
+    id_check(OWNER_TEST);
+
+    // accesses that start in the second and the third cycle after a release
+    for (int cycle = 2; cycle <= 3; cycle++) begin
+      @(posedge pclk);
+      #2;
+      presetn = 1'b0;
+      repeat (3) @(posedge pclk);
+      #2;
+      presetn = 1'b1;
+      staging_shadow = 32'h0;
+      id_read_after_presetn(cycle);
+    end
     id_check(OWNER_TEST);
     apb_release(OWNER_TEST);
     if (pairs_taken == 0 || !driver_busy)
