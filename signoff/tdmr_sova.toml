@@ -1,9 +1,12 @@
 include = "signoff/tdmr_sova.limits.toml"
 design = "design.json"
 
+[vars]
+stage = "final"
+
 [files]
 synth = "build/tdmr_sova/synth.v"
-odb = "build/tdmr_sova/final.odb"
+odb = "build/tdmr_sova/$stage.odb"
 gds = "build/tdmr_sova/final.gds"
 
 # MODES
@@ -43,3 +46,14 @@ reason = "four-phase request and acknowledge of the APB to detector handshake"
 scheme = "qualified"
 from = ["u_apb.op_*", "u_apb.staging*", "u_regs.rdata_hold*"]
 reason = "address and data held stable while the request or acknowledge is high"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the block has no protection levels, and interface.rst lists apb_pprot as ignored"
