@@ -1,0 +1,28 @@
+# Settings from the clock tree to the GDS. The stages up to placement read flow/config.mk alone, so that a
+# change here reruns only the stages that it concerns.
+include $(dir $(DESIGN_CONFIG))config.mk
+
+# CLOCK TREE
+# The plan is in flow/clock_tree.tcl. Timing repair moves to the POST_CTS hook, which reads the SDC again
+# once the tree is built, and ORFS has unset SDC_FILE by then.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree_repair.tcl
+export FLOW_SDC := $(PROJECT_ROOT)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# No non-default rule on the trunks: with one, repair_timing after the tree can stop on ODB-0445
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none \
+	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+# TIMING REPAIR
+# The hold margin covers the gap between placement estimates and extracted sign-off parasitics.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+# Signals stay on M2 to M7 and clocks on M4 to M7, as the platform set-up limits them.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FINAL
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
+export SKIP_REPORT_METRICS = 1
