@@ -37,3 +37,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - not routed
      - 64,489
      - 252.72 x 126.36
+   * - `r03 <r03_first_route.rst>`_
+     - c90b2cc, 4 sets; flow of 43bc91a
+     - GDS
+     - +6.2 (signoff, SS, extracted)
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0 router markers
+     - 72,241
+     - 252.72 x 126.36

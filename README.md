@@ -7,25 +7,28 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![placed layout, run r02](runs/r02_placed.png)
+![routed layout, run r03](runs/r03_routed.png)
 
-**Status: not signed off.** The flow reaches global placement at 850 MHz with positive slack (ideal clocks). Scan
-stitching, the clock trees, routing, GDS and the full `signoff` run are the next work.
+**Status: not signed off.** The first run to GDS (r03) closes timing at every corner in both modes with extracted
+parasitics, and its router reports no marker. Its sign-off run shows the open items: slew on 14 pins and supply pins
+left off their nets by late cells, with the rest of the whole `signoff` run recorded in r03. RTL freeze is not
+declared yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | worst slack +65.4 ps after placement, ideal clocks | r02, c90b2cc |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | bench `workload`, c90b2cc |
-| Latency | at most 24 detector cycles | 24 | bench `workload`, c90b2cc |
-| Size | about 50,000 placed cells | 64,489 placed at `PREDICTOR_SETS = 4` | r02 |
-| Outline | 2:1 at 46% starting utilization | 252.72 x 126.36 um, 46.19% | r02 |
-| SLVT share | at most 32% of cells | 0% after placement | r02 |
-| Fabric and APB clocks | 533 MHz, 100 MHz | met after placement | r02 |
-| Scan | chains of at most 350 flops, one domain each | every flop a scan flop; chains not stitched | r02 |
-| Layers | signals M1 to M7, M8/M9 power | flow limited to M7; not routed | r02 |
-| Static IR drop | at most 3% per rail | not run | |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +6.2 ps setup at SS, +9.4 ps hold at FF, extracted | r03, signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | bench `workload` |
+| Latency | at most 24 detector cycles | 24 | bench `workload` |
+| Size | about 50,000 placed cells | 72,241 placed at `PREDICTOR_SETS = 4` (64,489 before the tree and hold repair) | r03 |
+| Outline | 2:1 at 46% starting utilization | 252.72 x 126.36 um, 46.19% | r02, r03 |
+| SLVT share | at most 32% of cells | 0.43% | r03, `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | +487 ps and +5.09 ns at SS | r03, signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains, 5,874 flops, synchronizers whole | r03, `scripts/check_floorplan.tcl` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r03 |
+| Slew, capacitance | Liberty limits | 14 pins over 320 ps at SS | r03, signoff `electrical` |
+| Static IR drop | at most 3% per rail | see r03 | |
 | Layer RC correlation, stage margins | 5% mean and 10% per path; margin table | not run | |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
