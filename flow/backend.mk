@@ -17,11 +17,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 # The hold margin covers the gap between placement estimates and extracted sign-off parasitics.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 20
+# Extracted slews ran up to 22% above the global-route estimates on wide repair nets, so repair_design
+# after global routing aims 30% under the Liberty limit.
+export SLEW_MARGIN = 30
 
 # ROUTING
 # Signals stay on M2 to M7 and clocks on M4 to M7, as the platform set-up limits them.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+# Repair swaps some cells to SLVT, and the filler placer stops (DPL-0050) without fillers of that implant.
+export FILL_CELLS = $(foreach flavour,L SL,$(addsuffix $(flavour),$(FILL_CELLS_T)))
 
 # FINAL
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl

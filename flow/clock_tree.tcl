@@ -5,9 +5,9 @@
 # corner.
 # - Every tree is built from BUFx12 buffers, with its wires estimated on M5 (the platform assumes 51 ohm/um).
 # - Each gated net gets a subtree of its own, balanced in levels against the ungated sinks.
-# - The SRAM clock pins are taken off det_clk here and hung on the nearest leaf of its register tree once
-#   the tree is built, because the builder would give them a macro tree of their own, clocked well ahead of
-#   the flops that they talk to.
+# - The SRAM clock pins are taken off det_clk here, because the builder would put them on the clock gates'
+#   macro tree, clocked well ahead of the flops that they talk to. Once the tree is built, each SRAM gets
+#   a BUFx12 of its own in its channel, fed from the nearest net of the register tree.
 # - Setup and hold repair follow in flow/clock_tree_repair.tcl, after the SDC is read again with the tree's
 #   latencies.
 set_wire_rc -clock -layer M5
