@@ -373,6 +373,13 @@ count by 3,861 (runs r01 and r02). Both values lie above 50,000, 4 is the nearer
 compares through a carry-save form to keep one carry chain in its loop, and the exchange selects over four
 predecessors for each of its 1,584 entry bits.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit c90b2cc with ``PREDICTOR_SETS = 4``. The frozen netlist gives an outline of
+252.72 x 126.36 um at 46% starting utilization (die area 31,933.70 um2, core 248.40 x 122.04 um). After freeze an RTL
+change needs a reason from a report, a review or a failing test.
+
 Clocks and resets
 -----------------
 

@@ -96,5 +96,7 @@ Two mutants of the control draw survive, and no legal input sequence can show th
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
 ``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset.
 
-Not yet run: gate-level simulation of the synthesized and final netlists, the scan shift simulation, and the
-equivalence, structure and crossing checks, which need the routed layout.
+On the first routed layout (run r03) the bench also passed on the synthesized and the final netlist from three
+random starts and from all ones (``gatesim``, 24 runs), the final netlist was proved equal to the synthesized one and
+to the RTL, and the crossing structure was accepted with the stitched chains. Not yet written: the scan shift
+simulation that flushes a pattern through every chain of the final netlist.

@@ -9,10 +9,14 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
 ![routed layout, run r03](runs/r03_routed.png)
 
-**Status: not signed off.** The first run to GDS (r03) closes timing at every corner in both modes with extracted
-parasitics, and its router reports no marker. Its sign-off run shows the open items: slew on 14 pins and supply pins
-left off their nets by late cells, with the rest of the whole `signoff` run recorded in r03. RTL freeze is not
-declared yet.
+**Status: not signed off.** The first run to GDS (r03) passes every `signoff` check but three: port skew and
+clock-pin slew on the trees (`clocks`), 14 data slews (`electrical`), and the run record, which a whole run with
+`--record` writes. Timing closes at every corner in both modes with extracted parasitics, DRC and LVS are clean, and
+static IR drop is 0.91%. The open items stand in `signoff/pending` with their figures.
+
+**RTL freeze.** The RTL is frozen as of commit c90b2cc, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
+46% starting utilization on the frozen netlist is 252.72 x 126.36 um (die_area_um2 31,933.70, core 248.40 x 122.04
+um). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -28,7 +32,10 @@ declared yet.
 | Scan | chains of at most 350 flops, one domain each | 18 chains, 5,874 flops, synchronizers whole | r03, `scripts/check_floorplan.tcl` |
 | Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r03 |
 | Slew, capacitance | Liberty limits | 14 pins over 320 ps at SS | r03, signoff `electrical` |
-| Static IR drop | at most 3% per rail | see r03 | |
+| Static IR drop | at most 3% per rail | 0.91% (estimate: typical-only SRAM view at 2.5 mW) | r03, signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 78.5 ps port skew at SS; 108.8 ps clock slew on 21 pins | r03, signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean | r03, signoff |
+| Power | | 53.2 mW at TT on the workload (SRAMs estimated) | r03, signoff |
 | Layer RC correlation, stage margins | 5% mean and 10% per path; margin table | not run | |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
