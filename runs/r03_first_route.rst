@@ -108,6 +108,8 @@ Failed::
   FAIL  electrical   slew/func/SS: 14 pins over; worst _068364_/C 0.3898 ns (at most 0.32)
   ERROR record       runs/signoff.csv has no row for tdmr_sova: run once with --record, and commit it
 
+A second whole run with ``--record`` gave the same verdicts and wrote ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 

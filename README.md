@@ -9,9 +9,9 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
 ![routed layout, run r03](runs/r03_routed.png)
 
-**Status: not signed off.** The first run to GDS (r03) passes every `signoff` check but three: port skew and
-clock-pin slew on the trees (`clocks`), 14 data slews (`electrical`), and the run record, which a whole run with
-`--record` writes. Timing closes at every corner in both modes with extracted parasitics, DRC and LVS are clean, and
+**Status: not signed off.** The first run to GDS (r03) passes every `signoff` check but two: port skew and
+clock-pin slew on the trees (`clocks`), and 14 data slews (`electrical`). Its figures are recorded in
+`runs/signoff.csv`. Timing closes at every corner in both modes with extracted parasitics, DRC and LVS are clean, and
 static IR drop is 0.91%. The open items stand in `signoff/pending` with their figures.
 
 **RTL freeze.** The RTL is frozen as of commit c90b2cc, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
