@@ -78,24 +78,23 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # RESETS
-# A raw reset is asynchronous to its domain. It reaches only the two-stage synchronizer and the port gate of
-# smp_ready, llr_valid, fbus_out_valid or apb_pready. The input delay only anchors the path to its clock; the
-# bound of one domain period (the output budget of a gated port counted in it) replaces the setup check, and
-# the synchronizer makes a hold check meaningless.
+# A raw reset is asynchronous to its domain and reaches only the first stage of its synchronizers. The input
+# delay only anchors the path to its clock, the bound of one domain period replaces the setup check, and the
+# synchronizer makes a hold check meaningless.
 set_input_delay {*}$det_outside 0 [get_ports det_rst_n]
-# det_rst_n: to its synchronizer and the smp_ready and llr_valid gates
+# det_rst_n: to the first stages on det_clk and pclk
 set_max_delay -ignore_clock_latency -from [get_ports det_rst_n] [dict get $period det_clk]
 # det_rst_n: asynchronous, no hold check
 set_false_path -hold -from [get_ports det_rst_n]
 
 set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
-# fab_rst_n: to its synchronizer and the fbus_out_valid gate
+# fab_rst_n: to the first synchronizer stage
 set_max_delay -ignore_clock_latency -from [get_ports fab_rst_n] [dict get $period fab_clk]
 # fab_rst_n: asynchronous, no hold check
 set_false_path -hold -from [get_ports fab_rst_n]
 
 set_input_delay {*}$apb_outside 0 [get_ports presetn]
-# presetn: to its synchronizer and the apb_pready gate
+# presetn: to the first synchronizer stage
 set_max_delay -ignore_clock_latency -from [get_ports presetn] [dict get $period pclk]
 # presetn: asynchronous, no hold check
 set_false_path -hold -from [get_ports presetn]

@@ -166,9 +166,9 @@ Sample stream
 -------------
 
 A pair is taken at an edge where ``smp_valid`` and ``smp_ready`` are high. The source may change ``smp_valid`` and
-the data at any time; the block looks only at taken pairs. ``smp_ready`` comes from a register, ANDed with
-``det_rst_n``. It is low while the block is in reset, while 32 taken samples have not yet left as LLR pairs, and for
-a few cycles at a zone load (5 cycles) or after a short sector (see below).
+the data at any time; the block looks only at taken pairs. ``smp_ready`` comes straight from a register. It is low while the block is in
+reset, while 32 taken samples of open sectors have not yet left as LLR pairs, and for a few cycles at a zone load (5
+cycles) or after a short sector (see below). Dropped samples never hold it low.
 
 Samples form sectors:
 
@@ -188,21 +188,22 @@ previous sector's last pair has been emitted.
 LLR stream
 ----------
 
-``llr_valid`` and the pair stay until a transfer. ``llr_valid`` is a register ANDed with ``det_rst_n``.
+``llr_valid`` and the pair stay until a transfer. ``llr_valid`` comes straight from a register.
 The latency from the edge that takes a sample to the edge that takes its pair is 24 cycles when neither stream has a
 gap or stall between them, and grows by the length of each gap or stall. Back-to-back sectors of one zone give one
 pair per cycle with no gap between sectors.
 
 ``llr_main`` is ``+rel`` for a 0 bit and ``-rel`` for a 1 bit, with ``rel`` from 0 to 31. The last two main-track
-pairs and the last adjacent-track pair of a sector have ``rel = 31``, since no competing path was compared for them.
+bits and the last adjacent-track bit of a sector take ``rel`` from the metric margin between the best final state and
+the best final state with that bit flipped.
 
 APB4 slave
 ----------
 
 Byte addresses on ``apb_paddr``, 32-bit registers. An access to a detector register or to the table crosses to
 ``det_clk`` and takes about six ``pclk`` cycles. Other accesses complete without wait states, except an access that
-starts in the first two cycles after ``presetn`` is released, which waits until the reset synchronizer has released
-the slave (at most two wait states). ``apb_pprot`` is ignored.
+starts in the first three cycles after ``presetn`` is released, which waits until the reset synchronizer has released
+the slave (at most three wait states). ``apb_pprot`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -307,18 +308,20 @@ cycles.
    * - Reset
      - Effect
    * - ``det_rst_n``
-     - ``smp_ready`` and ``llr_valid`` fall at once. Two ``det_clk`` edges later the detector is cleared: samples and
-       pairs in flight are lost, no sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. The
-       APB side answers detector and table accesses with ``apb_pslverr`` from at most three ``pclk`` edges after
-       assertion until at most three after release. SRAM contents and the fabric bus are untouched.
+     - ``smp_ready`` and ``llr_valid`` fall at the third ``det_clk`` edge after assertion, and transfers up to that
+       edge complete normally. One edge later the detector is cleared: samples and pairs in flight are lost, no
+       sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. ``smp_ready`` rises again at the
+       fourth edge after release. The APB side answers detector and table accesses with ``apb_pslverr`` from at most
+       three ``pclk`` edges after assertion until at most three after release. SRAM contents and the fabric bus are
+       untouched.
    * - ``presetn``
-     - ``apb_pready`` falls at once. Two ``pclk`` edges later the APB slave and the staging register are cleared and
-       an access in flight is dropped without a response. The detector keeps running; a write that had reached the
-       crossing may or may not take effect.
+     - ``apb_pready`` falls at the third ``pclk`` edge after assertion. One edge later the APB slave and the staging
+       register are cleared and an access in flight is dropped without a response. The detector keeps running; a
+       write that had reached the crossing may or may not take effect.
    * - ``fab_rst_n``
-     - ``fbus_out_valid`` falls at once and stays low until two ``fab_clk`` edges after release, so beats in the
-       stages and beats presented during the reset are dropped. The stage registers themselves are not reset, so the
-       beat presented at the first edge after release leaves normally.
+     - ``fbus_out_valid`` falls at the second ``fab_clk`` edge after assertion and stays low until the second edge
+       after release, so beats in the stages and beats presented during the reset are dropped. The stage registers
+       themselves are not reset, so the beat presented at the first edge after release leaves normally.
 
 After any reset ends, the first transfer on each port works normally: the first sample taken after ``det_rst_n``
 starts a sector if it carries ``smp_sos``, and the first APB access after ``presetn`` completes normally.

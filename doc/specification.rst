@@ -183,9 +183,17 @@ Sector framing
 Steps of a sector are numbered ``k = 0 .. N-1``. At step ``k >= 17`` the pair ``(m[k-17], a[k-17])`` is taken from
 ``main[15]`` and ``adj[16]`` of the best state after that step. At the sector's last step the remaining
 ``L = min(N, 17)`` pairs ``k = N-L .. N-1`` are taken from the best state ``b`` of that step: ``main[N-3-k]`` and
-``adj[N-2-k]`` where those exist, ``m[N-2] = b[1]``, ``m[N-1] = b[2]`` and ``a[N-1] = b[0]``, each of these three with
-reliability 31. So a sector of ``N`` samples gives exactly ``N`` LLR pairs, in order. ``llr_sos`` marks the pair of
-``k = 0`` and ``llr_eos`` that of ``k = N-1``.
+``adj[N-2-k]`` where those exist, ``m[N-2] = b[1]``, ``m[N-1] = b[2]`` and ``a[N-1] = b[0]``. So a sector of ``N``
+samples gives exactly ``N`` LLR pairs, in order. ``llr_sos`` marks the pair of ``k = 0`` and ``llr_eos`` that of
+``k = N-1``.
+
+The three bits taken from ``b`` itself have met no comparison in the window. Bit ``i`` of ``b`` gets the reliability
+
+    ``tail(i) = min((M(o_i) - M(b)) mod 8192 >> scale, 31)``
+
+where ``M`` are the state metrics after the last step and ``o_i`` is the best state, by the same rule, among the four
+states whose bit ``i`` differs from that of ``b``. A near tie between final states therefore gives a small LLR, as a
+comparison in the window would have.
 
 A sector is opened by a sample with ``smp_sos`` and closed by one with ``smp_eos``; one sample may carry both. A
 sample with ``smp_sos`` while a sector is open ends the open sector as if its last sample had carried ``smp_eos``
@@ -247,14 +255,21 @@ Flow control
 ~~~~~~~~~~~~
 
 * E0 has a second, skid register, so ``smp_ready`` is a register output and the stream runs at one sample per cycle.
+  A hold of E0 (zone load or drain spacing) is known only once the sample is in E0, and the sample taken at the next
+  edge then waits in the skid register while ``smp_ready`` falls. Without a hold the skid register is bypassed and
+  adds no latency.
 * E1 to E3 carry a valid bit and may hold bubbles. The ACS and REX step, and their clock gates open, only on a valid
   step.
-* ``smp_ready`` is high when fewer than 32 samples are in flight, counting accepted, not dropped samples less pairs
-  taken at ``llr_*``. The output FIFO has 32 entries behind the output register, so it never overflows and the drain
+* ``smp_ready`` is high when fewer than 32 samples are in flight, counting taken samples that are not dropped, less
+  pairs taken at ``llr_*``. The output FIFO has 32 entries behind the output register, so it never overflows and the drain
   never waits. The loop from acceptance to the pop is 24 cycles plus one for the registered ready, so 32 sustains the
   full rate.
-* ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed at the port with their domain's reset
-  input, so no transfer is taken at the edge that resets the domain.
+* Each reset input passes a two-flop synchronizer, so the domain's reset asserts and releases on its own clock edge.
+  Its output clears the registers behind ``smp_ready``, ``llr_valid`` and ``apb_pready``, and a third flop resets the
+  rest of the domain one edge later. The handshake outputs therefore change only on their clock, and no transfer is
+  taken at the edge that resets the logic behind them. ``fbus_out_valid`` is gated by the synchronizer's output.
+* Only samples taken into an open sector, the ``smp_sos`` sample included, count as in flight. A dropped sample never
+  changes the count, however many arrive in a row.
 
 Zone loading
 ~~~~~~~~~~~~
@@ -285,7 +300,7 @@ One module per file in ``rtl/``. All detector units run on ``det_clk``.
    * - Module
      - Contents
    * - ``tdmr_sova``
-     - top: ports, reset synchronizers, units, port gating by the raw reset inputs
+     - top: ports, reset synchronizers, units
    * - ``sova_input``
      - port register with skid, sector framing, drop and cut, in-flight count and ``smp_ready``, E0 sample register,
        filter history, E0 holds for loading and drains, status counters
@@ -318,7 +333,7 @@ One module per file in ``rtl/``. All detector units run on ``det_clk``.
    * - ``sova_sync``
      - two-flop synchronizer
    * - ``sova_reset_sync``
-     - two-flop reset synchronizer
+     - reset synchronizer, two flops for the port registers and a third for the domain
 
 Sizing
 ------

@@ -6,8 +6,9 @@ module sova_apb #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
   input  wire         scan_en,
-  input  wire         det_port_rst_n,
+  input  wire         det_rst_n,
   input  wire         psel,
   input  wire         penable,
   input  wire         pwrite,
@@ -53,9 +54,10 @@ module sova_apb #(
   );
 
   sova_reset_sync u_det_reset_sync (
-    .clk        (clk),
-    .port_rst_n (det_port_rst_n),
-    .rst_n      (det_rst_seen_n)
+    .clk         (clk),
+    .async_rst_n (det_rst_n),
+    .port_rst_n  (det_rst_seen_n),
+    .rst_n       ()
   );
 
   assign det_in_reset = ~det_rst_seen_n;
@@ -151,6 +153,10 @@ module sova_apb #(
           end
         end
       endcase
+    end
+
+    if (!port_rst_n) begin
+      pready <= 1'b0;
     end
   end
 

@@ -5,7 +5,6 @@ module sova_fabric_bus (
   input  wire          clk,
   input  wire          rst_n,
   input  wire          scan_en,
-  input  wire          port_rst_n,
   input  wire          fbus_in_valid,
   input  wire  [287:0] fbus_in_data,
   output logic         fbus_out_valid,
@@ -19,14 +18,14 @@ module sova_fabric_bus (
   logic         second_gclk;
 
   // STAGE VALID BITS
-  // The valid bits are not reset. The raw reset blocks the output at once, and the synchronized one blocks it
-  // until the beats taken in reset have left, so a beat presented at the first edge after the reset still leaves.
+  // The valid bits are not reset. The synchronized reset blocks the output until the beats taken in reset have
+  // left, so a beat presented at the first edge after the reset still leaves.
   always_ff @(posedge clk) begin
     first_valid <= fbus_in_valid;
     second_valid <= first_valid;
   end
 
-  assign fbus_out_valid = second_valid & rst_n & port_rst_n;
+  assign fbus_out_valid = second_valid & rst_n;
 
   // STAGE DATA
   sova_clock_gate u_gate_first (

@@ -56,7 +56,7 @@ module sova_input #(
   logic [2:0] sector_scale_q;
   sample_t    port_sample;
 
-  assign smp_ready = ready_q & port_rst_n;
+  assign smp_ready = ready_q;
   assign take = smp_valid & ready_q;
   assign keep = take & (smp_sos | sector_open);
   assign drop = take & ~smp_sos & ~sector_open;
@@ -142,7 +142,7 @@ module sova_input #(
     end else begin
       e0_valid <= ~e0_load | skid_valid_q | keep;
       skid_valid_q <= skid_next;
-      ready_q <= ~skid_next & ~flight_next[5];
+      ready_q <= ~skid_next & ~flight_next[5] & port_rst_n;
     end
   end
 

@@ -11,6 +11,7 @@ module sova_output (
   input  wire              drain_copy,
   input  wire [4:0]        drain_length,
   input  wire [2:0]        best_state,
+  input  wire [2:0][4:0]   best_tail_rel,
   input  wire [15:0]       best_main_bit,
   input  wire [15:0][4:0]  best_main_rel,
   input  wire [16:0]       best_adj_bit,
@@ -27,7 +28,6 @@ module sova_output (
   localparam int DEPTH = 32;
   localparam logic [4:0] WINDOW = 5'd17;
   localparam logic [4:0] LAST_SLOT = 5'd16;
-  localparam logic [4:0] FULL_RELIABILITY = 5'd31;
 
   function automatic logic [5:0] llr_of(input logic bit_value, input logic [4:0] reliability);
     return bit_value ? 6'd0 - {1'b0, reliability} : {1'b0, reliability};
@@ -43,6 +43,7 @@ module sova_output (
   logic       sector_emitted;
   logic       deferred_valid;
   logic [2:0] deferred_state;
+  logic [2:0][4:0] deferred_tail_rel;
   logic       drain_last;
   logic       drain_busy;
   logic       drain_start;
@@ -123,6 +124,7 @@ module sova_output (
 
   always_ff @(posedge gclk_deferred) begin
     deferred_state <= best_state;
+    deferred_tail_rel <= best_tail_rel;
   end
 
   // DRAIN BUFFER
@@ -131,6 +133,7 @@ module sova_output (
   logic [15:0]      drain_adj_bit;
   logic [15:0][4:0] drain_adj_rel;
   logic [2:0]       drain_state;
+  logic [2:0][4:0]  drain_tail_rel;
   logic             gclk_drain;
   logic             gclk_state;
 
@@ -157,11 +160,11 @@ module sova_output (
 
   always_ff @(posedge gclk_state) begin
     drain_state <= drain_resume ? deferred_state : best_state;
+    drain_tail_rel <= drain_resume ? deferred_tail_rel : best_tail_rel;
   end
 
   // DRAIN ORDER
-  // Slot t holds pair k = N - 17 + t of a sector of N steps. The best state's own bits close the sector
-  // and carry full reliability.
+  // Slot t holds pair k = N - 17 + t of a sector of N steps. The best state's own bits close the sector.
   logic [16:0]      slot_main_bit;
   logic [16:0][4:0] slot_main_rel;
   logic [16:0]      slot_adj_bit;
@@ -173,9 +176,9 @@ module sova_output (
   end
 
   assign slot_main_bit[15] = drain_state[1];
-  assign slot_main_rel[15] = FULL_RELIABILITY;
+  assign slot_main_rel[15] = drain_tail_rel[1];
   assign slot_main_bit[16] = drain_state[2];
-  assign slot_main_rel[16] = FULL_RELIABILITY;
+  assign slot_main_rel[16] = drain_tail_rel[2];
 
   for (genvar t = 0; t < 16; t++) begin : g_slot_adj
     assign slot_adj_bit[t] = drain_adj_bit[15-t];
@@ -183,7 +186,7 @@ module sova_output (
   end
 
   assign slot_adj_bit[16] = drain_state[0];
-  assign slot_adj_rel[16] = FULL_RELIABILITY;
+  assign slot_adj_rel[16] = drain_tail_rel[0];
 
   // PAIR SOURCE
   // A sector's own pairs start only after the previous drain has ended, so at most one source is active.
@@ -220,8 +223,6 @@ module sova_output (
   logic        fifo_take;
   logic        fifo_push;
 
-  // The raw reset gates only llr_valid at the port and reaches no flop. A pair counted as taken while the
-  // port already shows llr_valid low is cleared by the synchronized reset two edges later anyway.
   assign pop = out_valid & llr_ready;
   assign fifo_empty = fifo_count == 6'd0;
   assign out_free = ~out_valid | pop;
@@ -305,14 +306,14 @@ module sova_output (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= pair_valid | ~fifo_empty;
     end
   end
 
-  assign llr_valid = out_valid & port_rst_n;
+  assign llr_valid = out_valid;
   assign llr_main = out_main;
   assign llr_adj = out_adj;
   assign llr_sos = out_sos;

@@ -21,6 +21,7 @@ module sova_rex (
   output logic             drain_copy,
   output logic [4:0]       drain_length,
   output logic [2:0]       best_state,
+  output logic [2:0][4:0]  best_tail_rel,
   output logic [15:0]      best_main_bit,
   output logic [15:0][4:0] best_main_rel,
   output logic [16:0]      best_adj_bit,
@@ -176,8 +177,57 @@ module sova_rex (
     end
   end
 
+  // TAIL RELIABILITY
+  // The best state's own bits m[k], m[k-1] and a[k] have met no comparison yet. At a sector's last step each
+  // takes the metric margin between the best state and the best state that differs in that bit, scaled and
+  // clipped as delta is. All metrics lie within 2 * 1023 of each other, so the 13-bit difference is exact.
+  logic [2:0][4:0] next_tail_rel;
+
+  for (genvar i = 0; i < 3; i++) begin : g_tail
+    logic [7:0]  leads_zero;    // one-hot best state with bit i clear
+    logic [7:0]  leads_one;     // one-hot best state with bit i set
+    logic [12:0] metric_zero;
+    logic [12:0] metric_one;
+    logic [12:0] one_over_zero;
+    logic [12:0] zero_over_one;
+    logic [12:0] margin;
+    logic [12:0] scaled;
+
+    for (genvar a = 0; a < 8; a++) begin : g_lead
+      logic [7:0] same_bit;
+
+      for (genvar b = 0; b < 8; b++) begin : g_member
+        assign same_bit[b] = ((a >> i) & 1) == ((b >> i) & 1);
+      end
+
+      if (((a >> i) & 1) == 1) begin : g_one
+        assign leads_one[a] = &(beats[a] | ~same_bit);
+        assign leads_zero[a] = 1'b0;
+      end else begin : g_zero
+        assign leads_zero[a] = &(beats[a] | ~same_bit);
+        assign leads_one[a] = 1'b0;
+      end
+    end
+
+    always_comb begin
+      metric_zero = '0;
+      metric_one = '0;
+      for (int a = 0; a < 8; a++) begin
+        metric_zero = metric_zero | ({13{leads_zero[a]}} & e4_metric[a]);
+        metric_one = metric_one | ({13{leads_one[a]}} & e4_metric[a]);
+      end
+    end
+
+    assign one_over_zero = metric_one - metric_zero;
+    assign zero_over_one = metric_zero - metric_one;
+    assign margin = one_over_zero[12] ? zero_over_one : one_over_zero;
+    assign scaled = margin >> e4_scale;
+    assign next_tail_rel[i] = (|scaled[12:5]) ? FULL_RELIABILITY : scaled[4:0];
+  end
+
   always_ff @(posedge gclk_rows) begin
     best_state <= next_best_state;
+    best_tail_rel <= next_tail_rel;
   end
 
   // STEP COUNT

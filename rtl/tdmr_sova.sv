@@ -50,26 +50,33 @@ module tdmr_sova #(
   localparam int P = PREDICTOR_SETS;
 
   // RESET SYNCHRONIZERS
+  // Each reset asserts and releases on its own clock. The handshake registers at the ports clear one edge
+  // before the logic behind them, so no transfer is taken at the edge that resets that logic.
+  logic det_port_rst_n;
   logic det_rst_sync_n;
   logic fab_rst_sync_n;
+  logic apb_port_rst_n;
   logic apb_rst_sync_n;
 
   sova_reset_sync u_det_reset_sync (
-    .clk        (det_clk),
-    .port_rst_n (det_rst_n),
-    .rst_n      (det_rst_sync_n)
+    .clk         (det_clk),
+    .async_rst_n (det_rst_n),
+    .port_rst_n  (det_port_rst_n),
+    .rst_n       (det_rst_sync_n)
   );
 
   sova_reset_sync u_fab_reset_sync (
-    .clk        (fab_clk),
-    .port_rst_n (fab_rst_n),
-    .rst_n      (fab_rst_sync_n)
+    .clk         (fab_clk),
+    .async_rst_n (fab_rst_n),
+    .port_rst_n  (fab_rst_sync_n),
+    .rst_n       ()
   );
 
   sova_reset_sync u_apb_reset_sync (
-    .clk        (pclk),
-    .port_rst_n (presetn),
-    .rst_n      (apb_rst_sync_n)
+    .clk         (pclk),
+    .async_rst_n (presetn),
+    .port_rst_n  (apb_port_rst_n),
+    .rst_n       (apb_rst_sync_n)
   );
 
   // INPUT STAGE
@@ -98,7 +105,7 @@ module tdmr_sova #(
     .clk          (det_clk),
     .rst_n        (det_rst_sync_n),
     .scan_en      (scan_en),
-    .port_rst_n   (det_rst_n),
+    .port_rst_n   (det_port_rst_n),
     .smp_valid    (smp_valid),
     .smp_data0    (smp_data0),
     .smp_data1    (smp_data1),
@@ -230,6 +237,7 @@ module tdmr_sova #(
   logic                  drain_copy;
   logic [4:0]            drain_length;
   logic [2:0]            best_state;
+  logic [2:0][4:0]       best_tail_rel;
   logic [15:0]           best_main_bit;
   logic [15:0][4:0]      best_main_rel;
   logic [16:0]           best_adj_bit;
@@ -255,6 +263,7 @@ module tdmr_sova #(
     .drain_copy    (drain_copy),
     .drain_length  (drain_length),
     .best_state    (best_state),
+    .best_tail_rel (best_tail_rel),
     .best_main_bit (best_main_bit),
     .best_main_rel (best_main_rel),
     .best_adj_bit  (best_adj_bit),
@@ -266,12 +275,13 @@ module tdmr_sova #(
     .clk           (det_clk),
     .rst_n         (det_rst_sync_n),
     .scan_en       (scan_en),
-    .port_rst_n    (det_rst_n),
+    .port_rst_n    (det_port_rst_n),
     .e5_emit       (e5_emit),
     .e5_first      (e5_first),
     .drain_copy    (drain_copy),
     .drain_length  (drain_length),
     .best_state    (best_state),
+    .best_tail_rel (best_tail_rel),
     .best_main_bit (best_main_bit),
     .best_main_rel (best_main_rel),
     .best_adj_bit  (best_adj_bit),
@@ -396,15 +406,14 @@ module tdmr_sova #(
   );
 
   // APB SLAVE
-  logic apb_ready;
-
   sova_apb #(
     .PREDICTOR_SETS (PREDICTOR_SETS)
   ) u_apb (
     .clk            (pclk),
     .rst_n          (apb_rst_sync_n),
+    .port_rst_n     (apb_port_rst_n),
     .scan_en        (scan_en),
-    .det_port_rst_n (det_rst_n),
+    .det_rst_n      (det_rst_n),
     .psel           (apb_psel),
     .penable        (apb_penable),
     .pwrite         (apb_pwrite),
@@ -412,7 +421,7 @@ module tdmr_sova #(
     .pwdata         (apb_pwdata),
     .pstrb          (apb_pstrb),
     .prdata         (apb_prdata),
-    .pready         (apb_ready),
+    .pready         (apb_pready),
     .pslverr        (apb_pslverr),
     .req            (req),
     .op_write       (op_write),
@@ -423,14 +432,11 @@ module tdmr_sova #(
     .rdata_async    (rdata_hold)
   );
 
-  assign apb_pready = apb_ready & presetn;
-
   // FABRIC BUS
   sova_fabric_bus u_fabric_bus (
     .clk            (fab_clk),
     .rst_n          (fab_rst_sync_n),
     .scan_en        (scan_en),
-    .port_rst_n     (fab_rst_n),
     .fbus_in_valid  (fbus_in_valid),
     .fbus_in_data   (fbus_in_data),
     .fbus_out_valid (fbus_out_valid),
