@@ -468,6 +468,102 @@ def case_stress(predictor_sets):
     return case
 
 
+def case_lengths(predictor_sets):
+    case = Case("lengths")
+    zone_a = 44
+    zone_b = 45
+    channel_a = Channel(901)
+    channel_b = Channel(902, white=3.0, main_gain=(8.0, 5.0))
+    case.table_zone(zone_a, channel_a.zone_set(predictor_sets))
+    case.table_zone(zone_b, channel_b.zone_set(predictor_sets))
+    channels = {zone_a: channel_a, zone_b: channel_b}
+    rising = list(range(1, 18)) + [18, 33]
+    falling = rising[::-1]
+
+    def run(lengths, zones, cut_every=0):
+        for index, length in enumerate(lengths):
+            zone = zones[index % len(zones)]
+            close = not cut_every or index % cut_every != cut_every - 1
+            case.channel_sector(channels[zone], length, zone, close=close)
+
+    # one zone, every sector closed, then every third one cut
+    run(rising, [zone_a])
+    run(falling, [zone_a])
+    run(rising, [zone_a], cut_every=3)
+    run(falling, [zone_a], cut_every=3)
+
+    # two zones, a load at every start
+    run(rising, [zone_a, zone_b], cut_every=4)
+    run(falling, [zone_b, zone_a], cut_every=2)
+
+    # A short sector right after a long one, while the long tail drains. Some
+    # short ones are cut a few samples in, by a start that may also close.
+    for long, short in ((33, 1), (18, 2), (17, 1), (33, 3), (18, 16), (17, 5), (33, 2), (18, 1)):
+        case.channel_sector(channel_a, long, zone_a)
+        case.channel_sector(channel_a, short, zone_a, close=short > 2)
+    case.channel_sector(channel_a, 1, zone_a)
+    for long, short, zone in ((33, 2, zone_b), (17, 1, zone_a), (18, 3, zone_b), (33, 1, zone_a)):
+        case.channel_sector(channels[zone], long, zone, close=False)
+        case.channel_sector(channels[zone], short, zone, close=short == 1)
+    case.channel_sector(channel_b, 1, zone_b)
+
+    # long sectors at the end, so that the stall test can run this case
+    case.channel_sector(channel_a, 70, zone_a)
+    for length in range(1, 6):
+        case.channel_sector(channel_a, length, zone_a)
+    case.channel_sector(channel_b, 48, zone_b)
+    return case
+
+
+def case_drops(predictor_sets):
+    case = Case("drops")
+    zone_a = 50
+    zone_b = 51
+    channel_a = Channel(1001)
+    channel_b = Channel(1002, white=3.0)
+    case.table_zone(zone_a, channel_a.zone_set(predictor_sets))
+    case.table_zone(zone_b, channel_b.zone_set(predictor_sets))
+    generator = random.Random(1003)
+
+    # Dropped samples carry random data, zones and smp_eos, and never smp_sos
+    def drop_run(length):
+        for _ in range(length):
+            case.sample(generator.randint(-32, 31), generator.randint(-32, 31), eos=generator.random() < 0.2,
+                        zone=generator.randrange(64))
+
+    drop_run(40)
+    case.channel_sector(channel_a, 60, zone_a)
+    drop_run(100)
+    case.channel_sector(channel_a, 20, zone_a)
+    drop_run(1)
+    case.channel_sector(channel_a, 5, zone_a)
+    drop_run(40)
+    case.channel_sector(channel_b, 1, zone_b)
+    drop_run(1)
+    case.channel_sector(channel_b, 80, zone_b)
+    drop_run(33)
+    case.channel_sector(channel_b, 17, zone_b)
+    drop_run(1)
+    case.channel_sector(channel_a, 2, zone_a)
+    drop_run(100)
+    case.channel_sector(channel_a, 3, zone_a)
+
+    # drops among sectors of two zones, then a cut and a drop run with a gap in it
+    for length, zone, drops in ((18, zone_a, 1), (33, zone_a, 0), (4, zone_b, 40), (16, zone_b, 1),
+                                (1, zone_b, 0), (25, zone_a, 2)):
+        case.channel_sector(channel_a if zone == zone_a else channel_b, length, zone)
+        drop_run(drops)
+    case.channel_sector(channel_a, 12, zone_a, close=False)
+    case.channel_sector(channel_a, 9, zone_a)
+    drop_run(40)
+    case.idle(30)
+    drop_run(36)
+    case.channel_sector(channel_b, 64, zone_b)
+    drop_run(1)
+    case.channel_sector(channel_b, 50, zone_b)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "short": case_short,
@@ -476,6 +572,8 @@ CASES = {
     "scaling": case_scaling,
     "random": case_random,
     "stress": case_stress,
+    "lengths": case_lengths,
+    "drops": case_drops,
 }
 
 

@@ -69,6 +69,14 @@ def delta_value(runner, survivor, scale):
     return min(((runner - survivor) & METRIC_MASK) >> scale, REL_MAX)
 
 
+# The three newest bits of the best state have met no compare, so each takes
+# the gap to the best state that holds the other value of that bit.
+def tail_reliability(metrics, best, bit, scale):
+    others = [state for state in range(STATES) if (state ^ best) >> bit & 1]
+    other = others[best_index([metrics[state] for state in others])]
+    return delta_value(metrics[other], metrics[best], scale)
+
+
 def llr_value(bit, rel):
     return -rel if bit else rel
 
@@ -339,16 +347,17 @@ class SovaDetector:
         length = self.step
         best = self.best
         row = self.rows[best]
+        tail = [tail_reliability(self.metrics, best, bit, self.sector_scale) for bit in range(3)]
         pairs = []
         for k in range(length - min(length, WINDOW), length):
             main_index = length - 3 - k
             if main_index >= 0:
                 main = row.main[main_index]
             elif k == length - 2:
-                main = ((best >> 1) & 1, REL_MAX)
+                main = ((best >> 1) & 1, tail[1])
             else:
-                main = (best >> 2, REL_MAX)
+                main = (best >> 2, tail[2])
             adj_index = length - 2 - k
-            adj = row.adj[adj_index] if adj_index >= 0 else (best & 1, REL_MAX)
+            adj = row.adj[adj_index] if adj_index >= 0 else (best & 1, tail[0])
             pairs.append(Pair(main[0], main[1], adj[0], adj[1], int(k == 0), int(k == length - 1)))
         return pairs

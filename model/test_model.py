@@ -11,7 +11,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 from channel import Channel
 from sova_model import (PATTERNS, REL_MAX, Pair, Row, SovaDetector, ZoneSet, beats, best_index, branch_metric,
-                        delta_value, encode_pair, filter_output, llr_value, pack_word, signed, square)
+                        delta_value, encode_pair, filter_output, llr_value, pack_word, signed, square,
+                        tail_reliability)
 
 BER_LIMIT = 0.01
 
@@ -158,9 +159,81 @@ def test_one_sample_sector():
     words = [pack_word(40 if j == 18 else -40, -24 if j == 18 else 24, 0, 0, (0, 0), (0, 0)) for j in range(PATTERNS)]
     load_zone(detector, 7, words)
     pairs = detector.sample(10, -6, sos=True, eos=True, zone=7)
+
+    # both rivals of state 5 lie 544 above it, so both tails clip
     assert detector.best == 5
     assert pairs == [Pair(1, 31, 1, 31, 1, 1)]
     assert encode_pair(pairs[0]) == 0x3861
+
+
+# Branch metrics from the weights alone: levels, taps and samples are zero,
+# so every sq is 0. A main bit costs when it is 0 and an adjacent bit when it
+# is 1, at A, B, C for m[k], m[k-1], m[k-2] and D, E for a[k], a[k-1].
+TAIL_COSTS = (3, 40, 5, 50, 1)
+
+
+def tail_zone():
+    a, b, c, d, e = TAIL_COSTS
+    words = []
+    for j in range(PATTERNS):
+        cost = (a * (1 - (j >> 4 & 1)) + b * (1 - (j >> 3 & 1)) + c * (1 - (j >> 2 & 1))
+                + d * (j >> 1 & 1) + e * (j & 1))
+        words.append(pack_word(0, 0, cost, 0, (0, 0), (0, 0)))
+    return words
+
+
+def test_tail_reliability():
+    d, e = TAIL_COSTS[3:]
+
+    # One step from the restart values. States with m[k-1] = 0 come from
+    # state 0 and end at A * !m0 + B + C + D * a0, the others at
+    # 512 + A * !m0 + D * a0, so the metrics are 48 98 515 565 45 95 512 562.
+    # The best is state 4, the best state with m0 = 0 is state 0 (gap A = 3)
+    # and the best with a0 = 1 is state 5 (gap D = 50).
+    for scale, main_rel, adj_rel in ((0, 3, 31), (2, 0, 12)):
+        detector = SovaDetector()
+        detector.trace = []
+        load_zone(detector, 3, tail_zone())
+        detector.write_scale(scale)
+        pairs = detector.sample(0, 0, sos=True, eos=True, zone=3)
+        assert detector.trace[0]["metrics"] == [48, 98, 515, 565, 45, 95, 512, 562]
+        assert detector.best == 4
+        assert pairs == [Pair(1, main_rel, 0, adj_rel, 1, 1)]
+
+    # Two steps. Every state keeps q = 0 against runner q = 1, so delta is
+    # D + E and the metric is B + 2C + A * (2 - m0 - m1) + B * !m1 + D * a0.
+    # The best is state 6 at 50. Against it stand state 2 for m0 (gap A),
+    # state 4 for m1 (gap A + B = 43) and state 7 for a0 (gap D).
+    for scale, expected in ((0, [Pair(1, 31, 0, 31, 1, 0), Pair(1, 3, 0, 31, 0, 1)]),
+                            (1, [Pair(1, 21, 0, 25, 1, 0), Pair(1, 1, 0, 25, 0, 1)])):
+        detector = SovaDetector()
+        detector.trace = []
+        load_zone(detector, 3, tail_zone())
+        detector.write_scale(scale)
+        pairs = run_sector(detector, [0, 0], [0, 0], 3)
+        assert detector.trace[1]["metrics"] == [96, 146, 53, 103, 93, 143, 50, 100]
+        assert all(step[1:] == (0, 1, min((d + e) >> scale, REL_MAX)) for step in detector.trace[1]["acs"])
+        assert pairs == expected
+
+        # a cut drains with the metrics and scale of the sector it ends
+        cut = SovaDetector()
+        load_zone(cut, 3, tail_zone())
+        cut.write_scale(scale)
+        pairs = run_sector(cut, [0, 0], [0, 0], 3, close=False)
+        cut.write_scale(7 - scale)
+        assert pairs + cut.sample(0, 0, sos=True, eos=True, zone=3)[:2] == expected
+
+    # Across the wrap state 0 is best, and the rivals are state 4 for bit 2
+    # (gap 41), state 2 for bit 1 (gap 62) and state 1 for bit 0 (gap 30).
+    metrics = [8150, 8180, 20, 60, 8191, 10, 30, 100]
+    assert best_index(metrics) == 0
+    assert [tail_reliability(metrics, 0, bit, 0) for bit in range(3)] == [30, 31, 31]
+    assert [tail_reliability(metrics, 0, bit, 1) for bit in range(3)] == [15, 31, 20]
+
+    # every branch metric equal: the restart ties states 0, 1, 4 and 5 exactly
+    detector = SovaDetector()
+    load_zone(detector, 0, flat_zone(weight0=7))
+    assert detector.sample(0, 0, sos=True, eos=True, zone=0) == [Pair(0, 0, 0, 0, 1, 1)]
 
 
 def clean_levels(pattern):
@@ -337,8 +410,17 @@ def path_model(trace):
             if k >= 17:
                 sector_pairs[k - 17] = paths[best][k - 17]
             if k == length - 1:
+                final = [list(entry) for entry in paths[best]]
+
+                # newest bits against the best path that holds the other value
+                for t, field in ((length - 1, 0), (length - 2, 0), (length - 1, 2)):
+                    if t < 0:
+                        continue
+                    rivals = [state for state in range(8) if paths[state][t][field] != final[t][field]]
+                    rival = min(rivals, key=lambda state: (metrics[state], state))
+                    final[t][field + 1] = min((metrics[rival] - metrics[best]) >> entry["scale"], REL_MAX)
                 for t in range(max(0, length - 17), length):
-                    sector_pairs[t] = paths[best][t]
+                    sector_pairs[t] = tuple(final[t])
         for t, entry in enumerate(sector_pairs):
             pairs.append(Pair(*entry, int(t == 0), int(t == length - 1)))
     return pairs
@@ -346,7 +428,7 @@ def path_model(trace):
 
 def test_path_model_agrees():
     for build in (gen_cases.case_random, gen_cases.case_fullscale, gen_cases.case_framing, gen_cases.case_short,
-                  gen_cases.case_scaling, gen_cases.case_stress):
+                  gen_cases.case_scaling, gen_cases.case_stress, gen_cases.case_lengths, gen_cases.case_drops):
         pairs, detector = traced_run(build(8))
         assert pairs == path_model(detector.trace), build.__name__
 
