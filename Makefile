@@ -124,6 +124,11 @@ check-floorplan-fails: place
 
 ci-flow: place check-floorplan check-floorplan-fails check-vt check-vt-fails
 
+# The same check on the routed database: no signal wire on M8 or M9, bus stages whole after hold repair.
+.PHONY: check-floorplan-routed
+check-floorplan-routed: route
+	PLACED_ODB=$(SAVED)/routed.odb $(CHECK_FLOORPLAN)
+
 # MODEL AND VECTORS
 .PHONY: vectors vectors-check model-test
 vectors:
@@ -174,6 +179,28 @@ xcheck-fails:
 	cd $(BUILD)/xcheck_bad && patch -s -p1 < $(ROOT)/tests/cases/xcheck_unreset_valid.patch
 	$(call xcheck,$(BUILD)/xcheck_bad/rtl/*.sv,$(BUILD)/xcheck_bad)
 	@grep -q "^FAIL after reset" $(BUILD)/xcheck_bad/xcheck.log && echo "xcheck failed the broken RTL, as it must"
+
+# SCAN SHIFT
+# Icarus at zero delay on the final netlist: every chain must shift its stream out after exactly its length.
+SCAN_SHIFT := python3 scripts/scan_shift.py --platform $(FLOW_HOME)/platforms/asap7
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift: final
+	$(SCAN_SHIFT) --netlist $(SAVED)/final.v --work $(BUILD)/scan_shift
+
+# A copy with one APB flop's SE tied low and one fabric bus flop's SI tied high must fail on both chains.
+scan-shift-fails: final
+	@rm -rf $(BUILD)/scan_shift_bad && mkdir -p $(BUILD)/scan_shift_bad
+	tclsh tests/cases/break_scan_shift.tcl $(SAVED)/final.v $(BUILD)/scan_shift_bad/final.v
+	@$(SCAN_SHIFT) --netlist $(BUILD)/scan_shift_bad/final.v --work $(BUILD)/scan_shift_bad \
+		> $(BUILD)/scan_shift_bad/scan_shift.log 2>&1; status=$$?; \
+	grep "^FAIL" $(BUILD)/scan_shift_bad/scan_shift.log; \
+	if [ $$status -ne 1 ]; then echo "scan_shift did not fail the broken netlist (exit $$status)"; exit 1; fi
+	@grep -q "^FAIL chain .*(fab_clk): trace ends open" $(BUILD)/scan_shift_bad/scan_shift.log || \
+		{ echo "scan_shift missed the tied SI"; exit 1; }
+	@grep -q "^FAIL chain .*(pclk):.*expected after.*never appears" $(BUILD)/scan_shift_bad/scan_shift.log || \
+		{ echo "scan_shift missed the tied SE"; exit 1; }
+	@echo "scan_shift failed the broken netlist, as it must"
 
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb

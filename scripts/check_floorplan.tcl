@@ -146,21 +146,37 @@ check keepouts {
         "[llength $hard] hard and [llength $soft] soft blockages, halos clear"}]
 }
 
-proc bus_pins {net direction depth} {
+# Bus ports that a net reaches within depth logic levels. Buffers and inverters do not count as a level,
+# because hold repair puts several of them between a bus port and its register after the clock tree.
+# Results are kept by net, since the fanout cones of the registers overlap.
+set bus_reach [dict create]
+proc bus_pins {net direction depth {hops 0}} {
+    set key [list [$net getId] $direction $depth]
+    if {[dict exists $::bus_reach $key]} { return [dict get $::bus_reach $key] }
     set found {}
     foreach bterm [$net getBTerms] {
         if {[string match fbus_* [$bterm getName]]} { lappend found $bterm }
     }
-    if {$depth == 0} { return $found }
+    if {$hops > 32} { return $found }
     foreach iterm [$net getITerms] {
         if {$direction eq "in" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isSequential]} continue
+        set inputs 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { incr inputs }
+        }
+        set level [expr {$inputs == 1 ? $depth : $depth - 1}]
+        if {$level < 0} continue
         foreach next [$inst getITerms] {
             if {$direction eq "in" ? ![$next isInputSignal] : ![$next isOutputSignal]} continue
-            if {[$next getNet] ne "NULL"} { lappend found {*}[bus_pins [$next getNet] $direction [expr {$depth - 1}]] }
+            if {[$next getNet] ne "NULL"} {
+                lappend found {*}[bus_pins [$next getNet] $direction $level [expr {$hops + 1}]]
+            }
         }
     }
+    set found [lsort -unique $found]
+    dict set ::bus_reach $key $found
     return $found
 }
 
@@ -292,14 +308,19 @@ check routing_layers {
             if {$level > $top || $level < $bottom} { lappend bad "[$bterm getName] on [lindex $rect 4]" }
         }
     }
+    # A routed wire is read back with the wire decoder, which reports the layer at each path, junction and via.
+    set layer_opcodes [lmap opcode {PATH JUNCTION SHORT VWIRE VIA TECH_VIA} { set ::odb::dbWireDecoder_$opcode }]
+    set decoder [odb::dbWireDecoder]
     set wired 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         incr wired
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+            if {$opcode ni $layer_opcodes} continue
+            set layer [$decoder getLayer]
             if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} {
                 lappend bad "[$net getName] on [$layer getName]"
                 break
