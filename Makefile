@@ -21,7 +21,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 ORFS_BACKEND := $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/backend.mk
 
 # STAGE INPUTS
-SETUP_INPUTS := flow/setup_platform.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+SETUP_INPUTS := flow/setup_platform.tcl flow/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/config.mk \
 	$(wildcard constraints/*.sdc constraints/*.tcl)
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/size_die.tcl flow/floorplan.tcl \
@@ -154,8 +154,14 @@ bench:
 early: place
 	$(SIGNOFF) --early $(SAVED)/placed.odb --out $(BUILD)/signoff/early
 
+# The project's own checks run after signoff whatever its verdict, and the target fails when any of them does.
+OWN_CHECKS := check-floorplan-routed check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
+	stage-margins stage-margins-fails xcheck xcheck-fails
+
 signoff: final
-	$(SIGNOFF) --out $(BUILD)/signoff/full
+	@status=0; $(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 ci: model-test vectors-check xcheck xcheck-fails bench ci-flow early
 
@@ -202,11 +208,55 @@ scan-shift-fails: final
 		{ echo "scan_shift missed the tied SE"; exit 1; }
 	@echo "scan_shift failed the broken netlist, as it must"
 
+# FLOW CORRELATION
+# The layer table is committed, and layer-rc rewrites it from the routed database. Both checks below read the
+# final database, and the stage margins also read the report of the last 'make signoff', which must be of it.
+CHECK_RC_CORRELATION = env GLOBAL_ROUTED_ODB=$(SAVED)/global_routed.odb FINAL_ODB=$(SAVED)/final.odb \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/rc_correlation.tcl
+CHECK_STAGE_MARGINS = env SAVED_DIR=$(SAVED) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	SIGNOFF_REPORT=$(BUILD)/signoff/full/report.json tclsh scripts/stage_margins.tcl
+
+.PHONY: layer-rc rc-correlation rc-correlation-fails stage-margins stage-margins-fails
+layer-rc: route
+	ROUTED_ODB=$(SAVED)/routed.odb PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl \
+		$(OPENROAD) scripts/fit_layer_rc.tcl
+
+rc-correlation: final
+	LAYER_RC=flow/layer_rc.tcl OUT_DIR=$(BUILD)/rc_correlation $(CHECK_RC_CORRELATION)
+
+# Every layer's R and C at 1.5 times the fit must fail on the path errors, not on a missing input.
+rc-correlation-fails: final
+	@mkdir -p $(BUILD)/checks
+	@if LAYER_RC=tests/cases/layer_rc_scaled.tcl OUT_DIR=$(BUILD)/checks/rc_scaled $(CHECK_RC_CORRELATION) \
+		> $(BUILD)/checks/rc_scaled.log 2>&1; then \
+		echo "rc_correlation passed a layer table scaled by 1.5"; exit 1; \
+	fi
+	@grep "^FAIL layer_rc_correlation: [0-9]* paths" $(BUILD)/checks/rc_scaled.log || \
+		{ cat $(BUILD)/checks/rc_scaled.log; exit 1; }
+	@echo "rc_correlation failed the scaled layer table, as it must"
+
+stage-margins: final
+	STAGE_MARGINS=flow/stage_margins.tcl OUT_DIR=$(BUILD)/stage_margins $(CHECK_STAGE_MARGINS)
+
+# With no margin, the placement stage must read above the sign-off slack.
+stage-margins-fails: final
+	@mkdir -p $(BUILD)/checks
+	@if STAGE_MARGINS=tests/cases/stage_margins_zero.tcl OUT_DIR=$(BUILD)/checks/margins_zero $(CHECK_STAGE_MARGINS) \
+		> $(BUILD)/checks/margins_zero.log 2>&1; then \
+		echo "stage_margins passed a table without margins"; exit 1; \
+	fi
+	@grep -q "^placed .* FAIL$$" $(BUILD)/checks/margins_zero.log || { cat $(BUILD)/checks/margins_zero.log; exit 1; }
+	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_zero.log
+	@echo "stage_margins failed the table without margins, as it must"
+
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb
-.PHONY: check-vt check-vt-fails
+.PHONY: check-vt check-vt-final check-vt-fails
 check-vt: place
 	CHECK_ODB=$(VT_ODB) $(OPENROAD) scripts/check_vt.tcl
+
+check-vt-final: final
+	CHECK_ODB=$(SAVED)/final.odb $(OPENROAD) scripts/check_vt.tcl
 
 check-vt-fails: place
 	@mkdir -p $(BUILD)/checks

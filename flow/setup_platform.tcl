@@ -49,9 +49,22 @@ foreach pattern [list $kit/lef/asap7sc7p5t_28_${repair_vt}_1x_*.lef $kit/gds/asa
 file delete -force $out
 file mkdir $out
 foreach entry [glob -directory $kit -tails *] {
-    if {$entry eq "config.mk"} continue
+    if {$entry in {config.mk setRC.tcl}} continue
     file link -symbolic $out/$entry $kit/$entry
 }
+
+# LAYER RC
+# Every stage reads setRC.tcl: the kit's values first, then the table fitted to OpenRCX extraction of this block.
+set layer_rc [file join [file dirname [file normalize [info script]]] layer_rc.tcl]
+if {![file exists $layer_rc]} {
+    puts stderr "setup_platform: no layer table at $layer_rc"
+    exit 1
+}
+set handle [open $out/setRC.tcl w]
+puts $handle "# Derived from $kit by flow/setup_platform.tcl; rerun it rather than editing this file."
+puts $handle "source $kit/setRC.tcl"
+puts $handle "source $layer_rc"
+close $handle
 
 # PLATFORM SETTINGS
 set handle [open $out/config.mk w]
