@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=short",
-      "+test=framing",
-      "+test=fullscale",
-      "+test=scaling",
+      "+test=short,framing,drops",
+      "+test=fullscale,scaling",
       "+test=random",
-      "+test=det_reset",
-      "+test=apb_reset",
-      "+test=fab_reset",
+      "+test=det_reset,reset_live",
+      "+test=apb_reset,fab_reset",
       "+test=tables",
-      "+test=stalls +seed=2 +case=random"
+      "+test=stalls +seed=2 +case=random",
+      "+test=reset_edges",
+      "+test=zone_gapless",
+      "+test=gapless +case=lengths"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it: metric ranges, window and
 latency counts, sector framing, per-sector overhead, resets at port edges, scan, and the floorplan's track budget.
 Each row gives the failing case, its fix as now specified, and the test or run that covers it. Tests are runs of
-``tb/tdmr_sova_tb.sv`` (``+test=NAME``); runs are records in ``runs/``.
+``tb/tdmr_sova_tb.sv`` (``+test=NAME``); runs are records in ``runs/``. The last five rows come from a second
+reading of the plan after the first RTL freeze. Three of those cases were already handled by the built design and
+now have a directed test; two were faults and were fixed.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +100,33 @@ Each row gives the failing case, its fix as now specified, and the test or run t
      - Specified as such (the products use the set loaded when the sample enters E0); the history is not zero only
        after a cut, so normal sectors are unaffected.
      - ``framing``
+   * - A detector reset in mid-sector, with the source still sending the rest of the sector: every leftover sample
+       is dropped, and if dropped samples counted as in flight, ``smp_ready`` would stay low after 32 of them and
+       the next ``smp_sos`` would never be taken.
+     - serious
+     - Only samples taken into an open sector count as in flight (so built from the first RTL); the rule is now
+       stated in the flow-control section.
+     - ``reset_live``; cases ``drops`` (runs of 33 to 100 dropped samples) and ``lengths``
+   * - A sector shorter than the window right after another: its tail would overwrite the earlier tail while that
+       one still drains, losing pairs and their in-flight credits.
+     - serious
+     - The sector-ending sample waits in E0 until the earlier drain will have finished (drain spacing, so built
+       from the first RTL).
+     - ``gapless +case=lengths`` (every length 1 to 17 between two others, no gap), ``short``
+   * - The best final state's own bits (``m[N-1]``, ``m[N-2]``, ``a[N-1]``) are never compared inside the window,
+       and left every sector with reliability 31 even when another final state was nearly as good.
+     - serious
+     - Each takes the scaled, clipped metric margin to the best state with that bit flipped, computed at the
+       sector's last step (RTL changed after the first freeze, commit edf66ba).
+     - model known-answer test of the tail; every case's expected values
+   * - Raw asynchronous resets gated ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` at the
+       ports, so a reset edge inside the partner's setup window could corrupt a live source or master.
+     - serious
+     - Resets assert and release through their synchronizers. The port handshake registers clear one edge before
+       the logic behind them, and the raw gates are gone (commit edf66ba).
+     - ``reset_edges`` (every handshake output changes only at its own clock edge, edge counts of each reset)
+   * - A zone load holds the ``smp_sos`` sample in E0, but the hold is known only after that sample entered, so
+       the sample taken at the next edge needs a place to wait.
+     - serious
+     - The E0 skid register takes it, and ``smp_ready`` falls from the skid occupancy (so built from the first RTL).
+     - ``zone_gapless`` (a sample offered at every edge across zone loads and drain holds)

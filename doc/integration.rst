@@ -13,7 +13,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 252.72 x 126.36 um (run r02), fixed at RTL freeze
+     - 249.48 x 124.74 um (run r04), fixed at RTL freeze
    * - supplies
      - ``VDD`` and ``VSS``, straps on M9 at a 21.6 um pitch; M8 and M9 carry power only
    * - signal layers

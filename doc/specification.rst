@@ -391,9 +391,12 @@ predecessors for each of its 1,584 entry bits.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit c90b2cc with ``PREDICTOR_SETS = 4``. The frozen netlist gives an outline of
-252.72 x 126.36 um at 46% starting utilization (die area 31,933.70 um2, core 248.40 x 122.04 um). After freeze an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit c90b2cc with ``PREDICTOR_SETS = 4``, which gave an outline of 252.72 x 126.36 um.
+A later review of the plan found two faults in the frozen RTL (the reliability of a sector's last three bits, and
+reset inputs that reached the port handshakes unsynchronized; see ``design_review.rst``), and both were fixed at commit
+edf66ba. The RTL is frozen again as of that commit. Its netlist gives an outline of 249.48 x 124.74 um at 46% starting
+utilization (die area 31,120.14 um2, core 245.16 x 120.42 um). After freeze an RTL change needs a reason from a report,
+a review or a failing test.
 
 Clocks and resets
 -----------------

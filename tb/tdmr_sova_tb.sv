@@ -188,18 +188,28 @@ module tdmr_sova_tb;
   int cs_zone [0:SECTOR_DEPTH-1];
   int cs_close [0:SECTOR_DEPTH-1];
   int cs_first_ordinal [0:SECTOR_DEPTH-1];
+  int cs_scale [0:SECTOR_DEPTH-1];
+  bit cs_clean_start [0:SECTOR_DEPTH-1];
+  int cs_table_cmd [0:SECTOR_DEPTH-1];
   bit case_zone_used [0:63];
+  int case_zone_written [0:63];
 
   function automatic void scan_case();
     bit open;
+    bit clean;
     int ordinal;
     int sector;
+    int scale;
     logic [95:0] command;
     case_first_sample = -1;
     case_leading_tables_only = 1'b1;
     case_sector_total = 0;
-    for (int zone = 0; zone < 64; zone++)
+    for (int zone = 0; zone < 64; zone++) begin
       case_zone_used[zone] = 1'b0;
+      case_zone_written[zone] = -1;
+    end
+    clean = 1'b1;
+    scale = 2;
     open = 1'b0;
     ordinal = 0;
     sector = -1;
@@ -212,8 +222,12 @@ module tdmr_sova_tb;
                        command[95:92]));
         break;
       end
-      if (command[95:92] == OP_TABLE)
+      if (command[95:92] == OP_TABLE) begin
         case_zone_used[command[74:69]] = 1'b1;
+        case_zone_written[command[74:69]] = index;
+      end
+      if (command[95:92] == OP_SCALE)
+        scale = int'(command[2:0]);
       if (command[95:92] != OP_SAMPLE) begin
         if (case_first_sample < 0 && command[95:92] != OP_TABLE)
           case_leading_tables_only = 1'b0;
@@ -234,11 +248,15 @@ module tdmr_sova_tb;
         cs_zone[sector] = int'(command[17:12]);
         cs_close[sector] = OPEN;
         cs_first_ordinal[sector] = ordinal;
+        cs_scale[sector] = scale;
+        cs_clean_start[sector] = clean && !open;
+        cs_table_cmd[sector] = case_zone_written[command[17:12]];
         open = 1'b1;
       end
       if (open) begin
         cs_length[sector]++;
         ordinal++;
+        clean = command[18];
         if (command[18]) begin
           cs_close[sector] = CLOSED_EOS;
           cs_eos_cmd[sector] = index;
@@ -279,7 +297,18 @@ module tdmr_sova_tb;
   int det_reset_edges;
   bit det_checks;
   bit case_live;
+  bit live_through_reset;
   bit smp_fired;
+
+  // det_rst_n as sampled at the last four edges, newest in bit 0
+  logic [3:0] det_reset_seen;
+  int det_clears;
+  int last_clear_edge;
+  int window_pairs;
+  int drops_seen;
+  int skid_takes;
+  int source_gaps;
+  bit expect_valid_next;
 
   // samples and pairs of the running case
   int samples_kept;
@@ -318,7 +347,6 @@ module tdmr_sova_tb;
   // output hold
   bit prev_llr_valid;
   bit prev_llr_ready;
-  bit prev_det_rst_n;
   logic [13:0] prev_pair;
 
   // latency
@@ -330,8 +358,6 @@ module tdmr_sova_tb;
   int e0_entry_last;
   int e0_exit_last;
   int drain_last;
-  bit ready_armed;
-  int ready_release_edges;
   int ready_edges;
   int ready_stalls;
   int drain_holds;
@@ -363,6 +389,9 @@ module tdmr_sova_tb;
     ready_edges = 0;
     ready_stalls = 0;
     drain_holds = 0;
+    drops_seen = 0;
+    skid_takes = 0;
+    source_gaps = 0;
   endfunction
 
   function automatic void flush_detector();
@@ -375,8 +404,6 @@ module tdmr_sova_tb;
     e0_entry_last = -1000;
     e0_exit_last = -1000;
     drain_last = -1000;
-    ready_armed = 1'b0;
-    ready_release_edges = 0;
   endfunction
 
   // A kept sample enters E0 when the one before it leaves, and leaves one edge later unless a zone
@@ -389,6 +416,8 @@ module tdmr_sova_tb;
     int leave;
     int held;
     entry = now > e0_exit_last ? now : e0_exit_last;
+    if (entry > now)
+      skid_takes++;
     leave = entry + 1;
     if (load)
       leave = entry + 1 + LOAD_GAP;
@@ -516,6 +545,10 @@ module tdmr_sova_tb;
     // latency of this pair
     sector = smp_sector[ordinal];
     step = ordinal - sec_first[sector];
+    if (llr_sos !== (step == 0) || llr_eos !== (sec_state[sector] != OPEN && step == sec_length[sector] - 1))
+      fail($sformatf("case %s: pair %0d is step %0d of a %0s sector of %0d samples but has llr_sos %b llr_eos %b",
+                     case_name, ordinal, step, sec_state[sector] == OPEN ? "open" : "closed", sec_length[sector],
+                     llr_sos, llr_eos));
     latency = now - smp_edge[ordinal];
     if (latency > latency_max)
       latency_max = latency;
@@ -578,24 +611,38 @@ module tdmr_sova_tb;
                      gm_expect));
   endfunction
 
+  // The port registers see det_rst_n two edges late and the rest of the domain three edges late, so the
+  // edge at which the rest is cleared is also the first one at which smp_ready and llr_valid must be low.
   always @(posedge det_clk) begin
     int now;
     bit expect_ready;
     bit took;
     bit kept;
     bit popped;
+    bit clearing;
     now = det_cycle;
     det_cycle++;
     took = 1'b0;
     kept = 1'b0;
     popped = 1'b0;
-    if (det_rst_n !== 1'b1) begin
+    det_reset_seen = {det_reset_seen[2:0], det_rst_n === 1'b1};
+    clearing = !det_reset_seen[3];
+    if (clearing) begin
       det_reset_edges++;
-      if (det_reset_edges >= 2)
+      if (det_reset_edges >= 4)
         det_checks = 1'b1;
       if (det_checks && (smp_ready !== 1'b0 || llr_valid !== 1'b0))
-        fail($sformatf("smp_ready %b and llr_valid %b while det_rst_n is low", smp_ready, llr_valid));
+        fail($sformatf("smp_ready %b and llr_valid %b at the fourth det_clk edge after det_rst_n or later", smp_ready,
+                       llr_valid));
+      if (det_checks && last_clear_edge != now - 1) begin
+        det_clears++;
+        if (case_live && !live_through_reset)
+          case_live = 1'b0;
+      end
+      if (live_through_reset)
+        reset_scoreboard();
       flush_detector();
+      last_clear_edge = now;
       last_valid_low_edge = now;
     end else if (det_checks) begin
       if ($isunknown({smp_ready, llr_valid}))
@@ -604,12 +651,13 @@ module tdmr_sova_tb;
       popped = llr_valid && llr_ready;
 
       // smp_ready from E0 occupancy and the in-flight count after the previous edge
-      if (!ready_armed) begin
-        ready_release_edges++;
-        if (smp_ready === 1'b1)
-          ready_armed = 1'b1;
-        else if (ready_release_edges == 8)
-          fail("smp_ready stayed low after det_rst_n was released");
+      if (now == last_clear_edge + 1) begin
+        if (smp_ready !== 1'b0 || llr_valid !== 1'b0)
+          fail($sformatf("smp_ready %b and llr_valid %b at the third det_clk edge after det_rst_n was released",
+                         smp_ready, llr_valid));
+      end else if (now == last_clear_edge + 2) begin
+        if (smp_ready !== 1'b1)
+          fail("smp_ready did not rise at the fourth det_clk edge after det_rst_n was released");
       end else if (case_live) begin
         expect_ready = e0_entry_last < now && samples_kept - pairs_taken < IN_FLIGHT_LIMIT;
         ready_edges++;
@@ -622,17 +670,27 @@ module tdmr_sova_tb;
       end
 
       // the pair stays until it is taken
-      if (prev_det_rst_n && prev_llr_valid && !prev_llr_ready) begin
+      if (now > last_clear_edge + 1 && prev_llr_valid && !prev_llr_ready) begin
         if (!llr_valid)
           fail("llr_valid fell without a transfer");
         else if ({llr_sos, llr_eos, llr_adj, llr_main} !== prev_pair)
           fail("the LLR pair changed while it waited for llr_ready");
       end
 
-      if (took && case_live)
+      // source held high inside a run of samples
+      if (case_live && expect_valid_next && !smp_valid)
+        source_gaps++;
+
+      if (took && case_live) begin
         kept = take_sample(now);
-      if (popped)
+        if (!kept)
+          drops_seen++;
+      end
+      if (popped) begin
         take_pair(now);
+        if (det_reset_seen[2:0] != 3'b111)
+          window_pairs++;
+      end
       if (now >= trace_first && now <= trace_last)
         $display("cycle %0d: sample %0d %0s %b%b zone %0d data %0d %0d | pair %0d %0s %s | in flight %0d", now,
                  samples_kept, took ? (kept ? "kept" : "dropped") : "-", smp_sos, smp_eos, smp_zone,
@@ -652,7 +710,6 @@ module tdmr_sova_tb;
       gap_total++;
     gap_ring[now % RING] = gap_total;
     smp_fired = took;
-    prev_det_rst_n = det_rst_n;
     prev_llr_valid = llr_valid;
     prev_llr_ready = llr_ready;
     prev_pair = {llr_sos, llr_eos, llr_adj, llr_main};
@@ -662,9 +719,11 @@ module tdmr_sova_tb;
   int fab_reset_edges;
   bit fab_checks;
   bit fab_manual;
+  int fab_valid_permille;
   int fab_beats_out;
+  int fab_beats_dropped;
   bit fab_v0, fab_v1, fab_v2;
-  bit fab_r0, fab_r1, fab_r2, fab_r3;
+  bit fab_r0, fab_r1, fab_r2;
   logic [287:0] fab_d0, fab_d1, fab_d2;
   logic [287:0] fab_last_out;
   logic [287:0] fab_marker;
@@ -677,13 +736,14 @@ module tdmr_sova_tb;
     return beat;
   endfunction
 
+  // A beat leaves when fab_rst_n was high at the edge that took it: the gate is the synchronizer's
+  // second flop, which holds the reset as sampled one edge before.
   always @(posedge fab_clk) begin
     bit expected;
     fab_v2 = fab_v1;
     fab_d2 = fab_d1;
     fab_v1 = fab_v0;
     fab_d1 = fab_d0;
-    fab_r3 = fab_r2;
     fab_r2 = fab_r1;
     fab_r1 = fab_r0;
     fab_v0 = fbus_in_valid;
@@ -691,22 +751,23 @@ module tdmr_sova_tb;
     fab_r0 = fab_rst_n === 1'b1;
     if (!fab_r0) begin
       fab_reset_edges++;
-      if (fab_reset_edges >= 2)
+      if (fab_reset_edges >= 3)
         fab_checks = 1'b1;
     end
     if (fab_checks) begin
-      expected = fab_v2 && fab_r2 && fab_r1 && fab_r0;
+      expected = fab_v2 && fab_r2;
       if (fbus_out_valid !== expected)
         fail($sformatf("fbus_out_valid is %b, expected %b", fbus_out_valid, expected));
       else if (expected && fbus_out_data !== fab_d2)
         fail("fbus_out_data is not the beat that entered two cycles earlier");
-      else if (!expected && fab_r0 && fab_r1 && fab_r2 && fab_r3 && fbus_out_data !== fab_last_out)
+      else if (!expected && fab_r2 && fbus_out_data !== fab_last_out)
         fail("fbus_out_data changed while fbus_out_valid was low");
       if (expected) begin
         fab_beats_out++;
         if (fbus_out_data === fab_marker)
           fab_marker_seen = 1'b1;
-      end
+      end else if (fab_v2)
+        fab_beats_dropped++;
     end
     fab_last_out = fbus_out_data;
   end
@@ -717,7 +778,7 @@ module tdmr_sova_tb;
     forever begin
       @(negedge fab_clk);
       if (!fab_manual) begin
-        fbus_in_valid = $urandom_range(99) < 55;
+        fbus_in_valid = $urandom_range(999) < fab_valid_permille;
         fbus_in_data = random_beat();
       end
     end
@@ -726,24 +787,61 @@ module tdmr_sova_tb;
   // APB MASTER
   bit apb_checks;
   int apb_reset_edges;
+  logic [3:0] apb_reset_seen;
   logic apb_seen_ready;
   logic apb_seen_error;
   logic [31:0] apb_seen_rdata;
   int apb_owner;
   int apb_depth;
 
+  // apb_pready is cleared at the third pclk edge after presetn, so it is low before the fourth one
   always @(posedge pclk) begin
     apb_seen_ready = apb_pready;
     apb_seen_error = apb_pslverr;
     apb_seen_rdata = apb_prdata;
-    if (presetn !== 1'b1) begin
+    apb_reset_seen = {apb_reset_seen[2:0], presetn === 1'b1};
+    if (!apb_reset_seen[3]) begin
       apb_reset_edges++;
-      if (apb_reset_edges >= 2)
+      if (apb_reset_edges >= 4)
         apb_checks = 1'b1;
       if (apb_checks && apb_pready !== 1'b0)
-        fail("apb_pready is high while presetn is low");
+        fail("apb_pready is high at the fourth pclk edge after presetn or later");
     end else if (apb_checks && $isunknown(apb_pready))
       fail("apb_pready is unknown");
+  end
+
+  // HANDSHAKE OUTPUTS ON THEIR OWN CLOCKS
+  realtime det_edge_time;
+  realtime fab_edge_time;
+  realtime apb_edge_time;
+  bit edges_armed;
+  int handshake_changes;
+
+  always @(posedge det_clk)
+    det_edge_time = $realtime;
+
+  always @(posedge fab_clk)
+    fab_edge_time = $realtime;
+
+  always @(posedge pclk)
+    apb_edge_time = $realtime;
+
+  always @(smp_ready or llr_valid) begin
+    handshake_changes++;
+    if (edges_armed && $realtime != det_edge_time)
+      fail($sformatf("smp_ready or llr_valid changed %0.3f ns after a det_clk edge", $realtime - det_edge_time));
+  end
+
+  always @(fbus_out_valid) begin
+    handshake_changes++;
+    if (edges_armed && $realtime != fab_edge_time)
+      fail($sformatf("fbus_out_valid changed %0.3f ns after a fab_clk edge", $realtime - fab_edge_time));
+  end
+
+  always @(apb_pready) begin
+    handshake_changes++;
+    if (edges_armed && $realtime != apb_edge_time)
+      fail($sformatf("apb_pready changed %0.3f ns after a pclk edge", $realtime - apb_edge_time));
   end
 
   task automatic apb_claim(input int who);
@@ -970,6 +1068,7 @@ module tdmr_sova_tb;
   int hook_count;
 
   task automatic source_idle();
+    expect_valid_next = 1'b0;
     smp_valid = 1'b0;
     smp_data0 = 6'($urandom);
     smp_data1 = 6'($urandom);
@@ -1017,13 +1116,13 @@ module tdmr_sova_tb;
   endtask
 
   // Starts at a det_clk falling edge and returns at one.
-  task automatic drive_commands(input int start);
+  task automatic drive_commands(input int start, input int last = CMD_DEPTH - 1);
     logic [95:0] command;
     int index;
     driver_busy = 1'b1;
     first_offer = 1'b1;
     index = start;
-    while (!driver_abort && index < CMD_DEPTH) begin
+    while (!driver_abort && index <= last) begin
       run_hook(index);
       command = cmd_mem[index];
       if (command[95:92] == OP_END)
@@ -1039,8 +1138,10 @@ module tdmr_sova_tb;
           reg_write(OWNER_DRIVER, ADDR_LLR_SCALE, {29'h0, command[2:0]});
           @(negedge det_clk);
         end
-        OP_SAMPLE:
+        OP_SAMPLE: begin
           offer_sample(command, index);
+          expect_valid_next = index < last && cmd_mem[index + 1][95:92] == OP_SAMPLE;
+        end
         OP_CONTROL: begin
           source_idle();
           reg_write(OWNER_DRIVER, ADDR_CONTROL, {30'h0, command[1:0]});
@@ -1103,6 +1204,7 @@ module tdmr_sova_tb;
   task automatic finish_case();
     int waited;
     int last;
+    int owed;
     logic [31:0] sectors;
     logic [31:0] errors;
     waited = 0;
@@ -1115,6 +1217,16 @@ module tdmr_sova_tb;
     if (pairs_taken < exp_count)
       fail($sformatf("case %s: %0d of %0d pairs arrived", case_name, pairs_taken, exp_count));
     repeat (100) @(negedge det_clk);
+
+    // pairs of every sector, an open one keeping the window
+    for (int sector = 0; sector < sector_total; sector++) begin
+      owed = sec_length[sector];
+      if (sec_state[sector] == OPEN)
+        owed = sec_length[sector] > WINDOW ? sec_length[sector] - WINDOW : 0;
+      if (sec_pairs[sector] != owed)
+        fail($sformatf("case %s: sector %0d of %0d samples (%0s) gave %0d pairs, not %0d", case_name, sector,
+                       sec_length[sector], sec_state[sector] == OPEN ? "open" : "closed", sec_pairs[sector], owed));
+    end
 
     apb_claim(OWNER_TEST);
     reg_read(OWNER_TEST, ADDR_SECTORS, sectors);
@@ -1370,6 +1482,7 @@ module tdmr_sova_tb;
     int attempts;
     bit moving;
     int pairs_before;
+    int clears;
     int word;
     load_case(case_name);
     if (!case_leading_tables_only || case_first_sample < 0)
@@ -1408,17 +1521,17 @@ module tdmr_sova_tb;
       end
     end
     pairs_before = pairs_taken;
+    clears = det_clears;
+    window_pairs = 0;
     det_rst_n = 1'b0;
-    case_live = 1'b0;
-    #0.01;
-    if (smp_ready !== 1'b0 || llr_valid !== 1'b0)
-      fail("smp_ready or llr_valid did not fall at once with det_rst_n");
+    wait (det_clears != clears);
     driver_abort = 1'b1;
     wait (!driver_busy);
     wait (fork_done);
     if (!fork_error)
       fail("a STATUS read met by det_rst_n completed without apb_pslverr");
-    $display("det_rst_n asserted after %0d pairs, all of them in order", pairs_before);
+    $display("det_rst_n asserted after %0d pairs, %0d more taken before the ports closed, all of them in order",
+             pairs_before, window_pairs);
     if (pairs_before < 10)
       fail("too few pairs before the detector reset");
 
@@ -1465,7 +1578,7 @@ module tdmr_sova_tb;
   endtask
 
   // An ID read whose setup phase is in the given pclk cycle after presetn was released, called between
-  // the release and the first edge after it. Only the first two cycles may add wait states, at most two.
+  // the release and the first edge after it. Only the first three cycles may add wait states, at most three.
   task automatic id_read_after_presetn(input int cycle);
     int waits;
     int allowed;
@@ -1485,7 +1598,7 @@ module tdmr_sova_tb;
         break;
       waits++;
     end
-    allowed = cycle <= 2 ? 2 : 0;
+    allowed = cycle <= 3 ? 3 : 0;
     if (waits > allowed || apb_seen_error !== 1'b0 || apb_seen_rdata !== ID_VALUE)
       fail($sformatf("ID read from cycle %0d after presetn: %0d wait states (at most %0d), pslverr %b, data %08h",
                      cycle, waits, allowed, apb_seen_error, apb_seen_rdata));
@@ -1535,9 +1648,6 @@ module tdmr_sova_tb;
       fail("a table read completed without crossing to det_clk");
     #(APB_PERIOD - 2.0);
     presetn = 1'b0;
-    #0.01;
-    if (apb_pready !== 1'b0)
-      fail("apb_pready did not fall at once with presetn");
     apb_idle();
     staging_shadow = 32'h0;
     repeat (4) @(posedge pclk);
@@ -1547,18 +1657,18 @@ module tdmr_sova_tb;
     presetn = 1'b1;
     id_read_after_presetn(1);
 
-    // presetn while a zero-wait access is about to complete
+    // presetn just before a zero-wait access completes, which it still does
     apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
     @(posedge pclk);
     #1;
     apb_penable = 1'b1;
     #(APB_PERIOD - 2.0);
-    if (apb_pready !== 1'b1)
-      fail("an ID read showed no apb_pready in its access phase");
     presetn = 1'b0;
-    #0.01;
-    if (apb_pready !== 1'b0)
-      fail("apb_pready did not fall at once with presetn");
+    @(posedge pclk);
+    #1;
+    if (apb_seen_ready !== 1'b1 || apb_seen_error !== 1'b0 || apb_seen_rdata !== ID_VALUE)
+      fail($sformatf("an ID read completing at the first edge after presetn gave pready %b, pslverr %b, data %08h",
+                     apb_seen_ready, apb_seen_error, apb_seen_rdata));
     apb_idle();
     repeat (3) @(posedge pclk);
     #2;
@@ -1575,8 +1685,8 @@ module tdmr_sova_tb;
     table_check(OWNER_TEST, unused_word);
     id_check(OWNER_TEST);
 
-    // accesses that start in the second and the third cycle after a release
-    for (int cycle = 2; cycle <= 3; cycle++) begin
+    // accesses that start in the second to the fourth cycle after a release
+    for (int cycle = 2; cycle <= 4; cycle++) begin
       @(posedge pclk);
       #2;
       presetn = 1'b0;
@@ -1596,6 +1706,7 @@ module tdmr_sova_tb;
   endtask
 
   task automatic test_fab_reset();
+    int dropped;
     load_case(case_name);
     start_case();
     @(negedge det_clk);
@@ -1614,10 +1725,8 @@ module tdmr_sova_tb;
     #(FAB_PERIOD / 2.0 - 0.05);
     if (fbus_out_valid !== 1'b1)
       fail("no fabric beat was in flight before fab_rst_n");
+    dropped = fab_beats_dropped;
     fab_rst_n = 1'b0;
-    #0.01;
-    if (fbus_out_valid !== 1'b0)
-      fail("fbus_out_valid did not fall at once with fab_rst_n");
     repeat (4) begin
       @(negedge fab_clk);
       fbus_in_valid = 1'b1;
@@ -1636,6 +1745,8 @@ module tdmr_sova_tb;
     repeat (4) @(negedge fab_clk);
     if (!fab_marker_seen)
       fail("the first fabric beat after fab_rst_n did not pass");
+    if (fab_beats_dropped == dropped)
+      fail("no fabric beat was dropped by fab_rst_n");
     if (!driver_busy)
       fail("fab_rst_n was not applied in mid-traffic");
     wait (!driver_busy);
@@ -1795,6 +1906,272 @@ module tdmr_sova_tb;
     apb_release(OWNER_TEST);
   endtask
 
+  // RESETS AT ODD TIMES AND GAP-FREE STREAMS
+  task automatic det_edge_lead(input real lead);
+    @(posedge det_clk);
+    #(det_period - lead);
+  endtask
+
+  task automatic fab_edge_lead(input real lead);
+    @(posedge fab_clk);
+    #(FAB_PERIOD - lead);
+  endtask
+
+  task automatic apb_edge_lead(input real lead);
+    @(posedge pclk);
+    #(APB_PERIOD - lead);
+  endtask
+
+  // det_rst_n in the middle of a long sector whose source goes on without smp_sos, then a sector of
+  // the same case that starts from a clean history at the reset scale
+  task automatic test_reset_live();
+    int broken;
+    int restart;
+    int first;
+    int clears;
+    int stalls_before_restart;
+    bit played;
+    load_case(case_name);
+    broken = -1;
+    for (int sector = 0; sector < case_sector_total; sector++)
+      if (cs_length[sector] >= 20 + 2 * IN_FLIGHT_LIMIT && cs_close[sector] == CLOSED_EOS) begin
+        broken = sector;
+        break;
+      end
+    restart = -1;
+    for (int sector = broken + 1; broken >= 0 && sector < case_sector_total; sector++)
+      if (cs_length[sector] >= WINDOW && cs_close[sector] == CLOSED_EOS && cs_clean_start[sector]
+          && cs_scale[sector] == 2 && cs_table_cmd[sector] <= cs_eos_cmd[broken]) begin
+        restart = sector;
+        break;
+      end
+    if (restart < 0) begin
+      fail($sformatf("case %s has no long sector followed by a clean-start sector at scale 2", case_name));
+      return;
+    end
+    $display("det_rst_n inside sector %0d (%0d samples, zone %0d), then sector %0d (%0d samples, zone %0d)", broken,
+             cs_length[broken], cs_zone[broken], restart, cs_length[restart], cs_zone[restart]);
+
+    start_case();
+    live_through_reset = 1'b1;
+    played = 1'b0;
+    @(negedge det_clk);
+    fork
+      begin
+        drive_commands(0, cs_eos_cmd[broken]);
+        stalls_before_restart = ready_stalls;
+        drive_commands(cs_sos_cmd[restart], cs_eos_cmd[restart]);
+        played = 1'b1;
+      end
+    join_none
+
+    // reset a third of a cycle after an edge, with both streams moving
+    wait (samples_kept >= cs_first_ordinal[broken] + 20);
+    @(posedge det_clk);
+    #(det_period * 0.37);
+    clears = det_clears;
+    det_rst_n = 1'b0;
+    wait (det_clears != clears);
+
+    // only the restart sector is owed from here on
+    first = cs_first_ordinal[restart];
+    for (int pair = 0; pair < cs_length[restart]; pair++)
+      exp_mem[pair] = exp_mem[first + pair];
+    exp_count = cs_length[restart];
+    repeat (4) @(posedge pclk);
+    #(APB_PERIOD * 0.61);
+    det_rst_n = 1'b1;
+
+    wait (played);
+    cnt_mem[0] = {16'h0, 16'd1, 16'd0, 16'(drops_seen)};
+    finish_case();
+    live_through_reset = 1'b0;
+    $display("%0d samples of the broken sector dropped after the reset, %0d cycles of smp_ready low meanwhile",
+             drops_seen, stalls_before_restart);
+    if (drops_seen <= IN_FLIGHT_LIMIT)
+      fail($sformatf("only %0d samples were dropped after the reset, not more than %0d", drops_seen, IN_FLIGHT_LIMIT));
+    if (stalls_before_restart != 0)
+      fail($sformatf("smp_ready was expected low at %0d edges among the dropped samples", stalls_before_restart));
+    if (sector_total != 1 || sec_pairs[0] != cs_length[restart])
+      fail($sformatf("%0d sectors and %0d pairs after the reset, expected one sector of %0d", sector_total,
+                     sector_total > 0 ? sec_pairs[0] : 0, cs_length[restart]));
+  endtask
+
+  // Each reset is asserted and released at several points of its clock cycle while traffic runs. The
+  // monitors check the edge counts and that the handshake outputs move only at their own edges.
+  task automatic test_reset_edges();
+    real det_leads [5];
+    real fab_leads [4];
+    real apb_leads [4];
+    int dropped;
+    int clears;
+    int window_total;
+    int aborted;
+    int late;
+    det_leads = '{0.01, 0.2, det_period / 2.0, 0.9, det_period - 0.01};
+    fab_leads = '{0.01, 0.4, FAB_PERIOD / 2.0, FAB_PERIOD - 0.01};
+    apb_leads = '{0.01, 3.3, APB_PERIOD / 2.0, APB_PERIOD - 0.01};
+    load_case(case_name);
+    if (!case_leading_tables_only || case_first_sample < 0)
+      fail($sformatf("case %s must begin with table writes and then samples", case_name));
+    start_case();
+    driver_busy = 1'b1;
+    @(negedge det_clk);
+    fork
+      drive_commands(0);
+    join_none
+    wait (samples_kept >= 20);
+
+    // fab_rst_n with a beat at every edge
+    fab_valid_permille = 1000;
+    foreach (fab_leads[i]) begin
+      dropped = fab_beats_dropped;
+      fab_edge_lead(fab_leads[i]);
+      fab_rst_n = 1'b0;
+      repeat (3 + i % 2) @(posedge fab_clk);
+      fab_edge_lead(fab_leads[(i + 1) % 4]);
+      fab_rst_n = 1'b1;
+      repeat (6) @(posedge fab_clk);
+      if (fab_beats_dropped - dropped < 3)
+        fail($sformatf("fab_rst_n %0.2f ns before an edge dropped %0d beats", fab_leads[i],
+                       fab_beats_dropped - dropped));
+    end
+    fab_valid_permille = 550;
+
+    // presetn, with an ID read that completes at the first, second or third edge after it
+    apb_claim(OWNER_TEST);
+    foreach (apb_leads[i]) begin
+      late = i % 3;
+      @(posedge pclk);
+      fork
+        begin
+          repeat (2 - late) @(posedge pclk);
+          #(APB_PERIOD - apb_leads[i]);
+          presetn = 1'b0;
+        end
+        begin
+          @(posedge pclk);
+          #1;
+          apb_setup(1'b0, ADDR_ID, 32'h0, 4'h0);
+          @(posedge pclk);
+          #1;
+          apb_penable = 1'b1;
+          @(posedge pclk);
+          #1;
+          if (apb_seen_ready !== 1'b1 || apb_seen_error !== 1'b0 || apb_seen_rdata !== ID_VALUE)
+            fail($sformatf("ID read ending at edge %0d after presetn: pready %b, pslverr %b, data %08h", late + 1,
+                           apb_seen_ready, apb_seen_error, apb_seen_rdata));
+          apb_idle();
+        end
+      join
+      repeat (3) @(posedge pclk);
+      apb_edge_lead(apb_leads[(i + 2) % 4]);
+      presetn = 1'b1;
+      staging_shadow = 32'h0;
+      id_read_after_presetn(1 + i % 4);
+      id_check(OWNER_TEST);
+    end
+
+    // presetn while a STATUS read waits on the crossing, the master giving it up
+    for (int waits = 2; waits <= 5; waits++) begin
+      @(posedge pclk);
+      #1;
+      apb_setup(1'b0, ADDR_STATUS, 32'h0, 4'h0);
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b1;
+      repeat (waits) @(posedge pclk);
+      #3.3;
+      presetn = 1'b0;
+      apb_idle();
+      repeat (4) @(posedge pclk);
+      #4.1;
+      presetn = 1'b1;
+      staging_shadow = 32'h0;
+      id_read_after_presetn(1);
+      reg_check(OWNER_TEST, ADDR_LLR_SCALE, {29'h0, scale_shadow}, "LLR_SCALE after a read given up in presetn");
+    end
+    apb_release(OWNER_TEST);
+    if (!driver_busy)
+      fail("presetn and fab_rst_n were not applied in mid-traffic");
+
+    // det_rst_n, the case starting again after each release, with a STATUS read that it meets at a
+    // later point of the crossing each time
+    window_total = 0;
+    aborted = 0;
+    foreach (det_leads[i]) begin
+      wait (pairs_taken >= 40);
+      apb_claim(OWNER_TEST);
+      fork
+        forked_read(ADDR_STATUS);
+      join_none
+      repeat (i) @(posedge pclk);
+      det_edge_lead(det_leads[i]);
+      clears = det_clears;
+      window_pairs = 0;
+      det_rst_n = 1'b0;
+      wait (det_clears != clears);
+      window_total += window_pairs;
+      wait (fork_done);
+      apb_release(OWNER_TEST);
+      if (fork_error)
+        aborted++;
+      else if (fork_rdata[31:14] != 0 || fork_rdata[7:4] != 0)
+        fail($sformatf("STATUS reads %08h, with reserved bits set", fork_rdata));
+      driver_abort = 1'b1;
+      wait (!driver_busy);
+      repeat (4) @(posedge pclk);
+      det_edge_lead(det_leads[(i + 2) % 5]);
+      det_rst_n = 1'b1;
+      driver_abort = 1'b0;
+      start_case();
+      driver_busy = 1'b1;
+      fork
+        drive_commands(case_first_sample);
+      join_none
+    end
+    wait (!driver_busy);
+    finish_case();
+    $display("%0d LLR pairs taken between det_rst_n and the closing of the ports", window_total);
+    $display("%0d of %0d STATUS reads met by det_rst_n ended with apb_pslverr", aborted, $size(det_leads));
+    if (aborted == 0)
+      fail("no STATUS read waiting on the crossing was ended by det_rst_n");
+    if (window_total == 0)
+      fail("no LLR pair was taken in the edges between det_rst_n and the closing of the ports");
+  endtask
+
+  // The source offers its next sample at every edge across zone loads and drain holds, and the sink is
+  // always ready. With zone_changes the case must hold zone loads and drain holds, else every sector
+  // length from 1 to 17.
+  task automatic test_gapless(input bit zone_changes);
+    int zone_loads;
+    int back_to_back [1:WINDOW];
+    bit joined;
+    run_case(case_name);
+    if (source_gaps != 0)
+      fail($sformatf("smp_valid fell %0d times inside a run of samples", source_gaps));
+    zone_loads = 0;
+    for (int length = 1; length <= WINDOW; length++)
+      back_to_back[length] = 0;
+    for (int sector = 1; sector < sector_total; sector++) begin
+      joined = sec_sos_cmd[sector] <= sec_eos_cmd[sector - 1] + 1;
+      if (joined && sec_load[sector] && sec_zone[sector] != sec_zone[sector - 1])
+        zone_loads++;
+      if (joined && sec_state[sector] == CLOSED_EOS && sec_length[sector] <= WINDOW && sector + 1 < sector_total
+          && sec_sos_cmd[sector + 1] == sec_eos_cmd[sector] + 1)
+        back_to_back[sec_length[sector]]++;
+    end
+    $display("case %s played gap-free: %0d zone loads, %0d drain holds, %0d samples taken into the skid register",
+             case_name, zone_loads, drain_holds, skid_takes);
+    if (zone_changes) begin
+      if (zone_loads == 0 || drain_holds == 0 || skid_takes < zone_loads + 1)
+        fail($sformatf("case %s gives too few zone loads or drain holds for this test", case_name));
+    end else
+      for (int length = 1; length <= WINDOW; length++)
+        if (back_to_back[length] == 0)
+          fail($sformatf("case %s has no %0d-sample sector between two others without a gap", case_name, length));
+  endtask
+
   // WATCHDOG
   initial begin
     #1;
@@ -1808,39 +2185,11 @@ module tdmr_sova_tb;
   end
 
   // MAIN
-  initial begin
-    error_count = 0;
-    first_error = "";
-    det_cycle = 0;
-    det_reset_edges = 0;
-    det_checks = 1'b0;
-    case_live = 1'b0;
-    smp_fired = 1'b0;
-    gap_total = 0;
-    last_stall_edge = -1;
-    last_valid_low_edge = 0;
-    prev_llr_valid = 1'b0;
-    prev_llr_ready = 1'b0;
-    prev_det_rst_n = 1'b0;
-    prev_pair = '0;
-    fab_reset_edges = 0;
-    fab_checks = 1'b0;
-    fab_manual = 1'b0;
-    fab_beats_out = 0;
-    {fab_v0, fab_v1, fab_v2, fab_r0, fab_r1, fab_r2, fab_r3} = '0;
-    fab_marker = '0;
-    fab_marker_seen = 1'b0;
-    apb_checks = 1'b0;
-    apb_reset_edges = 0;
-    apb_owner = 0;
-    apb_depth = 0;
-    staging_shadow = 32'h0;
-    loader_busy_seen = 1'b0;
-    for (int word = 0; word < 2048; word++)
-      table_known[word] = 1'b0;
+  function automatic void clear_test_state();
     driver_abort = 1'b0;
     driver_busy = 1'b0;
     sample_cmd = 0;
+    expect_valid_next = 1'b0;
     sink_stall_left = 0;
     long_stall_left = 0;
     long_stall_next = 0;
@@ -1858,31 +2207,25 @@ module tdmr_sova_tb;
     hook_mid_reload = -1;
     hook_sweep_first = -1;
     hook_count = 0;
-    background_on = 1'b0;
+    fab_manual = 1'b0;
+    fab_valid_permille = 550;
+    fab_marker = '0;
+    fab_marker_seen = 1'b0;
+    live_through_reset = 1'b0;
+    case_live = 1'b0;
     flush_detector();
     reset_scoreboard();
+  endfunction
 
-    det_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
-    presetn = 1'b0;
-    scan_en = 1'b0;
-    source_idle();
-    apb_idle();
-
-    // run settings
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    case_name = test_name;
+  function automatic void configure(input string name);
+    test_name = name;
+    case_name = name;
     src_gap_permille = 10;
     src_gap_max = 4;
     sink_stall_permille = 10;
     sink_stall_max = 4;
     background_wanted = 1'b1;
-    watchdog_ns = 200000.0;
-    case (test_name)
+    case (name)
       "workload": begin
         src_gap_permille = 0;
         sink_stall_permille = 0;
@@ -1894,7 +2237,7 @@ module tdmr_sova_tb;
         sink_stall_permille = 25;
         sink_stall_max = 12;
       end
-      "short", "framing", "fullscale", "scaling", "random": ;
+      "short", "framing", "fullscale", "scaling", "random", "drops", "lengths": ;
       "det_reset": begin
         case_name = "short";
         src_gap_permille = 0;
@@ -1910,16 +2253,25 @@ module tdmr_sova_tb;
         sink_stall_permille = 0;
         background_wanted = 1'b0;
       end
-      default: fail($sformatf("unknown test %s", test_name));
+      "reset_live", "reset_edges": begin
+        case_name = name == "reset_live" ? "stress" : "workload";
+        src_gap_permille = 0;
+        background_wanted = 1'b0;
+      end
+      "zone_gapless", "gapless": begin
+        case_name = name == "gapless" ? "lengths" : "stress";
+        src_gap_permille = 0;
+        sink_stall_permille = 0;
+      end
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    void'($value$plusargs("case=%s", case_name));
-    trace_first = -1;
-    trace_last = -2;
-    void'($value$plusargs("trace_first=%d", trace_first));
-    void'($value$plusargs("trace_last=%d", trace_last));
-    $display("test %s, case %s, seed %0d, det_clk period %0.3f ns", test_name, case_name, seed, det_period);
+  endfunction
 
-    // all domains reset together
+  // every domain reset together, released one after the other
+  task automatic reset_all();
+    det_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    presetn = 1'b0;
     #100;
     @(negedge det_clk);
     det_rst_n = 1'b1;
@@ -1927,25 +2279,110 @@ module tdmr_sova_tb;
     fab_rst_n = 1'b1;
     @(negedge pclk);
     presetn = 1'b1;
+    staging_shadow = 32'h0;
     repeat (4) @(posedge pclk);
-    background_on = background_wanted;
+  endtask
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "det_reset": test_det_reset();
-      "apb_reset": test_apb_reset();
-      "fab_reset": test_fab_reset();
-      "tables": test_tables();
-      default: run_case(case_name);
-    endcase
-
+  initial begin
+    string list;
+    string tests [$];
+    int mark;
+    error_count = 0;
+    first_error = "";
+    det_cycle = 0;
+    det_reset_edges = 0;
+    det_checks = 1'b0;
+    det_reset_seen = 4'b0;
+    det_clears = 0;
+    last_clear_edge = -10;
+    window_pairs = 0;
+    smp_fired = 1'b0;
+    gap_total = 0;
+    last_stall_edge = -1;
+    last_valid_low_edge = 0;
+    prev_llr_valid = 1'b0;
+    prev_llr_ready = 1'b0;
+    prev_pair = '0;
+    fab_reset_edges = 0;
+    fab_checks = 1'b0;
+    fab_beats_out = 0;
+    fab_beats_dropped = 0;
+    {fab_v0, fab_v1, fab_v2, fab_r0, fab_r1, fab_r2} = '0;
+    apb_checks = 1'b0;
+    apb_reset_edges = 0;
+    apb_reset_seen = 4'b0;
+    apb_owner = 0;
+    apb_depth = 0;
+    edges_armed = 1'b0;
+    handshake_changes = 0;
+    staging_shadow = 32'h0;
+    loader_busy_seen = 1'b0;
+    for (int word = 0; word < 2048; word++)
+      table_known[word] = 1'b0;
     background_on = 1'b0;
-    wait (apb_owner == 0);
-    repeat (4) @(posedge pclk);
+    watchdog_ns = 0.0;
+    clear_test_state();
+
+    det_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    source_idle();
+    apb_idle();
+
+    // run settings; a comma-separated list runs its tests one after the other
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
+    mark = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        tests.push_back(list.substr(mark, index - 1));
+        mark = index + 1;
+      end
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    trace_first = -1;
+    trace_last = -2;
+    void'($value$plusargs("trace_first=%d", trace_first));
+    void'($value$plusargs("trace_last=%d", trace_last));
+    #50;
+    edges_armed = 1'b1;
+
+    foreach (tests[number]) begin
+      configure(tests[number]);
+      if (tests.size() == 1)
+        void'($value$plusargs("case=%s", case_name));
+      $display("test %s, case %s, seed %0d, det_clk period %0.3f ns", test_name, case_name, seed, det_period);
+      watchdog_ns = $realtime + 200000.0;
+      clear_test_state();
+      reset_all();
+      background_on = background_wanted;
+
+      case (test_name)
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "det_reset": test_det_reset();
+        "apb_reset": test_apb_reset();
+        "fab_reset": test_fab_reset();
+        "tables": test_tables();
+        "reset_live": test_reset_live();
+        "reset_edges": test_reset_edges();
+        "zone_gapless": test_gapless(1'b1);
+        "gapless": test_gapless(1'b0);
+        default: run_case(case_name);
+      endcase
+
+      background_on = 1'b0;
+      wait (apb_owner == 0);
+      repeat (4) @(posedge pclk);
+      case_live = 1'b0;
+    end
+
     if (fab_beats_out == 0)
       fail("no fabric beat was checked");
-    $display("fabric beats checked: %0d, simulated %0.1f us", fab_beats_out, $realtime / 1000.0);
+    $display("fabric beats checked: %0d, handshake output changes checked: %0d, simulated %0.1f us", fab_beats_out,
+             handshake_changes, $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");
     else
