@@ -35,7 +35,7 @@ reason = "scan flops and chains are added by the flow after synthesis; scan_out 
 scheme = "reset"
 from = ["det_rst_n", "fab_rst_n", "presetn"]
 modes = ["func"]
-reason = "each raw reset input is released through its domain's two-flop synchronizer"
+reason = "each raw reset input is asserted and released through its domain's two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
