@@ -8,6 +8,8 @@
 # - The SRAM clock pins are taken off det_clk here, because the builder would put them on the clock gates'
 #   macro tree, clocked well ahead of the flops that they talk to. Once the tree is built, each SRAM gets
 #   a BUFx12 of its own in its channel, fed from the nearest net of the register tree.
+# - Once the tree is built, register stubs with a slow edge get leaf buffers, and the branches of port
+#   registers are shifted towards the mean arrival that the port budgets count from.
 # - Setup and hold repair follow in flow/clock_tree_repair.tcl, after the SDC is read again with the tree's
 #   latencies.
 set_wire_rc -clock -layer M5

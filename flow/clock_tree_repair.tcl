@@ -69,6 +69,214 @@ foreach entry $::sram_clocks {
 }
 estimate_parasitics -placement
 
+# LEAF BUFFERS
+# The builder leaves short ungated branches (reset synchronizers, handshake and valid flops) on bare stubs
+# tens of microns long. Every clock net whose register pins see an edge slower than 45 ps gets a buffer
+# at the centre of each group of those pins, at most 20 um across.
+set_propagated_clock [all_clocks]
+set leaf_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {![llength $sinks] || $worst <= 45} continue
+
+    set first $leaf_count
+    while {[llength $sinks]} {
+        lassign [lindex $sinks 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        foreach entry [lsort -integer -index 3 [lmap entry $sinks {
+            list {*}$entry [expr {abs([lindex $entry 1] - $seed_x) + abs([lindex $entry 2] - $seed_y)}]
+        }]] {
+            if {[llength $group] < 16 && [lindex $entry 3] <= 20 * $dbu} {
+                lappend group $entry
+            } else {
+                lappend rest [lrange $entry 0 2]
+            }
+        }
+        set sinks $rest
+        set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group] * $dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group] * $dbu)}]
+        set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
+            -load_pins [lmap entry $group { get_pins [[lindex $entry 0] getName] }] \
+            -buffer_name clock_leaf -net_name clock_leaf]
+        [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+        incr leaf_count
+    }
+    puts [format "clock_tree: %s, %.0f ps at its registers, gets %d leaf buffers" [$net getName] $worst \
+        [expr {$leaf_count - $first}]]
+}
+estimate_parasitics -placement
+
+# PORT REGISTERS TO THE MEAN
+# Port budgets count from the mean arrival of all registers of a clock, while the builder balances the
+# ungated register tree against the clock gates' subtrees only roughly (the ungated port registers of
+# det_clk came 50 to 85 ps late). A branch whose port registers all arrive late is hung from an earlier
+# net on its own path from the root, and the buffers left without a load are removed. Early port
+# registers go behind a delay buffer on their leaf net, one a round. Arrivals are the slow corner's.
+set balance_window 20
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc arrival {iterm} {
+    return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+# Register clock pins below a clock net, through buffers and clock gates
+proc clock_cone {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend found {*}[clock_cone [$other getNet]] }
+            }
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Offset of each port register's clock pin from the mean of the clock's registers
+proc port_offsets {clock port_registers} {
+    set sum 0.0
+    set count 0
+    set ports {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        set time [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $time}]
+        incr count
+        if {[dict exists $port_registers [get_full_name [$pin instance]]]} { dict set ports [sta::sta_to_db_pin $pin] $time }
+    }
+    if {!$count} { return {} }
+    set mean [expr {$sum / $count}]
+    return [dict map {iterm time} $ports { expr {$time - $mean} }]
+}
+
+# scan_en is held low here, as in functional mode, or every scan flop would count as a port register
+set_case_analysis 0 [get_ports scan_en]
+set port_registers {}
+foreach side {max min} {
+    foreach end [find_timing_paths -from [all_inputs] -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {![[$end pin] is_top_level_port]} { dict set port_registers [get_full_name [[$end pin] instance]] 1 }
+    }
+    foreach end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set start [get_property $end startpoint]
+        if {![$start is_top_level_port]} { dict set port_registers [get_full_name [$start instance]] 1 }
+    }
+}
+unset_case_analysis [get_ports scan_en]
+
+set moved 0
+set delayed 0
+for {set round 0} {$round < 6} {incr round} {
+    set changes 0
+    foreach clock [all_clocks] {
+        set offset [port_offsets $clock $port_registers]
+        set done {}
+        dict for {iterm late} $offset {
+            if {$late <= $balance_window} continue
+
+            # Buffers from the register up to the root, each with its port registers' spread
+            set net [$iterm getNet]
+            set path {}
+            set branch ""
+            while {[set driver [clock_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+                set cone [lmap pin [clock_cone $net] {
+                    if {![dict exists $offset $pin]} continue
+                    dict get $offset $pin
+                }]
+                set entry [list $driver [llength $cone] [tcl::mathfunc::min {*}$cone] [tcl::mathfunc::max {*}$cone]]
+                if {[lindex $entry 2] > $balance_window && ($branch eq "" || [lindex $entry 1] > [lindex $branch 1])} {
+                    set branch $entry
+                }
+                lappend path $entry
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$branch eq ""} continue
+            lassign $branch root count low high
+            if {[dict exists $done [$root getName]]} continue
+            dict set done [$root getName] 1
+
+            # The earlier net whose shift comes nearest the middle of the branch, with none early
+            set input [$root findITerm A]
+            set start [arrival $input]
+            set want [expr {($low + $high) / 2.0}]
+            set best ""
+            foreach entry [lrange $path [expr {[lsearch -index 0 $path $root] + 1}] end] {
+                set upper [[lindex $entry 0] findITerm A]
+                set shift [expr {$start - [arrival $upper]}]
+                if {$shift > $low + $balance_window} break
+                if {$best eq "" || abs($shift - $want) < abs([lindex $best 1] - $want)} {
+                    set best [list [$upper getNet] $shift]
+                }
+            }
+            if {$best eq ""} continue
+            lassign $best target shift
+            set old [$input getNet]
+            set pin [get_pins [$input getName]]
+            disconnect_pin [get_nets [$old getName]] $pin
+            connect_pin [get_nets [$target getName]] $pin
+            while {[llength [$old getITerms]] == 1} {
+                set driver [clock_driver $old]
+                if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+                set next [[$driver findITerm A] getNet]
+                set name [$old getName]
+                delete_instance [get_cells [$driver getName]]
+                delete_net [get_nets $name]
+                set old $next
+            }
+            incr moved
+            incr changes
+            puts [format "clock_tree: %s moves up to %s, %.0f ps earlier (%d port registers at %+.0f to %+.0f ps)" \
+                [$root getName] [$target getName] $shift $count $low $high]
+        }
+    }
+
+    # insert_buffer needs the parasitics of the moved branches first
+    if {$changes} {
+        estimate_parasitics -placement
+        continue
+    }
+
+    foreach clock [all_clocks] {
+        set early {}
+        dict for {iterm offset_ps} [port_offsets $clock $port_registers] {
+            if {$offset_ps < -$balance_window} { dict lappend early [[$iterm getNet] getName] [get_pins [$iterm getName]] }
+        }
+        dict for {name pins} $early {
+            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+                -buffer_name clock_delay -net_name clock_delay]
+            [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+            incr delayed
+            incr changes
+        }
+    }
+    if {!$changes} break
+    estimate_parasitics -placement
+}
+puts "clock_tree: $leaf_count leaf buffers, $moved branches moved up, $delayed delay buffers"
+
 # CONSTRAINTS WITH THE BUILT TREE
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
