@@ -106,9 +106,11 @@ foreach net [$block getNets] {
         set sinks $rest
         set x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group] * $dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group] * $dbu)}]
+        # Buffers and nets are numbered from one counter, so they get different stems: a buffer and a net of
+        # one name stop Yosys when it reads the final netlist.
         set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location [list $x $y] \
             -load_pins [lmap entry $group { get_pins [[lindex $entry 0] getName] }] \
-            -buffer_name clock_leaf -net_name clock_leaf]
+            -buffer_name clock_leaf_buffer -net_name clock_leaf_net]
         [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
         incr leaf_count
     }
@@ -266,7 +268,7 @@ for {set round 0} {$round < 6} {incr round} {
         }
         dict for {name pins} $early {
             set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
-                -buffer_name clock_delay -net_name clock_delay]
+                -buffer_name clock_delay_buffer -net_name clock_delay_net]
             [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
             incr delayed
             incr changes
