@@ -47,3 +47,33 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 72,241
      - 252.72 x 126.36
+   * - `r04 <r04_frozen_rtl.rst>`_
+     - edf66ba; flow of r03 with ``SLEW_MARGIN = 30``
+     - GDS
+     - -1.5 (signoff, SS, extracted)
+     - -2.2
+     - passes (FF)
+     - 0
+     - 0 router markers
+     - 69,308
+     - 249.48 x 124.74
+   * - `r05 <r05_clean_make_signoff.rst>`_
+     - edf66ba; clean checkout of 928b82c, fitted layer table
+     - GDS, whole signoff, own checks
+     - -25.3 (signoff, SS, extracted)
+     - -580
+     - +8.1 (FF)
+     - 0
+     - 0 router markers
+     - 69,138
+     - 249.48 x 124.74
+   * - `r06 <r06_balanced_tree.rst>`_
+     - edf66ba; r05's placement, clock tree of 10a4ddf
+     - GDS, signoff in part
+     - -18.2 (signoff, SS, extracted)
+     - -306
+     - -1.6 (FF)
+     - 0
+     - 0 router markers
+     - 69,911
+     - 249.48 x 124.74

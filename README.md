@@ -7,36 +7,40 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r03](runs/r03_routed.png)
+![routed layout, run r05](runs/r05_routed.png)
 
-**Status: not signed off.** The first run to GDS (r03) passes every `signoff` check but two: port skew and
-clock-pin slew on the trees (`clocks`), and 14 data slews (`electrical`). Its figures are recorded in
-`runs/signoff.csv`. Timing closes at every corner in both modes with extracted parasitics, DRC and LVS are clean, and
-static IR drop is 0.91%. The open items stand in `signoff/pending` with their figures.
+**Status: not signed off.** One `make signoff` from a clean checkout (run r05, commit 928b82c) rebuilt the design to
+GDS and ran the whole of `signoff` in both modes and the project's own checks. It passes every check but three: setup
+at SS (-25.3 ps on the restart fanout of `u_bmu.e3_sos` into the ACS), the `det_clk` port skew (90.2 ps against 58.8)
+and the clock-pin slew at TT (143.7 ps against 60). The balanced clock tree of 10a4ddf, run on r05's placement
+(r06), cleared the clock slew and brought the port skew to 77.0 ps. DRC and LVS are clean, hold and data slews pass,
+and static IR drop is within its limit. The open items stand in `signoff/pending` with their figures.
 
-**RTL freeze.** The RTL is frozen as of commit c90b2cc, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
-46% starting utilization on the frozen netlist is 252.72 x 126.36 um (die_area_um2 31,933.70, core 248.40 x 122.04
-um). A later RTL change needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
+46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
+um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
+(see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +6.2 ps setup at SS, +9.4 ps hold at FF, extracted | r03, signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | bench `workload` |
-| Latency | at most 24 detector cycles | 24 | bench `workload` |
-| Size | about 50,000 placed cells | 72,241 placed at `PREDICTOR_SETS = 4` (64,489 before the tree and hold repair) | r03 |
-| Outline | 2:1 at 46% starting utilization | 252.72 x 126.36 um, 46.19% | r02, r03 |
-| SLVT share | at most 32% of cells | 0.43% | r03, `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | +487 ps and +5.09 ns at SS | r03, signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains, 5,874 flops, synchronizers whole | r03, `scripts/check_floorplan.tcl` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r03 |
-| Slew, capacitance | Liberty limits | 14 pins over 320 ps at SS | r03, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.91% (estimate: typical-only SRAM view at 2.5 mW) | r03, signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 78.5 ps port skew at SS; 108.8 ps clock slew on 21 pins | r03, signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean | r03, signoff |
-| Power | | 53.2 mW at TT on the workload (SRAMs estimated) | r03, signoff |
-| Layer RC correlation, stage margins | 5% mean and 10% per path; margin table | not run | |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | -25.3 ps setup at SS (59 endpoints), +8.1 ps hold at FF, extracted | r05 (928b82c), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r05, bench `workload` |
+| Latency | at most 24 detector cycles | 24 | r05, bench `workload` |
+| Size | about 50,000 placed cells | 69,138 placed (6,992 hold buffers); 61,897 synthesized | r05, signoff |
+| Outline | 2:1 at 46% starting utilization | 249.48 x 124.74 um, 45.97% | r05, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% of cells | 0.52% | r05, `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | +479 ps and +5.07 ns setup at SS | r05, signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 348 flops, 5,921 flops, each flushed in simulation | r05, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r05, `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r05, signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.87% (estimate: typical-only SRAM view at 2.5 mW) | r05, signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | r05: 90.2 ps port skew at SS, 143.7 ps clock slew; r06 (balanced tree): 77.0 ps, clock slew met | r05, r06, signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean | r05, signoff |
+| Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r05, signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 1.09% mean, 4.32% worst | r05, `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | see `signoff/pending` | r05, `scripts/stage_margins.tcl` |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
@@ -58,8 +62,9 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 ## Tools
 
 The machine must have OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator, Python 3, GNU make, and `signoff`, the sign-off command. Only `SIGNOFF PASS` from `signoff`
-counts as signed off. The flow derives its platform into `build/` at build time; nothing of the kit is copied here.
+`read_slang`, Verilator, Icarus Verilog, Python 3, tclsh, GNU make, and `signoff`, the sign-off command. Only
+`SIGNOFF PASS` from `signoff` counts as signed off. The flow derives its platform into `build/` at build time; nothing
+of the kit is copied here.
 
 ## Commands
 
@@ -68,9 +73,18 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, checks that the committed cases equal the generator's output, runs `signoff` on the lock,
-the design description, the testbench and its mutants, takes the flow through global placement with the floorplan
+the design description, the testbench, its coverage and its mutants, takes the flow through global placement with the floorplan
 and scan check (and that check's failing test), and runs `signoff --early` on the placed database.
 
-Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place` (each stage reruns only when the
-content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`. `NUM_CORES` (default
-8) sets the threads of every flow step.
+`make signoff` rebuilds every stage from the RTL to GDS, runs `signoff run signoff/tdmr_sova.toml` on the final
+database and then the project's own checks, each of which `signoff` does not make: the floorplan, layer and chain check
+on the routed database (`check-floorplan-routed`), the SLVT share (`check-vt-final`), the scan shift simulation of the
+final netlist (`scan-shift`), the global-route against extracted delay correlation (`rc-correlation`), the stage
+margins against the sign-off slack (`stage-margins`) and the four-state check (`xcheck`). Each has a `-fails` twin
+that must see it fail on a broken input. The block is flat, so the flat timing of `signoff` is the sign-off timing
+itself.
+
+Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place cts route final` (each stage
+reruns only when the content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`,
+`make layer-rc` (fit the layer table again from the routed database). `NUM_CORES` (default 8) sets the threads of
+every flow step.
