@@ -238,16 +238,18 @@ rc-correlation-fails: final
 stage-margins: final
 	STAGE_MARGINS=flow/stage_margins.tcl OUT_DIR=$(BUILD)/stage_margins $(CHECK_STAGE_MARGINS)
 
-# With no margin, the placement stage must read above the sign-off slack.
+# With a margin of -100 ps, every stage must read above the sign-off slack.
 stage-margins-fails: final
 	@mkdir -p $(BUILD)/checks
-	@if STAGE_MARGINS=tests/cases/stage_margins_zero.tcl OUT_DIR=$(BUILD)/checks/margins_zero $(CHECK_STAGE_MARGINS) \
-		> $(BUILD)/checks/margins_zero.log 2>&1; then \
-		echo "stage_margins passed a table without margins"; exit 1; \
+	@if STAGE_MARGINS=tests/cases/stage_margins_negative.tcl OUT_DIR=$(BUILD)/checks/margins_negative $(CHECK_STAGE_MARGINS) \
+		> $(BUILD)/checks/margins_negative.log 2>&1; then \
+		echo "stage_margins passed a table of negative margins"; exit 1; \
 	fi
-	@grep -q "^placed .* FAIL$$" $(BUILD)/checks/margins_zero.log || { cat $(BUILD)/checks/margins_zero.log; exit 1; }
-	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_zero.log
-	@echo "stage_margins failed the table without margins, as it must"
+	@for stage in placed cts global_routed routed; do \
+		grep -q "^$$stage .* FAIL$$" $(BUILD)/checks/margins_negative.log || { cat $(BUILD)/checks/margins_negative.log; exit 1; }; \
+	done
+	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_negative.log
+	@echo "stage_margins failed the table of negative margins, as it must"
 
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb
