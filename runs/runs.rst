@@ -77,3 +77,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 69,911
      - 249.48 x 124.74
+   * - `r07 <r07_setup_margin.rst>`_
+     - edf66ba; as r06 with a 10 ps setup repair margin
+     - GDS, signoff in part
+     - -18.8 (signoff, SS, extracted)
+     - -295
+     - -3.4 (FF)
+     - 0
+     - 0 router markers
+     - not counted
+     - 249.48 x 124.74

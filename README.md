@@ -13,8 +13,10 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 GDS and ran the whole of `signoff` in both modes and the project's own checks. It passes every check but three: setup
 at SS (-25.3 ps on the restart fanout of `u_bmu.e3_sos` into the ACS), the `det_clk` port skew (90.2 ps against 58.8)
 and the clock-pin slew at TT (143.7 ps against 60). The balanced clock tree of 10a4ddf, run on r05's placement
-(r06), cleared the clock slew and brought the port skew to 77.0 ps. DRC and LVS are clean, hold and data slews pass,
-and static IR drop is within its limit. The open items stand in `signoff/pending` with their figures.
+(r06), cleared the clock slew and brought the port skew to 77.0 ps; with a 10 ps setup repair margin (r07) setup
+came to -18.8 ps and hold at FF to -3.4 ps on two SRAM write-data pins. DRC and LVS are clean, data slews pass, and
+static IR drop is 0.87%. The open items stand in `signoff/pending` with their figures, and `runs/signoff.csv` still
+holds r03's record.
 
 **RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
 46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
@@ -40,7 +42,7 @@ um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults 
 | DRC, LVS | kit deck, no class beyond a stock block's | clean | r05, signoff |
 | Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r05, signoff |
 | Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 1.09% mean, 4.32% worst | r05, `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | see `signoff/pending` | r05, `scripts/stage_margins.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | missed: clock tree -5.1 ps and global route -0.7 ps against -25.3 ps signed off | r05, `scripts/stage_margins.tcl` |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
