@@ -24,11 +24,15 @@ ORFS_BACKEND := $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/backend.mk
 SETUP_INPUTS := flow/setup_platform.tcl flow/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/config.mk \
 	$(wildcard constraints/*.sdc constraints/*.tcl)
-FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/size_die.tcl flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorplan.tcl \
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/stage_margins.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/stage_margins.tcl
+
+# Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it.
+stage_margin = $(or $(shell sed -n 's/^dict set stage_margins $(1) margin \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
+	$(error no margin for $(1) in flow/stage_margins.tcl))
 FINAL_INPUTS := $(STAMPS)/route flow/backend.mk flow/final_report.tcl
 
 # A stage runs again when the content of its inputs, the stamps of the stages before it or its own
@@ -54,7 +58,7 @@ setup:
 # A name in the flow's SDC that matches nothing stops synthesis.
 synth: setup
 	$(call staged,synth,$(SYNTH_INPUTS),$(SAVED)/synth.odb,\
-		rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(SAVED)/die_area.mk && \
+		rm -rf $(RESULTS) $(LOGS) $(REPORTS) && \
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 		! grep -E "WARNING STA-[0-9]+.*(not found|no valid objects)" $(LOGS)/1_synth.log && \
 		cp $(RESULTS)/1_2_yosys.v $(SAVED)/synth.v && \
@@ -63,7 +67,6 @@ synth: setup
 
 floorplan: synth
 	$(call staged,floorplan,$(FLOORPLAN_INPUTS),$(SAVED)/floorplan.odb,\
-		SYNTH_ODB=$(SAVED)/synth.odb DIE_AREA_FILE=$(SAVED)/die_area.mk $(OPENROAD) flow/size_die.tcl && \
 		$(ORFS) do-floorplan && \
 		cp $(RESULTS)/2_1_floorplan.odb $(SAVED)/floorplan_start.odb && \
 		cp $(RESULTS)/2_floorplan.odb $(SAVED)/floorplan.odb && \
@@ -78,14 +81,14 @@ place: floorplan
 
 cts: place
 	$(call staged,cts,$(CTS_INPUTS),$(SAVED)/cts.odb,\
-		$(ORFS_BACKEND) do-cts && \
+		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,cts) do-cts && \
 		cp $(RESULTS)/4_cts.odb $(SAVED)/cts.odb && \
 		cp $(RESULTS)/4_cts.sdc $(SAVED)/cts.sdc)
 
 # The globally routed database is kept as well: its congestion and timing are judged before detailed routing.
 route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
-		$(ORFS_BACKEND) do-5_1_grt && \
+		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) do-5_1_grt && \
 		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \
 		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
@@ -122,7 +125,23 @@ check-floorplan-fails: place
 	@grep "^FAIL" $(BUILD)/checks/broken.log
 	@echo "check_floorplan failed the broken database, as it must"
 
-ci-flow: place check-floorplan check-floorplan-fails check-vt check-vt-fails
+# Starting utilization of the netlist on the frozen outline (flow/die_area.mk), and the same on half the core.
+CHECK_UTILIZATION = env SYNTH_ODB=$(SAVED)/synth.odb UTILIZATION_MIN=44 UTILIZATION_MAX=48 $(OPENROAD) scripts/check_utilization.tcl
+
+.PHONY: check-utilization check-utilization-fails
+check-utilization: synth
+	DIE_AREA_FILE=flow/die_area.mk $(CHECK_UTILIZATION)
+
+check-utilization-fails: synth
+	@mkdir -p $(BUILD)/checks
+	@if DIE_AREA_FILE=tests/cases/die_area_half.mk $(CHECK_UTILIZATION) > $(BUILD)/checks/utilization_half.log 2>&1; then \
+		echo "check_utilization passed half the core"; exit 1; \
+	fi
+	@grep "^FAIL utilization: 9[0-9]\.[0-9]*%" $(BUILD)/checks/utilization_half.log || \
+		{ cat $(BUILD)/checks/utilization_half.log; exit 1; }
+	@echo "check_utilization failed half the core, as it must"
+
+ci-flow: place check-utilization check-utilization-fails check-floorplan check-floorplan-fails check-vt check-vt-fails
 
 # The same check on the routed database: no signal wire on M8 or M9, bus stages whole after hold repair.
 .PHONY: check-floorplan-routed
@@ -155,7 +174,7 @@ early: place
 	$(SIGNOFF) --early $(SAVED)/placed.odb --out $(BUILD)/signoff/early
 
 # The project's own checks run after signoff whatever its verdict, and the target fails when any of them does.
-OWN_CHECKS := check-floorplan-routed check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
+OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-routed check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
 	stage-margins stage-margins-fails xcheck xcheck-fails
 
 signoff: final

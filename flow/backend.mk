@@ -14,10 +14,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
-# The hold margin covers the gap between placement estimates and extracted sign-off parasitics. Repair
-# stopped at 0 setup slack left the restart fanout of u_bmu.e3_sos into the ACS at -1.5 ps when signed off
-# (r04), against +0.9 ps in the flow's own view after the tree, so setup repair aims 10 ps higher.
-export SETUP_SLACK_MARGIN = 10
+# The hold margin covers the gap between placement estimates and extracted sign-off parasitics. The setup
+# margin of each repair is its stage's margin in flow/stage_margins.tcl, which the Makefile passes to the
+# clock tree and global route steps.
 export HOLD_SLACK_MARGIN = 20
 # Extracted slews ran up to 22% above the global-route estimates on wide repair nets, so repair_design
 # after global routing aims 30% under the Liberty limit.

@@ -239,6 +239,13 @@ for {set round 0} {$round < 6} {incr round} {
             set pin [get_pins [$input getName]]
             disconnect_pin [get_nets [$old getName]] $pin
             connect_pin [get_nets [$target getName]] $pin
+            # The branch buffer goes next to its new driver: left where it was, its input stub ran tens of
+            # microns and came 20 ps late (r06).
+            set source [clock_driver $target]
+            if {$source ne ""} {
+                set box [$source getBBox]
+                $root setLocation [$box xMax] [$box yMin]
+            }
             while {[llength [$old getITerms]] == 1} {
                 set driver [clock_driver $old]
                 if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break

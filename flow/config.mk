@@ -25,8 +25,8 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 
 # FLOORPLAN
-# DIE_AREA and CORE_AREA come from flow/size_die.tcl, run on the synthesized netlist.
--include $(FLOW_BUILD)/tdmr_sova/die_area.mk
+# DIE_AREA and CORE_AREA are the outline frozen with the RTL.
+include $(PROJECT_ROOT)/flow/die_area.mk
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

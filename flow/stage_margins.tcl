@@ -1,21 +1,22 @@
 # Setup margin in ps of each stage at SS. A stage's worst slack, less its margin, may not be above the
-# extracted sign-off slack. The values are r03's gaps to its sign-off slack of +6.2 ps, rounded up to 5 ps,
-# and a stage that read below sign-off gets no margin.
+# extracted sign-off slack. The clock-tree and global-route margins are also what the repair of those stages
+# aims at (the Makefile passes them as SETUP_SLACK_MARGIN), so that a stage that meets its margin leaves no
+# setup miss at sign-off. Each margin is the largest gap from the stage to sign-off in the runs named,
+# rounded up to 5 ps.
 set stage_margins [dict create]
 
 # PLACEMENT
+# Placement repairs slew and capacitance only, so this margin is a check and no repair aims at it.
 dict set stage_margins placed margin 45
-dict set stage_margins placed reason "Clocks are ideal and nets are Steiner estimates, and r03 read +50.4 ps here, 44.2 ps above sign-off."
+dict set stage_margins placed reason "Clocks are ideal and nets are Steiner estimates: r03 read +50.4 ps here, 44.2 ps above its sign-off."
 
 # CLOCK TREE
-# The worst path is the det_rst_n max-delay path to llr_valid. Its port budget counts from a reference
-# register whose estimated clock arrival came out 12 ps later than in the clock tree session itself.
-dict set stage_margins cts margin 0
-dict set stage_margins cts reason "The propagated tree on Steiner estimates read -7.6 ps in r03, 13.8 ps below sign-off."
+dict set stage_margins cts margin 25
+dict set stage_margins cts reason "The propagated tree on placement estimates read 2.4 ps above sign-off in r04 (+0.9 against -1.5) and 20.2 ps above it in r05 (-5.1 against -25.3), both on the restart fanout of u_bmu.e3_sos."
 
 # GLOBAL ROUTE
-dict set stage_margins global_routed margin 0
-dict set stage_margins global_routed reason "Global-route estimates read +0.3 ps in r03 with the kit's layer RC and -1.0 ps with the fitted table, both below sign-off."
+dict set stage_margins global_routed margin 25
+dict set stage_margins global_routed reason "Global-route parasitics read 1.5 ps above sign-off in r04 (+0.02 against -1.5) and 24.6 ps above it in r05 (-0.7 against -25.3), both on the restart fanout of u_bmu.e3_sos."
 
 # DETAILED ROUTE
 dict set stage_margins routed margin 0

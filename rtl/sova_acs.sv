@@ -7,6 +7,7 @@ module sova_acs (
   input  wire              scan_en,
   input  wire              e3_valid,
   input  wire              e3_sos,
+  input  wire [7:0]        e3_restart,
   input  wire              e3_eos,
   input  wire              e3_cut,
   input  wire [2:0]        e3_scale,
@@ -40,11 +41,12 @@ module sova_acs (
   logic [7:0][1:0]       next_runup;
 
   // RESTART
+  // State s restarts from its own copy of the start flag (sova_bmu).
   for (genvar s = 0; s < 8; s++) begin : g_start
     if (s == 0) begin : g_zero
-      assign start_metric[s] = e3_sos ? 13'd0 : e4_metric[s];
+      assign start_metric[s] = e3_restart[s] ? 13'd0 : e4_metric[s];
     end else begin : g_other
-      assign start_metric[s] = e3_sos ? RESTART_METRIC : e4_metric[s];
+      assign start_metric[s] = e3_restart[s] ? RESTART_METRIC : e4_metric[s];
     end
   end
 

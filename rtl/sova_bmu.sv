@@ -18,6 +18,7 @@ module sova_bmu #(
   output logic                   e2_valid,
   output logic                   e3_valid,
   output logic                   e3_sos,
+  output logic [7:0]             e3_restart,
   output logic                   e3_eos,
   output logic                   e3_cut,
   output logic [2:0]             e3_scale,
@@ -77,6 +78,8 @@ module sova_bmu #(
   for (genvar s = 0; s < 8; s++) begin : g_lane
     logic square_clk;
     logic metric_clk;
+    logic e2_restart;
+    logic restart_q;
 
     sova_clock_gate u_gate_square (
       .clk     (clk),
@@ -91,6 +94,20 @@ module sova_bmu #(
       .scan_en (scan_en),
       .gclk    (metric_clk)
     );
+
+    // START OF SECTOR
+    // Each lane keeps its own copy of the E3 start flag, which restarts ACS state s. One register for all
+    // eight states drove 104 select bits through five buffer levels and missed setup at SS by 25 ps.
+    // Each copy is loaded with its lane's metrics, so it equals e3_sos whenever the ACS reads it.
+    always_ff @(posedge square_clk) begin
+      e2_restart <= e1_sos;
+    end
+
+    always_ff @(posedge metric_clk) begin
+      restart_q <= e2_restart;
+    end
+
+    assign e3_restart[s] = restart_q;
 
     for (genvar q = 0; q < 4; q++) begin : g_pattern
       localparam int J = 8 * q + s;

@@ -171,6 +171,7 @@ module tdmr_sova #(
   logic [1:0][31:0][7:0] weight;
   logic                  e3_valid;
   logic                  e3_sos;
+  logic [7:0]            e3_restart;
   logic                  e3_eos;
   logic                  e3_cut;
   logic [2:0]            e3_scale;
@@ -193,6 +194,7 @@ module tdmr_sova #(
     .e2_valid (),
     .e3_valid (e3_valid),
     .e3_sos   (e3_sos),
+    .e3_restart (e3_restart),
     .e3_eos   (e3_eos),
     .e3_cut   (e3_cut),
     .e3_scale (e3_scale),
@@ -216,6 +218,7 @@ module tdmr_sova #(
     .scan_en   (scan_en),
     .e3_valid  (e3_valid),
     .e3_sos    (e3_sos),
+    .e3_restart (e3_restart),
     .e3_eos    (e3_eos),
     .e3_cut    (e3_cut),
     .e3_scale  (e3_scale),

@@ -104,3 +104,10 @@ min = 2000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 24
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 249.48 x 124.74 um, twice as wide as high, at 46% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+min = 31120.0
+max = 31120.3
