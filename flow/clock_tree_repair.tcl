@@ -31,9 +31,15 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM CLOCKS ONTO THE REGISTER TREE
-# Each SRAM gets a buffer of its own in its channel, fed from the nearest net of the register tree. The
-# nearest register leaves lie tens of microns away, and a bare stub that long would slow its leaf and
-# break the clock slew limit at the SRAM pin.
+# Each SRAM gets a BUFx12 of its own in its channel. Its inputs need 50 ps of hold at every corner, which took
+# some 2,000 hold buffers with the SRAM clocked level with its writers, while its read data (218 ps after the
+# clock) and its input setup have hundreds of picoseconds to spare. So the buffer is fed from the nearest
+# register-tree net that brings the SRAM pin sram_lead ahead of the mean register arrival, counting
+# sram_buffer_delay for the buffer and its stub. Arrivals are the slow corner's placement estimates.
+set sram_lead 60
+set sram_buffer_delay 25
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set count 0
@@ -44,13 +50,34 @@ foreach entry $::sram_clocks {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # Mean register arrival of the SRAM's clock
+    set clock ""
+    foreach candidate [all_clocks] {
+        if {[lsearch -exact [lmap source [get_property $candidate sources] { get_full_name $source }] $root] >= 0} {
+            set clock $candidate
+        }
+    }
+    if {$clock eq ""} { error "clock_tree: no clock enters at $root for $name" }
+    set sum 0.0
+    set registers 0
+    foreach clock_pin [all_registers -clock $clock -clock_pins] {
+        set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+        incr registers
+    }
+    if {!$registers} { error "clock_tree: no registers on the clock of $name" }
+    set target [expr {$sum / $registers - $sram_lead - $sram_buffer_delay}]
+
     set best ""
     foreach candidate [expr {[dict exists $tree_nets $root] ? [dict get $tree_nets $root] : {}}] {
         lassign $candidate net net_x net_y
+        set driver [tree_buffer $net]
+        set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+        if {$arrival > $target} continue
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance $arrival] }
     }
-    if {$best eq ""} { error "clock_tree: $root has no buffered register tree for $name" }
+    if {$best eq ""} { error "clock_tree: no net of $root reaches $name [format %.0f $target] ps after the root" }
 
     # The buffer goes 5 um into the channel that the pin faces.
     set macro [$inst getBBox]
@@ -63,8 +90,8 @@ foreach entry $::sram_clocks {
     [$buffer findITerm A] connect [lindex $best 0]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "clock_tree: %s/%s through sram_clock_buffer_%d on %s, %.1f um away" $name $pin $count \
-        [[lindex $best 0] getName] [expr {double([lindex $best 1]) / $dbu}]]
+    puts [format "clock_tree: %s/%s through sram_clock_buffer_%d on %s, %.1f um away, %.0f ps for a target of %.0f ps" \
+        $name $pin $count [[lindex $best 0] getName] [expr {double([lindex $best 1]) / $dbu}] [lindex $best 2] $target]
     incr count
 }
 estimate_parasitics -placement
