@@ -265,7 +265,7 @@ stage-margins-fails: final
 		echo "stage_margins passed a table of negative margins"; exit 1; \
 	fi
 	@for stage in placed cts global_routed routed; do \
-		grep -q "^$$stage .* FAIL$$" $(BUILD)/checks/margins_negative.log || { cat $(BUILD)/checks/margins_negative.log; exit 1; }; \
+		grep -q "^$$stage .* FAIL " $(BUILD)/checks/margins_negative.log || { cat $(BUILD)/checks/margins_negative.log; exit 1; }; \
 	done
 	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_negative.log
 	@echo "stage_margins failed the table of negative margins, as it must"

@@ -35,6 +35,15 @@ proc constrain {} {
     set_propagated_clock [all_clocks]
 }
 
+# Slack, data-path delay, launch clock arrival and required time of a path, in ps. The required time moves
+# with the capture clock's arrival, so the two sides' required times compare the capture clocks.
+proc timing {path_end pins} {
+    set slack [get_property $path_end slack]
+    set launch [lindex $pins 0 2]
+    set arrival [lindex $pins end 2]
+    return [list $slack [expr {$arrival - $launch}] $launch [expr {$arrival + $slack}]]
+}
+
 # Points of a path: pin name, transition (rise or fall) and arrival in ps
 proc points {path_end} {
     lmap point [get_property $path_end points] {
@@ -63,8 +72,7 @@ if {[info exists ::env(CORRELATION_SIDE)]} {
             set seen($endpoint) 1
             if {[incr written] > $path_count} break
             set pins [points $path_end]
-            set delay [expr {[lindex $pins end 2] - [lindex $pins 0 2]}]
-            puts $handle [join [list [lindex $pins end 0] [get_property $path_end slack] $delay \
+            puts $handle [join [list [lindex $pins end 0] {*}[timing $path_end $pins] \
                 [join [lmap pin $pins { join [lrange $pin 0 1] , }] " "]] \t]
         }
         close $handle
@@ -94,13 +102,13 @@ if {[info exists ::env(CORRELATION_SIDE)]} {
     }
     foreach path_end [find_timing_paths -path_delay max -to $endpoints -group_path_count [llength $lines] -endpoint_path_count 1] {
         set pins [points $path_end]
-        set worst([join [lmap pin $pins { join [lrange $pin 0 1] , }] " "]) $pins
+        set worst([join [lmap pin $pins { join [lrange $pin 0 1] , }] " "]) [timing $path_end $pins]
     }
 
     set handle [open $out/estimated.tsv w]
     set searched 0
     foreach line $lines {
-        lassign [split $line \t] endpoint slack delay route
+        lassign [split $line \t] endpoint slack delay launch required route
         if {[info exists worst($route)]} {
             set estimated $worst($route)
         } else {
@@ -119,13 +127,13 @@ if {[info exists ::env(CORRELATION_SIDE)]} {
                 set finish [expr {[llength [get_ports -quiet $finish]] ? [get_ports $finish] : [get_pins $finish]}]
                 set found [find_timing_paths -path_delay max -from $start {*}$through -${edge}_to $finish]
             }] && [llength $found]} {
-                set estimated [points [lindex $found 0]]
+                set estimated [timing [lindex $found 0] [points [lindex $found 0]]]
             }
         }
         if {[llength $estimated]} {
-            puts $handle [join [list $endpoint [expr {[lindex $estimated end 2] - [lindex $estimated 0 2]}]] \t]
+            puts $handle [join [list $endpoint {*}$estimated] \t]
         } else {
-            puts $handle [join [list $endpoint -] \t]
+            puts $handle [join [list $endpoint - - - -] \t]
         }
     }
     close $handle
@@ -160,28 +168,52 @@ if {[llength $extracted] < $path_count} { fail "[llength $extracted] setup paths
 if {[llength $estimated] != [llength $extracted]} { fail "[llength $estimated] estimated paths for [llength $extracted] extracted" }
 
 set report [open $out/paths.tsv w]
-puts $report [join {endpoint extracted_slack_ps extracted_delay_ps estimated_delay_ps error_pct} \t]
+puts $report [join {endpoint extracted_slack_ps estimated_slack_ps extracted_delay_ps estimated_delay_ps error_pct
+    launch_change_ps capture_change_ps} \t]
 set errors {}
 set unmatched 0
 set worst_endpoint ""
+set losses {}
 foreach line $extracted other $estimated {
-    lassign [split $line \t] endpoint slack delay
-    lassign [split $other \t] other_endpoint estimated_delay
+    lassign [split $line \t] endpoint slack delay launch required
+    lassign [split $other \t] other_endpoint estimated_slack estimated_delay estimated_launch estimated_required
     if {$other_endpoint ne $endpoint} { fail "estimated list out of order at $endpoint" }
     if {$estimated_delay eq "-" || $delay <= 0} {
         incr unmatched
-        puts $report [join [list $endpoint $slack $delay - -] \t]
+        puts $report [join [list $endpoint $slack - $delay - - - -] \t]
         continue
     }
+
+    # Slack lost from global route to extraction, split into data path, launch clock and capture clock
+    set data_loss [expr {$delay - $estimated_delay}]
+    set launch_loss [expr {$launch - $estimated_launch}]
+    set capture_loss [expr {$estimated_required - $required}]
+    lappend losses [list [expr {$estimated_slack - $slack}] $data_loss $launch_loss $capture_loss $endpoint]
     set error [expr {100.0 * ($estimated_delay - $delay) / $delay}]
     if {![llength $errors] || abs($error) > $worst} {
         set worst [expr {abs($error)}]
         set worst_endpoint $endpoint
     }
     lappend errors $error
-    puts $report [join [list $endpoint $slack $delay $estimated_delay [format %.2f $error]] \t]
+    puts $report [join [list $endpoint $slack $estimated_slack $delay $estimated_delay [format %.2f $error] \
+        [format %.2f $launch_loss] [format %.2f [expr {-$capture_loss}]]] \t]
 }
 close $report
+
+# SLACK LOSS
+# Where the slack goes between the global-route estimate and extraction, as a mean over the paths and on the
+# ten that lose most. This is a report, the limits below are on the data-path delay alone.
+if {[llength $losses]} {
+    foreach column {0 1 2 3} {
+        set total 0.0
+        foreach loss $losses { set total [expr {$total + [lindex $loss $column]}] }
+        lappend means [expr {$total / [llength $losses]}]
+    }
+    puts [format "rc_correlation: slack loss %.2f ps on average (data path %.2f, launch clock %.2f, capture clock %.2f)" {*}$means]
+    foreach loss [lrange [lsort -real -decreasing -index 0 $losses] 0 9] {
+        puts [format "rc_correlation: loss %6.2f ps (data %6.2f, launch %6.2f, capture %6.2f) at %s" {*}$loss]
+    }
+}
 
 set unmatched_share [expr {100.0 * $unmatched / [llength $extracted]}]
 if {$unmatched_share > $unmatched_limit} {
