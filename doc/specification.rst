@@ -139,7 +139,7 @@ the candidate that beats the other three, and the runner-up is the best of the o
 survivor's candidate.
 
 At the first step of a sector the predecessor metrics are replaced by the restart values: 0 for state 0 and 512 for
-the others.
+the others. State ``s`` takes this choice from its own copy of the sector-start flag (see `Start flag`_).
 
 The modulo compare is exact because any state reaches any other in two steps. The metrics of all states then lie
 within ``2 * 1023`` of each other, candidates within ``3 * 1023 = 3069``, which is below ``2^12``. Restart values
@@ -224,10 +224,10 @@ Stage ``E0`` is the edge at which a sample enters the detector. In a gap-free st
      - ``f(r, p)``
    * - E2
      - ``sova_bmu``
-     - ``sq(r, j)``
+     - ``sq(r, j)``, sector flags, and a copy of the start flag in each of the eight lanes
    * - E3
      - ``sova_bmu``
-     - ``BM(j)``
+     - ``BM(j)``, sector flags (``e3_sos``), and the lanes' copies of the start flag (``e3_restart``)
    * - E4
      - ``sova_acs``
      - state metrics, survivor and runner-up index and runner-up candidate of every state
@@ -250,6 +250,28 @@ of the cutting sample, before its step overwrites the rows. Two drains must not 
 samples follows, ``sova_input`` holds its sector-ending sample in E0 until the earlier drain will have finished. A
 cutting sample that also carries ``smp_eos`` ends two sectors one edge apart; its one pair waits in the drain stage
 and follows the cut sector's tail.
+
+Start flag
+~~~~~~~~~~
+
+The sector flags pass E2 and E3 in the BMU behind its two flag clock gates, and ``e3_sos`` moves on to ``e4_sos``,
+which restarts the step count of the REX. The ACS does not take its restart choice from ``e3_sos``. Each of the eight
+BMU lanes keeps its own copy of the start flag (``e2_restart`` and ``restart_q`` in ``g_lane[s]``), clocked by the
+lane's square and metric clock gates, and ``e3_restart[s]`` selects the restart metric of state ``s``, 13 select bits
+each. The lane gates have the same enables as the flag gates (``e1_valid`` for E2, ``e2_valid`` for E3), so every
+copy equals ``e3_sos`` at each valid step, which is the only time the ACS reads it. Like ``e3_sos``, the copies have
+no reset.
+
+The copies came after the RTL freeze (commit 0354cab). With one register, ``e3_sos`` drove all 104 select bits
+through five buffer levels, and its launch clock behind the E3 flag gate came 80 ps after the capture clock of the
+ACS. The setup line of sign-off was::
+
+    r05: fail setup/func/SS: -0.025303 ns (at least 0), u_bmu.e3_sos$_DFF_P_/QN to u_acs.e4_runner[18]$_DFF_P_/D;
+      59 of 12550 endpoints miss, by 0.5804 ns in all
+    r07: fail setup/func/SS: -0.018797 ns (at least 0), u_bmu.e3_sos$_DFF_P_/QN to u_acs.e4_runner[5]$_DFF_P_/D;
+      39 of 12550 endpoints miss, by 0.2952 ns in all
+
+The copies add 16 flops and change neither the arithmetic nor the latency. No run has timed them yet.
 
 Flow control
 ~~~~~~~~~~~~
@@ -307,7 +329,8 @@ One module per file in ``rtl/``. All detector units run on ``det_clk``.
    * - ``sova_filter_bank``
      - E0 tap products and E1 filter outputs, ``2 * P`` filters
    * - ``sova_bmu``
-     - E2 residuals and squares, E3 branch metrics, 32 patterns
+     - E2 residuals and squares, E3 branch metrics, 32 patterns in eight lanes, E2 and E3 sector flags, one start
+       flag copy for each lane
    * - ``sova_acs``
      - E4 add-compare-select, 8 states
    * - ``sova_rex``
@@ -397,6 +420,13 @@ reset inputs that reached the port handshakes unsynchronized; see ``design_revie
 edf66ba. The RTL is frozen again as of that commit. Its netlist gives an outline of 249.48 x 124.74 um at 46% starting
 utilization (die area 31,120.14 um2, core 245.16 x 120.42 um). After freeze an RTL change needs a reason from a report,
 a review or a failing test.
+
+The outline stays fixed. ``DIE_AREA`` and ``CORE_AREA`` are committed in ``flow/die_area.mk``, and
+``scripts/check_utilization.tcl`` (``make check-utilization``) reports the starting utilization of the present netlist
+on it and fails outside 44% to 48%. The RTL has changed once since the freeze, at commit 0354cab, where each BMU lane
+got its own copy of the start flag (see `Start flag`_) for the setup failure of runs r05 and r07. The sizing counts
+above come from runs r01 and r02 and were not taken again for later RTL. The starting utilization of the netlist of
+0354cab has not been measured yet.
 
 Clocks and resets
 -----------------

@@ -10,9 +10,10 @@ stalls, resets and background APB and fabric-bus traffic.
 Runs
 ----
 
-``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the
-other (``+test=short,framing``). Every domain is reset between two tests of a run. All runs pass under
-``signoff run --only lock,design,bench``; together they take about 5 s of simulation.
+``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
+(``+test=short,framing,drops``). Every domain is reset between two tests of a run. All twelve runs pass on the RTL of
+commit 0354cab under ``make bench NUM_CORES=4``, which is ``signoff run --only lock,design,bench,coverage,mutants``.
+Together they took 6.3 s of simulation in that run (signoff's ``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +29,21 @@ other (``+test=short,framing``). Every domain is reset between two tests of a ru
    * - ``stalls``
      - ``stalls +seed=1``, ``stalls +seed=2 +case=random``
      - stress, random
-     - random source gaps and sink stalls, a 72-cycle sink stall across a sector end
+     - random source gaps and sink stalls, a 72-cycle sink stall across a sector end and another inside a sector that
+       fills the 32-sample in-flight limit
    * - ``short``
-     - ``short,framing``
+     - ``short,framing,drops``
      - sectors of 1, 2, 16, 17 and 18 samples, back-to-back runs of 1- and 2-sample sectors
      - drain spacing and exact ``smp_ready`` stalls
    * - ``framing``
-     - ``short,framing``
+     - ``short,framing,drops``
      - cuts, samples outside a sector, a cut into another zone
      - counters cleared mid-case
+   * - ``drops``
+     - ``short,framing,drops``
+     - runs of 1 to 100 samples without ``smp_sos`` outside a sector, with random data, zones and ``smp_eos``, between
+       sectors of two zones, and a cut
+     - 437 dropped samples, which never count as in flight, and a drop run with an idle gap inside it
    * - ``fullscale``
      - ``fullscale,scaling``
      - weights of 255, extreme levels and samples
@@ -114,6 +121,9 @@ eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
 Figures
 -------
 
+The bench figures, coverage and mutants below come from one ``make bench NUM_CORES=4`` on the RTL and bench of commit
+0354cab.
+
 .. list-table::
    :header-rows: 1
 
@@ -122,24 +132,37 @@ Figures
      - Source
    * - ``bench_llr_bits_per_kcycle``
      - 2000 (goal at least 2000)
-     - ``signoff run --only bench``
+     - ``make bench``, run ``workload``
    * - ``bench_latency_cycles``
      - 24 (goal at most 24)
-     - ``signoff run --only bench``
-   * - line and branch coverage
-     - 100.0%, 99.5% (bar 90%)
-     - ``signoff run --only coverage``
-   * - mutants caught
-     - 30 of 30 overall, 18 of 20 in control logic (bars 85% and 70%)
-     - ``signoff run --only mutants``
+     - ``make bench``, run ``workload``
+   * - line coverage
+     - 100.0%, 423 of 423 lines (bar 90%)
+     - ``make bench``, check ``coverage``
+   * - branch coverage
+     - 99.5%, 190 of 191 branches (bar 90%)
+     - ``make bench``, check ``coverage``
+   * - mutants caught, whole draw
+     - 30 of 30 (bar 85%)
+     - ``make bench``, check ``mutants``
+   * - mutants caught, control draw
+     - 18 of 20, one more proved equivalent and replaced (bar 70%)
+     - ``make bench``, check ``mutants``
+   * - four-state checks after reset
+     - 201, no unknown control output
+     - ``make xcheck``
    * - hard-decision error rate of the model on the workload
-     - 2.1e-3 main, 1.7e-3 adjacent
-     - ``model/test_model.py``
+     - 2.06e-3 main (19 of 9,216 bits), 1.74e-3 adjacent (16 of 9,216)
+     - ``make model-test``
+
+The one branch that no run reaches is the ``else`` of ``else if (!ack)`` in the ``START`` state of ``sova_apb``
+(line 128), where a new access would find the acknowledge of the one before still high.
 
 Known weaknesses
 ----------------
 
-Two mutants of the control draw survive, and no legal input sequence can show them:
+Two mutants of the control draw survive (numbers 107 and 110 in ``mutants.csv``), and no legal input sequence can
+show them:
 
 * ``sova_apb.sv``, the read-data capture enable inverted (``done`` in ``done & ~op_write``). The detector side loads
   the read data at the edge that raises the acknowledge and holds it until a new request, so the data is the same
@@ -149,14 +172,55 @@ Two mutants of the control draw survive, and no legal input sequence can show th
   crossing's address and data registers, or the staging register, again from the access in progress. APB4 holds
   ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` stable until the access completes, so they load the same values.
 
-The removed synchronous reset of the ``count_cut`` pulse, a survivor before the reset synchronizers were moved in
-front of the port registers, is now proved to change no output.
+The removed synchronous reset of the ``count_cut`` pulse (number 108), a survivor before the reset synchronizers were
+moved in front of the port registers, is proved to change no output.
+
+No mutant of the draw falls in the start flag copies of the BMU lanes (commit 0354cab). We tried them by hand on a
+copy of the RTL with all twelve runs. The copy of any one lane stuck at 0 fails at least 8 of the 12 runs, and stuck
+at 1, inverted, or taken from E2 instead of E3, it fails all 12. A copy loaded at every clock edge instead of behind
+its lane's clock gates passes every run, because it holds the same flag at every valid step. Such a change only costs
+power.
 
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
-``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset.
+``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset
+(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab. ``make vectors-check`` confirms that the nine
+committed cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and replays each through the model.
+It passed on 0354cab once the hand-written inputs of the failing tests in the same folder (``*.tcl``, ``*.patch`` and
+``*.mk``) were all left out of the comparison.
 
-On the first routed layout (run r03) the bench also passed on the synthesized and the final netlist from three
-random starts and from all ones (``gatesim``, 24 runs), the final netlist was proved equal to the synthesized one
-and to the RTL, and the crossing structure was accepted with the stitched chains. Not yet written: the scan shift
-simulation that flushes a pattern through every chain of the final netlist. That netlist predates the reset change,
-and the runs ``reset_live``, ``reset_edges``, ``zone_gapless`` and ``gapless`` have not yet run on any netlist.
+Netlists
+--------
+
+The ``gatesim`` check of ``signoff`` plays every one of the twelve runs on the synthesized netlist and on the final
+netlist, from three random starts and from all ones, with the Liberty cells at zero delay. It is part of the whole
+sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve runs since commit 0c9fcfc, so
+``reset_live``, ``reset_edges``, ``zone_gapless`` and ``gapless`` are among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Netlist checks
+   * - r03
+     - c90b2cc
+     - ``gatesim`` passed on both netlists with the bench of that time, which had none of the four runs above. The
+       final netlist was proved equal to the synthesized one and to the RTL (``equiv``).
+   * - r05
+     - edf66ba
+     - ``gatesim`` passed with the present bench, and ``equiv``, ``structure`` and ``crossings`` passed.
+       ``make scan-shift`` shifted a pattern through all 18 chains (126 to 348 flops) of the final netlist, each out
+       after exactly its length (181 s). ``make scan-shift-fails`` failed a copy with one APB flop's scan enable tied
+       low and one fabric bus flop's scan input tied high, as it must.
+   * - r07
+     - edf66ba
+     - ``gatesim`` and ``equiv`` passed. The sign-off was stopped before ``clocks``, ``drc``, ``mutants`` and
+       ``record`` reported.
+
+The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
+the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
+``scan_en`` high, the resets released and every clock at 10 ns. Each chain must give its stream back at ``scan_out``
+after exactly as many cycles as it has flops, with the polarity of its inverting stages, and every scan flop must lie
+on a chain.
+
+No netlist of 0354cab has been simulated yet. The RTL with the lane copies has passed only the RTL runs above.
