@@ -157,7 +157,7 @@ vectors:
 vectors-check:
 	@rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases
-	diff -r -x '*.tcl' -x '*.patch' $(BUILD)/cases tests/cases
+	diff -r -x '*.tcl' -x '*.patch' -x '*.mk' $(BUILD)/cases tests/cases
 	python3 model/gen_cases.py --out tests/cases --check
 
 model-test:
