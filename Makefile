@@ -175,7 +175,7 @@ early: place
 
 # The project's own checks run after signoff whatever its verdict, and the target fails when any of them does.
 OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-routed check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
-	stage-margins stage-margins-fails xcheck xcheck-fails
+	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails
 
 signoff: final
 	@status=0; $(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
@@ -269,6 +269,30 @@ stage-margins-fails: final
 	done
 	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_negative.log
 	@echo "stage_margins failed the table of negative margins, as it must"
+
+# CLOCK TREES
+# Insertion delay and skew of each branch, port register offsets and the clock arrivals between pipeline units, at
+# SS and FF. The report fails only where a section cannot be computed: the limits on the trees are signoff's.
+CLOCK_REPORT = env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-fails
+clock-report: final
+	CLOCK_ODB=$(SAVED)/final.odb OUT_DIR=$(BUILD)/clock_report $(CLOCK_REPORT)
+
+# A copy of the tree-stage database with one SRAM clock pin and the ACS step gate's clock input cut must fail on both.
+clock-report-fails: cts
+	@mkdir -p $(BUILD)/checks
+	SOURCE_ODB=$(SAVED)/cts.odb BROKEN_ODB=$(BUILD)/checks/broken_clocks.odb $(OPENROAD) tests/cases/break_clock_tree.tcl
+	@if CLOCK_ODB=$(BUILD)/checks/broken_clocks.odb OUT_DIR=$(BUILD)/checks/clock_report $(CLOCK_REPORT) \
+		> $(BUILD)/checks/clock_report.log 2>&1; then \
+		echo "clock_report passed a tree with cut clock pins"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/clock_report.log
+	@grep -q "^FAIL clock_report: SS: no clock reaches 1 clock pin on no net, u_table.*/clk first" $(BUILD)/checks/clock_report.log || \
+		{ echo "clock_report missed the SRAM clock pin"; exit 1; }
+	@grep -q "^FAIL clock_report: SS: no clock reaches [0-9]* clock pins under u_acs.u_gate_step.u_icg" $(BUILD)/checks/clock_report.log || \
+		{ echo "clock_report missed the ACS step gate"; exit 1; }
+	@echo "clock_report failed the cut tree, as it must"
 
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb

@@ -82,8 +82,9 @@ and scan check (and that check's failing test), and runs `signoff --early` on th
 database and then the project's own checks, each of which `signoff` does not make: the floorplan, layer and chain check
 on the routed database (`check-floorplan-routed`), the SLVT share (`check-vt-final`), the scan shift simulation of the
 final netlist (`scan-shift`), the global-route against extracted delay correlation (`rc-correlation`), the stage
-margins against the sign-off slack (`stage-margins`) and the four-state check (`xcheck`). Each has a `-fails` twin
-that must see it fail on a broken input. The block is flat, so the flat timing of `signoff` is the sign-off timing
+margins against the sign-off slack (`stage-margins`), the four-state check (`xcheck`) and the report of the clock
+trees by branch at SS and FF (`clock-report`, which fails only where a section cannot be computed). Each has a
+`-fails` twin that must see it fail on a broken input. The block is flat, so the flat timing of `signoff` is the sign-off timing
 itself.
 
 Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place cts route final` (each stage
