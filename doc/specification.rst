@@ -462,6 +462,220 @@ Every multi-bit register group with an enable sits behind a ``sova_clock_gate``.
 Modes: ``func``, and ``shift`` with ``scan_en`` high and every clock at 10 ns. Scan chains hold at most 350 flops and
 stay within one clock domain.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree, built from its port. The builder (``clock_tree_synthesis`` with the ``CTS_ARGS`` of
+``flow/backend.mk``) takes the clock gates as sinks of the root's tree, apart from the ungated registers, and builds a
+subtree below each gate. ``flow/clock_tree.tcl`` and ``flow/clock_tree_repair.tcl`` then feed the SRAMs and add leaf
+and delay buffers. No gate sits behind another gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Root
+     - Clock gates
+     - Sinks (r08, tree stage)
+   * - ``det_clk``
+     - port on the south edge (M5) at x = 118.0 um, in the gap between the second and third SRAM pair with the
+       sample pins
+     - 111
+     - 5,231 flops, 8 SRAM clock pins
+   * - ``fab_clk``
+     - port on the west edge (M4) at y = 44.1 um, above the bus pins
+     - 2
+     - 580 flops
+   * - ``pclk``
+     - port on the south edge (M5) at x = 2.8 um, with the APB pins
+     - 3
+     - 126 flops
+
+The gates are counted in the synthesized netlist, one ``ICGx1`` for each ``sova_clock_gate``. Their places are those
+of r08's tree-stage database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated groups
+     - Placed within (x, y in um)
+   * - ``u_output``
+     - 38
+     - 32 FIFO entries, FIFO pointers, output register, drain buffer (186 flops), deferred pair, drain state, drain
+       pointer
+     - 61.0 to 207.6, 97.7 to 121.2
+   * - ``u_zone_regs``
+     - 32
+     - one pattern word each
+     - 87.5 to 204.0, 45.9 to 73.7
+   * - ``u_bmu``
+     - 18
+     - E2 and E3 valid bits, and in each of the 8 lanes the squares (E2) and the metrics (E3)
+     - 110.6 to 192.8, 64.3 to 95.6
+   * - ``u_filter_bank``
+     - 9
+     - flags, and for each of the 4 predictor sets the tap products and the filter outputs
+     - 82.7 to 107.0, 50.5 to 70.2
+   * - ``u_regs``
+     - 6
+     - operation, read data, scale, and the sector, cut and drop counters
+     - 54.4 to 125.7, 5.9 to 30.5
+   * - ``u_input``
+     - 4
+     - scale, skid register, E0 register, filter history
+     - 87.4 to 124.2, 31.1 to 57.0
+   * - ``u_rex``
+     - 2
+     - reliability rows (1,602 flops), step count
+     - 67.2 to 111.7, 97.2 to 117.5
+   * - ``u_acs``
+     - 1
+     - the E4 step (246 flops)
+     - 143.8, 105.6
+   * - ``u_loader``
+     - 1
+     - loaded zone
+     - 125.4, 28.9
+   * - ``u_fabric_bus`` (``fab_clk``)
+     - 2
+     - first and second bus stage, 288 flops each
+     - 3.6 and 244.6, 22.7
+   * - ``u_apb`` (``pclk``)
+     - 3
+     - staging, operation, read data
+     - 21.5 to 24.7, 5.7 to 25.1
+
+The trees are built as follows.
+
+* Every tree buffer is a ``BUFx12``, the root buffer included. In r08's tree stage the builder placed 837 of them, 38
+  of which it inserted as delay buffers.
+* Clock wires are estimated on M5 during the tree stage (``set_wire_rc -clock -layer M5``), and clock nets are routed on
+  M4 to M7, as ``flow/setup_platform.tcl`` limits them.
+* The trunks get no non-default rule (``-apply_ndr none``), because with one, ``repair_timing`` after the tree can stop
+  on ODB-0445. Trunk slews are met by buffering alone.
+* The eight SRAM clock pins are taken off ``det_clk`` before the builder runs, since it would put them on the gates'
+  tree, clocked well ahead of the flops that they talk to. Afterwards each SRAM gets a ``BUFx12`` of its own, 5 um into
+  the channel that its pins face, fed from the nearest net of the ungated register tree. In r08 those nets lay 15.6 to
+  87.2 um from the pins.
+* Register pins whose estimated edge is slower than 45 ps get a ``BUFx12`` leaf buffer at the centre of each group of
+  at most 16 pins within 20 um (9 in r08).
+* Port registers are pulled towards the clock's mean arrival. A branch whose port registers all arrive more than 20 ps
+  late is hung from an earlier net of its own path, and port registers more than 20 ps early go behind a ``BUFx4``
+  delay buffer (7 branches moved and 2 delay buffers in r08).
+
+Targets
+^^^^^^^
+
+The first two rows are the specification's limits, which ``signoff`` checks on the final database. The others are
+targets of this plan only, and no flow step or check holds the design to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Reason
+   * - clock-pin slew at TT
+     - at most 60 ps
+     - the specification's limit for ASAP7
+   * - port registers, every corner
+     - within 5% of the period of the clock's mean arrival: 58.8 ps (``det_clk``), 93.8 ps (``fab_clk``), 500 ps
+       (``pclk``)
+     - port budgets count from the mean
+   * - port registers at the tree stage
+     - within 20 ps of the mean
+     - the tree step's balance window, which leaves 38.8 ps of the ``det_clk`` limit for the change from placement
+       estimates to extracted wires
+   * - mean arrival of a gated branch
+     - within 20 ps of the clock's mean, for a branch that holds port registers or meets another at a pipeline
+       interface
+     - as above, and so that interfaces start balanced
+   * - gated branches that talk to each other
+     - mean launch less mean capture arrival on the 50 worst setup paths within 20 ps either way, at SS and at FF,
+       for BMU to ACS, ACS to REX, REX to output and SRAM to zone registers
+     - a late launch takes setup time from the path, an early one hold margin
+   * - SRAM clock pins
+     - within 20 ps of the mean of the registers that they talk to
+     - as for gated branches
+
+Measured at the tree stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/clock_report.tcl`` (``make clock-report`` on the final database) gives the insertion delay and skew of
+every branch, the offset of every port register from its clock's mean, and the clock arrivals at the pipeline
+interfaces, at SS and at FF. The figures below are from r08's tree-stage database, with placement estimates and clock
+wires on M5. Arrivals are in ps, midway between early and late, and the mean leaves the SRAM pins out as the port
+budgets do. The extracted figures of a routed database have not been taken yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or pins
+     - Pins
+     - Mean insertion, SS / FF
+     - Skew, SS / FF
+     - Worst port register offset, SS / FF
+   * - ``det_clk``
+     - 5,231
+     - 334.3 / 197.1
+     - 102.7 / 54.5
+     - +43.1 / +21.1 (121 port registers)
+   * - ``det_clk`` SRAM clock pins
+     - 8
+     - 260.5 / 152.0
+     - 37.8 / 21.5
+     -
+   * - ``fab_clk``
+     - 580
+     - 261.0 / 163.4
+     - 13.8 / 10.6
+     - +11.9 / +9.4 (580)
+   * - ``pclk``
+     - 126
+     - 146.7 / 85.2
+     - 14.4 / 8.5
+     - -9.7 / -5.4 (120)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface (50 worst setup paths)
+     - Launch branches
+     - Capture branches
+     - Launch less capture, SS / FF
+   * - BMU to ACS
+     - BMU lane metric gates
+     - ACS step gate
+     - +54.6 / +38.7
+   * - ACS to REX
+     - ACS step gate
+     - REX rows gate
+     - -26.9 / -21.4
+   * - REX to output
+     - REX rows gate
+     - drain buffer and FIFO entry gates
+     - +3.3 / +1.2
+   * - SRAM to zone registers
+     - SRAM clock pins
+     - pattern word gates
+     - -58.7 / -33.9
+
+Every port register of r08's tree stage lies within its clock's limit, but several of the targets above are missed
+there.
+
+* The worst ``det_clk`` port register, a tap product of predictor set 0, is 43.1 ps late at SS. Its whole gated
+  branch arrives 42 ps after the mean. The balance step can at most hang part of a gated branch from the gate's
+  output, so it cannot make a branch earlier than its gate.
+* The ACS step branch is the earliest of ``det_clk`` (293.9 ps at SS, 40 ps before the mean), while the BMU's lane
+  metric branches lie between 307.8 and 378.9 ps. BMU to ACS paths therefore launch 54.6 ps after their capture.
+  The worst setup path of r05 and r07 had the same form, with 80 ps extracted.
+* ACS to REX paths launch 26.9 ps before their capture, just outside the 20 ps target, which moves that much margin
+  from hold to setup.
+* The SRAM clock pins arrive 74 ps before the register mean at SS, so SRAM to zone register paths launch 58.7 ps
+  early, which costs hold margin at FF.
+
 Budgets
 -------
 
