@@ -21,7 +21,9 @@ holds r03's record.
 **RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
 46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
 um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
-(see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test.
+(see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There
+has been one, at commit 0354cab: each BMU lane has its own copy of the start flag, for the setup failure of runs r05
+and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, run r10).
 
 ## Targets and results
 
