@@ -87,3 +87,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - not counted
      - 249.48 x 124.74
+   * - `r08 <r08_start_flag_copies.rst>`_
+     - 0354cab; clean checkout, stage margins as repair targets
+     - global routing (machine shut down)
+     - +25.4 (flow, after the tree)
+     - 0
+     - +19.4 (flow, after the tree)
+     - 0
+     - not routed
+     - not counted
+     - 249.48 x 124.74
