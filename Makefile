@@ -294,6 +294,31 @@ clock-report-fails: cts
 		{ echo "clock_report missed the ACS step gate"; exit 1; }
 	@echo "clock_report failed the cut tree, as it must"
 
+# HOLD BUFFERS
+# Each hold buffer of the tree stage and of the final database, classed by the path that it repairs, and the scan
+# shift hops taken apart at FF. The final run compares its hops with the tree stage's estimate.
+HOLD_BUFFERS = env PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers hold-buffers-fails
+hold-buffers: final
+	HOLD_ODB=$(SAVED)/cts.odb OUT_DIR=$(BUILD)/hold_buffers/cts $(HOLD_BUFFERS)
+	HOLD_ODB=$(SAVED)/final.odb OUT_DIR=$(BUILD)/hold_buffers/final REFERENCE_DIR=$(BUILD)/hold_buffers/cts $(HOLD_BUFFERS)
+
+# A copy of the tree-stage database with one hold buffer's output cut and an inverter named like a hold buffer.
+hold-buffers-fails: cts
+	@mkdir -p $(BUILD)/checks
+	SOURCE_ODB=$(SAVED)/cts.odb BROKEN_ODB=$(BUILD)/checks/broken_holds.odb $(OPENROAD) tests/cases/break_hold_buffers.tcl
+	@if HOLD_ODB=$(BUILD)/checks/broken_holds.odb OUT_DIR=$(BUILD)/checks/hold_buffers $(HOLD_BUFFERS) \
+		> $(BUILD)/checks/hold_buffers.log 2>&1; then \
+		echo "hold_buffers passed a database with a cut hold buffer"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/hold_buffers.log
+	@grep -q "^FAIL hold_buffers: hold[0-9]* drives no net" $(BUILD)/checks/hold_buffers.log || \
+		{ echo "hold_buffers missed the cut output"; exit 1; }
+	@grep -q "^FAIL hold_buffers: hold[0-9]* matches the hold buffer names but is a INV" $(BUILD)/checks/hold_buffers.log || \
+		{ echo "hold_buffers missed the inverter"; exit 1; }
+	@echo "hold_buffers failed the broken database, as it must"
+
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb
 .PHONY: check-vt check-vt-final check-vt-fails
