@@ -226,6 +226,7 @@ proc endpoint_class {start end} {
 
 set classes [dict create]
 set endpoints [dict create]
+set class_endpoints [dict create]
 set buffer_rows {}
 dict for {name master} $holds {
     set inst [$block findInst $name]
@@ -248,7 +249,8 @@ dict for {name master} $holds {
     }
     set class [endpoint_class $start $end]
     dict lappend classes $class $name
-    dict set endpoints [label $end] $class
+    dict set endpoints [label $end] 1
+    dict set class_endpoints $class [label $end] 1
     lappend buffer_rows [list $name $master $class [label $start] [label $end] [format %.2f $slack]]
 }
 
@@ -387,11 +389,9 @@ emit "Corner $corner, constraints/flow.sdc, parasitics from $parasitics"
 emit [format "%d hold buffers on %d endpoints" [dict size $holds] [dict size $endpoints]]
 emit ""
 emit [format "%-60s %8s %9s %10s" class buffers endpoints "slack ps"]
-set endpoint_count [dict create]
-dict for {end class} $endpoints { dict incr endpoint_count $class }
 foreach class [lsort [dict keys $classes]] {
     set slacks [lmap row $buffer_rows { if {[lindex $row 2] ne $class} continue; lindex $row 5 }]
-    emit [format "%-60s %8d %9d %10.1f" $class [llength [dict get $classes $class]] [dict get $endpoint_count $class] \
+    emit [format "%-60s %8d %9d %10.1f" $class [llength [dict get $classes $class]] [dict size [dict get $class_endpoints $class]] \
         [tcl::mathfunc::min {*}$slacks]]
 }
 
@@ -462,11 +462,14 @@ if {$reference ne ""} {
         emit "No hop has as many hold buffers here as in $reference"
     } else {
         emit "Change from $reference on $compared hops with as many hold buffers, in ps"
-        emit [format "%-14s %9s %9s %9s %9s %9s" part mean 10% median 90% worst]
+        emit [format "%-14s %9s %9s %9s %9s %9s %9s" part mean min 10% median 90% max]
         dict for {column values} $changes {
-            emit [format "%-14s %9.1f %9.1f %9.1f %9.1f %9.1f" $column [mean $values] [quantile $values 0.1] \
-                [quantile $values 0.5] [quantile $values 0.9] [tcl::mathfunc::min {*}$values]]
+            emit [format "%-14s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $column [mean $values] [tcl::mathfunc::min {*}$values] \
+                [quantile $values 0.1] [quantile $values 0.5] [quantile $values 0.9] [tcl::mathfunc::max {*}$values]]
         }
+        set slacks [dict get $changes slack]
+        emit [format "Hops that lost more than 1, 5 and 10 ps of hold slack: %d, %d, %d" \
+            {*}[lmap limit {-1 -5 -10} { llength [lmap value $slacks { if {$value >= $limit} continue; set value }] }]]
     }
 }
 close $text
