@@ -319,6 +319,25 @@ hold-buffers-fails: cts
 		{ echo "hold_buffers missed the inverter"; exit 1; }
 	@echo "hold_buffers failed the broken database, as it must"
 
+# ANALYSES OF THE FINAL DATABASE
+# Reports without a verdict: the limits on Vt share, drop and power are judged by check-vt-final and signoff.
+# Power and drop take each instance's power from the workload run of the last 'make signoff' where it exists,
+# and from the timer's default activity otherwise, which the report then states.
+ANALYSIS = env ANALYSIS_ODB=$(SAVED)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(BUILD)/analyses \
+	POWER_TABLE=$(BUILD)/signoff/full/power/instances.tsv $(OPENROAD)
+
+.PHONY: analyses vt-mix ir-drop power-split
+analyses: vt-mix ir-drop power-split
+
+vt-mix: final
+	$(ANALYSIS) scripts/vt_mix.tcl
+
+ir-drop: final
+	$(ANALYSIS) scripts/ir_drop.tcl
+
+power-split: final
+	$(ANALYSIS) scripts/power_split.tcl
+
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb
 .PHONY: check-vt check-vt-final check-vt-fails
