@@ -1,7 +1,7 @@
-# Power of every instance of the loaded database at TT, in watts, for scripts/power_split.tcl and scripts/ir_drop.tcl.
-# The workload's activity comes from signoff's own power table (POWER_TABLE), which it writes from its gate-level
-# simulation of the final netlist. Without that table the timer's default activity applies, and the text says so.
-# Each SRAM gets the macro power that the sign-off limits assume, since the macro has no power data.
+# Power of each instance at TT, in watts. The workload's activity comes from the power table that signoff writes
+# from its gate-level simulation (POWER_TABLE). Without that table the timer's default activity applies.
+# Each SRAM draws the macro power of the sign-off limits in place of its Liberty figure, which is a placeholder:
+# signoff adds the two.
 
 proc plain_name {name} {
     return [string map {\\ {}} $name]
@@ -54,14 +54,18 @@ proc instance_power {block platform out} {
 
     # Every placed instance must have a figure
     set missing {}
+    set replaced 0.0
     foreach inst [$block getInsts] {
         set name [plain_name [$inst getName]]
         if {![dict exists $watts $name]} {
             lappend missing $name
             continue
         }
-        if {[[$inst getMaster] isBlock]} { dict set watts $name [expr {[dict get $watts $name] + $sram_mw / 1e3}] }
+        if {[[$inst getMaster] isBlock]} {
+            set replaced [expr {$replaced + [dict get $watts $name]}]
+            dict set watts $name [expr {$sram_mw / 1e3}]
+        }
     }
     if {[llength $missing]} { error "[llength $missing] instances have no power figure, [lindex $missing 0] first" }
-    return [list $watts $source $sram_mw]
+    return [list $watts $source $sram_mw $replaced]
 }

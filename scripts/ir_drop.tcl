@@ -16,7 +16,7 @@ source [file join [file dirname [info script]] instance_power.tcl]
 read_db $::env(ANALYSIS_ODB)
 set block [ord::get_db_block]
 if {[catch { instance_power $block $::env(PLATFORM_DIR) $out } result]} { fail $result }
-lassign $result watts source sram_mw
+lassign $result watts source sram_mw replaced
 
 # M8 and M9 get the resistance that the final report gives them
 source flow/final_report.tcl
@@ -49,7 +49,8 @@ proc emit {args} {
 }
 emit "Static IR drop of $::env(ANALYSIS_ODB) at TT, $supply V, fed over the block pins"
 emit "Instance power from $source"
-emit [format "Each SRAM counts %.1f mW (an estimate, the macro has no power data); %.2f mW in all" $sram_mw [expr {$total * 1e3}]]
+emit [format "Each SRAM counts %.1f mW in place of its Liberty figure, an estimate: the macro has no power data" $sram_mw]
+emit [format "%.2f mW in all" [expr {$total * 1e3}]]
 emit ""
 emit [format "%-6s %14s %12s %16s" rail "worst drop mV" "% of supply" "average drop mV"]
 foreach row $rows { emit [format "%-6s %14.2f %12.2f %16.2f" {*}$row] }

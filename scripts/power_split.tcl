@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] instance_power.tcl]
 read_db $::env(ANALYSIS_ODB)
 set block [ord::get_db_block]
 if {[catch { instance_power $block $::env(PLATFORM_DIR) $::env(OUT_DIR) } result]} { fail $result }
-lassign $result watts source sram_mw
+lassign $result watts source sram_mw replaced
 
 # CLOCK ROOTS
 # The port at the root of a clock net, through buffers, inverters and clock gates
@@ -173,8 +173,9 @@ proc emit {args} {
     puts [join $args]
 }
 emit "Power of $::env(ANALYSIS_ODB) at TT from $source"
-emit [format "Each of the %d SRAMs counts %.1f mW from the sign-off limits: an estimate, the macro has no power data." \
-    [llength [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]] $sram_mw]
+set srams [llength [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]]
+emit [format "Each of the %d SRAMs counts %.1f mW, an estimate: the macro has no power data, and its Liberty gives %.2f mW." \
+    $srams $sram_mw [expr {$replaced * 1e3 / $srams}]]
 emit [format "Total %.2f mW" [expr {$total * 1e3}]]
 emit ""
 emit [format "%-24s %10s %7s" "clock domain" mW share]
@@ -188,5 +189,14 @@ foreach unit [lsort [dict keys $by_unit]] {
     set power [dict get $by_unit $unit]
     emit [format "%-24s %10.3f %6.1f%%" $unit [expr {$power * 1e3}] [expr {100 * $power / $total}]]
 }
+set hold_power 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+    set hold_power [expr {$hold_power + [dict get $watts [plain_name [$inst getName]]]}]
+    incr hold_count
+}
+emit ""
+emit [format "The units include %d hold buffers, which draw %.3f mW." $hold_count [expr {$hold_power * 1e3}]]
 close $handle
 if {[llength $unowned]} { fail "[llength $unowned] cells that draw power reach no register: [join [lrange $unowned 0 9] {, }]" }
