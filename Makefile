@@ -354,3 +354,36 @@ check-vt-fails: place
 		echo "check_vt passed a database over the SLVT cap"; exit 1; \
 	fi
 	@echo "check_vt failed the broken database, as it must"
+
+# HAND-OFF
+# Views of the final database for chip integration, and their read-back checks: build/handoff/
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SETTINGS := DONT_USE_CELLS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES SC_LEF ADDITIONAL_LEFS GDS_FILES TECH_LEF \
+	CTS_BUF_LIST CTS_ARGS HOLD_BUF_CELL TAP_CELL_NAME FILL_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+	MIN_BUF_CELL_AND_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER RCX_RULES
+HANDOFF_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/handoff_check.tcl
+
+.PHONY: handoff handoff-fails
+handoff: final
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/technology
+	$(ORFS_BACKEND) $(addprefix print-,$(HANDOFF_SETTINGS)) > $(HANDOFF)/technology/flow_settings.txt
+	SETTINGS=$(HANDOFF)/technology/flow_settings.txt KIT_DIR=$(FLOW_HOME)/platforms/asap7 OUT_DIR=$(HANDOFF)/technology \
+		tclsh scripts/handoff_technology.tcl
+	FINAL_ODB=$(SAVED)/final.odb FINAL_GDS=$(SAVED)/final.gds PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(HANDOFF) \
+		NUM_CORES=$(NUM_CORES) tclsh scripts/handoff_views.tcl
+	@status=0; HANDOFF_DIR=$(HANDOFF) $(HANDOFF_CHECK) || status=1; \
+	$(MAKE) --no-print-directory handoff-fails || status=1; \
+	exit $$status
+
+# A copy of the views whose LEF has lost the llr_valid pin must fail the LEF check.
+handoff-fails:
+	@test -f $(HANDOFF)/tdmr_sova.lef || { echo "no $(HANDOFF)/tdmr_sova.lef: run make handoff"; exit 1; }
+	@rm -rf $(BUILD)/checks/handoff_broken && mkdir -p $(BUILD)/checks
+	tclsh tests/cases/break_handoff_lef.tcl $(HANDOFF) $(BUILD)/checks/handoff_broken llr_valid
+	@if HANDOFF_DIR=$(BUILD)/checks/handoff_broken CHECKS=lef $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_broken.log 2>&1; then \
+		echo "the hand-off check passed a LEF without llr_valid"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/handoff_broken.log
+	@grep -q "^FAIL lef: .*llr_valid (output) has no LEF pin" $(BUILD)/checks/handoff_broken.log || \
+		{ echo "the hand-off check missed the LEF pin"; exit 1; }
+	@echo "the hand-off check failed the LEF without llr_valid, as it must"

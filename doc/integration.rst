@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-``tdmr_sova`` is a flat hard block on ASAP7 with one supply pair, three asynchronous clocks and registered ports. This
-note gives what the chip level needs beyond ``interface.rst``.
+``tdmr_sova`` is a flat hard block on ASAP7 with one supply pair, three asynchronous clocks and registered ports.
+``make handoff`` writes its views for the chip level into ``build/handoff/`` and reads them back, and ``interface.rst``
+gives its ports and registers.
 
 Block view
 ----------
@@ -13,33 +14,82 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um (run r04), fixed at RTL freeze
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r10), to be
+       placed R0
    * - supplies
-     - ``VDD`` and ``VSS``, straps on M9 at a 21.6 um pitch; M8 and M9 carry power only
+     - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
    * - signal layers
-     - M2 to M7
+     - M2 to M7; M8 and M9 carry power only
    * - macros inside
      - eight ``fakeram_256x64`` along the south edge
-   * - pins
-     - ``fbus_in_*`` west and ``fbus_out_*`` east, in ascending bit order from south to north, bit ``i`` at the same
-       height on both edges; ``smp_*``, ``det_clk``, ``det_rst_n`` south centre; ``apb_*``, ``pclk``, ``presetn``
-       south-west; ``scan_*`` south-east; ``llr_*`` north centre; ``fab_clk``, ``fab_rst_n`` west
+   * - obstructions
+     - M1 to M8 over the whole outline; M9 holds only the supply pins
+
+Pins and edges
+~~~~~~~~~~~~~~
+
+Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
+check of run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - west
+     - M4
+     - 291
+     - ``fbus_in_*`` in ascending bit order from south to north, ``fab_clk``, ``fab_rst_n``
+   * - east
+     - M4
+     - 289
+     - ``fbus_out_*``, bit ``i`` at the same height as ``fbus_in_data[i]``
+   * - south
+     - M5
+     - 154
+     - ``apb_*``, ``pclk``, ``presetn`` at the west end; ``smp_*``, ``det_clk``, ``det_rst_n`` in the centre;
+       ``scan_*`` at the east end
+   * - north
+     - M5
+     - 16
+     - ``llr_*`` in the centre
 
 Clocks and resets
 -----------------
 
 * ``det_clk`` 850 MHz, ``fab_clk`` 533 MHz and ``pclk`` 100 MHz are asynchronous to one another. The block has its
-  own clock trees; the chip level balances only to the port.
+  own clock trees, and the chip level balances only to the port.
 * Each reset is asynchronous at its port and is synchronized inside. Hold each one low for at least three cycles of
   its own clock, and ``det_rst_n`` also for three ``pclk`` cycles.
 * Each domain can be reset alone. The SRAM contents survive every reset, so firmware needs to write the zone tables
   only after power-up.
 
+The port budgets count from the mean clock arrival at the block's registers, which lies behind the block's tree. A
+chip register that talks to the block should therefore be clocked that much after the block's clock port.
+
+.. list-table:: Mean clock arrival after the clock port in ps, run r10 (final database, OpenRCX)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``det_clk``
+     - 300.7
+     - 185.9
+   * - ``fab_clk``
+     - 297.7
+     - 200.1
+   * - ``pclk``
+     - 124.4
+     - 75.6
+
 Port budgets
 ------------
 
-External delays count from the mean clock arrival at the block's port registers, in both directions, with a
-``BUFx4_ASAP7_75t_L`` driver and the loads below.
+External delays apply in both directions and assume a ``BUFx4_ASAP7_75t_L`` driver on every input and the loads
+below.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +122,47 @@ External delays count from the mean clock arrival at the block's port registers,
 ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
 has a path from its reset port, bounded to one period of its clock.
 
+The table gives the worst slack of each port group in the ``func`` mode on r10's final database with OpenRCX
+parasitics, in ps. "Block" is the block's own timing with its SDC less the input driver, and "model" the same ports
+timed through the Liberty model in a wrapper (see `Read-back checks`_). The scan ports are those of the ``func``
+mode, and the resets have only their one-period bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS, block / model
+     - Hold at SS, block / model
+     - Hold at FF, block / model
+   * - ``smp_*``
+     - 207.8 / 260.6
+     - 47.0 / 93.0
+     - 20.3 / 47.0
+   * - ``llr_*``
+     - 153.6 / 203.6
+     - 85.1 / 123.2
+     - 41.5 / 59.1
+   * - ``fbus_*``
+     - 417.6 / 450.0
+     - 59.2 / 102.4
+     - 17.7 / 45.1
+   * - ``apb_*``
+     - 5,133.0 / 5,169.4
+     - 45.7 / 68.4
+     - 16.9 / 30.1
+   * - ``scan_*``
+     - 301.0 / 272.1
+     - 24.1 / 66.7
+     - 13.7 / 39.8
+   * - resets
+     - 705.9 / 845.9
+     -
+     -
+
+The model reads better than the block at every input, by 18 to 53 ps at SS, and worse for setup at every output, by
+16 to 48 ps. At the outputs its hold slack is up to 186 ps better (``apb_prdata``, whose shortest path through the
+read multiplexer is far shorter than its longest). The reasons are under `Views`_.
+
 Firmware
 --------
 
@@ -86,13 +177,159 @@ Firmware
 Scan
 ----
 
-``scan_en`` high shifts every chain; the clock gates are open then. There are 18 chains, in port order: 15 on
-``det_clk``, 2 on ``fab_clk`` and 1 on ``pclk``, each of at most 350 flops. The flops are ``SDFH`` cells, whose only
-output is inverted, so each chain inverts at every stage. Functional mode holds ``scan_en`` low.
+``scan_en`` high shifts every chain; the clock gates are open then. The flops are ``SDFH`` cells, whose only output
+is inverted, so each chain inverts at every stage. Functional mode holds ``scan_en`` low. ``scan_in[i]`` and
+``scan_out[i]`` are the ends of chain ``i``. There are 18 chains, numbered by domain: 0 to 14 on ``det_clk``, 15 and
+16 on ``fab_clk`` and 17 on ``pclk``, each of at most 350 flops (126 to 348 in run r05).
 
 Power
 -----
 
-The SRAM view has no power data. The static IR-drop limit of 3% per rail assumes 2.5 mW per SRAM, so drop figures
-for this block are estimates. When the block sits in a larger hierarchy, the chip's own drop adds to the block's, and
-the 3% must be shared between the levels.
+The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
+is passed to levels inside. ``signoff`` read 0.87% in run r05. The figure assumes 2.5 mW per SRAM, since the SRAM
+view has no power data, so it is an estimate. The chip's grid must join the M9 pins along their length, from bumps or
+from straps on the layer above, and the chip's own drop up to the pins adds to the block's.
+
+Views
+-----
+
+``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
+session loads exactly one corner. On r10's final database the views and checks took 7.6 minutes with
+``NUM_CORES=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tdmr_sova.gds``
+     - the final GDS, a copy of the flow's ``6_final.gds``; top cell ``tdmr_sova``, with a text label on every pin
+   * - ``tdmr_sova.lef``
+     - abstract from ``write_abstract_lef -bloat_occupied_layers``, with the M9 obstruction taken out so that the
+       chip's grid can reach the supply pins
+   * - ``tdmr_sova_ss.lib``, ``tdmr_sova_ff.lib``
+     - timing models of the ``func`` mode at SS and at FF, each from ``write_timing_model`` in a session of its own,
+       with the SPEF read and without ``set_driving_cell``; supplies as ``pg_pin``, area that of the outline
+   * - ``tdmr_sova.v``
+     - final netlist without taps, fill and decap, for simulation and timing
+   * - ``tdmr_sova_physical.v``
+     - final netlist with every cell and the ``VDD`` and ``VSS`` connections, for LVS and power
+   * - ``tdmr_sova.spef``
+     - OpenRCX extraction with the kit's rules (``rcx_patterns.rules``); they have one corner, so the same SPEF
+       serves SS and FF
+   * - ``tdmr_sova_func.sdc``, ``tdmr_sova_shift.sdc``
+     - ``constraints/func.sdc`` and ``shift.sdc`` as read on the final database and written back by ``write_sdc``:
+       each port delay counts from the register nearest its clock's mean arrival (``-reference_pin``). The reasons of
+       the exceptions are in ``constraints/``
+   * - ``clock_arrivals_ss.txt``, ``clock_arrivals_ff.txt``
+     - the mean clock arrivals above
+   * - ``timed_ports_ss.tsv``, ``timed_ports_ff.tsv``
+     - worst slack at each port in the block's own timing, max and min
+   * - ``technology/``
+     - the technology set-up, below
+   * - ``checks/``
+     - the read-back checks, ``summary.txt`` with one PASS or FAIL line each
+
+A chip timing run reads the views as follows:
+
+* Read one model per corner (``read_liberty -corner``), and time the block with propagated clocks. With an ideal
+  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin, which makes clock-to-output
+  negative.
+* Give the block's clock pins no driving cell: the models contain the tree from the port.
+* ``write_timing_model`` ignores timing derates, so the models are nominal. The chip's 5% cell derate then applies to
+  the clock-to-output arcs, as it should, but not to the setup and hold arcs of the inputs, which lack the block's
+  own 5%.
+* Each output has one clock-to-output table, the late one, which serves hold as well. Hold at the chip inputs that
+  the block drives is therefore optimistic by the spread between the block's early and late paths.
+
+The last two items are measured by the budget check below: ``checks/budgets_ss.txt`` and ``budgets_ff.txt`` give the
+worst slack of each port group through the model and in the block.
+
+Technology set-up
+~~~~~~~~~~~~~~~~~
+
+``flow/setup_platform.tcl`` derives the platform from the installed kit at build time, and only restricts it. The
+hand-off writes what the flow read from it as lists (``technology/``), so that a later block can reuse them. Nothing
+of the kit is copied into the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Contents and reason
+   * - ``synthesis_cells.txt``
+     - LVT cells of the SS libraries less the do-not-use patterns. LVT is the primary flavour, so flops, clock
+       buffers, fill and taps are LVT, and SLVT stays out of mapping to leave the SLVT share to repair.
+   * - ``repair_cells.txt``
+     - LVT and SLVT cells that repair may use at SS and FF, less the do-not-use patterns
+   * - ``dont_use.txt``
+     - each ``DONT_USE_CELLS`` pattern with the cells that it removes: the kit's weak ``x1p`` and ``xp`` sizes; ``SDF*``
+       and ``ICG*``, which enter only by ``flow/scan_replace.tcl`` and the clock gate wrapper; ``DFFHQx4`` and
+       ``DFFLQx4``, which have no scan twin; ``DFFASRHQNx1``, since no scan flop has an asynchronous reset
+   * - ``clock_tree_cells.txt``
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` for the trees (``BUFx12`` at the root), ``ICGx1`` as the clock gate, and
+       ``BUFx2`` as the hold buffer
+   * - ``physical_cells.txt``
+     - tap, fill and decap in both implants (the filler placer needs SLVT fillers beside repaired cells), tie cells
+   * - ``vt.txt``
+     - cells of each flavour for synthesis and repair, and the SLVT cap of 32% of the placed cells
+   * - ``layers.txt``
+     - each metal with its direction, pitch and use: signals on M2 to M7, clocks on M4 to M7, M8 and M9 power only
+   * - ``layer_rc.txt``
+     - per-layer R and C of the kit and of the flow: ``flow/layer_rc.tcl`` replaces M2 to M7 with the values fitted
+       to OpenRCX extraction of this block (``make layer-rc``), whose path delays ``make rc-correlation`` compares,
+       and the final report gives M8 and M9 the extraction rules' resistance
+   * - ``stage_margins.txt``
+     - the setup margin of each stage from ``flow/stage_margins.tcl``, with its reason
+   * - ``flow_settings.txt``
+     - the flow's variables from which the lists are made
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``scripts/handoff_check.tcl`` reads the views back in fresh sessions, as integration would, and ``make handoff``
+fails on any FAIL line or on a missing view, list or report. ``make handoff-fails`` removes the ``llr_valid`` pin
+from a copy of the LEF (``tests/cases/break_handoff_lef.tcl``), and the LEF check must fail on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it reads
+     - Passes when
+   * - ``files``
+     - ``build/handoff/``
+     - every view and list is present and not empty
+   * - ``liberty_pins_ss``, ``_ff``
+     - each model and ``tdmr_sova.v`` in ``sta``
+     - the model's pins are the netlist's ports, with the same directions
+   * - ``spef``
+     - ``tdmr_sova.spef`` on ``tdmr_sova.v`` at SS
+     - every driver with a load is annotated (unread inputs and the tree's dummy loads have no wire)
+   * - ``lef``
+     - the kit's LEFs, ``tdmr_sova.v`` and ``tdmr_sova.lef`` in ``openroad``
+     - every port has a pin of its direction on an edge, on M2 to M7; ``VDD`` and ``VSS`` only on M9; M1 to M8
+       obstructed over the outline and M9 not; the size is the die's
+   * - ``budgets_ss``, ``_ff``
+     - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
+     - every port that the block times is timed through the model, and its slack is not negative there nor in the
+       block
+   * - ``clock_to_output``
+     - both wrappers
+     - every output is faster at FF than at SS, which a model written with both corners loaded is not
+   * - ``gds_top``, ``gds_pins``
+     - ``tdmr_sova.gds`` in KLayout
+     - the only top cell is ``tdmr_sova``, and every port and supply has a label in it
+
+In the wrapper each input delay is moved later, and each output delay earlier, by the mean clock arrival of its clock
+at that corner, since the model's arcs count from the clock pin.
+
+Not checked
+~~~~~~~~~~~
+
+* The models cover the ``func`` mode only. Shift timing at the chip needs the block's netlist, SPEF and
+  ``tdmr_sova_shift.sdc``.
+* The models have no power tables, and the LEF has no antenna data, since the kit has none.
+* The GDS and the physical netlist are not checked again at hand-off: DRC and LVS of the same files are ``signoff``'s.
+* The models hold one clock-to-output table per output and no OCV derates (see `Views`_), so hold at the chip inputs
+  that the block drives must be judged with the margin that the budget files show, or flat.

@@ -1,0 +1,577 @@
+# Reads the hand-off views back as chip integration would, each tool in a fresh session. Run by tclsh from the
+# project's root with HANDOFF_DIR (the views) and PLATFORM_DIR; CHECKS may name a subset of the checks below.
+set design tdmr_sova
+set corners {SS FF}
+set all_checks {files netlist lef budgets clock_to_output gds}
+
+proc fail {message} {
+    puts "FAIL handoff: $message"
+    exit 1
+}
+
+foreach name {HANDOFF_DIR PLATFORM_DIR} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+set views [file normalize $::env(HANDOFF_DIR)]
+set platform $::env(PLATFORM_DIR)
+set out $views/checks
+
+# Standard cell and SRAM libraries of one corner
+proc read_libraries {corner {groups {AO INVBUF OA SEQ SIMPLE}}} {
+    global platform
+    foreach group $groups {
+        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_{LVT,SLVT}_${corner}_nldm_*.lib*] {
+            read_liberty $lib
+        }
+    }
+    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+# Worst slack and arrival at each port, max or min: paths from an input, paths to an output
+proc port_timing {side handle} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in $clock_ports} continue
+        set direction [get_property $port direction]
+        if {$direction eq "input"} {
+            set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        }
+        if {![llength $ends]} continue
+        set end [lindex $ends 0]
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        puts $handle [join [list $name $direction $side [format %.2f $slack] [format %.2f $arrival]] \t]
+    }
+}
+
+if {[info exists ::env(HANDOFF_SESSION)]} {
+    set session $::env(HANDOFF_SESSION)
+
+    if {$session eq "netlist"} {
+        # NETLIST, LIBERTY AND SPEF
+        read_libraries SS
+        read_verilog $views/$design.v
+        link_design $design
+        set handle [open $out/ports.tsv w]
+        foreach port [get_ports *] {
+            puts $handle [join [list [get_full_name $port] [get_property $port direction]] \t]
+        }
+        close $handle
+
+        foreach corner $corners {
+            set lower [string tolower $corner]
+            read_liberty $views/${design}_$lower.lib
+            set handle [open $out/liberty_$lower.tsv w]
+            foreach pin [get_lib_pins ${design}_$lower/$design/*] {
+                puts $handle [join [list [get_full_name $pin] [get_property $pin direction]] \t]
+            }
+            close $handle
+        }
+
+        # Unannotated drivers, each with its load count: an unread input has no wire to extract
+        read_spef $views/$design.spef
+        sta::redirect_file_begin $out/spef_annotation.txt
+        report_parasitic_annotation -report_unannotated
+        sta::redirect_file_end
+        set handle [open $out/spef_annotation.txt]
+        set report [read $handle]
+        close $handle
+        set handle [open $out/spef_unannotated.tsv w]
+        set section ""
+        foreach line [split $report \n] {
+            if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} continue
+            if {$section eq "" || [string trim $line] eq ""} continue
+            set name [string trim $line]
+            set nets [expr {[get_ports -quiet $name] ne "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins -quiet $name]]}]
+            set loads 0
+            foreach net $nets {
+                foreach pin [get_pins -quiet -of_objects $net] {
+                    if {[get_property $pin direction] eq "input"} { incr loads }
+                }
+                foreach other [get_ports -quiet -of_objects $net] {
+                    if {[get_property $other direction] eq "output"} { incr loads }
+                }
+            }
+            puts $handle [join [list [lindex $section 0] $name $loads] \t]
+        }
+        close $handle
+        exit 0
+    }
+
+    if {$session eq "lef"} {
+        # LEF AGAINST THE NETLIST
+        read_lef $platform/lef/asap7_tech_1x_201209.lef
+        foreach lef [glob $platform/lef/asap7sc7p5t_28_{L,SL}_1x_*.lef] { read_lef $lef }
+        read_lef $platform/lef/fakeram_256x64.lef
+        read_verilog $views/$design.v
+        link_design $design
+        set ports [dict create]
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
+        }
+
+        read_lef $views/$design.lef
+        set master ""
+        foreach lib [[ord::get_db] getLibs] {
+            set found [$lib findMaster $design]
+            if {$found ne "NULL"} { set master $found }
+        }
+        set handle [open $out/lef.tsv w]
+        if {$master eq ""} {
+            puts $handle "error\tno macro $design in $views/$design.lef"
+            close $handle
+            exit 0
+        }
+        set width [ord::dbu_to_microns [$master getWidth]]
+        set height [ord::dbu_to_microns [$master getHeight]]
+        puts $handle [join [list size $width $height [$master getType]] \t]
+
+        # One line a pin: name, direction, use, netlist direction, edge and layer of each shape
+        set width_dbu [$master getWidth]
+        set height_dbu [$master getHeight]
+        foreach mterm [$master getMTerms] {
+            set name [$mterm getName]
+            set shapes {}
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set layer [[$box getTechLayer] getName]
+                    set edges {}
+                    if {[$box xMin] <= 0} { lappend edges west }
+                    if {[$box xMax] >= $width_dbu} { lappend edges east }
+                    if {[$box yMin] <= 0} { lappend edges south }
+                    if {[$box yMax] >= $height_dbu} { lappend edges north }
+                    lappend shapes "$layer:[expr {[llength $edges] ? [join $edges +] : {inside}}]"
+                }
+            }
+            set netlist [expr {[dict exists $ports $name] ? [dict get $ports $name] : "none"}]
+            puts $handle [join [list pin $name [string tolower [$mterm getIoType]] [string tolower [$mterm getSigType]] \
+                $netlist [join $shapes " "]] \t]
+        }
+        dict for {name direction} $ports {
+            if {[$master findMTerm $name] eq "NULL"} { puts $handle [join [list missing $name $direction] \t] }
+        }
+
+        # Obstructions: the part of the outline that each layer's boxes cover
+        set covered [dict create]
+        foreach box [$master getObstructions] {
+            set layer [[$box getTechLayer] getName]
+            set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+            dict set covered $layer [expr {[dict exists $covered $layer] ? [dict get $covered $layer] + $area : $area}]
+        }
+        dict for {layer area} $covered {
+            puts $handle [join [list obstruction $layer [format %.4f [expr {$area / (double($width_dbu) * $height_dbu)}]]] \t]
+        }
+        close $handle
+        exit 0
+    }
+
+    if {[string match budget_* $session]} {
+        # THE BLOCK FROM ITS OWN LIBERTY
+        # The model sits in a wrapper whose ports carry the block's names, so the block's own SDC constrains it. Its
+        # budgets count from the mean clock arrival inside the block, which the model's arcs already contain: each
+        # input delay is moved later and each output delay earlier by that arrival.
+        set corner [string range $session 7 end]
+        set lower [string tolower $corner]
+        read_libraries $corner INVBUF
+        read_liberty $views/${design}_$lower.lib
+        read_verilog $out/wrapper.v
+        link_design ${design}_wrapper
+
+        set arrivals [dict create]
+        set handle [open $views/clock_arrivals_$lower.txt]
+        foreach line [split [string trim [read $handle]] \n] {
+            lassign $line clock - time
+            dict set arrivals $clock $time
+        }
+        close $handle
+
+        proc shift_delay {arguments sign} {
+            global arrivals
+            set result {}
+            set clock ""
+            set delay_at -1
+            for {set i 0} {$i < [llength $arguments]} {incr i} {
+                set word [lindex $arguments $i]
+                if {$word in {-clock -reference_pin}} {
+                    if {$word eq "-reference_pin"} { error "a reference pin in the wrapper" }
+                    set clock [lindex $arguments [incr i]]
+                    lappend result $word $clock
+                } elseif {$delay_at < 0 && [string is double -strict $word]} {
+                    set delay_at [llength $result]
+                    lappend result $word
+                } else {
+                    lappend result $word
+                }
+            }
+            if {$clock eq "" || $delay_at < 0 || ![dict exists $arrivals $clock]} {
+                error "no clock arrival for the port delay $arguments"
+            }
+            return [lreplace $result $delay_at $delay_at \
+                [expr {[lindex $result $delay_at] + $sign * [dict get $arrivals $clock]}]]
+        }
+        rename set_input_delay handoff_set_input_delay
+        rename set_output_delay handoff_set_output_delay
+        proc set_input_delay {args} { handoff_set_input_delay {*}[shift_delay $args 1] }
+        proc set_output_delay {args} { handoff_set_output_delay {*}[shift_delay $args -1] }
+
+        # The top's clock tree drives the clock pins, and the budgets count from its arrival there, so the
+        # clock ports get no driving cell.
+        rename set_driving_cell handoff_set_driving_cell
+        proc set_driving_cell {args} {
+            set clock_ports {}
+            foreach clock [all_clocks] {
+                foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+            }
+            set ports [lmap port [lindex $args end] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
+            handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
+        }
+        source constraints/func.sdc
+
+        # With ideal clocks, OpenSTA takes the model's clock tree path off every arc from its clock pins.
+        set_propagated_clock [all_clocks]
+
+        set handle [open $out/budget_$lower.tsv w]
+        foreach side {max min} { port_timing $side $handle }
+        close $handle
+        exit 0
+    }
+    fail "unknown session $session"
+}
+
+# DRIVER
+set checks [expr {[info exists ::env(CHECKS)] && $::env(CHECKS) ne "" ? $::env(CHECKS) : $all_checks}]
+foreach check $checks {
+    if {$check ni $all_checks} { fail "unknown check $check" }
+}
+file mkdir $out
+set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 2}]
+set results {}
+
+proc result {check ok message} {
+    global results
+    set line "[expr {$ok ? {PASS} : {FAIL}}] $check: $message"
+    puts $line
+    lappend results $line
+}
+
+proc run_session {tool session results} {
+    global out threads
+    foreach result $results { file delete -force $out/$result }
+    set ::env(HANDOFF_SESSION) $session
+    set options [expr {$tool eq "openroad" ? [list -no_init -no_splash -threads $threads -exit] : [list -no_init -no_splash -exit]}]
+    if {[catch { exec $tool {*}$options [info script] > $out/$session.log 2>@1 }]} {
+        fail "the $session session stopped, see $out/$session.log"
+    }
+    foreach result $results {
+        if {![file exists $out/$result]} { fail "the $session session wrote no $out/$result" }
+    }
+}
+
+proc read_table {file} {
+    set handle [open $file]
+    set rows [lmap line [split [string trim [read $handle]] \n] { split $line \t }]
+    close $handle
+    return $rows
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+# FILES
+set expected [list $design.gds $design.lef $design.v ${design}_physical.v $design.spef ${design}_func.sdc ${design}_shift.sdc]
+foreach corner $corners {
+    set lower [string tolower $corner]
+    lappend expected ${design}_$lower.lib clock_arrivals_$lower.txt timed_ports_$lower.tsv
+}
+foreach list {synthesis_cells repair_cells clock_tree_cells dont_use physical_cells vt layers layer_rc stage_margins} {
+    lappend expected technology/$list.txt
+}
+if {"files" in $checks} {
+    set missing [lmap file $expected { expr {[file exists $views/$file] && [file size $views/$file] > 0 ? [continue] : $file} }]
+    result files [expr {![llength $missing]}] [expr {[llength $missing] ? "missing or empty: [join $missing {, }]" : \
+        "[llength $expected] views and lists present"}]
+}
+
+# NETLIST AGAINST LIBERTY, SPEF ANNOTATION
+set ports [dict create]
+if {[lsearch -regexp $checks {netlist|lef|budgets|clock_to_output|gds}] >= 0} {
+    run_session sta netlist {ports.tsv}
+    foreach row [read_table $out/ports.tsv] { dict set ports [plain [lindex $row 0]] [lindex $row 1] }
+    if {[dict size $ports] == 0} { fail "no port in $views/$design.v" }
+}
+if {"netlist" in $checks} {
+    foreach corner $corners {
+        set lower [string tolower $corner]
+        if {![file exists $out/liberty_$lower.tsv]} { fail "no pin list of ${design}_$lower.lib, see $out/netlist.log" }
+        set pins [dict create]
+        foreach row [read_table $out/liberty_$lower.tsv] {
+            lassign $row name direction
+            set name [plain [lindex [split $name /] end]]
+            # Bus pins are listed as a whole and bit by bit
+            if {[dict exists $ports $name] || ![llength [lsearch -all -glob [dict keys $ports] "$name\\\[*"]]} {
+                dict set pins $name $direction
+            }
+        }
+        set problems {}
+        dict for {name direction} $ports {
+            if {![dict exists $pins $name]} {
+                lappend problems "$name missing"
+            } elseif {[dict get $pins $name] ne $direction} {
+                lappend problems "$name [dict get $pins $name], netlist $direction"
+            }
+        }
+        dict for {name direction} $pins {
+            if {![dict exists $ports $name]} { lappend problems "$name ($direction) not in the netlist" }
+        }
+        result liberty_pins_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
+            "${design}_$lower.lib against $design.v: [join [lrange $problems 0 9] {; }]" : \
+            "${design}_$lower.lib has the [dict size $ports] ports of $design.v, with their directions"}]
+    }
+
+    if {![file exists $out/spef_annotation.txt]} { fail "no SPEF annotation report, see $out/netlist.log" }
+    set handle [open $out/spef_annotation.txt]
+    set report [read $handle]
+    close $handle
+    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated] ||
+        ![regexp {Found (\d+) partially unannotated drivers} $report -> partial] ||
+        ![file exists $out/spef_unannotated.tsv]} {
+        fail "no annotation count in $out/spef_annotation.txt"
+    }
+    set loaded {}
+    set unloaded {}
+    foreach row [read_table $out/spef_unannotated.tsv] {
+        lassign $row kind name loads
+        if {$kind eq "unannotated" && $loads == 0} { lappend unloaded [plain $name] } else { lappend loaded "[plain $name] ($kind, $loads loads)" }
+    }
+    if {[llength $loaded] + [llength $unloaded] != $unannotated + $partial} {
+        fail "$out/spef_unannotated.tsv lists [expr {[llength $loaded] + [llength $unloaded]}] drivers, the report [expr {$unannotated + $partial}]"
+    }
+    result spef [expr {![llength $loaded]}] [expr {[llength $loaded] ? \
+        "$design.spef on $design.v: [llength $loaded] drivers with loads not annotated: [join [lrange $loaded 0 9] {; }]" : \
+        "$design.spef annotates every driven net of $design.v[expr {[llength $unloaded] ? \
+        ", [llength $unloaded] drivers without a load have no wire ([join [lrange $unloaded 0 4] {, }] ...)" : ""}]"}]
+}
+
+# LEF
+if {"lef" in $checks} {
+    run_session openroad lef {lef.tsv}
+    set problems {}
+    set sides [dict create]
+    set obstructions [dict create]
+    set signal_layers {M2 M3 M4 M5 M6 M7}
+    foreach row [read_table $out/lef.tsv] {
+        switch [lindex $row 0] {
+            error { lappend problems [lindex $row 1] }
+            size {
+                lassign $row - width height type
+                set handle [open flow/die_area.mk]
+                regexp -line {^export DIE_AREA = (\S+) (\S+) (\S+) (\S+)} [read $handle] -> x0 y0 x1 y1
+                close $handle
+                if {abs($width - ($x1 - $x0)) > 1e-3 || abs($height - ($y1 - $y0)) > 1e-3 || $type ne "BLOCK"} {
+                    lappend problems "macro $type of $width x $height um, the die is [expr {$x1 - $x0}] x [expr {$y1 - $y0}]"
+                }
+            }
+            missing { lappend problems "[lindex $row 1] ([lindex $row 2]) has no LEF pin" }
+            pin {
+                lassign $row - name direction use netlist shapes
+                if {$use in {power ground}} {
+                    if {$name ni {VDD VSS}} { lappend problems "$name is a $use pin" }
+                    foreach shape $shapes {
+                        if {![string match M9:* $shape]} { lappend problems "$name has a shape on [lindex [split $shape :] 0]" }
+                    }
+                    dict set sides $name M9
+                    continue
+                }
+                if {$netlist eq "none"} {
+                    lappend problems "$name is not a port of the netlist"
+                } elseif {$direction ne $netlist} {
+                    lappend problems "$name is $direction, netlist $netlist"
+                }
+                set edge ""
+                foreach shape $shapes {
+                    lassign [split $shape :] layer place
+                    if {$layer ni $signal_layers} { lappend problems "$name on $layer" }
+                    if {$place ne "inside"} { set edge "$place $layer" }
+                }
+                if {$edge eq ""} { lappend problems "$name touches no edge" } else { dict lappend sides $edge $name }
+            }
+            obstruction { dict set obstructions [lindex $row 1] [lindex $row 2] }
+        }
+    }
+    foreach supply {VDD VSS} {
+        if {![dict exists $sides $supply]} { lappend problems "no $supply pin" }
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+        if {![dict exists $obstructions $layer] || [dict get $obstructions $layer] < 0.999} {
+            lappend problems "$layer is not obstructed over the whole block"
+        }
+    }
+    if {[dict exists $obstructions M9]} { lappend problems "an obstruction on M9 covers the supply pins" }
+    set summary [join [lmap edge [lsort [dict keys $sides]] { expr {$edge in {VDD VSS} ? [continue] : "[llength [dict get $sides $edge]] $edge"} }] ", "]
+    result lef [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] problems: [join [lrange $problems 0 9] {; }]" : \
+        "every port of $design.v has a pin on an edge ($summary), supplies on M9, M1 to M8 obstructed"}]
+}
+
+# PORT BUDGETS FROM THE LIBERTY MODELS
+if {[lsearch -regexp $checks {budgets|clock_to_output}] >= 0} {
+    set handle [open $out/wrapper.v w]
+    set buses [dict create]
+    set bits [dict create]
+    dict for {name direction} $ports {
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+            dict set buses $base $direction
+            dict lappend bits $base $bit
+        } else {
+            dict set buses $name $direction
+        }
+    }
+    puts $handle "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
+    dict for {name direction} $buses {
+        set range ""
+        if {[dict exists $bits $name]} {
+            set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
+        }
+        puts $handle "  $direction $range$name;"
+    }
+    puts $handle "  $design u_block ([join [lmap name [dict keys $buses] { expr {".$name\($name\)"} }] {, }]);"
+    puts $handle "endmodule"
+    close $handle
+    foreach corner $corners {
+        run_session sta budget_$corner [list budget_[string tolower $corner].tsv]
+    }
+}
+
+proc load_timing {file} {
+    set table [dict create]
+    foreach row [read_table $file] {
+        lassign $row name direction side slack arrival
+        dict set table [plain $name] $side [list $slack $arrival $direction]
+    }
+    return $table
+}
+
+# Port groups of the doc's budget table
+proc port_group {name} {
+    foreach {group pattern} {smp smp_* llr llr_* fbus fbus_* apb apb_* scan scan_* resets *rst* resets presetn} {
+        if {[string match $pattern $name]} { return $group }
+    }
+    return other
+}
+
+# The model is written without the block's derates (write_timing_model ignores them) and its budgets are moved by
+# the mean clock arrival, while the block's own SDC counts from the register nearest it, so the two slacks differ.
+# Reset bounds ignore clock latency, which the model's arcs contain, so their gap is left out of the figure.
+if {"budgets" in $checks} {
+    foreach corner $corners {
+        set lower [string tolower $corner]
+        set model [load_timing $out/budget_$lower.tsv]
+        set block [load_timing $views/timed_ports_$lower.tsv]
+        set problems {}
+        set worst [dict create]
+        set gap 0.0
+        dict for {name sides} $block {
+            dict for {side entry} $sides {
+                set key [list [port_group $name] $side]
+                set own [lindex $entry 0]
+                if {![dict exists $worst $key block] || $own < [lindex [dict get $worst $key block] 0]} {
+                    dict set worst $key block [list $own $name]
+                }
+                if {![dict exists $model $name $side]} {
+                    lappend problems "$name ($side) timed in the block, not through the model"
+                    continue
+                }
+                set slack [lindex [dict get $model $name $side] 0]
+                if {[port_group $name] ne "resets"} { set gap [expr {max($gap, abs($slack - $own))}] }
+                if {![dict exists $worst $key model] || $slack < [lindex [dict get $worst $key model] 0]} {
+                    dict set worst $key model [list $slack $name]
+                }
+                if {$slack < 0} { lappend problems "$name $side slack [format %.1f $slack] ps through the model" }
+                if {$own < 0} { lappend problems "$name $side slack [format %.1f $own] ps in the block" }
+            }
+        }
+        set handle [open $out/budgets_$lower.txt w]
+        puts $handle "Worst port slack in ps at $corner, max (setup) and min (hold), through ${design}_$lower.lib and in the block"
+        puts $handle [format "%-7s %-4s %10s  %-22s %10s  %s" group side model port block port]
+        foreach key [lsort [dict keys $worst]] {
+            set row $key
+            foreach view {model block} {
+                if {[dict exists $worst $key $view]} {
+                    lassign [dict get $worst $key $view] slack name
+                    lappend row [format %.1f $slack] $name
+                } else {
+                    lappend row - -
+                }
+            }
+            puts $handle [format "%-7s %-4s %10s  %-22s %10s  %s" {*}$row]
+        }
+        close $handle
+        result budgets_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
+            "[llength $problems] problems: [join [lrange $problems 0 9] {; }]" : \
+            "the [dict size $block] ports that the block times meet their budgets in the block and through\
+            ${design}_$lower.lib, at most [format %.1f $gap] ps apart (see budgets_$lower.txt)"}]
+    }
+}
+
+# CLOCK TO OUTPUT
+# A model written with both corners loaded gets the slow clock-to-output at the fast corner too.
+if {"clock_to_output" in $checks} {
+    set slow [load_timing $out/budget_ss.tsv]
+    set fast [load_timing $out/budget_ff.tsv]
+    set problems {}
+    set count 0
+    set ratio 0.0
+    dict for {name sides} $slow {
+        if {![dict exists $sides max] || [lindex [dict get $sides max] 2] ne "output"} continue
+        if {![dict exists $fast $name max]} {
+            lappend problems "$name has no FF clock-to-output"
+            continue
+        }
+        set slow_arrival [lindex [dict get $sides max] 1]
+        set fast_arrival [lindex [dict get $fast $name max] 1]
+        incr count
+        set ratio [expr {max($ratio, $fast_arrival / $slow_arrival)}]
+        if {$fast_arrival >= $slow_arrival} { lappend problems "$name FF $fast_arrival ps, SS $slow_arrival ps" }
+    }
+    if {!$count} { lappend problems "no clock-to-output in the SS model" }
+    result clock_to_output [expr {![llength $problems]}] [expr {[llength $problems] ? \
+        "[llength $problems] outputs not faster at FF: [join [lrange $problems 0 4] {; }]" : \
+        "each of $count outputs is faster at FF than at SS, at most [format %.0f [expr {100 * $ratio}]]% of SS"}]
+}
+
+# GDS
+if {"gds" in $checks} {
+    set handle [open $out/port_names.txt w]
+    puts $handle [join [concat [dict keys $ports] VDD VSS] \n]
+    close $handle
+    file delete -force $out/gds.txt
+    if {[catch { exec klayout -zz -r scripts/handoff_gds.py -rd gds=$views/$design.gds -rd top=$design \
+            -rd ports=$out/port_names.txt -rd report=$out/gds.txt > $out/gds.log 2>@1 }] || ![file exists $out/gds.txt]} {
+        fail "the GDS session stopped, see $out/gds.log"
+    }
+    set handle [open $out/gds.txt]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    foreach line $lines {
+        if {[regexp {^(PASS|FAIL) (\S+): (.*)$} $line -> verdict check message]} {
+            result $check [expr {$verdict eq "PASS"}] $message
+        }
+    }
+    if {![llength [lsearch -all -regexp $lines {^(PASS|FAIL) }]]} { fail "no verdict in $out/gds.txt" }
+}
+
+set handle [open $out/summary.txt w]
+puts $handle [join $results \n]
+close $handle
+if {[llength [lsearch -all $results FAIL*]]} {
+    puts "FAIL handoff: [llength [lsearch -all $results FAIL*]] of [llength $results] checks failed"
+    exit 1
+}
+puts "PASS handoff: [llength $results] checks"

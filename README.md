@@ -91,5 +91,7 @@ itself.
 
 Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place cts route final` (each stage
 reruns only when the content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`,
-`make layer-rc` (fit the layer table again from the routed database). `NUM_CORES` (default 8) sets the threads of
+`make layer-rc` (fit the layer table again from the routed database), `make handoff` (GDS, LEF, Liberty at SS and
+FF, netlists, SPEF, SDC by mode and the technology lists in `build/handoff/`, read back as integration would; see
+`doc/integration.rst`). `NUM_CORES` (default 8) sets the threads of
 every flow step.
