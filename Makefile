@@ -375,15 +375,27 @@ handoff: final
 	$(MAKE) --no-print-directory handoff-fails || status=1; \
 	exit $$status
 
-# A copy of the views whose LEF has lost the llr_valid pin must fail the LEF check.
+# Two broken copies of the views: a LEF without the llr_valid pin must fail the LEF check, and an FF model written
+# with both corners loaded must fail the clock-to-output check.
 handoff-fails:
 	@test -f $(HANDOFF)/tdmr_sova.lef || { echo "no $(HANDOFF)/tdmr_sova.lef: run make handoff"; exit 1; }
-	@rm -rf $(BUILD)/checks/handoff_broken && mkdir -p $(BUILD)/checks
-	tclsh tests/cases/break_handoff_lef.tcl $(HANDOFF) $(BUILD)/checks/handoff_broken llr_valid
-	@if HANDOFF_DIR=$(BUILD)/checks/handoff_broken CHECKS=lef $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_broken.log 2>&1; then \
+	@rm -rf $(BUILD)/checks/handoff_lef $(BUILD)/checks/handoff_liberty && mkdir -p $(BUILD)/checks
+	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_lef tdmr_sova.lef llr_valid
+	@if HANDOFF_DIR=$(BUILD)/checks/handoff_lef CHECKS=lef $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_lef.log 2>&1; then \
 		echo "the hand-off check passed a LEF without llr_valid"; exit 1; \
 	fi
-	@grep "^FAIL" $(BUILD)/checks/handoff_broken.log
-	@grep -q "^FAIL lef: .*llr_valid (output) has no LEF pin" $(BUILD)/checks/handoff_broken.log || \
+	@grep "^FAIL" $(BUILD)/checks/handoff_lef.log
+	@grep -q "^FAIL lef: .*llr_valid (output) has no LEF pin" $(BUILD)/checks/handoff_lef.log || \
 		{ echo "the hand-off check missed the LEF pin"; exit 1; }
-	@echo "the hand-off check failed the LEF without llr_valid, as it must"
+	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_liberty tdmr_sova_ff.lib
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) FINAL_ODB=$(SAVED)/final.odb \
+		BROKEN_LIBERTY=$(BUILD)/checks/handoff_liberty/tdmr_sova_ff.lib \
+		$(OPENROAD) tests/cases/handoff_two_corners.tcl > $(BUILD)/checks/handoff_two_corners.log 2>&1
+	@if HANDOFF_DIR=$(BUILD)/checks/handoff_liberty CHECKS=clock_to_output $(HANDOFF_CHECK) \
+		> $(BUILD)/checks/handoff_liberty.log 2>&1; then \
+		echo "the hand-off check passed an FF model written with both corners loaded"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/handoff_liberty.log
+	@grep -q "^FAIL clock_to_output: [0-9]* outputs not faster at FF" $(BUILD)/checks/handoff_liberty.log || \
+		{ echo "the hand-off check missed the two-corner model"; exit 1; }
+	@echo "the hand-off check failed the LEF without llr_valid and the two-corner FF model, as it must"

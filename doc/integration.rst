@@ -186,16 +186,17 @@ Power
 -----
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
-is passed to levels inside. ``signoff`` read 0.87% in run r05. The figure assumes 2.5 mW per SRAM, since the SRAM
-view has no power data, so it is an estimate. The chip's grid must join the M9 pins along their length, from bumps or
+is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in run r10, fed over the 12 M9
+pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no power data, so it is an
+estimate. The chip's grid must join the M9 pins along their length, from bumps or
 from straps on the layer above, and the chip's own drop up to the pins adds to the block's.
 
 Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r10's final database the views and checks took 7.6 minutes with
-``NUM_CORES=2``.
+session loads exactly one corner. On r10's final database, with ``NUM_CORES=2``, ``make handoff`` took 9.2 minutes,
+of which the two broken copies below took 2.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +289,10 @@ Read-back checks
 ~~~~~~~~~~~~~~~~
 
 ``scripts/handoff_check.tcl`` reads the views back in fresh sessions, as integration would, and ``make handoff``
-fails on any FAIL line or on a missing view, list or report. ``make handoff-fails`` removes the ``llr_valid`` pin
-from a copy of the LEF (``tests/cases/break_handoff_lef.tcl``), and the LEF check must fail on it.
+fails on any FAIL line or on a missing view, list or report. ``make handoff``, and ``make handoff-fails`` on its
+own, also break two copies of the views (``tests/cases/break_handoff.tcl``): one without the ``llr_valid`` pin in
+the LEF, which the LEF check must fail, and one whose FF model is written with both corners loaded
+(``tests/cases/handoff_two_corners.tcl``), which the clock-to-output check must fail.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +319,8 @@ from a copy of the LEF (``tests/cases/break_handoff_lef.tcl``), and the LEF chec
        block
    * - ``clock_to_output``
      - both wrappers
-     - every output is faster at FF than at SS, which a model written with both corners loaded is not
+     - every output's clock-to-output at FF is at most 90% of that at SS. In r10 the models gave at most 66%, and an
+       FF model written with both corners loaded 99% (``llr_valid`` 476.3 against 482.5 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it

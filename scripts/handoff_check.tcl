@@ -521,7 +521,9 @@ if {"budgets" in $checks} {
 }
 
 # CLOCK TO OUTPUT
-# A model written with both corners loaded gets the slow clock-to-output at the fast corner too.
+# A model written with both corners loaded gets the slow clock-to-output at the fast corner too, or nearly so. The
+# kit's cells are about a third faster at FF than at SS, so an output that gains less than a tenth is taken as that.
+set fast_limit 0.9
 if {"clock_to_output" in $checks} {
     set slow [load_timing $out/budget_ss.tsv]
     set fast [load_timing $out/budget_ff.tsv]
@@ -538,12 +540,13 @@ if {"clock_to_output" in $checks} {
         set fast_arrival [lindex [dict get $fast $name max] 1]
         incr count
         set ratio [expr {max($ratio, $fast_arrival / $slow_arrival)}]
-        if {$fast_arrival >= $slow_arrival} { lappend problems "$name FF $fast_arrival ps, SS $slow_arrival ps" }
+        if {$fast_arrival > $fast_limit * $slow_arrival} { lappend problems "$name FF $fast_arrival ps, SS $slow_arrival ps" }
     }
     if {!$count} { lappend problems "no clock-to-output in the SS model" }
     result clock_to_output [expr {![llength $problems]}] [expr {[llength $problems] ? \
-        "[llength $problems] outputs not faster at FF: [join [lrange $problems 0 4] {; }]" : \
-        "each of $count outputs is faster at FF than at SS, at most [format %.0f [expr {100 * $ratio}]]% of SS"}]
+        "[llength $problems] outputs not faster at FF than [format %.0f [expr {100 * $fast_limit}]]% of SS:\
+        [join [lrange $problems 0 4] {; }]" : \
+        "each of $count outputs takes at most [format %.0f [expr {100 * $ratio}]]% of its SS clock-to-output at FF"}]
 }
 
 # GDS
