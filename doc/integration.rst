@@ -177,10 +177,26 @@ Firmware
 Scan
 ----
 
-``scan_en`` high shifts every chain; the clock gates are open then. The flops are ``SDFH`` cells, whose only output
-is inverted, so each chain inverts at every stage. Functional mode holds ``scan_en`` low. ``scan_in[i]`` and
-``scan_out[i]`` are the ends of chain ``i``. There are 18 chains, numbered by domain: 0 to 14 on ``det_clk``, 15 and
-16 on ``fab_clk`` and 17 on ``pclk``, each of at most 350 flops (126 to 348 in run r05).
+``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
+``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
+below are those of r10's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 14
+     - ``det_clk``
+     - 348 in chains 3, 7, 11 and 14, 349 in the others
+   * - 15, 16
+     - ``fab_clk``
+     - 291, 289
+   * - 17
+     - ``pclk``
+     - 126
 
 Power
 -----
