@@ -202,10 +202,11 @@ Power
 -----
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
-is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in run r10, fed over the 12 M9
-pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no power data, so it is an
-estimate. The chip's grid must join the M9 pins along their length, from bumps or
-from straps on the layer above, and the chip's own drop up to the pins adds to the block's.
+is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in run r10, with ideal supplies on
+the 12 M9 pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no power data, so it
+is an estimate. A chip that places the block adds its own drop up to those pins, which must come out of the same 3%:
+at r10's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its length, from
+bumps or from the layer above.
 
 Views
 -----
@@ -250,8 +251,8 @@ of which the two broken copies below took 2.
 A chip timing run reads the views as follows:
 
 * Read one model per corner (``read_liberty -corner``), and time the block with propagated clocks. With an ideal
-  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin, which makes clock-to-output
-  negative.
+  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin: with r10's SS model,
+  ``apb_pready`` then leaves after 131.9 ps instead of 264.4 ps.
 * Give the block's clock pins no driving cell: the models contain the tree from the port.
 * ``write_timing_model`` ignores timing derates, so the models are nominal. The chip's 5% cell derate then applies to
   the clock-to-output arcs, as it should, but not to the setup and hold arcs of the inputs, which lack the block's
