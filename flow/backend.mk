@@ -14,10 +14,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
 # TIMING REPAIR
-# The hold margin covers the gap between placement estimates and extracted sign-off parasitics. The setup
-# margin of each repair is its stage's margin in flow/stage_margins.tcl, which the Makefile passes to the
-# clock tree and global route steps.
-export HOLD_SLACK_MARGIN = 20
+# The setup margin of each repair is its stage's margin in flow/stage_margins.tcl, which the Makefile passes
+# to the clock tree and global route steps. The hold margin covers the gap from the tree stage's estimates
+# to extraction. In r10 the 5,822 scan hops whose buffers did not change moved by +0.2 ps on average and
+# -1.0 ps at the 10th percentile, and the bus inputs by -6.7 ps at worst, so 10 ps holds them. At 20 ps,
+# 2,376 of 5,919 scan hops missed with no skew at all (clock-to-QN 35.6 ps at FF), which took 4,412 of the
+# tree stage's 6,430 hold buffers. Ports that lose more are repaired again after global routing.
+export HOLD_SLACK_MARGIN = 10
 # Extracted slews ran up to 22% above the global-route estimates on wide repair nets, so repair_design
 # after global routing aims 30% under the Liberty limit.
 export SLEW_MARGIN = 30

@@ -98,15 +98,22 @@ estimate_parasitics -placement
 
 # LEAF BUFFERS
 # The builder leaves short ungated branches (reset synchronizers, handshake and valid flops) on bare stubs
-# tens of microns long. Every clock net whose register pins see an edge slower than 45 ps gets a buffer
-# at the centre of each group of those pins, at most 20 um across.
+# tens of microns long. Every clock net whose register pins see an edge slower than 45 ps, or lie more than
+# 20 um from its driver, gets a buffer at the centre of each group of those pins, at most 20 um across.
+# The distance rule is there because global routing leaves most leaf nets on M2 and M3 whatever the clock
+# layer range (497 of 655 in r10), where a 28 um stub estimated at 33 ps on M5 read 67 ps extracted at TT.
 set_propagated_clock [all_clocks]
 set leaf_count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set sinks {}
     set worst 0
+    set driver ""
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
         if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
         set pin [get_pins -quiet [$iterm getName]]
         if {$pin eq "" || ![get_property $pin is_register_clock]} continue
@@ -114,7 +121,13 @@ foreach net [$block getNets] {
         lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
-    if {![llength $sinks] || $worst <= 45} continue
+    set far 0
+    if {$driver ne ""} {
+        foreach entry $sinks {
+            set far [expr {max($far, abs([lindex $entry 1] - [lindex $driver 0]) + abs([lindex $entry 2] - [lindex $driver 1]))}]
+        }
+    }
+    if {![llength $sinks] || ($worst <= 45 && $far <= 20 * $dbu)} continue
 
     set first $leaf_count
     while {[llength $sinks]} {
@@ -141,8 +154,8 @@ foreach net [$block getNets] {
         [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
         incr leaf_count
     }
-    puts [format "clock_tree: %s, %.0f ps at its registers, gets %d leaf buffers" [$net getName] $worst \
-        [expr {$leaf_count - $first}]]
+    puts [format "clock_tree: %s, %.0f ps and %.1f um at its registers, gets %d leaf buffers" [$net getName] $worst \
+        [expr {double($far) / $dbu}] [expr {$leaf_count - $first}]]
 }
 estimate_parasitics -placement
 

@@ -456,11 +456,12 @@ check scan_chains {
             if {[llength $sequence] > $scan_chain_limit} { lappend bad "chain $chain has [llength $sequence] flops" }
             if {[dict keys $domains] ne [list $clock]} { lappend bad "chain $chain on [dict keys $domains], not $clock" }
 
-            # A synchronizer's first stage shifts straight into the flop that it feeds.
+            # A synchronizer's first stage shifts straight into the flop that it feeds. Its D path is followed
+            # through as many buffers as the SI path, since hold repair puts a chain of them on it (r10).
             foreach inst $sequence next [lrange $sequence 1 end] {
                 if {![string match *.first_stage* [$inst getName]]} continue
                 incr first_stages
-                set fed [lmap load [flop_loads [[$inst findITerm QN] getNet] D 2] { lindex $load 1 }]
+                set fed [lmap load [flop_loads [[$inst findITerm QN] getNet] D 16] { lindex $load 1 }]
                 if {$next eq ""} {
                     lappend bad "chain $chain ends on the first stage [$inst getName]"
                 } elseif {$next ni $fed} {
