@@ -97,3 +97,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - not routed
      - not counted
      - 249.48 x 124.74
+   * - `r10 <r10_clean_make_signoff.rst>`_
+     - 0354cab; clean checkout of 7626d15
+     - GDS, whole signoff, own checks
+     - +11.6 (signoff, SS, extracted)
+     - 0
+     - +13.8 (FF)
+     - 0
+     - 0 router markers
+     - 69,205
+     - 249.48 x 124.74
