@@ -12,9 +12,12 @@ LOGS := $(BUILD)/flow/logs/asap7/$(DESIGN)/base
 REPORTS := $(BUILD)/flow/reports/asap7/$(DESIGN)/base
 
 export FLOW_HOME
+
+# SKIP_REPORT_METRICS = 1 leaves out the flow's timing report at the end of each step. The databases stay the same,
+# but the stages' stamps change with it, so that a later full run writes its reports.
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD)/flow \
-	PLATFORM_HOME=$(BUILD)/platform NUM_CORES=$(NUM_CORES)
+	PLATFORM_HOME=$(BUILD)/platform NUM_CORES=$(NUM_CORES)$(if $(filter 1,$(SKIP_REPORT_METRICS)), SKIP_REPORT_METRICS=1)
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 # From the clock tree on, ORFS reads flow/backend.mk, which includes flow/config.mk.
@@ -182,7 +185,39 @@ signoff: final
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-ci: model-test vectors-check xcheck xcheck-fails bench ci-flow early
+# CI
+# The bench and the flow run side by side, each pinned to its own cores. Placement is mostly single-threaded and gives
+# the same database at any thread count, while the bench's three Verilator builds only run together from 9 cores on.
+# ORFS starts its steps as goals of one make, so the flow itself never runs under -j: only the checks after it do.
+CI_FLOW_CORES ?= 6
+CI_CPUS = $(shell python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))')
+CI_FLOW_CPUS = $(wordlist 1,$(CI_FLOW_CORES),$(CI_CPUS))
+CI_BENCH_CPUS = $(filter-out $(CI_FLOW_CPUS),$(CI_CPUS))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+cpu_list = $(subst $(space),$(comma),$(strip $(1)))
+
+# Wall time of a command, printed after it
+timed = start=$$(date +%s); $(2); status=$$?; echo "ci: $(1) took $$(( $$(date +%s) - start )) s"; exit $$status
+
+.PHONY: ci ci-bench ci-layout
+ci:
+	@$(if $(CI_BENCH_CPUS),,echo "ci needs more than $(CI_FLOW_CORES) cores" && exit 1)
+	@echo "ci: flow on cores $(call cpu_list,$(CI_FLOW_CPUS)), bench on cores $(call cpu_list,$(CI_BENCH_CPUS))"
+	@$(call timed,all,$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-bench ci-layout)
+
+ci-bench:
+	@$(call timed,model and bench,taskset -c $(call cpu_list,$(CI_BENCH_CPUS)) $(MAKE) --no-print-directory -j 1 \
+		model-test vectors-check xcheck xcheck-fails bench NUM_CORES=$(words $(CI_BENCH_CPUS)))
+
+# Both calls must agree on these variables, or the second would find the stages stale and rebuild them under -j.
+CI_FLOW_MAKE = taskset -c $(call cpu_list,$(CI_FLOW_CPUS)) $(MAKE) --no-print-directory \
+	NUM_CORES=$(CI_FLOW_CORES) SKIP_REPORT_METRICS=1
+
+ci-layout:
+	@$(call timed,flow to placement,$(CI_FLOW_MAKE) -j 1 place)
+	@$(call timed,placement checks and early,$(CI_FLOW_MAKE) -j $(CI_FLOW_CORES) ci-flow early)
 
 # FOUR-STATE CHECK
 # Icarus, from X at power-up: no control output may be unknown once the resets have acted.
