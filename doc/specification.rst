@@ -559,8 +559,10 @@ The trees are built as follows.
   tree, clocked well ahead of the flops that they talk to. Afterwards each SRAM gets a ``BUFx12`` of its own, 5 um into
   the channel that its pins face, fed from the nearest net of the ungated register tree. In r08 those nets lay 15.6 to
   87.2 um from the pins.
-* Register pins whose estimated edge is slower than 45 ps get a ``BUFx12`` leaf buffer at the centre of each group of
-  at most 16 pins within 20 um (9 in r08).
+* Register pins whose estimated edge is slower than 45 ps, or that lie more than 20 um from the driver of their net,
+  get a ``BUFx12`` leaf buffer at the centre of each group of at most 16 pins within 20 um (9 in r08, on the slew
+  rule alone). Global routing left 497 of r10's 655 register leaf nets on M2 and M3, below the clock layer range,
+  and one of them, 27.6 um long, read 66.7 ps at TT extracted against 32.6 ps estimated at SS.
 * Port registers are pulled towards the clock's mean arrival. A branch whose port registers all arrive more than 20 ps
   late is hung from an earlier net of its own path, and port registers more than 20 ps early go behind a ``BUFx4``
   delay buffer (7 branches moved and 2 delay buffers in r08).
@@ -715,3 +717,92 @@ filter bank and zone registers, BMU lanes, then the ACS and REX in the upper cen
 centre. The fabric bus enters on the west edge and leaves on the east edge within the height of the SRAM row; its
 stage-to-stage wires run over the SRAMs on M6, and the loader and table buses stay in the cell band above the row.
 APB logic sits in the south-west corner. Signals use M2 to M7, and M8 and M9 carry power only.
+
+Flow settings
+-------------
+
+Layer RC
+~~~~~~~~
+
+The flow estimates wires after global routing with one resistance and capacitance per micron for each routing layer,
+fitted to OpenRCX extraction of a routed database of this block by ``scripts/fit_layer_rc.tcl`` (``make layer-rc``).
+For every routed signal and clock net, the extracted capacitance is taken as the sum of its global-route layer lengths
+times each layer's capacitance per micron, and its extracted resistance, less its vias at the kit's via resistance,
+as the same sum with each layer's resistance per micron. Both are solved by least squares over all nets. The table in
+``flow/layer_rc.tcl`` was fitted on r03's routed database and has not been refitted since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R (ohm/um)
+     - C (fF/um)
+   * - M2
+     - 39.2
+     - 0.159
+   * - M3
+     - 41.0
+     - 0.151
+   * - M4
+     - 19.9
+     - 0.202
+   * - M5
+     - 18.5
+     - 0.171
+   * - M6
+     - 11.8
+     - 0.192
+   * - M7
+     - 10.3
+     - 0.214
+
+Placement-stage estimates keep the platform's single wire RC, and clock wires are estimated on M5 during the tree
+stage. ``scripts/rc_correlation.tcl`` (``make rc-correlation``) times the 1,000 worst setup paths at SS once with the
+globally routed database and this table, and once with the final database and OpenRCX, and compares their data-path
+delays. The limits are 5% on average and 10% on any path. In r10 the mean error was 0.72% and the worst 3.10%; the
+slack lost from global routing to extraction averaged -0.23 ps, with the data paths 2.06 ps faster and the clocks
+moving 12.4 ps at launch and 14.2 ps at capture.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage from placement to the ECO step has a setup margin at SS in ``flow/stage_margins.tcl``. A stage's worst
+slack, less its margin, may not be above the extracted sign-off slack, and ``scripts/stage_margins.tcl``
+(``make stage-margins``) checks it on every run. The clock-tree and global-route repairs aim at their stage's margin,
+so a stage that meets its margin leaves no setup miss at sign-off. Each margin is the largest gap from the stage to
+sign-off in the runs named, rounded up to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Runs
+     - Reason
+   * - placement
+     - 45 ps
+     - r03
+     - ideal clocks and Steiner estimates; only slew and capacitance are repaired here, so no repair aims at it
+   * - clock tree
+     - 25 ps
+     - r04, r05
+     - the propagated tree on placement estimates read 2.4 and 20.2 ps above sign-off
+   * - global route
+     - 25 ps
+     - r04, r05
+     - global-route parasitics read 1.5 and 24.6 ps above sign-off
+   * - detailed route
+     - 0 ps
+     - r03
+     - timed with sign-off's OpenRCX rules
+
+In r10 the tree stage read +25.4 ps, global routing +25.0 ps and sign-off +11.6 ps, so every stage less its margin
+lay at or below the sign-off slack.
+
+Hold margin
+~~~~~~~~~~~
+
+Hold repair after the tree and after global routing aims 10 ps above the SDC's 8 ps hold uncertainty at FF. In r10
+the scan hops kept their tree-stage hold slack to within -1.0 ps at the 10th percentile once extracted, and the bus
+inputs lost 6.7 ps at worst. With 20 ps, 2,376 of 5,919 scan hops needed a buffer at zero skew, since the SDFH
+clock-to-QN at FF (35.6 ps on average) less the SI hold time (4.8 ps) and the uncertainty leaves 23.0 ps on average.
