@@ -180,8 +180,11 @@ early: place
 OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-routed check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
 	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the run that is recorded.
+SIGNOFF_FLAGS ?=
+
 signoff: final
-	@status=0; $(SIGNOFF) --out $(BUILD)/signoff/full || status=1; \
+	@status=0; $(SIGNOFF) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
