@@ -30,7 +30,8 @@ SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/conf
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorplan.tcl \
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/stage_margins.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl \
+	flow/stage_margins.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/stage_margins.tcl
 
 # Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it.

@@ -326,6 +326,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "clock_tree: $leaf_count leaf buffers, $moved branches moved up, $delayed delay buffers"
 
+# SCAN CHAINS IN LEAF ORDER
+# The chains were stitched by location before the tree existed. Restitched along the leaves, far fewer
+# shift hops cross between leaf nets, so hold repair below sees the new order.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # CONSTRAINTS WITH THE BUILT TREE
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
