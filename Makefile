@@ -30,14 +30,15 @@ SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/conf
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorplan.tcl \
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl \
-	flow/stage_margins.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/stage_margins.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl
+ECO_INPUTS := $(STAMPS)/route flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/eco.tcl
 
-# Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it.
+# Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it. The margin
+# is part of the stage's command, so a new margin reruns the stage and an edited reason does not.
 stage_margin = $(or $(shell sed -n 's/^dict set stage_margins $(1) margin \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
 	$(error no margin for $(1) in flow/stage_margins.tcl))
-FINAL_INPUTS := $(STAMPS)/route flow/backend.mk flow/final_report.tcl
+FINAL_INPUTS := $(STAMPS)/eco flow/backend.mk flow/final_report.tcl
 
 # A stage runs again when the content of its inputs, the stamps of the stages before it or its own
 # command changes; dates are never compared. $(1) stage, $(2) inputs, $(3) result, $(4) recipe.
@@ -52,7 +53,7 @@ define staged
 	fi
 endef
 
-.PHONY: all setup synth floorplan place cts route final signoff
+.PHONY: all setup synth floorplan place cts route eco final signoff
 all: place
 
 setup:
@@ -99,7 +100,23 @@ route: cts
 		cp $(RESULTS)/5_route.odb $(SAVED)/routed.odb && \
 		cp $(RESULTS)/5_route.sdc $(SAVED)/routed.sdc)
 
-final: route
+# The ECO reads the flow's own settings for libraries, extraction, routing and fill.
+ECO_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES FILL_CELLS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+	MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT
+ECO_ENV = eval "$$($(ORFS_BACKEND) $(addprefix print-,$(ECO_SETTINGS)) | sed -n "s/^\([A-Z_]*\): \(.*\)/export \1=\"\2\"/p")"
+
+# Setup and hold repair on the extracted routed database. The routed database stays as it is, and the
+# result replaces the ORFS route result that the final stage reads.
+eco: route
+	$(call staged,eco,$(ECO_INPUTS),$(SAVED)/eco.odb,\
+		mkdir -p $(LOGS) $(REPORTS) && $(ECO_ENV) && \
+		env ROUTED_ODB=$(SAVED)/routed.odb ROUTED_SDC=$(SAVED)/routed.sdc \
+			ECO_ODB=$(SAVED)/eco.odb ECO_SDC=$(SAVED)/eco.sdc ROUTE_RESULTS=$(RESULTS) \
+			ECO_REPORT=$(REPORTS)/eco.rpt ECO_WORK=$(BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
+			FLOW_SDC=constraints/flow.sdc ECO_SETUP_MARGIN=$(call stage_margin,eco) \
+			$(OPENROAD) -log $(LOGS)/5_4_eco.log flow/eco.tcl)
+
+final: eco
 	$(call staged,final,$(FINAL_INPUTS),$(SAVED)/final.gds,\
 		$(ORFS_BACKEND) do-finish do-gds && \
 		cp $(RESULTS)/6_final.odb $(SAVED)/final.odb && \
@@ -303,7 +320,7 @@ stage-margins-fails: final
 		> $(BUILD)/checks/margins_negative.log 2>&1; then \
 		echo "stage_margins passed a table of negative margins"; exit 1; \
 	fi
-	@for stage in placed cts global_routed routed; do \
+	@for stage in placed cts global_routed routed eco; do \
 		grep -q "^$$stage .* FAIL " $(BUILD)/checks/margins_negative.log || { cat $(BUILD)/checks/margins_negative.log; exit 1; }; \
 	done
 	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_negative.log

@@ -1,8 +1,8 @@
 # Setup margin in ps of each stage at SS. A stage's worst slack, less its margin, may not be above the
-# extracted sign-off slack. The clock-tree and global-route margins are also what the repair of those stages
-# aims at (the Makefile passes them as SETUP_SLACK_MARGIN), so that a stage that meets its margin leaves no
-# setup miss at sign-off. Each margin is the largest gap from the stage to sign-off in the runs named,
-# rounded up to 5 ps.
+# extracted sign-off slack. The clock-tree, global-route and ECO margins are also what the repair of those
+# stages aims at (the Makefile passes them as SETUP_SLACK_MARGIN and ECO_SETUP_MARGIN), so that a stage that
+# meets its margin leaves no setup miss at sign-off. Each margin is the largest gap from the stage to sign-off
+# in the runs named, rounded up to 5 ps.
 set stage_margins [dict create]
 
 # PLACEMENT
@@ -21,3 +21,7 @@ dict set stage_margins global_routed reason "Global-route parasitics read 1.5 ps
 # DETAILED ROUTE
 dict set stage_margins routed margin 0
 dict set stage_margins routed reason "The routed database is timed with the OpenRCX rules of sign-off, and r03 matched sign-off to 1 fs."
+
+# ECO
+dict set stage_margins eco margin 0
+dict set stage_margins eco reason "The ECO repairs and reports on the final report's OpenRCX extraction, read into each corner as at sign-off, the timing that matched sign-off to 1 fs at the routed stage in r03."

@@ -2,7 +2,7 @@
 # worst hold slack at FF of each stage is reported beside it, as a record of the gap that the hold margin covers.
 # Run by tclsh from the project's root. Each stage is timed in an openroad session of its own, on its saved
 # database and SDC, with the parasitics that the flow uses at that stage.
-set stages {placed cts global_routed routed}
+set stages {placed cts global_routed routed eco}
 
 proc fail {message} {
     puts "FAIL stage_margins: $message"
@@ -29,8 +29,8 @@ if {[info exists ::env(MARGIN_STAGE)]} {
     source $platform/setRC.tcl
     if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} { source $::env(LAYER_RC) }
 
-    # Placement and clock tree time on Steiner estimates, global routing on its routes, detailed routing on
-    # OpenRCX as in the final report.
+    # Placement and clock tree time on Steiner estimates, global routing on its routes, detailed routing and
+    # the ECO on OpenRCX as in the final report.
     switch $stage {
         placed - cts { estimate_parasitics -placement }
         global_routed {
@@ -40,11 +40,11 @@ if {[info exists ::env(MARGIN_STAGE)]} {
             }
             estimate_parasitics -global_routing
         }
-        routed {
+        routed - eco {
             define_process_corner -ext_model_index 0 X
             extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-            write_spef $out/routed_$corner.spef
-            read_spef $out/routed_$corner.spef
+            write_spef $out/${stage}_$corner.spef
+            read_spef $out/${stage}_$corner.spef
         }
     }
 

@@ -89,9 +89,14 @@ trees by branch at SS and FF (`clock-report`, which fails only where a section c
 `-fails` twin that must see it fail on a broken input. The block is flat, so the flat timing of `signoff` is the sign-off timing
 itself.
 
-Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place cts route final` (each stage
+Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan place cts route eco final` (each stage
 reruns only when the content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`,
 `make layer-rc` (fit the layer table again from the routed database), `make handoff` (GDS, LEF, Liberty at SS and
 FF, netlists, SPEF, SDC by mode and the technology lists in `build/handoff/`, read back as integration would; see
 `doc/integration.rst`). `NUM_CORES` (default 8) sets the threads of
 every flow step.
+
+The `eco` stage (`flow/eco.tcl`) sits between detailed routing and the GDS. It extracts the routed database at SS and
+FF and, where setup falls below the ECO margin in `flow/stage_margins.tcl` or hold below zero, resizes cells for setup
+and adds hold buffers, then places and routes only what changed. The routed database is kept, the result goes to
+`build/tdmr_sova/eco.odb`, and the figures before and after go to `eco.rpt` in the flow's reports.
