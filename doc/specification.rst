@@ -795,6 +795,10 @@ sign-off in the runs named, rounded up to 5 ps.
      - 0 ps
      - r03
      - timed with sign-off's OpenRCX rules
+   * - ECO
+     - 0 ps
+     - r03, r10
+     - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin
 
 In r10 the tree stage read +25.4 ps, global routing +25.0 ps and sign-off +11.6 ps, so every stage less its margin
 lay at or below the sign-off slack.
@@ -806,3 +810,25 @@ Hold repair after the tree and after global routing aims 10 ps above the SDC's 8
 the scan hops kept their tree-stage hold slack to within -1.0 ps at the 10th percentile once extracted, and the bus
 inputs lost 6.7 ps at worst. With 20 ps, 2,376 of 5,919 scan hops needed a buffer at zero skew, since the SDFH
 clock-to-QN at FF (35.6 ps on average) less the SI hold time (4.8 ps) and the uncertainty leaves 23.0 ps on average.
+
+ECO
+~~~
+
+The ``eco`` stage (``flow/eco.tcl``) works on the filled, detailed-routed database and keeps it unchanged. OpenRCX
+extracts it in a session of its own, with the final report's rules, and the SPEF is read into the SS and FF corners
+before the flow SDC is sourced with the tree built. If setup at SS is below the ECO margin or hold at FF below zero,
+setup is repaired by sizing and threshold swaps alone and hold by buffers to 5 ps, since only the new buffers' nets
+are estimates at that point. Unchanged cells stay locked while new and resized cells are legalized, only changed nets
+are routed again, and the fill is put back. A route that stops with DRT-1231 or ends with violations runs again once
+the wires of the nets it names are destroyed, three routes at most. A second round follows if the extracted result
+still misses. If nothing needs repair, the routed database is copied. Either way ``eco.rpt`` in the flow's reports
+holds the figures before and after, and the result is what the final stage streams out.
+
+* On r10's routed database the stage read +11.6 ps of setup at SS and +13.8 ps of hold at FF, where sign-off read
+  +11.636 and +13.758 ps, and it copied the database (2.6 minutes with 4 threads).
+* A test copy of the script with a 15 ps setup target and a 20 ps hold target, on the same database with 2 threads,
+  swapped 2 cells to SLVT and added 141 hold buffers, which changed 288 nets. Its first route stopped with DRT-1231
+  on the SI pin of an untouched scan flop, and its second ended with 21 violations, mostly M2 shorts between new
+  nets and old wires. Extracted, it read +16.6 ps of setup and +18.4 ps of hold, after 79 minutes.
+* Destroying the wires of the 29 nets in those 21 violations and routing once more, in a session of its own, ended
+  with no violation after 28 minutes with 2 threads. The timing of that database was not measured again.

@@ -78,9 +78,9 @@ set before [measure]
 set after $before
 
 # REPAIR TARGETS
-# Setup is repaired to this stage's margin in flow/stage_margins.tcl. Hold is repaired to 5 ps, a quarter of the
-# flow's HOLD_SLACK_MARGIN: that margin covers placement estimates against extraction, and here only the new
-# buffers' own nets are estimates until they are routed and extracted again.
+# Setup is repaired to this stage's margin in flow/stage_margins.tcl. Hold is repaired to 5 ps: the flow's
+# HOLD_SLACK_MARGIN covers estimates against extraction on every net, and here only the new buffers' own nets
+# are estimates until they are routed and extracted again.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin 5
 set max_rounds 2
@@ -107,18 +107,31 @@ proc destroy_wires {names} {
     return $count
 }
 
-# An ECO route can stop with DRT-1231, a pin without an access point, on a net that the ECO never touched: its
-# old wire blocks the new access. That net's wire is destroyed too and the route runs again, keeping its guides.
+# An ECO route can stop with DRT-1231, a pin without an access point, on a net that the ECO never touched. It can
+# also end with shorts on M2 between new nets and old wires that the router keeps in place. The wires of the nets
+# named are destroyed, their guides are kept, and the route runs again, up to three times in all.
 proc route {} {
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch { tee -file $::work/route.log [list detailed_route {*}$::route_args] } message]} return
-        if {$message ne "DRT-1231" || $attempt > 3} { error "eco: detailed_route stopped with $message" }
-        set handle [open $::work/route.log]
-        set lines [lsearch -all -inline [split [read $handle] \n] *DRT-1231*]
-        close $handle
+        set failed [catch { tee -file $::work/route.log [list detailed_route {*}$::route_args] } message]
+        if {$failed && $message ne "DRT-1231"} { error "eco: detailed_route stopped with $message" }
+        if {$failed} {
+            set handle [open $::work/route.log]
+            set lines [lsearch -all -inline [split [read $handle] \n] *DRT-1231*]
+            close $handle
+        } else {
+            set handle [open $::work/eco_drc.rpt]
+            set lines [lsearch -all -inline [split [read $handle] \n] *srcs:*]
+            close $handle
+            if {![llength $lines]} return
+        }
+        if {$attempt == 3} {
+            if {$failed} { error "eco: detailed_route stopped with DRT-1231 in all three attempts" }
+            return
+        }
+
         set names {}
         foreach word [regexp -all -inline {[^\s()]+} [join $lines]] {
-            set word [string trimright $word .,:]
+            set word [string trimright [regsub {^net:} $word {}] .,:]
             set net [$::block findNet $word]
             set slash [string last / $word]
             if {$net eq "NULL" && $slash > 0} {
@@ -130,10 +143,10 @@ proc route {} {
             }
             if {$net ne "NULL"} { lappend names [$net getName] }
         }
-        if {![llength $names]} { error "eco: DRT-1231 names no net of the database: [join $lines]" }
+        if {![llength $names]} { error "eco: the router named no net of the database: [join $lines]" }
         set names [lsort -unique $names]
-        puts "eco: DRT-1231, wires of $names destroyed, route again"
-        destroy_wires $names
+        puts "eco: route $attempt [expr {$failed ? "stopped with DRT-1231" : "left [llength $lines] violations"}],\
+            wires of [destroy_wires $names] of [llength $names] nets destroyed"
     }
 }
 
