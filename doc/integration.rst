@@ -212,7 +212,7 @@ Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r10's final database, with ``NUM_CORES=2``, ``make handoff`` took 9.2 minutes,
+session loads exactly one corner. On r10's final database, with ``NUM_CORES=2``, ``make handoff`` took 11.1 minutes,
 of which the two broken copies below took 2.
 
 .. list-table::
@@ -330,6 +330,11 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
      - the kit's LEFs, ``tdmr_sova.v`` and ``tdmr_sova.lef`` in ``openroad``
      - every port has a pin of its direction on an edge, on M2 to M7; ``VDD`` and ``VSS`` only on M9; M1 to M8
        obstructed over the outline and M9 not; the size is the die's
+   * - ``sdc_func_ss`` and the other three
+     - each mode's SDC on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``, at SS and at FF
+     - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
+       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r10). In r10 the ``func`` mode at SS gave
+       11.6 ps of setup slack, as ``signoff`` did
    * - ``budgets_ss``, ``_ff``
      - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
      - every port that the block times is timed through the model, and its slack is not negative there nor in the

@@ -2,7 +2,8 @@
 # project's root with HANDOFF_DIR (the views) and PLATFORM_DIR; CHECKS may name a subset of the checks below.
 set design tdmr_sova
 set corners {SS FF}
-set all_checks {files netlist lef budgets clock_to_output gds}
+set all_checks {files netlist lef sdc budgets clock_to_output gds}
+set modes {func shift}
 
 proc fail {message} {
     puts "FAIL handoff: $message"
@@ -168,6 +169,26 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
         dict for {layer area} $covered {
             puts $handle [join [list obstruction $layer [format %.4f [expr {$area / (double($width_dbu) * $height_dbu)}]]] \t]
         }
+        close $handle
+        exit 0
+    }
+
+    if {[string match sdc_* $session]} {
+        # MODE CONSTRAINTS ON THE NETLIST AND SPEF
+        lassign [split $session _] - mode corner
+        read_libraries $corner
+        read_verilog $views/$design.v
+        link_design $design
+        read_spef $views/$design.spef
+        source $views/${design}_$mode.sdc
+        sta::redirect_string_begin
+        check_setup -verbose
+        set findings [string trim [sta::redirect_string_end]]
+        set handle [open $out/sdc_${mode}_[string tolower $corner].tsv w]
+        foreach side {max min} {
+            puts $handle [join [list slack $side [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
+        }
+        foreach line [split $findings \n] { puts $handle [join [list finding $line] \t] }
         close $handle
         exit 0
     }
@@ -418,6 +439,50 @@ if {"lef" in $checks} {
     set summary [join [lmap edge [lsort [dict keys $sides]] { expr {$edge in {VDD VSS} ? [continue] : "[llength [dict get $sides $edge]] $edge"} }] ", "]
     result lef [expr {![llength $problems]}] [expr {[llength $problems] ? "[llength $problems] problems: [join [lrange $problems 0 9] {; }]" : \
         "every port of $design.v has a pin on an edge ($summary), supplies on M9, M1 to M8 obstructed"}]
+}
+
+# MODE CONSTRAINTS
+# Each mode's SDC must read on the netlist and SPEF without a warning and leave check_setup nothing to report, with
+# one exception: in shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
+# registers behind the gates are reported unconstrained there. Their count is printed.
+if {"sdc" in $checks} {
+    foreach mode $modes {
+        foreach corner $corners {
+            set lower [string tolower $corner]
+            run_session sta sdc_${mode}_$corner [list sdc_${mode}_$lower.tsv]
+            set handle [open $out/sdc_${mode}_$corner.log]
+            set warnings [lsearch -all -inline -regexp [split [read $handle] \n] "${design}_$mode\\.sdc"]
+            close $handle
+            set slacks [dict create]
+            set findings {}
+            set gated ""
+            set category ""
+            foreach row [read_table $out/sdc_${mode}_$lower.tsv] {
+                switch [lindex $row 0] {
+                    slack { dict set slacks [lindex $row 1] [lindex $row 2] }
+                    finding {
+                        set line [lindex $row 1]
+                        if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?} $line -> count] && $mode eq "shift"} {
+                            set category gated
+                            set gated $count
+                        } elseif {[string match Warning:* $line]} {
+                            set category other
+                            lappend findings $line
+                        } elseif {$category ne "gated"} {
+                            lappend findings $line
+                        }
+                    }
+                }
+            }
+            set problems [concat $warnings $findings]
+            if {[dict size $slacks] != 2} { lappend problems "no worst slack" }
+            result sdc_${mode}_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
+                "[llength $problems] warnings or findings: [join [lrange $problems 0 4] {; }]" : \
+                "${design}_$mode.sdc reads cleanly on $design.v and $design.spef at $corner, worst setup\
+                [dict get $slacks max] ps, hold [dict get $slacks min] ps[expr {$gated ne "" ? \
+                ", $gated endpoints behind clock gates untimed by OpenSTA" : ""}]"}]
+        }
+    }
 }
 
 # PORT BUDGETS FROM THE LIBERTY MODELS
