@@ -355,7 +355,7 @@ Not checked
 
 * The models cover the ``func`` mode only. Shift timing at the chip needs the block's netlist, SPEF and
   ``tdmr_sova_shift.sdc``.
-* The models have no power tables, and the LEF has no antenna data, since the kit has none.
+* The models have no power tables. The LEF has no antenna data, since the kit's LEFs have none either.
 * The GDS and the physical netlist are not checked again at hand-off: DRC and LVS of the same files are ``signoff``'s.
 * The models hold one clock-to-output table per output and no OCV derates (see `Views`_), so hold at the chip inputs
   that the block drives must be judged with the margin that the budget files show, or flat.
