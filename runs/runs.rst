@@ -107,3 +107,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 69,205
      - 249.48 x 124.74
+   * - `r11 <r11_hold_margin_leaf_rule.rst>`_
+     - 0354cab; clean checkout of 4741a57
+     - GDS, whole signoff (OPEN: record), own checks
+     - +14.7 (signoff, SS, extracted)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0 router markers
+     - 65,917
+     - 249.48 x 124.74
