@@ -7,16 +7,14 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r05](runs/r05_routed.png)
+![routed layout, run r11](runs/r11_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout (run r05, commit 928b82c) rebuilt the design to
-GDS and ran the whole of `signoff` in both modes and the project's own checks. It passes every check but three: setup
-at SS (-25.3 ps on the restart fanout of `u_bmu.e3_sos` into the ACS), the `det_clk` port skew (90.2 ps against 58.8)
-and the clock-pin slew at TT (143.7 ps against 60). The balanced clock tree of 10a4ddf, run on r05's placement
-(r06), cleared the clock slew and brought the port skew to 77.0 ps; with a 10 ps setup repair margin (r07) setup
-came to -18.8 ps and hold at FF to -3.4 ps on two SRAM write-data pins. DRC and LVS are clean, data slews pass, and
-static IR drop is 0.87%. The open items stand in `signoff/pending` with their figures, and `runs/signoff.csv` still
-holds r03's record.
+**Status: not signed off yet.** One `make signoff` from a clean checkout of commit 4741a57 (run r11) rebuilt the
+design to GDS and ran the whole of `signoff` in both modes and every own check. Every check passes except `record`,
+which was open under a pending row because `runs/signoff.csv` still held r03's figures: the verdict was
+`SIGNOFF OPEN`. Setup at SS is +14.7 ps, hold at FF +4.9 ps, the `det_clk` port skew 42.0 ps and the clock-pin
+slew at TT 45.7 ps, all extracted. The pending list is now empty. The run that writes the record (`make signoff
+SIGNOFF_FLAGS=--record`) adds the leaf-order scan re-stitch and the ECO stage and has not finished yet.
 
 **RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
 46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
@@ -29,22 +27,22 @@ and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen 
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | -25.3 ps setup at SS (59 endpoints), +8.1 ps hold at FF, extracted | r05 (928b82c), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r05, bench `workload` |
-| Latency | at most 24 detector cycles | 24 | r05, bench `workload` |
-| Size | about 50,000 placed cells | 69,138 placed (6,992 hold buffers); 61,897 synthesized | r05, signoff |
-| Outline | 2:1 at 46% starting utilization | 249.48 x 124.74 um, 45.97% | r05, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% of cells | 0.52% | r05, `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | +479 ps and +5.07 ns setup at SS | r05, signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 348 flops, 5,921 flops, each flushed in simulation | r05, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r05, `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r05, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.87% (estimate: typical-only SRAM view at 2.5 mW) | r05, signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | r05: 90.2 ps port skew at SS, 143.7 ps clock slew; r06 (balanced tree): 77.0 ps, clock slew met | r05, r06, signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean | r05, signoff |
-| Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r05, signoff |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 1.09% mean, 4.32% worst | r05, `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | missed: clock tree -5.1 ps and global route -0.7 ps against -25.3 ps signed off | r05, `scripts/stage_margins.tcl` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +14.7 ps setup at SS, +4.9 ps hold at FF, extracted | r11 (4741a57), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r11, bench `workload` |
+| Latency | at most 24 detector cycles | 24 | r11, bench `workload` |
+| Size | about 50,000 placed cells | 65,917 placed (3,383 hold buffers); 61,842 synthesized | r11, signoff |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um, 45.93% | r11, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 0.71% | r11, `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | +492 ps and +5.16 ns setup at SS | r11, signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation | r11, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r11, `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r11, signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.87% (estimate: typical-only SRAM view at 2.5 mW) | r11, signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 42.0 ps `det_clk` port skew at SS, 45.7 ps clock slew at TT | r11, signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean | r11, signoff |
+| Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r11, signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 1.01% mean, 3.31% worst | r11, `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met: tree -0.9 ps, global route -0.4 ps, detailed route 14.7 ps against 14.7 ps signed off | r11, `scripts/stage_margins.tcl` |
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
