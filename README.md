@@ -74,9 +74,39 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, checks that the committed cases equal the generator's output, runs `signoff` on the lock,
-the design description, the testbench, its coverage and its mutants, takes the flow through global placement with the floorplan
-and scan check (and that check's failing test), and runs `signoff --early` on the placed database.
+It runs two sides at once, each pinned by `taskset` to cores of its own:
+
+- the bench side runs the model's tests, checks that the committed cases equal the generator's output, runs the
+  four-state check and its failing test, and runs `signoff` on the lock, the design description, the testbench, its
+  coverage and its mutants;
+- the flow side takes the design through detailed placement, then runs the utilization, floorplan, scan and SLVT
+  checks, each with its failing test, and `signoff --early` on the placed database, all side by side.
+
+The flow side gets the first `CI_FLOW_CORES` (default 6) of the cores that `make` may use, and the bench side the
+rest, which is 9 on the 15-core CI machine. More threads hardly help the flow: global placement took 240 to 281 s
+with 2, 4, 6 or 8 threads, and gave the same database. `signoff` builds the bench three times (plain, with coverage,
+for mutants) on up to 4 cores each, and starts all three at once only from 9 cores on. Each build spends about 4
+minutes on one file, the testbench's long initial process. CI runs the flow with `SKIP_REPORT_METRICS=1`, which
+leaves out the timing report at the end of each flow step (5.5 minutes in all). Every step's database is the same
+with and without it, at 2 to 8 threads, as the flow's sha1 of each database shows. Detailed placement can still
+differ between clones in different folders, whatever the settings: in one of three folders, one of 60,894 cells came
+out MX instead of R180.
+
+CI time in seconds, measured on the shared machine (an 8-thread flow run beside it) and limited to 6 of its cores:
+
+| Target | 7626d15, one target after the other, 4 threads | 1c3fb84, `.ci/run`, flow on 2 cores and bench on 4 | 1c3fb84, each side alone on 6 cores |
+|---|---|---|---|
+| model-test, vectors-check, xcheck, xcheck-fails | 31 | 23 | 24 |
+| bench | 977 (`-j 4`) | 889 (`-j 4`) | 352 (`-j 9`) |
+| synthesis | 213 | 193 | 174 |
+| floorplan | 217 | 113 | 106 |
+| placement | 647 | 398 | 407 |
+| placement checks and `early` | 138 (54 and 84) | 165 (side by side, `early` at `-j 2`) | 81 (side by side) |
+| `make ci` | 2,223 (37.1 min, the sum) | 913 (15.2 min) | flow side 767, bench side 376 |
+
+The same change on three earlier bases took 902 to 935 s in `.ci/run` with the same split. On the CI machine, with the
+flow on 6 cores and the bench on 9, `make ci` should take about as long as the flow side alone, 13 minutes. That is
+an estimate, since the 15-core split was not run: the bench side took 6.3 minutes at `-j 9` on only 6 cores.
 
 `make signoff` rebuilds every stage from the RTL to GDS, runs `signoff run signoff/tdmr_sova.toml` on the final
 database and then the project's own checks, each of which `signoff` does not make: the floorplan, layer and chain check
@@ -91,8 +121,8 @@ Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan pl
 reruns only when the content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`,
 `make layer-rc` (fit the layer table again from the routed database), `make handoff` (GDS, LEF, Liberty at SS and
 FF, netlists, SPEF, SDC by mode and the technology lists in `build/handoff/`, read back as integration would; see
-`doc/integration.rst`). `NUM_CORES` (default 8) sets the threads of
-every flow step.
+`doc/integration.rst`). `NUM_CORES` (default 8) sets the threads of every flow step, and `CI_FLOW_CORES` the split
+of `make ci`.
 
 The `eco` stage (`flow/eco.tcl`) sits between detailed routing and the GDS. It extracts the routed database at SS and
 FF and, where setup falls below the ECO margin in `flow/stage_margins.tcl` or hold below zero, resizes cells for setup
