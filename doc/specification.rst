@@ -566,6 +566,12 @@ The trees are built as follows.
 * Port registers are pulled towards the clock's mean arrival. A branch whose port registers all arrive more than 20 ps
   late is hung from an earlier net of its own path, and port registers more than 20 ps early go behind a ``BUFx4``
   delay buffer (7 branches moved and 2 delay buffers in r08).
+* The scan chains, stitched by location at global placement, are then re-stitched in clock-leaf order
+  (``flow/scan_restitch.tcl``), ahead of timing repair. Each chain keeps its flops, its ports and its synchronizer
+  pairs. Flops on one leaf net become neighbours, and the leaf groups are ordered along a short path from the chain's
+  ``scan_in`` to its ``scan_out``, preferring neighbours under one parent net. On r10's placement with the settings
+  of r11, hops between leaf nets fell from 3,154 to 866 of 5,919, and the tree stage's hold buffers from 2,938 to
+  1,814, for 0.2 mm less scan wire.
 
 Targets
 ^^^^^^^
