@@ -376,20 +376,17 @@ hold-buffers-fails: cts
 	@echo "hold_buffers failed the broken database, as it must"
 
 # ANALYSES OF THE FINAL DATABASE
-# Reports without a verdict: the limits on Vt share, drop and power are judged by check-vt-final and signoff.
-# Power and drop take each instance's power from the workload run of the last 'make signoff' where it exists,
-# and from the timer's default activity otherwise, which the report then states.
+# Reports without a verdict: the limits on Vt share and power are judged by check-vt-final and signoff, and the
+# static drop per rail is signoff's own figure. Power takes each instance's power from the workload run of the last
+# 'make signoff' where it exists, and from the timer's default activity otherwise, which the report then states.
 ANALYSIS = env ANALYSIS_ODB=$(SAVED)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(BUILD)/analyses \
 	POWER_TABLE=$(BUILD)/signoff/full/power/instances.tsv $(OPENROAD)
 
-.PHONY: analyses vt-mix ir-drop power-split
-analyses: vt-mix ir-drop power-split
+.PHONY: analyses vt-mix power-split
+analyses: vt-mix power-split
 
 vt-mix: final
 	$(ANALYSIS) scripts/vt_mix.tcl
-
-ir-drop: final
-	$(ANALYSIS) scripts/ir_drop.tcl
 
 power-split: final
 	$(ANALYSIS) scripts/power_split.tcl
