@@ -53,18 +53,19 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 | `doc/` | specification, interface (ports, registers, resets), design review table |
 | `rtl/` | SystemVerilog, one module per file, top `tdmr_sova` |
 | `model/` | bit-exact Python reference model and the case generator |
-| `tests/cases/` | generated test cases, and a generator of a broken floorplan for the floorplan check |
+| `tests/cases/` | generated test cases, and the broken inputs of each own check's failing test |
 | `tb/` | self-checking testbench and simulation models of the ICG cell and the SRAM |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | platform set-up, ORFS configuration and hooks |
-| `scripts/` | floorplan and scan check, layout picture |
+| `flow/` | platform set-up, ORFS configuration and hooks, scan stitching, clock tree, ECO stage, stage margins |
+| `scripts/` | own checks (utilization, floorplan and scan, SLVT share, scan shift, RC correlation, stage margins), clock and hold-buffer reports, analyses, hand-off views, layer fit, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 
 ## Tools
 
 The machine must have OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, Python 3, tclsh, GNU make, and `signoff`, the sign-off command. Only
+`read_slang`, Verilator, Icarus Verilog, Python 3, tclsh, GNU make, `taskset` (util-linux), and `signoff`, the sign-off
+command. Only
 `SIGNOFF PASS` from `signoff` counts as signed off. The flow derives its platform into `build/` at build time; nothing
 of the kit is copied here.
 
@@ -121,8 +122,12 @@ Other targets: `make vectors` (rewrite `tests/cases/`), `make synth floorplan pl
 reruns only when the content of its inputs changes; databases go to `build/tdmr_sova/`), `make bench`, `make early`,
 `make layer-rc` (fit the layer table again from the routed database), `make handoff` (GDS, LEF, Liberty at SS and
 FF, netlists, SPEF, SDC by mode and the technology lists in `build/handoff/`, read back as integration would; see
-`doc/integration.rst`). `NUM_CORES` (default 8) sets the threads of every flow step, and `CI_FLOW_CORES` the split
-of `make ci`.
+`doc/integration.rst`; `make handoff-fails` sees its checks fail on a broken LEF and a two-corner model), `make
+hold-buffers` (the hold buffers of the tree stage and of the final database by class), `make analyses` (Vt and
+function mix, power by clock domain and unit from the workload), and `make signoff SIGNOFF_FLAGS=--record`, which
+writes `runs/signoff.csv`. `NUM_CORES` (default 8) sets the threads of every flow step, and `CI_FLOW_CORES` the split
+of `make ci`. The thread count is part of every stage's command, since results repeat only at a fixed count, so a
+target called with another `NUM_CORES` rebuilds from synthesis.
 
 The `eco` stage (`flow/eco.tcl`) sits between detailed routing and the GDS. It extracts the routed database at SS and
 FF and, where setup falls below the ECO margin in `flow/stage_margins.tcl` or hold below zero, resizes cells for setup
