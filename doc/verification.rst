@@ -216,6 +216,13 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
      - edf66ba
      - ``gatesim`` and ``equiv`` passed. The sign-off was stopped before ``clocks``, ``drc``, ``mutants`` and
        ``record`` reported.
+   * - r10
+     - 0354cab
+     - ``gatesim``, ``equiv``, ``structure`` and ``crossings`` passed. ``make scan-shift`` shifted all 18 chains (126 to
+       349 flops), and ``make scan-shift-fails`` failed its broken copy.
+   * - r11
+     - 0354cab
+     - as r10, with the 10 ps hold margin and its smaller hold-buffer count (98 s for the scan shift).
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
@@ -223,4 +230,6 @@ the final netlist and shifts a walking one, a walking zero and a random stream i
 after exactly as many cycles as it has flops, with the polarity of its inverting stages, and every scan flop must lie
 on a chain.
 
-No netlist of 0354cab has been simulated yet. The RTL with the lane copies has passed only the RTL runs above.
+The chains are re-stitched in clock-leaf order after the clock tree (``flow/scan_restitch.tcl``), so the scan shift
+simulation and the chain check of ``make check-floorplan-routed`` are what show that the final chains still hold
+every flop once, in one domain, with each synchronizer pair adjacent.
