@@ -117,3 +117,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 65,917
      - 249.48 x 124.74
+   * - `r12 <r12_release.rst>`_
+     - 0354cab; clean checkout of a49b484, release 1.0
+     - GDS, SIGNOFF PASS with record, own checks, hand-off
+     - +17.0 (signoff, SS, extracted)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 router markers
+     - 65,259
+     - 249.48 x 124.74
