@@ -4,7 +4,7 @@ r12: release 1.0, SIGNOFF PASS
 A fresh clone of commit a49b484 in the project's folder, running ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``
 from an empty ``build/``, then ``make handoff NUM_CORES=8``. Against r11 it adds two steps: the scan chains are
 re-stitched in clock-leaf order after the tree, and the ECO stage extracts the routed database at SS and FF before
-the GDS is written. It started at 16:41, reached the GDS at 17:52, and signoff ended at 18:13 with
+the GDS is written. It started at 16:41, reached the GDS at 17:48, and signoff ended at 18:11 with
 ``SIGNOFF PASS tdmr_sova: 28 passed``; ``record`` wrote ``runs/signoff.csv`` and the lock compared equal. Every own
 check passed and each ``-fails`` twin failed its broken input. This run is release 1.0.
 
@@ -169,7 +169,7 @@ Stage times
 -----------
 
 Synthesis 3 min 15 s, floorplan 2 min 47 s, placement 9 min 6 s, clock tree 3 min 45 s, global routing 14 min 21 s,
-detailed routing 27 min 24 s, ECO 2 min 12 s, fill, GDS and reports 3 min 43 s, signoff 21 min.
+detailed routing 27 min 24 s, ECO 2 min 12 s, fill, GDS and reports 3 min 55 s, signoff 23 min.
 
 Not checked here
 ----------------
