@@ -7,14 +7,14 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r11](runs/r11_routed.png)
+![routed layout, run r12](runs/r12_routed.png)
 
-**Status: not signed off yet.** One `make signoff` from a clean checkout of commit 4741a57 (run r11) rebuilt the
-design to GDS and ran the whole of `signoff` in both modes and every own check. Every check passes except `record`,
-which was open under a pending row because `runs/signoff.csv` still held r03's figures: the verdict was
-`SIGNOFF OPEN`. Setup at SS is +14.7 ps, hold at FF +4.9 ps, the `det_clk` port skew 42.0 ps and the clock-pin
-slew at TT 45.7 ps, all extracted. The pending list is now empty. The run that writes the record (`make signoff
-SIGNOFF_FLAGS=--record`) adds the leaf-order scan re-stitch and the ECO stage and has not finished yet.
+**Status: signed off, release 1.0.** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+a49b484 (run r12) rebuilt the design from the RTL to GDS, ran the whole of `signoff` in both modes and every own check,
+and ended `SIGNOFF PASS tdmr_sova: 28 passed`, with the lock compared equal and `runs/signoff.csv` written. Every own
+check passed and each failing test failed its broken input. Release 1.0 is that commit and that run; the commits after
+it add only its records and notes. Setup at SS is +17.0 ps and hold at FF +6.5 ps, extracted. Nothing is open in
+`signoff/pending`. What was not run or stays weak is listed under "Open points" below.
 
 **RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
 46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
@@ -27,24 +27,51 @@ and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen 
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +14.7 ps setup at SS, +4.9 ps hold at FF, extracted | r11 (4741a57), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r11, bench `workload` |
-| Latency | at most 24 detector cycles | 24 | r11, bench `workload` |
-| Size | about 50,000 placed cells | 65,917 placed (3,383 hold buffers); 61,842 synthesized | r11, signoff |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um, 45.93% | r11, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 0.71% | r11, `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | +492 ps and +5.16 ns setup at SS | r11, signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation | r11, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r11, `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r11, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.87% (estimate: typical-only SRAM view at 2.5 mW) | r11, signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 42.0 ps `det_clk` port skew at SS, 45.7 ps clock slew at TT | r11, signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean | r11, signoff |
-| Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r11, signoff |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 1.01% mean, 3.31% worst | r11, `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met: tree -0.9 ps, global route -0.4 ps, detailed route 14.7 ps against 14.7 ps signed off | r11, `scripts/stage_margins.tcl` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +17.0 ps setup at SS, +6.5 ps hold at FF, extracted | r12 (a49b484), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r12, bench `workload` |
+| Latency | at most 24 detector cycles | 24 | r12, bench `workload` |
+| Size | about 50,000 placed cells | 65,259 placed (2,729 hold buffers); 61,842 synthesized | r12, signoff; `runs/r12_release.rst` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r12, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 0.54% | r12, `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | +507 ps and +5.15 ns setup at SS | r12, signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation | r12, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r12, `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r12, signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.78% VDD, 0.87% VSS (estimate: typical-only SRAM view at 2.5 mW) | r12, signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 43.3 ps `det_clk` port skew at SS, 41.5 ps clock slew at TT | r12, signoff `clocks`; `make clock-report` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r12, signoff |
+| Power | | 52.9 mW at TT on the workload (SRAMs estimated) | r12, signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.81% mean, 3.10% worst | r12, `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage: tree -2.3 ps, global route -1.2 ps, detailed route and ECO 17.0 ps, against 17.0 ps signed off | r12, `scripts/stage_margins.tcl` |
+
+The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 61,842 cells with
+`PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
+repair and hold buffers bring the placed count to 65,259.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
+
+## Open points
+
+These were not run, are estimates, or miss a target of the plan (not of the specification):
+
+- The ECO stage found nothing to repair in r12 and copied the routed database. Its repair and re-route path ran only
+  on a copy of r10's routed database with raised targets (141 hold buffers, three routes, 79 minutes with 2 threads),
+  never inside a full flow.
+- `check-floorplan-routed` reads the routed database, not the ECO result. In r12 the two are the same.
+- The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
+  are estimates.
+- The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
+- The Liberty models of the hand-off read better than the block: `write_timing_model` leaves out the derates and gives
+  one clock-to-output table per output, which also serves hold. On r10 the models were 18 to 53 ps optimistic at the
+  inputs at SS, and up to 186 ps for hold at `apb_prdata`. They cover the `func` mode only
+  (`doc/integration.rst`).
+- The pipeline interfaces BMU to ACS (+47.6 ps late launch at SS) and ACS to REX (-26.0 ps) lie outside the plan's
+  20 ps balance target, in opposite directions, with 19.7 and 18.2 ps of setup slack.
+- The layer RC table was fitted on r03's routed database and not refitted; on r12 it still correlates to 0.81%.
+- Two mutants of the control draw survive, and no legal input sequence shows them (`doc/verification.rst`).
+- The CI time on the 15-core machine (about 13 minutes) is an estimate; 15.2 minutes were measured on 6 cores.
+- Detailed placement can differ by a cell's orientation between clones in different folders, so a rebuild in another
+  folder may not be bit-identical to r12; the record check allows 2%.
 
 ## Layout of the repository
 
