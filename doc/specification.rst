@@ -615,7 +615,8 @@ Measured at the tree stage
 every branch, the offset of every port register from its clock's mean, and the clock arrivals at the pipeline
 interfaces, at SS and at FF. The figures below are from r08's tree-stage database, with placement estimates and clock
 wires on M5. Arrivals are in ps, midway between early and late, and the mean leaves the SRAM pins out as the port
-budgets do. The extracted figures of a routed database have not been taken yet.
+budgets do. The extracted figures of the release run are in ``runs/r12_release.rst``: there the ``det_clk`` registers
+read 335.9 ps of mean insertion at SS with 95.6 ps of skew, and the worst port register lies 43.3 ps after the mean.
 
 .. list-table::
    :header-rows: 1
