@@ -766,9 +766,9 @@ as the same sum with each layer's resistance per micron. Both are solved by leas
 Placement-stage estimates keep the platform's single wire RC, and clock wires are estimated on M5 during the tree
 stage. ``scripts/rc_correlation.tcl`` (``make rc-correlation``) times the 1,000 worst setup paths at SS once with the
 globally routed database and this table, and once with the final database and OpenRCX, and compares their data-path
-delays. The limits are 5% on average and 10% on any path. In r10 the mean error was 0.72% and the worst 3.10%; the
-slack lost from global routing to extraction averaged -0.23 ps, with the data paths 2.06 ps faster and the clocks
-moving 12.4 ps at launch and 14.2 ps at capture.
+delays. The limits are 5% on average and 10% on any path. In the release run r12 the mean error was 0.81% and the
+worst 3.10%. The slack lost from global routing to extraction averaged -2.10 ps there, with the data paths 3.19 ps
+faster, the launch clocks 10.26 ps earlier and the capture clocks 11.35 ps earlier.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -807,8 +807,8 @@ sign-off in the runs named, rounded up to 5 ps.
      - r03, r10
      - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin
 
-In r10 the tree stage read +25.4 ps, global routing +25.0 ps and sign-off +11.6 ps, so every stage less its margin
-lay at or below the sign-off slack.
+In r12 the tree stage read +22.7 ps, global routing +23.8 ps, detailed routing and the ECO stage +17.0 ps, and
+sign-off +17.0 ps, so every stage less its margin lay at or below the sign-off slack.
 
 Hold margin
 ~~~~~~~~~~~
