@@ -165,6 +165,24 @@ The BMU to ACS and ACS to REX interfaces still lie outside the plan's 20 ps targ
 ACS step branch, early by about 40 ps, lends setup time to its output paths and borrows it from its inputs. Both
 interfaces meet setup with 18 to 20 ps to spare.
 
+Hand-off
+--------
+
+``make handoff NUM_CORES=8`` ran on the final database from 18:33 to 18:40 and passed all 14 read-back checks;
+``make handoff-fails`` failed a LEF without ``llr_valid`` and an FF model written with both corners loaded, as it
+must. From the check log::
+
+    PASS lef: every port of tdmr_sova.v has a pin on an edge (289 east M4, 16 north M5, 154 south M5, 291 west M4), supplies on M9, M1 to M8 obstructed
+    PASS sdc_func_ss: ... worst setup 17.03 ps, hold 13.56 ps
+    PASS sdc_func_ff: ... worst setup 320.12 ps, hold 5.25 ps
+    PASS sdc_shift_ff: ... worst setup 5422.56 ps, hold 9.53 ps, 10167 endpoints behind clock gates untimed by OpenSTA
+    PASS budgets_ss: the 741 ports that the block times meet their budgets in the block and through tdmr_sova_ss.lib, at most 182.1 ps apart
+    PASS clock_to_output: each of 357 outputs takes at most 62% of its SS clock-to-output at FF
+    PASS gds_pins: all 752 ports and supplies labelled in tdmr_sova, on layers 40/2, 50/2, 90/2
+
+The hand-off's own read-back of the ``func`` SDC at FF gives 5.25 ps of hold where signoff gives 6.46 ps; the two
+sessions differ in how they load the corner, and the difference was not traced.
+
 Stage times
 -----------
 
