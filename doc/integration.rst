@@ -69,21 +69,21 @@ Clocks and resets
 The port budgets count from the mean clock arrival at the block's registers, which lies behind the block's tree. A
 chip register that talks to the block should therefore be clocked that much after the block's clock port.
 
-.. list-table:: Mean clock arrival after the clock port in ps, run r10 (final database, OpenRCX)
+.. list-table:: Mean clock arrival after the clock port in ps, release run r12 (final database, OpenRCX)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``det_clk``
-     - 300.7
-     - 185.9
+     - 304.9
+     - 188.0
    * - ``fab_clk``
-     - 297.7
-     - 200.1
+     - 300.0
+     - 203.2
    * - ``pclk``
-     - 124.4
-     - 75.6
+     - 124.2
+     - 75.4
 
 Port budgets
 ------------
@@ -202,7 +202,7 @@ Power
 -----
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
-is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in run r10, with ideal supplies on
+is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in runs r10 and r12, with ideal supplies on
 the 12 M9 pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no power data, so it
 is an estimate. A chip that places the block adds its own drop up to those pins, which must come out of the same 3%:
 at r10's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its length, from
@@ -333,15 +333,15 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
    * - ``sdc_func_ss`` and the other three
      - each mode's SDC on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``, at SS and at FF
      - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
-       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r10). In r10 the ``func`` mode at SS gave
-       11.6 ps of setup slack, as ``signoff`` did
+       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r10 and r12). In r12 the ``func`` mode at SS
+       gave 17.03 ps of setup slack, as ``signoff`` did (17.0 ps)
    * - ``budgets_ss``, ``_ff``
      - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
      - every port that the block times is timed through the model, and its slack is not negative there nor in the
        block
    * - ``clock_to_output``
      - both wrappers
-     - every output's clock-to-output at FF is at most 90% of that at SS. In r10 the models gave at most 66%, and an
+     - every output's clock-to-output at FF is at most 90% of that at SS. In r12 the models gave at most 62%, and an
        FF model written with both corners loaded 99% (``llr_valid`` 476.3 against 482.5 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
