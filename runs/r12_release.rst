@@ -183,6 +183,56 @@ must. From the check log::
 The hand-off's own read-back of the ``func`` SDC at FF gives 5.25 ps of hold where signoff gives 6.46 ps; the two
 sessions differ in how they load the corner, and the difference was not traced.
 
+Hold buffers and cell mix
+-------------------------
+
+``make hold-buffers`` on the tree-stage and final databases (FF, OpenRCX for the final one). Every hold buffer is a
+``BUFx2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r10, tree stage
+     - r12, tree stage
+     - r12, final
+   * - scan hops (all kinds)
+     - 4,412
+     - 242
+     - 265
+   * - ``fbus_in_data`` inputs
+     - 1,440
+     - 1,152
+     - 2,016
+   * - other inputs (APB, sample, ``scan_in``)
+     - 315
+     - 232
+     - 249
+   * - SRAM ``wd_in`` pins
+     - 137
+     - 100
+     - 100
+   * - functional paths
+     - 126
+     - 84
+     - 99
+   * - all
+     - 6,430
+     - 1,814
+     - 2,729
+
+The scan hops, which took 69% of the buffers in r10, now take under 10%. Three quarters of what is left sits on the
+288 fabric bus inputs, seven a bit, and global routing added 864 of them. Their minimum input delay is 0 (the limits'
+``input_ns`` of 0.0 for ``fbus_*``), counted from a reference register clocked ahead of the capture flops, so the
+buffers are a cost of that budget and not of the tree.
+
+``make analyses`` on the final database: 65,259 cells, of which 51,101 logic (78.3%), 5,937 flops, 116 clock gates,
+1,297 clock-tree cells, 2,729 hold buffers and 4,079 repair buffers; 350 SLVT (0.54%), no RVT. Power at TT from the
+workload's activity, with each SRAM at 2.5 mW in place of its Liberty figure (an estimate), is 33.5 mW:
+``det_clk`` 31.5 mW, ``fab_clk`` 2.0 mW, ``pclk`` 0.02 mW; by unit, the SRAM table 20.0 mW, BMU 3.07, REX 3.07, clock
+tree 2.59, fabric bus 1.77, ACS 1.63 and filter bank 0.96 mW. The hold buffers draw 0.45 mW. Signoff's own figure,
+52.9 mW, counts each SRAM's Liberty power and the 2.5 mW of the limits together.
+
 Stage times
 -----------
 
