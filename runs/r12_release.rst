@@ -200,14 +200,14 @@ Hold buffers and cell mix
      - 4,412
      - 242
      - 265
-   * - ``fbus_in_data`` inputs
-     - 1,440
-     - 1,152
-     - 2,016
+   * - fabric bus inputs (``fbus_in_data``, ``fbus_in_valid``)
+     - 1,445
+     - 1,156
+     - 2,020
    * - other inputs (APB, sample, ``scan_in``)
-     - 315
+     - 310
      - 232
-     - 249
+     - 244
    * - SRAM ``wd_in`` pins
      - 137
      - 100
@@ -215,7 +215,7 @@ Hold buffers and cell mix
    * - functional paths
      - 126
      - 84
-     - 99
+     - 100
    * - all
      - 6,430
      - 1,814
