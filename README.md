@@ -12,8 +12,9 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 **Status: signed off, release 1.0.** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 a49b484 (run r12) rebuilt the design from the RTL to GDS, ran the whole of `signoff` in both modes and every own check,
 and ended `SIGNOFF PASS tdmr_sova: 28 passed`, with the lock compared equal and `runs/signoff.csv` written. Every own
-check passed and each failing test failed its broken input. Release 1.0 is that commit and that run; the commits after
-it add only its records and notes. Setup at SS is +17.0 ps and hold at FF +6.5 ps, extracted. Nothing is open in
+check passed and each failing test failed its broken input. Release 1.0 is that commit and that run. The commits after
+it add its records and notes, and remove the `ir-drop` analysis, which repeated signoff's own drop figure; nothing
+that builds the design or checks it changed. Setup at SS is +17.0 ps and hold at FF +6.5 ps, extracted. Nothing is open in
 `signoff/pending`. What was not run or stays weak is listed under "Open points" below.
 
 **RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
