@@ -164,10 +164,10 @@ check-utilization-fails: synth
 
 ci-flow: place check-utilization check-utilization-fails check-floorplan check-floorplan-fails check-vt check-vt-fails
 
-# The same check on the routed database: no signal wire on M8 or M9, bus stages whole after hold repair.
-.PHONY: check-floorplan-routed
-check-floorplan-routed: route
-	PLACED_ODB=$(SAVED)/routed.odb $(CHECK_FLOORPLAN)
+# The same check on the final database, ECO included: no signal wire on M8 or M9, bus stages whole after hold repair.
+.PHONY: check-floorplan-final
+check-floorplan-final: final
+	PLACED_ODB=$(SAVED)/final.odb $(CHECK_FLOORPLAN)
 
 # MODEL AND VECTORS
 .PHONY: vectors vectors-check model-test
@@ -195,7 +195,7 @@ early: place
 	$(SIGNOFF) --early $(SAVED)/placed.odb --out $(BUILD)/signoff/early
 
 # The project's own checks run after signoff whatever its verdict, and the target fails when any of them does.
-OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-routed check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
+OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-final check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
 	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the run that is recorded.

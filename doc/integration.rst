@@ -235,10 +235,11 @@ of which the two broken copies below took 2.
    * - ``tdmr_sova.spef``
      - OpenRCX extraction with the kit's rules (``rcx_patterns.rules``); they have one corner, so the same SPEF
        serves SS and FF
-   * - ``tdmr_sova_func.sdc``, ``tdmr_sova_shift.sdc``
-     - ``constraints/func.sdc`` and ``shift.sdc`` as read on the final database and written back by ``write_sdc``:
-       each port delay counts from the register nearest its clock's mean arrival (``-reference_pin``). The reasons of
-       the exceptions are in ``constraints/``
+   * - ``tdmr_sova_func_ss.sdc``, ``_func_ff.sdc``, ``_shift_ss.sdc``, ``_shift_ff.sdc``
+     - ``constraints/func.sdc`` and ``shift.sdc`` as read on the final database at one corner and written back by
+       ``write_sdc``. Each port delay counts from the register nearest its clock's mean arrival at that corner
+       (``-reference_pin``), and SS and FF name different registers, so each corner has its own file. The reasons
+       of the exceptions are in ``constraints/``
    * - ``clock_arrivals_ss.txt``, ``clock_arrivals_ff.txt``
      - the mean clock arrivals above
    * - ``timed_ports_ss.tsv``, ``timed_ports_ff.tsv``
@@ -331,10 +332,10 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
      - every port has a pin of its direction on an edge, on M2 to M7; ``VDD`` and ``VSS`` only on M9; M1 to M8
        obstructed over the outline and M9 not; the size is the die's
    * - ``sdc_func_ss`` and the other three
-     - each mode's SDC on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``, at SS and at FF
+     - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
-       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r10 and r12). In r12 the ``func`` mode at SS
-       gave 17.03 ps of setup slack, as ``signoff`` did (17.0 ps)
+       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r10 and r12). On r12's final database the
+       ``func`` files gave 17.03 ps of setup slack at SS and 6.46 ps of hold at FF, as ``signoff`` did
    * - ``budgets_ss``, ``_ff``
      - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
      - every port that the block times is timed through the model, and its slack is not negative there nor in the
@@ -354,7 +355,7 @@ Not checked
 ~~~~~~~~~~~
 
 * The models cover the ``func`` mode only. Shift timing at the chip needs the block's netlist, SPEF and
-  ``tdmr_sova_shift.sdc``.
+  ``tdmr_sova_shift_ss.sdc`` or ``tdmr_sova_shift_ff.sdc``.
 * The models have no power tables. The LEF has no antenna data, since the kit's LEFs have none either.
 * The GDS and the physical netlist are not checked again at hand-off: DRC and LVS of the same files are ``signoff``'s.
 * The models hold one clock-to-output table per output and no OCV derates (see `Views`_), so hold at the chip inputs

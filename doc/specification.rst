@@ -735,33 +735,57 @@ The flow estimates wires after global routing with one resistance and capacitanc
 fitted to OpenRCX extraction of a routed database of this block by ``scripts/fit_layer_rc.tcl`` (``make layer-rc``).
 For every routed signal and clock net, the extracted capacitance is taken as the sum of its global-route layer lengths
 times each layer's capacitance per micron, and its extracted resistance, less its vias at the kit's via resistance,
-as the same sum with each layer's resistance per micron. Both are solved by least squares over all nets. The table in
-``flow/layer_rc.tcl`` was fitted on r03's routed database and has not been refitted since.
+as the same sum with each layer's resistance per micron. Both are solved by least squares over all nets. The flow
+uses the table fitted on r03's routed database. The same fit on the release run r12's routed database, which was not
+written to the flow, moves M2 to M4 by at most 2%, and M5 to M7, which carry less than a fifth of the wire, by up to 10% in
+capacitance and 6% in resistance. We kept the r03 table, because r12's paths correlate with it to within 1%
+on average (below).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - R (ohm/um)
-     - C (fF/um)
+     - R, in use (ohm/um)
+     - C, in use (fF/um)
+     - R, r12 refit (ohm/um)
+     - C, r12 refit (fF/um)
+     - r12 global-route length (um)
    * - M2
      - 39.2
      - 0.159
+     - 38.7
+     - 0.162
+     - 210,217
    * - M3
      - 41.0
      - 0.151
+     - 40.5
+     - 0.151
+     - 150,782
    * - M4
      - 19.9
      - 0.202
+     - 20.2
+     - 0.205
+     - 100,070
    * - M5
      - 18.5
      - 0.171
+     - 18.5
+     - 0.163
+     - 33,961
    * - M6
      - 11.8
      - 0.192
+     - 11.1
+     - 0.177
+     - 58,522
    * - M7
      - 10.3
      - 0.214
+     - 10.5
+     - 0.192
+     - 5,877
 
 Placement-stage estimates keep the platform's single wire RC, and clock wires are estimated on M5 during the tree
 stage. ``scripts/rc_correlation.tcl`` (``make rc-correlation``) times the 1,000 worst setup paths at SS once with the

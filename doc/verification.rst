@@ -231,5 +231,5 @@ after exactly as many cycles as it has flops, with the polarity of its inverting
 on a chain.
 
 The chains are re-stitched in clock-leaf order after the clock tree (``flow/scan_restitch.tcl``), so the scan shift
-simulation and the chain check of ``make check-floorplan-routed`` are what show that the final chains still hold
+simulation and the chain check of ``make check-floorplan-final`` are what show that the final chains still hold
 every flop once, in one domain, with each synchronizer pair adjacent.

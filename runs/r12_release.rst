@@ -180,8 +180,12 @@ must. From the check log::
     PASS clock_to_output: each of 357 outputs takes at most 62% of its SS clock-to-output at FF
     PASS gds_pins: all 752 ports and supplies labelled in tdmr_sova, on layers 40/2, 50/2, 90/2
 
-The hand-off's own read-back of the ``func`` SDC at FF gives 5.25 ps of hold where signoff gives 6.46 ps; the two
-sessions differ in how they load the corner, and the difference was not traced.
+The hand-off's own read-back of the ``func`` SDC at FF gives 5.25 ps of hold where signoff gives 6.46 ps. Traced
+after the release: the hand-off SDCs were resolved at SS only, so each input budget counted from the register nearest
+the SS mean arrival, while signoff picks the register nearest the FF mean at FF. The worst hold path is the same in
+both (``scan_in[14]`` into ``u_bmu.g_lane[7]``), with its reference register arriving at 183.3 ps in the hand-off SDC
+and at 185.7 ps in signoff's. The hand-off now writes one SDC per mode and corner; on r12's final database its FF
+``func`` file reads 6.46 ps, as signoff does.
 
 Hold buffers and cell mix
 -------------------------

@@ -180,7 +180,7 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
         read_verilog $views/$design.v
         link_design $design
         read_spef $views/$design.spef
-        source $views/${design}_$mode.sdc
+        source $views/${design}_${mode}_[string tolower $corner].sdc
         sta::redirect_string_begin
         check_setup -verbose
         set findings [string trim [sta::redirect_string_end]]
@@ -307,7 +307,10 @@ proc plain {name} {
 }
 
 # FILES
-set expected [list $design.gds $design.lef $design.v ${design}_physical.v $design.spef ${design}_func.sdc ${design}_shift.sdc]
+set expected [list $design.gds $design.lef $design.v ${design}_physical.v $design.spef]
+foreach mode $modes {
+    foreach corner $corners { lappend expected ${design}_${mode}_[string tolower $corner].sdc }
+}
 foreach corner $corners {
     set lower [string tolower $corner]
     lappend expected ${design}_$lower.lib clock_arrivals_$lower.txt timed_ports_$lower.tsv
@@ -451,7 +454,7 @@ if {"sdc" in $checks} {
             set lower [string tolower $corner]
             run_session sta sdc_${mode}_$corner [list sdc_${mode}_$lower.tsv]
             set handle [open $out/sdc_${mode}_$corner.log]
-            set warnings [lsearch -all -inline -regexp [split [read $handle] \n] "${design}_$mode\\.sdc"]
+            set warnings [lsearch -all -inline -regexp [split [read $handle] \n] "${design}_${mode}_$lower\\.sdc"]
             close $handle
             set slacks [dict create]
             set findings {}
@@ -478,7 +481,7 @@ if {"sdc" in $checks} {
             if {[dict size $slacks] != 2} { lappend problems "no worst slack" }
             result sdc_${mode}_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
                 "[llength $problems] warnings or findings: [join [lrange $problems 0 4] {; }]" : \
-                "${design}_$mode.sdc reads cleanly on $design.v and $design.spef at $corner, worst setup\
+                "${design}_${mode}_$lower.sdc reads cleanly on $design.v and $design.spef at $corner, worst setup\
                 [dict get $slacks max] ps, hold [dict get $slacks min] ps[expr {$gated ne "" ? \
                 ", $gated endpoints behind clock gates untimed by OpenSTA" : ""}]"}]
         }

@@ -156,14 +156,15 @@ if {[info exists ::env(HANDOFF_STEP)]} {
 
     if {[string match sdc_* $step]} {
         # MODE CONSTRAINTS
-        # The budgets are resolved on the final database: each port delay counts from the register nearest its
-        # clock's mean arrival (-reference_pin).
-        set mode [string range $step 4 end]
-        load_corner SS
+        # The budgets are resolved on the final database, one corner a session: each port delay counts from the
+        # register nearest its clock's mean arrival at that corner (-reference_pin), which is not the same register
+        # at SS and FF.
+        lassign [split $step _] - mode corner
+        load_corner $corner
         set ::clock_tree_built 1
         source constraints/$mode.sdc
         set_propagated_clock [all_clocks]
-        write_sdc -no_timestamp $out/${design}_$mode.sdc
+        write_sdc -no_timestamp $out/${design}_${mode}_[string tolower $corner].sdc
         exit 0
     }
     fail "unknown step $step"
@@ -197,6 +198,8 @@ foreach corner $corners {
     run_step model_$corner [list ${design}_$lower.lib clock_arrivals_$lower.txt]
 }
 foreach mode $modes {
-    run_step sdc_$mode [list ${design}_$mode.sdc]
+    foreach corner $corners {
+        run_step sdc_${mode}_$corner [list ${design}_${mode}_[string tolower $corner].sdc]
+    }
 }
 puts "PASS handoff_views: views written to $out"

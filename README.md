@@ -58,7 +58,6 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
 - The ECO stage found nothing to repair in r12 and copied the routed database. Its repair and re-route path ran only
   on a copy of r10's routed database with raised targets (141 hold buffers, three routes, 79 minutes with 2 threads),
   never inside a full flow.
-- `check-floorplan-routed` reads the routed database, not the ECO result. In r12 the two are the same.
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
@@ -68,9 +67,9 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
   (`doc/integration.rst`).
 - The pipeline interfaces BMU to ACS (+47.6 ps late launch at SS) and ACS to REX (-26.0 ps) lie outside the plan's
   20 ps balance target, in opposite directions, with 19.7 and 18.2 ps of setup slack.
-- The layer RC table was fitted on r03's routed database and not refitted; on r12 it still correlates to 0.81%.
+- The layer RC table in use was fitted on r03's routed database. A refit on r12 (not used) moves M2 to M4 by at most
+  2% and M5 to M7 by up to 10%; r12 correlates with the r03 table to 0.81% on average.
 - Two mutants of the control draw survive, and no legal input sequence shows them (`doc/verification.rst`).
-- The CI time on the 15-core machine (about 13 minutes) is an estimate; 15.2 minutes were measured on 6 cores.
 - Detailed placement can differ by a cell's orientation between clones in different folders, so a rebuild in another
   folder may not be bit-identical to r12; the record check allows 2%.
 
@@ -134,12 +133,12 @@ CI time in seconds, measured on the shared machine (an 8-thread flow run beside 
 | `make ci` | 2,223 (37.1 min, the sum) | 913 (15.2 min) | flow side 767, bench side 376 |
 
 The same change on three earlier bases took 902 to 935 s in `.ci/run` with the same split. On the CI machine, with the
-flow on 6 cores and the bench on 9, `make ci` should take about as long as the flow side alone, 13 minutes. That is
-an estimate, since the 15-core split was not run: the bench side took 6.3 minutes at `-j 9` on only 6 cores.
+flow on 6 cores and the bench on 9, CI passed commit 562f653 in 665 s (11.1 minutes, `.ci/run` with its
+installation), which is less than the flow side alone took on 6 cores here.
 
 `make signoff` rebuilds every stage from the RTL to GDS, runs `signoff run signoff/tdmr_sova.toml` on the final
 database and then the project's own checks, each of which `signoff` does not make: the floorplan, layer and chain check
-on the routed database (`check-floorplan-routed`), the SLVT share (`check-vt-final`), the scan shift simulation of the
+on the final database (`check-floorplan-final`), the SLVT share (`check-vt-final`), the scan shift simulation of the
 final netlist (`scan-shift`), the global-route against extracted delay correlation (`rc-correlation`), the stage
 margins against the sign-off slack (`stage-margins`), the four-state check (`xcheck`) and the report of the clock
 trees by branch at SS and FF (`clock-report`, which fails only where a section cannot be computed). Each has a
