@@ -14,7 +14,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r10), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r12), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -29,7 +29,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r10.
+check of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ below.
 ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
 has a path from its reset port, bounded to one period of its clock.
 
-The table gives the worst slack of each port group in the ``func`` mode on r10's final database with OpenRCX
+The table gives the worst slack of each port group in the ``func`` mode on r12's final database with OpenRCX
 parasitics, in ps. "Block" is the block's own timing with its SDC less the input driver, and "model" the same ports
 timed through the Liberty model in a wrapper (see `Read-back checks`_). The scan ports are those of the ``func``
 mode, and the resets have only their one-period bound.
@@ -135,33 +135,33 @@ mode, and the resets have only their one-period bound.
      - Hold at SS, block / model
      - Hold at FF, block / model
    * - ``smp_*``
-     - 207.8 / 260.6
-     - 47.0 / 93.0
-     - 20.3 / 47.0
+     - 198.3 / 249.1
+     - 33.8 / 78.7
+     - 10.9 / 39.6
    * - ``llr_*``
-     - 153.6 / 203.6
-     - 85.1 / 123.2
-     - 41.5 / 59.1
+     - 143.1 / 193.5
+     - 85.7 / 106.4
+     - 46.2 / 47.0
    * - ``fbus_*``
-     - 417.6 / 450.0
-     - 59.2 / 102.4
-     - 17.7 / 45.1
+     - 518.3 / 533.6
+     - 60.1 / 99.6
+     - 22.2 / 39.7
    * - ``apb_*``
-     - 5,133.0 / 5,169.4
-     - 45.7 / 68.4
-     - 16.9 / 30.1
+     - 5,163.9 / 5,199.8
+     - 26.1 / 49.0
+     - 5.9 / 18.3
    * - ``scan_*``
-     - 301.0 / 272.1
-     - 24.1 / 66.7
-     - 13.7 / 39.8
+     - 291.8 / 263.8
+     - 13.1 / 57.9
+     - 7.0 / 24.7
    * - resets
-     - 705.9 / 845.9
+     - 704.1 / 843.5
      -
      -
 
-The model reads better than the block at every input, by 18 to 53 ps at SS, and worse for setup at every output, by
-16 to 48 ps. At the outputs its hold slack is up to 186 ps better (``apb_prdata``, whose shortest path through the
-read multiplexer is far shorter than its longest). The reasons are under `Views`_.
+Port by port, the model reads better than the block at every input, by 14 to 64 ps at SS, and worse for setup at
+every output, by 12 to 34 ps. At the outputs its hold slack is up to 182 ps better (``apb_prdata``, whose shortest
+path through the read multiplexer is far shorter than its longest). The reasons are under `Views`_.
 
 Firmware
 --------
@@ -180,7 +180,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r10's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r12's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -202,18 +202,19 @@ Power
 -----
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
-is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in runs r10 and r12, with ideal supplies on
-the 12 M9 pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no power data, so it
-is an estimate. A chip that places the block adds its own drop up to those pins, which must come out of the same 3%:
-at r10's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its length, from
-bumps or from the layer above.
+is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in the release run r12, with
+ideal supplies on the 12 M9 pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no
+power data, so it is an estimate. A chip that places the block adds its own drop up to those pins, which must come
+out of the same 3%: at r12's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin
+along its length, from bumps or from the layer above.
 
 Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r10's final database, with ``NUM_CORES=2``, ``make handoff`` took 11.1 minutes,
-of which the two broken copies below took 2.
+session loads exactly one corner. On r12's final database, with ``NUM_CORES=8``, ``make handoff`` took 7.1 minutes,
+of which the two broken copies below took 1.5. That run still wrote one SDC per mode, resolved at SS, and the four
+files below add two sessions of about half a minute each.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +253,8 @@ of which the two broken copies below took 2.
 A chip timing run reads the views as follows:
 
 * Read one model per corner (``read_liberty -corner``), and time the block with propagated clocks. With an ideal
-  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin: with r10's SS model,
-  ``apb_pready`` then leaves after 131.9 ps instead of 264.4 ps.
+  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin: with r12's SS model and a 4 fF
+  load, ``apb_pready`` then leaves after 115.7 ps instead of 248.6 ps.
 * Give the block's clock pins no driving cell: the models contain the tree from the port.
 * ``write_timing_model`` ignores timing derates, so the models are nominal. The chip's 5% cell derate then applies to
   the clock-to-output arcs, as it should, but not to the setup and hold arcs of the inputs, which lack the block's
@@ -334,7 +335,7 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
    * - ``sdc_func_ss`` and the other three
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
-       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r10 and r12). On r12's final database the
+       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r12). On r12's final database the
        ``func`` files gave 17.03 ps of setup slack at SS and 6.46 ps of hold at FF, as ``signoff`` did
    * - ``budgets_ss``, ``_ff``
      - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
@@ -343,7 +344,7 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
    * - ``clock_to_output``
      - both wrappers
      - every output's clock-to-output at FF is at most 90% of that at SS. In r12 the models gave at most 62%, and an
-       FF model written with both corners loaded 99% (``llr_valid`` 476.3 against 482.5 ps)
+       FF model written with both corners loaded 99% (``llr_valid`` 462.3 against 468.6 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it

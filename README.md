@@ -62,8 +62,8 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
   are estimates.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
 - The Liberty models of the hand-off read better than the block: `write_timing_model` leaves out the derates and gives
-  one clock-to-output table per output, which also serves hold. On r10 the models were 18 to 53 ps optimistic at the
-  inputs at SS, and up to 186 ps for hold at `apb_prdata`. They cover the `func` mode only
+  one clock-to-output table per output, which also serves hold. On r12 the models were 14 to 64 ps optimistic at the
+  inputs at SS, and up to 182 ps for hold at `apb_prdata`. They cover the `func` mode only
   (`doc/integration.rst`).
 - The pipeline interfaces BMU to ACS (+47.6 ps late launch at SS) and ACS to REX (-26.0 ps) lie outside the plan's
   20 ps balance target, in opposite directions, with 19.7 and 18.2 ps of setup slack.
