@@ -271,7 +271,9 @@ ACS. The setup line of sign-off was::
     r07: fail setup/func/SS: -0.018797 ns (at least 0), u_bmu.e3_sos$_DFF_P_/QN to u_acs.e4_runner[5]$_DFF_P_/D;
       39 of 12550 endpoints miss, by 0.2952 ns in all
 
-The copies add 16 flops and change neither the arithmetic nor the latency. No run has timed them yet.
+The copies add 16 flops and change neither the arithmetic nor the latency. Sign-off has timed them since r10. In the
+release run r12 setup at SS passed with +17.0 ps, and the worst endpoint whose worst path starts at a copy
+(``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[16]``) read +20.0 ps.
 
 Flow control
 ~~~~~~~~~~~~
@@ -426,7 +428,7 @@ The outline stays fixed. ``DIE_AREA`` and ``CORE_AREA`` are committed in ``flow/
 on it and fails outside 44% to 48%. The RTL has changed once since the freeze, at commit 0354cab, where each BMU lane
 got its own copy of the start flag (see `Start flag`_) for the setup failure of runs r05 and r07. The sizing counts
 above come from runs r01 and r02 and were not taken again for later RTL. The netlist of 0354cab starts at 45.93% on
-the frozen outline (61,842 cells, 5,937 scan flops, run r10).
+the frozen outline (61,842 cells, 5,937 scan flops, runs r10 and r12).
 
 Clocks and resets
 -----------------
@@ -476,7 +478,7 @@ and delay buffers. No gate sits behind another gate.
    * - Clock
      - Root
      - Clock gates
-     - Sinks (r08, tree stage)
+     - Sinks (r08 and r12)
    * - ``det_clk``
      - port on the south edge (M5) at x = 118.0 um, in the gap between the second and third SRAM pair with the
        sample pins
@@ -557,8 +559,10 @@ The trees are built as follows.
   on ODB-0445. Trunk slews are met by buffering alone.
 * The eight SRAM clock pins are taken off ``det_clk`` before the builder runs, since it would put them on the gates'
   tree, clocked well ahead of the flops that they talk to. Afterwards each SRAM gets a ``BUFx12`` of its own, 5 um into
-  the channel that its pins face, fed from the nearest net of the ungated register tree. In r08 those nets lay 15.6 to
-  87.2 um from the pins.
+  the channel that its pins face, fed from the nearest net of the ungated register tree that brings the SRAM pin 60 ps
+  ahead of the mean register arrival at SS (placement estimates, 25 ps counted for the buffer and its stub). An SRAM's
+  inputs need 50 ps of hold at every corner, while its read data and input setup have hundreds of picoseconds to
+  spare. In r08 and r12 those nets lay 15.6 to 87.2 um from the pins.
 * Register pins whose estimated edge is slower than 45 ps, or that lie more than 20 um from the driver of their net,
   get a ``BUFx12`` leaf buffer at the centre of each group of at most 16 pins within 20 um (9 in r08, on the slew
   rule alone). Global routing left 497 of r10's 655 register leaf nets on M2 and M3, below the clock layer range,
@@ -569,9 +573,9 @@ The trees are built as follows.
 * The scan chains, stitched by location at global placement, are then re-stitched in clock-leaf order
   (``flow/scan_restitch.tcl``), ahead of timing repair. Each chain keeps its flops, its ports and its synchronizer
   pairs. Flops on one leaf net become neighbours, and the leaf groups are ordered along a short path from the chain's
-  ``scan_in`` to its ``scan_out``, preferring neighbours under one parent net. On r10's placement with the settings
-  of r11, hops between leaf nets fell from 3,154 to 866 of 5,919, and the tree stage's hold buffers from 2,938 to
-  1,814, for 0.2 mm less scan wire.
+  ``scan_in`` to its ``scan_out``, preferring neighbours under one parent net. In the release run r12, hops between
+  leaf nets fell from 3,154 to 866 of 5,919 and the scan wire from 11.9 to 11.7 mm, and the tree stage inserted 1,814
+  hold buffers against r11's 2,938.
 
 Targets
 ^^^^^^^
@@ -605,8 +609,8 @@ targets of this plan only, and no flow step or check holds the design to them.
        for BMU to ACS, ACS to REX, REX to output and SRAM to zone registers
      - a late launch takes setup time from the path, an early one hold margin
    * - SRAM clock pins
-     - within 20 ps of the mean of the registers that they talk to
-     - as for gated branches
+     - 60 ps ahead of the mean register arrival at SS, at the tree stage
+     - the SRAM inputs need 50 ps of hold at every corner, and the read and setup paths have time to spare
 
 Measured at the tree stage
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -682,14 +686,15 @@ there.
   The worst setup path of r05 and r07 had the same form, with 80 ps extracted.
 * ACS to REX paths launch 26.9 ps before their capture, just outside the 20 ps target, which moves that much margin
   from hold to setup.
-* The SRAM clock pins arrive 74 ps before the register mean at SS, so SRAM to zone register paths launch 58.7 ps
-  early, which costs hold margin at FF.
+* The SRAM clock pins arrive 74 ps before the register mean at SS, 14 ps more than the 60 ps lead, so SRAM to zone
+  register paths launch 58.7 ps early, which costs hold margin at FF.
 
 Budgets
 -------
 
 Port delays count from the mean clock arrival at the registers. Every port is registered next to its pin except the
-APB read data, which passes one read multiplexer.
+APB read data, which passes one read multiplexer, and ``fbus_out_valid``, which passes the AND with the reset
+synchronizer's output.
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +716,7 @@ APB read data, which passes one read multiplexer.
      - 5.7 ns
    * - ``scan_*`` in shift
      - 4.0 ns (40%)
-     - 5.965 ns
+     - 5.965 ns (``det_clk``), 5.945 ns (``fab_clk``), 5.7 ns (``pclk``)
 
 Floorplan
 ---------
@@ -855,6 +860,8 @@ the wires of the nets it names are destroyed, three routes at most. A second rou
 still misses. If nothing needs repair, the routed database is copied. Either way ``eco.rpt`` in the flow's reports
 holds the figures before and after, and the result is what the final stage streams out.
 
+* In the release run r12 the stage read +17.0 ps of setup at SS and +6.5 ps of hold at FF, where sign-off read
+  +17.028 and +6.464 ps, and it copied the routed database (2.2 minutes with 8 threads).
 * On r10's routed database the stage read +11.6 ps of setup at SS and +13.8 ps of hold at FF, where sign-off read
   +11.636 and +13.758 ps, and it copied the database (2.6 minutes with 4 threads).
 * A test copy of the script with a 15 ps setup target and a 20 ps hold target, on the same database with 2 threads,

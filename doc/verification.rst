@@ -12,8 +12,9 @@ Runs
 
 ``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
 (``+test=short,framing,drops``). Every domain is reset between two tests of a run. All twelve runs pass on the RTL of
-commit 0354cab under ``make bench NUM_CORES=4``, which is ``signoff run --only lock,design,bench,coverage,mutants``.
-Together they took 6.3 s of simulation in that run (signoff's ``rtl_simulation_s``).
+commit 0354cab under ``make bench NUM_CORES=4``, which is ``signoff run --only lock,design,bench,coverage,mutants``,
+and in the release run r12 (``make signoff`` on a49b484, whose RTL and bench are those of 0354cab). Together they took
+2.8 s of simulation in r12 (signoff's ``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -112,17 +113,17 @@ the model:
 * that ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` change only at a rising edge of their own
   clock.
 
-These checks were seen to fail on the RTL before the reset synchronizers were moved in front of the port registers
-(commit 35558f2), for example ``fbus_out_valid changed 1.866 ns after a fab_clk edge`` and ``ID read ending at edge 1
-after presetn: pready 0``. ``reset_live`` fails on a copy of ``sova_input`` that counts dropped samples in flight
+These checks were seen to fail on the RTL of c90b2cc, before the reset synchronizers were moved in front of the port
+registers at edf66ba, for example ``fbus_out_valid changed 1.866 ns after a fab_clk edge`` and ``ID read ending at
+edge 1 after presetn: pready 0``. ``reset_live`` fails on a copy of ``sova_input`` that counts dropped samples in flight
 (``smp_ready is 0, expected 1``), and ``zone_gapless`` on one that bypasses the skid register (``pair 101 is sos 1
 eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
 
 Figures
 -------
 
-The bench figures, coverage and mutants below come from one ``make bench NUM_CORES=4`` on the RTL and bench of commit
-0354cab.
+The figures below come from the release run r12 (``make signoff NUM_CORES=8`` on a49b484, whose RTL, bench and model
+are those of 0354cab), except the model's error rate, which ``make model-test`` gives on the same model.
 
 .. list-table::
    :header-rows: 1
@@ -132,22 +133,22 @@ The bench figures, coverage and mutants below come from one ``make bench NUM_COR
      - Source
    * - ``bench_llr_bits_per_kcycle``
      - 2000 (goal at least 2000)
-     - ``make bench``, run ``workload``
+     - ``make signoff``, run ``workload``
    * - ``bench_latency_cycles``
      - 24 (goal at most 24)
-     - ``make bench``, run ``workload``
+     - ``make signoff``, run ``workload``
    * - line coverage
      - 100.0%, 423 of 423 lines (bar 90%)
-     - ``make bench``, check ``coverage``
+     - ``make signoff``, check ``coverage``
    * - branch coverage
      - 99.5%, 190 of 191 branches (bar 90%)
-     - ``make bench``, check ``coverage``
+     - ``make signoff``, check ``coverage``
    * - mutants caught, whole draw
      - 30 of 30 (bar 85%)
-     - ``make bench``, check ``mutants``
+     - ``make signoff``, check ``mutants``
    * - mutants caught, control draw
      - 18 of 20, one more proved equivalent and replaced (bar 70%)
-     - ``make bench``, check ``mutants``
+     - ``make signoff``, check ``mutants``
    * - four-state checks after reset
      - 201, no unknown control output
      - ``make xcheck``
@@ -183,8 +184,9 @@ power.
 
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
 ``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset
-(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab. ``make vectors-check`` confirms that the nine
-committed cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and replays each through the model.
+(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab and in r12. ``make vectors-check`` confirms that
+the nine committed cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and replays each through
+the model.
 It passed on 0354cab once the hand-written inputs of the failing tests in the same folder (``*.tcl``, ``*.patch`` and
 ``*.mk``) were all left out of the comparison.
 
@@ -223,6 +225,13 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
    * - r11
      - 0354cab
      - as r10, with the 10 ps hold margin and its smaller hold-buffer count (98 s for the scan shift).
+   * - r12
+     - 0354cab
+     - ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed. On the chains re-stitched in clock-leaf
+       order, ``make scan-shift`` shifted all 18 (126 to 349 flops, 75 s) and ``make scan-shift-fails`` failed its
+       broken copy. The chain check ran as ``check-floorplan-routed`` (now ``check-floorplan-final``) and found 18
+       chains in one domain each with 6 synchronizers whole. The ECO copied the routed database unchanged, so that
+       check saw the final chains.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
