@@ -22,7 +22,7 @@ that builds the design or checks it changed. Setup at SS is +17.0 ps and hold at
 um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
 (see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There
 has been one, at commit 0354cab: each BMU lane has its own copy of the start flag, for the setup failure of runs r05
-and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, run r10).
+and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10 and r12).
 
 ## Targets and results
 
