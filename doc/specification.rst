@@ -845,7 +845,8 @@ Hold margin
 Hold repair after the tree and after global routing aims 10 ps above the SDC's 8 ps hold uncertainty at FF. In r10
 the scan hops kept their tree-stage hold slack to within -1.0 ps at the 10th percentile once extracted, and the bus
 inputs lost 6.7 ps at worst. With 20 ps, 2,376 of 5,919 scan hops needed a buffer at zero skew, since the SDFH
-clock-to-QN at FF (35.6 ps on average) less the SI hold time (4.8 ps) and the uncertainty leaves 23.0 ps on average.
+clock-to-QN at FF (35.6 ps on average) and the SI wire (0.2 ps) less the SI hold time (4.8 ps) and the uncertainty
+leave 23.0 ps on average.
 
 ECO
 ~~~
