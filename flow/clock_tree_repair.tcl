@@ -159,6 +159,35 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
+# CLOCK GATE INPUTS
+# A clock gate far from its driver sits on a stub that global routing also takes on M2 and M3. The two
+# fab_clk gates lay 93 um from their drivers at the two ends of the bus, and came out equal on the tree's
+# M5 estimate but 27 ps apart after global routing (r12), which the bus inputs paid for in hold buffers.
+# Each gate more than 20 um from its driver gets a buffer beside it.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    set source ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq ""} continue
+    set gate [$inst getBBox]
+    set origin [$source getBBox]
+    set x [expr {([$gate xMin] + [$gate xMax]) / 2}]
+    set y [expr {([$gate yMin] + [$gate yMax]) / 2}]
+    set distance [expr {abs($x - ([$origin xMin] + [$origin xMax]) / 2) + abs($y - ([$origin yMin] + [$origin yMax]) / 2)}]
+    if {$distance <= 20 * $dbu} continue
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -load_pins [get_pins [$clock_pin getName]] -buffer_name clock_gate_buffer -net_name clock_gate_net]
+    [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr gate_count
+    puts [format "clock_tree: %s, %.1f um from %s, gets a buffer" [$inst getName] [expr {double($distance) / $dbu}] [$source getName]]
+}
+if {$gate_count} { estimate_parasitics -placement }
+
 # PORT REGISTERS TO THE MEAN
 # Port budgets count from the mean arrival of all registers of a clock, while the builder balances the
 # ungated register tree against the clock gates' subtrees only roughly (the ungated port registers of
