@@ -127,3 +127,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 65,259
      - 249.48 x 124.74
+   * - `r13 <r13_clock_gate_buffers.rst>`_
+     - 0354cab; stage calls on r12's placement, buffers at far clock gates (variant A)
+     - global route
+     - +25.1 (flow, SS, global routes)
+     - 0
+     - +10.0 (FF, global routes)
+     - 0
+     - not routed
+     - 64,526
+     - 249.48 x 124.74
