@@ -570,8 +570,9 @@ The trees are built as follows.
 * A clock gate more than 20 um from the driver of its clock pin gets a ``BUFx12`` beside it, for the same reason. In
   r12, which did not have this step, the two ``fab_clk`` gates at the ends of the bus lay 93 um from their drivers.
   Their branches were within 1.3 ps on the tree's estimate, but 27.1 ps apart at SS after global routing, and the
-  flow's hold repair at global routing added 915 buffers, most of them on the bus inputs. On r12's placement (r13) the step
-  buffers 13 gates, and the branches then come out equal after global routing, with 300 hold buffers added there.
+  flow's hold repair at global routing added 915 buffers, most of them on the bus inputs. On r12's placement (r13)
+  the step buffers 13 gates, and the branches then come out equal after global routing, with 300 hold buffers added
+  there.
 * Port registers are pulled towards the clock's mean arrival. A branch whose port registers all arrive more than 20 ps
   late is hung from an earlier net of its own path, and port registers more than 20 ps early go behind a ``BUFx4``
   delay buffer (7 branches moved and 2 delay buffers in r08).
