@@ -228,7 +228,9 @@ Hold buffers and cell mix
 The scan hops, which took 69% of the buffers in r10, now take under 10%. Three quarters of what is left sits on the
 288 fabric bus inputs, seven a bit, and global routing added 864 of them. Their minimum input delay is 0 (the limits'
 ``input_ns`` of 0.0 for ``fbus_*``), counted from a reference register clocked ahead of the capture flops, so the
-buffers are a cost of that budget and not of the tree.
+buffers are a cost of that budget and not of the tree. Later traced in r13: the 864 added at global routing came from the two bus
+branches, equal on the tree's estimate and 27 ps apart once routed. With a buffer at each far clock gate, r14 added
+232 there.
 
 ``make analyses`` on the final database: 65,259 cells, of which 51,101 logic (78.3%), 5,937 flops, 116 clock gates,
 1,297 clock-tree cells, 2,729 hold buffers and 4,079 repair buffers; 350 SLVT (0.54%), no RVT. Power at TT from the

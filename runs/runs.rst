@@ -137,3 +137,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - not routed
      - 64,526
      - 249.48 x 124.74
+   * - `r14 <r14_release.rst>`_
+     - 0354cab; clean checkout of 37814a1, release 1.1
+     - GDS, SIGNOFF PASS with record, own checks, hand-off
+     - +17.2 (signoff, SS, extracted)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers
+     - 64,526
+     - 249.48 x 124.74
