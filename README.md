@@ -7,47 +7,50 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r12](runs/r12_routed.png)
+![routed layout, run r14](runs/r14_routed.png)
 
-**Status: signed off, release 1.0.** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-a49b484 (run r12) rebuilt the design from the RTL to GDS, ran the whole of `signoff` in both modes and every own check,
+**Status: signed off, release 1.1.** One `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+37814a1 (run r14) rebuilt the design from the RTL to GDS, ran the whole of `signoff` in both modes and every own check,
 and ended `SIGNOFF PASS tdmr_sova: 28 passed`, with the lock compared equal and `runs/signoff.csv` written. Every own
-check passed and each failing test failed its broken input. Release 1.0 is that commit and that run. The commits after
-it add its records and notes, and remove the `ir-drop` analysis, which repeated signoff's own drop figure; nothing
-that builds the design or checks it changed. Setup at SS is +17.0 ps and hold at FF +6.5 ps, extracted. Nothing is open in
-`signoff/pending`. What was not run or stays weak is listed under "Open points" below.
+check passed and each failing test failed its broken input, and `make handoff` passed its 14 read-back checks. Setup
+at SS is +17.2 ps and hold at FF +5.3 ps, extracted. Nothing is open in `signoff/pending`. Release 1.1 is that commit
+and that run. Against release 1.0 (commit a49b484, run r12, +17.0 and +6.5 ps) the tree stage puts a buffer beside
+each clock gate far from its driver, which balanced the two fabric bus branches and took 733 cells off the placed
+count (r13, r14), the hand-off writes one SDC per mode and corner, and the floorplan check reads the final database.
+The commits after 37814a1 add records and notes only. What was not run or stays weak is listed under "Open points"
+below.
 
 **RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
 46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
 um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
 (see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There
 has been one, at commit 0354cab: each BMU lane has its own copy of the start flag, for the setup failure of runs r05
-and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10 and r12).
+and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10, r12 and r14).
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +17.0 ps setup at SS, +6.5 ps hold at FF, extracted | r12 (a49b484), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r12, bench `workload` |
-| Latency | at most 24 detector cycles | 24 | r12, bench `workload` |
-| Size | about 50,000 placed cells | 65,259 placed (2,729 hold buffers); 61,842 synthesized | r12, signoff; `runs/r12_release.rst` |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r12, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 0.54% | r12, `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | +507 ps and +5.15 ns setup at SS | r12, signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation | r12, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r12, `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r12, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.78% VDD, 0.87% VSS (estimate: typical-only SRAM view at 2.5 mW) | r12, signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 43.3 ps `det_clk` port skew at SS, 41.5 ps clock slew at TT | r12, signoff `clocks`; `make clock-report` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r12, signoff |
-| Power | | 52.9 mW at TT on the workload (SRAMs estimated) | r12, signoff |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.81% mean, 3.10% worst | r12, `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage: tree -2.3 ps, global route -1.2 ps, detailed route and ECO 17.0 ps, against 17.0 ps signed off | r12, `scripts/stage_margins.tcl` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +17.2 ps setup at SS, +5.3 ps hold at FF, extracted | r14 (37814a1), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r14, bench `workload` |
+| Latency | at most 24 detector cycles | 24 | r14, bench `workload` |
+| Size | about 50,000 placed cells | 64,526 placed (1,961 hold buffers); 61,842 synthesized | r14, signoff; `runs/r14_release.rst` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r14, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 0.55% | r14, `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | +503 ps and +5.15 ns setup at SS | r14, signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation | r14, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r14, `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r14, signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.78% VDD, 0.87% VSS (estimate: typical-only SRAM view at 2.5 mW) | r14, signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 41.1 ps `det_clk` port skew at SS, 46.2 ps clock slew at TT | r14, signoff `clocks`; `make clock-report` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r14, signoff |
+| Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r14, signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.80% mean, 2.85% worst | r14, `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage: tree +9.4 ps, global route +0.1 ps, detailed route and ECO 17.2 ps, against 17.2 ps signed off | r14, `scripts/stage_margins.tcl` |
 
 The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 61,842 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
-repair and hold buffers bring the placed count to 65,259.
+repair and hold buffers bring the placed count to 64,526.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
@@ -55,8 +58,8 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 These were not run, are estimates, or miss a target of the plan (not of the specification):
 
-- The ECO stage found nothing to repair in r12 and copied the routed database. Its repair and re-route path ran only
-  on a copy of r10's routed database with raised targets (141 hold buffers, three routes, 79 minutes with 2 threads),
+- The ECO stage found nothing to repair in r12 or r14 and copied the routed database. Its repair and re-route path
+  ran only on a copy of r10's routed database with raised targets (141 hold buffers, three routes, 79 minutes with 2 threads),
   never inside a full flow.
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates.
@@ -65,13 +68,18 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
   one clock-to-output table per output, which also serves hold. On r12 the models were 14 to 64 ps optimistic at the
   inputs at SS, and up to 182 ps for hold at `apb_prdata`. They cover the `func` mode only
   (`doc/integration.rst`).
-- The pipeline interfaces BMU to ACS (+47.6 ps late launch at SS) and ACS to REX (-26.0 ps) lie outside the plan's
-  20 ps balance target, in opposite directions, with 19.7 and 18.2 ps of setup slack.
+- The pipeline interfaces BMU to ACS (+32.8 ps late launch at SS, +47.6 ps in r12) and ACS to REX (-26.6 ps) lie
+  outside the plan's 20 ps balance target, in opposite directions, with 17.2 and 17.8 ps of setup slack (r14).
+- Hold at FF is +5.3 ps in r14 (+6.5 ps in r12). A chip-level flat timing run can read a block's internal hold a few
+  picoseconds worse than the block alone.
+- 1,388 of r14's 1,961 hold buffers sit on the fabric bus inputs, about five a bit. Their minimum input delay of 0,
+  counted from a register near the clock's mean, needs about 45 ps of data delay at FF once OCV, uncertainty, hold
+  time and the 10 ps margin are counted.
 - The layer RC table in use was fitted on r03's routed database. A refit on r12 (not used) moves M2 to M4 by at most
-  2% and M5 to M7 by up to 10%; r12 correlates with the r03 table to 0.81% on average.
+  2% and M5 to M7 by up to 10%; r14 correlates with the r03 table to 0.80% on average.
 - Two mutants of the control draw survive, and no legal input sequence shows them (`doc/verification.rst`).
 - Detailed placement can differ by a cell's orientation between clones in different folders, so a rebuild in another
-  folder may not be bit-identical to r12; the record check allows 2%.
+  folder may not be bit-identical to r14; the record check allows 2%.
 
 ## Layout of the repository
 
