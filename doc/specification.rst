@@ -273,7 +273,8 @@ ACS. The setup line of sign-off was::
 
 The copies add 16 flops and change neither the arithmetic nor the latency. Sign-off has timed them since r10. In the
 release run r12 setup at SS passed with +17.0 ps, and the worst endpoint whose worst path starts at a copy
-(``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[16]``) read +20.0 ps.
+(``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[16]``) read +20.0 ps. In the release run r14 the block's worst
+setup path starts at a copy (``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[22]``, +17.2 ps).
 
 Flow control
 ~~~~~~~~~~~~
@@ -581,7 +582,8 @@ The trees are built as follows.
   pairs. Flops on one leaf net become neighbours, and the leaf groups are ordered along a short path from the chain's
   ``scan_in`` to its ``scan_out``, preferring neighbours under one parent net. In the release run r12, hops between
   leaf nets fell from 3,154 to 866 of 5,919 and the scan wire from 11.9 to 11.7 mm, and the tree stage inserted 1,814
-  hold buffers against r11's 2,938.
+  hold buffers against r11's 2,938. In r14, with the clock-gate buffers, the hops fell from 3,155 to 866 and the tree
+  stage inserted 1,661.
 
 Targets
 ^^^^^^^
@@ -625,8 +627,9 @@ Measured at the tree stage
 every branch, the offset of every port register from its clock's mean, and the clock arrivals at the pipeline
 interfaces, at SS and at FF. The figures below are from r08's tree-stage database, with placement estimates and clock
 wires on M5. Arrivals are in ps, midway between early and late, and the mean leaves the SRAM pins out as the port
-budgets do. The extracted figures of the release run are in ``runs/r12_release.rst``: there the ``det_clk`` registers
-read 335.9 ps of mean insertion at SS with 95.6 ps of skew, and the worst port register lies 43.3 ps after the mean.
+budgets do. The extracted figures of the release run are in ``runs/r14_release.rst``: there the ``det_clk`` registers
+read 345.2 ps of mean insertion at SS with 84.0 ps of skew, the worst port register lies 41.1 ps after the mean, and
+the two ``fab_clk`` branches arrive within 0.3 ps of each other.
 
 .. list-table::
    :header-rows: 1
@@ -801,9 +804,10 @@ on average (below).
 Placement-stage estimates keep the platform's single wire RC, and clock wires are estimated on M5 during the tree
 stage. ``scripts/rc_correlation.tcl`` (``make rc-correlation``) times the 1,000 worst setup paths at SS once with the
 globally routed database and this table, and once with the final database and OpenRCX, and compares their data-path
-delays. The limits are 5% on average and 10% on any path. In the release run r12 the mean error was 0.81% and the
-worst 3.10%. The slack lost from global routing to extraction averaged -2.10 ps there, with the data paths 3.19 ps
-faster, the launch clocks 10.26 ps earlier and the capture clocks 11.35 ps earlier.
+delays. The limits are 5% on average and 10% on any path. In the release run r14 the mean error was 0.80% and the
+worst 2.85% (r12: 0.81% and 3.10%). From global routing to extraction the paths gained 1.94 ps of slack on average
+there, with the data paths 3.33 ps faster, the launch clocks 12.97 ps earlier and the capture clocks 14.35 ps
+earlier.
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -842,8 +846,9 @@ sign-off in the runs named, rounded up to 5 ps.
      - r03, r10
      - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin
 
-In r12 the tree stage read +22.7 ps, global routing +23.8 ps, detailed routing and the ECO stage +17.0 ps, and
-sign-off +17.0 ps, so every stage less its margin lay at or below the sign-off slack.
+In r14 the tree stage read +34.4 ps, global routing +25.1 ps, detailed routing and the ECO stage +17.2 ps, and
+sign-off +17.2 ps, so every stage less its margin lay at or below the sign-off slack (r12: +22.7, +23.8, +17.0 and
++17.0 ps).
 
 Hold margin
 ~~~~~~~~~~~
@@ -867,8 +872,9 @@ the wires of the nets it names are destroyed, three routes at most. A second rou
 still misses. If nothing needs repair, the routed database is copied. Either way ``eco.rpt`` in the flow's reports
 holds the figures before and after, and the result is what the final stage streams out.
 
-* In the release run r12 the stage read +17.0 ps of setup at SS and +6.5 ps of hold at FF, where sign-off read
-  +17.028 and +6.464 ps, and it copied the routed database (2.2 minutes with 8 threads).
+* In the release run r14 the stage read +17.2 ps of setup at SS and +5.3 ps of hold at FF, where sign-off read
+  +17.207 and +5.297 ps, and it copied the routed database (2.1 minutes with 8 threads). In r12 it read +17.0 and
+  +6.5 ps, as sign-off did, and also copied the database.
 * On r10's routed database the stage read +11.6 ps of setup at SS and +13.8 ps of hold at FF, where sign-off read
   +11.636 and +13.758 ps, and it copied the database (2.6 minutes with 4 threads).
 * A test copy of the script with a 15 ps setup target and a 20 ps hold target, on the same database with 2 threads,

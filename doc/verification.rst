@@ -13,8 +13,8 @@ Runs
 ``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
 (``+test=short,framing,drops``). Every domain is reset between two tests of a run. All twelve runs pass on the RTL of
 commit 0354cab under ``make bench NUM_CORES=4``, which is ``signoff run --only lock,design,bench,coverage,mutants``,
-and in the release run r12 (``make signoff`` on a49b484, whose RTL and bench are those of 0354cab). Together they took
-2.8 s of simulation in r12 (signoff's ``rtl_simulation_s``).
+and in the release runs r12 and r14 (``make signoff`` on a49b484 and 37814a1, whose RTL and bench are those of
+0354cab). Together they took 2.8 s of simulation in r12 and 2.7 s in r14 (signoff's ``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,8 @@ Figures
 -------
 
 The figures below come from the release run r12 (``make signoff NUM_CORES=8`` on a49b484, whose RTL, bench and model
-are those of 0354cab), except the model's error rate, which ``make model-test`` gives on the same model.
+are those of 0354cab), except the model's error rate, which ``make model-test`` gives on the same model. The release
+run r14 (37814a1, same RTL, bench and model) gave the same bench, coverage and mutant figures.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +233,11 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
        broken copy. The chain check ran as ``check-floorplan-routed`` (now ``check-floorplan-final``) and found 18
        chains in one domain each with 6 synchronizers whole. The ECO copied the routed database unchanged, so that
        check saw the final chains.
+   * - r14
+     - 0354cab
+     - as r12, with the clock-gate buffers. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed,
+       ``make scan-shift`` shifted all 18 chains (86 s) and its failing test failed, and ``check-floorplan-final`` read
+       the final database.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
