@@ -14,7 +14,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r12), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r14), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -29,7 +29,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r12.
+check of run r14.
 
 .. list-table::
    :header-rows: 1
@@ -69,21 +69,21 @@ Clocks and resets
 The port budgets count from the mean clock arrival at the block's registers, which lies behind the block's tree. A
 chip register that talks to the block should therefore be clocked that much after the block's clock port.
 
-.. list-table:: Mean clock arrival after the clock port in ps, release run r12 (final database, OpenRCX)
+.. list-table:: Mean clock arrival after the clock port in ps, release run r14 (final database, OpenRCX)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``det_clk``
-     - 304.9
-     - 188.0
+     - 313.4
+     - 193.0
    * - ``fab_clk``
-     - 300.0
-     - 203.2
+     - 326.3
+     - 219.3
    * - ``pclk``
-     - 124.2
-     - 75.4
+     - 123.6
+     - 75.0
 
 Port budgets
 ------------
@@ -122,7 +122,7 @@ below.
 ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
 has a path from its reset port, bounded to one period of its clock.
 
-The table gives the worst slack of each port group in the ``func`` mode on r12's final database with OpenRCX
+The table gives the worst slack of each port group in the ``func`` mode on r14's final database with OpenRCX
 parasitics, in ps. "Block" is the block's own timing with its SDC less the input driver, and "model" the same ports
 timed through the Liberty model in a wrapper (see `Read-back checks`_). The scan ports are those of the ``func``
 mode, and the resets have only their one-period bound.
@@ -135,32 +135,32 @@ mode, and the resets have only their one-period bound.
      - Hold at SS, block / model
      - Hold at FF, block / model
    * - ``smp_*``
-     - 198.3 / 249.1
-     - 33.8 / 78.7
-     - 10.9 / 39.6
+     - 183.8 / 235.8
+     - 23.9 / 69.2
+     - 7.4 / 34.8
    * - ``llr_*``
-     - 143.1 / 193.5
-     - 85.7 / 106.4
-     - 46.2 / 47.0
+     - 157.7 / 210.6
+     - 74.8 / 95.6
+     - 37.3 / 41.9
    * - ``fbus_*``
-     - 518.3 / 533.6
-     - 60.1 / 99.6
-     - 22.2 / 39.7
+     - 513.8 / 547.1
+     - 38.5 / 84.9
+     - 7.5 / 36.7
    * - ``apb_*``
-     - 5,163.9 / 5,199.8
-     - 26.1 / 49.0
-     - 5.9 / 18.3
+     - 5,164.2 / 5,199.9
+     - 27.4 / 50.2
+     - 6.8 / 19.8
    * - ``scan_*``
-     - 291.8 / 263.8
-     - 13.1 / 57.9
-     - 7.0 / 24.7
+     - 286.2 / 257.1
+     - 10.7 / 56.6
+     - 10.8 / 28.1
    * - resets
-     - 704.1 / 843.5
+     - 681.8 / 822.1
      -
      -
 
-Port by port, the model reads better than the block at every input, by 14 to 64 ps at SS, and worse for setup at
-every output, by 12 to 34 ps. At the outputs its hold slack is up to 182 ps better (``apb_prdata``, whose shortest
+Port by port, the model reads better than the block at every input, by 15 to 53 ps at SS, and worse for setup at
+every output, by 16 to 50 ps. At the outputs its hold slack is up to 180 ps better (``apb_prdata``, whose shortest
 path through the read multiplexer is far shorter than its longest). The reasons are under `Views`_.
 
 Firmware
@@ -180,7 +180,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r12's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r14's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -202,19 +202,18 @@ Power
 -----
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
-is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in the release run r12, with
+is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in the release run r14, with
 ideal supplies on the 12 M9 pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no
 power data, so it is an estimate. A chip that places the block adds its own drop up to those pins, which must come
-out of the same 3%: at r12's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin
+out of the same 3%: at r14's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin
 along its length, from bumps or from the layer above.
 
 Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r12's final database, with ``NUM_CORES=8``, ``make handoff`` took 7.1 minutes,
-of which the two broken copies below took 1.5. That run still wrote one SDC per mode, resolved at SS, and the four
-files below add two sessions of about half a minute each.
+session loads exactly one corner. On r14's final database, with ``NUM_CORES=8``, ``make handoff`` took 9.5 minutes,
+of which the four SDC sessions took 2.3 and the two broken copies below 1.8.
 
 .. list-table::
    :header-rows: 1
@@ -253,8 +252,8 @@ files below add two sessions of about half a minute each.
 A chip timing run reads the views as follows:
 
 * Read one model per corner (``read_liberty -corner``), and time the block with propagated clocks. With an ideal
-  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin: with r12's SS model and a 4 fF
-  load, ``apb_pready`` then leaves after 115.7 ps instead of 248.6 ps.
+  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin: with r14's SS model and a 4 fF
+  load, ``apb_pready`` then leaves after 113.9 ps instead of 246.0 ps.
 * Give the block's clock pins no driving cell: the models contain the tree from the port.
 * ``write_timing_model`` ignores timing derates, so the models are nominal. The chip's 5% cell derate then applies to
   the clock-to-output arcs, as it should, but not to the setup and hold arcs of the inputs, which lack the block's
@@ -335,16 +334,16 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
    * - ``sdc_func_ss`` and the other three
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
-       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r12). On r12's final database the
-       ``func`` files gave 17.03 ps of setup slack at SS and 6.46 ps of hold at FF, as ``signoff`` did
+       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r14). On r14's final database the
+       ``func`` files gave 17.21 ps of setup slack at SS and 5.30 ps of hold at FF, as ``signoff`` did
    * - ``budgets_ss``, ``_ff``
      - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
      - every port that the block times is timed through the model, and its slack is not negative there nor in the
        block
    * - ``clock_to_output``
      - both wrappers
-     - every output's clock-to-output at FF is at most 90% of that at SS. In r12 the models gave at most 62%, and an
-       FF model written with both corners loaded 99% (``llr_valid`` 462.3 against 468.6 ps)
+     - every output's clock-to-output at FF is at most 90% of that at SS. In r14 the models gave at most 63%, and an
+       FF model written with both corners loaded 99% (``llr_valid`` 459.7 against 465.9 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it

@@ -65,8 +65,8 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
   are estimates.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
 - The Liberty models of the hand-off read better than the block: `write_timing_model` leaves out the derates and gives
-  one clock-to-output table per output, which also serves hold. On r12 the models were 14 to 64 ps optimistic at the
-  inputs at SS, and up to 182 ps for hold at `apb_prdata`. They cover the `func` mode only
+  one clock-to-output table per output, which also serves hold. On r14 the models were 15 to 53 ps optimistic at the
+  inputs at SS, and up to 180 ps for hold at `apb_prdata`. They cover the `func` mode only
   (`doc/integration.rst`).
 - The pipeline interfaces BMU to ACS (+32.8 ps late launch at SS, +47.6 ps in r12) and ACS to REX (-26.6 ps) lie
   outside the plan's 20 ps balance target, in opposite directions, with 17.2 and 17.8 ps of setup slack (r14).
