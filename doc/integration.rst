@@ -286,8 +286,8 @@ of the kit is copied into the repository.
        and ``ICG*``, which enter only by ``flow/scan_replace.tcl`` and the clock gate wrapper; ``DFFHQx4`` and
        ``DFFLQx4``, which have no scan twin; ``DFFASRHQNx1``, since no scan flop has an asynchronous reset
    * - ``clock_tree_cells.txt``
-     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` for the trees (``BUFx12`` at the root), ``ICGx1`` as the clock gate, and
-       ``BUFx2`` as the hold buffer
+     - ``BUFx4``, ``BUFx8`` and ``BUFx12`` for the trees (``BUFx12`` at the root, at the leaves and beside far
+       clock gates), ``ICGx1`` as the clock gate, and ``BUFx2`` as the hold buffer
    * - ``physical_cells.txt``
      - tap, fill and decap in both implants (the filler placer needs SLVT fillers beside repaired cells), tie cells
    * - ``vt.txt``
