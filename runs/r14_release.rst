@@ -10,6 +10,10 @@ check on the final database. It started at 19:50, reached the GDS at 20:51, and 
 check passed and each ``-fails`` twin failed its broken input. The hand-off passed its 14 read-back checks at 21:47.
 This run is release 1.1.
 
+A clean run of 744e5f9 (the hand-off and floorplan-check changes alone) had been started at 19:00 to confirm the
+release. It was stopped at the tree stage, once r13 had shown the clock-gate buffers worth a run, and reported
+nothing.
+
 .. image:: r14_routed.png
 
 Figures

@@ -29,6 +29,9 @@ and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen 
 
 ## Targets and results
 
+Every figure below is from run r14, a clean-checkout `make signoff` of commit 37814a1 (release 1.1), and its
+`make handoff`, `make hold-buffers` and `make analyses`.
+
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +17.2 ps setup at SS, +5.3 ps hold at FF, extracted | r14 (37814a1), signoff |
@@ -53,6 +56,13 @@ The size estimate of about 50,000 placed cells is the specification's. Synthesis
 repair and hold buffers bring the placed count to 64,526.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
+
+## Closed
+
+Every target of the specification in the table above is met in r14, `signoff` passes every check, and
+`signoff/pending` is empty. Both flow figures are met: the layer RC correlation and the stage margins, which are also
+the flow's repair targets. The clock plan, port skew and clock slew, the scan chains in clock-leaf order, the ECO
+stage, the hand-off views with their read-back checks, and the records of every deciding run are in place.
 
 ## Open points
 
