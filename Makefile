@@ -38,7 +38,10 @@ ECO_INPUTS := $(STAMPS)/route flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow
 # is part of the stage's command, so a new margin reruns the stage and an edited reason does not.
 stage_margin = $(or $(shell sed -n 's/^dict set stage_margins $(1) margin \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
 	$(error no margin for $(1) in flow/stage_margins.tcl))
-FINAL_INPUTS := $(STAMPS)/eco flow/backend.mk flow/final_report.tcl
+# Hold in ps that the final database keeps for the chip, from the same file: the ECO repairs up to it.
+chip_hold = $(or $(shell sed -n 's/^set chip_hold \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
+	$(error no chip_hold in flow/stage_margins.tcl))
+FINAL_INPUTS := $(STAMPS)/eco flow/backend.mk flow/final_report.tcl scripts/gds_fixed_dates.py
 
 # A stage runs again when the content of its inputs, the stamps of the stages before it or its own
 # command changes; dates are never compared. $(1) stage, $(2) inputs, $(3) result, $(4) recipe.
@@ -113,16 +116,17 @@ eco: route
 		env ROUTED_ODB=$(SAVED)/routed.odb ROUTED_SDC=$(SAVED)/routed.sdc \
 			ECO_ODB=$(SAVED)/eco.odb ECO_SDC=$(SAVED)/eco.sdc ROUTE_RESULTS=$(RESULTS) \
 			ECO_REPORT=$(REPORTS)/eco.rpt ECO_WORK=$(BUILD)/eco PLATFORM_DIR=$(PLATFORM_DIR) \
-			FLOW_SDC=constraints/flow.sdc ECO_SETUP_MARGIN=$(call stage_margin,eco) \
+			FLOW_SDC=constraints/flow.sdc ECO_SETUP_MARGIN=$(call stage_margin,eco) ECO_HOLD_MARGIN=$(chip_hold) \
 			$(OPENROAD) -log $(LOGS)/5_4_eco.log flow/eco.tcl)
 
+# The GDS is saved without the run's dates, so that equal layouts give equal files.
 final: eco
 	$(call staged,final,$(FINAL_INPUTS),$(SAVED)/final.gds,\
 		$(ORFS_BACKEND) do-finish do-gds && \
 		cp $(RESULTS)/6_final.odb $(SAVED)/final.odb && \
 		cp $(RESULTS)/6_final.sdc $(SAVED)/final.sdc && \
 		cp $(RESULTS)/6_final.v $(SAVED)/final.v && \
-		cp $(RESULTS)/6_final.gds $(SAVED)/final.gds)
+		python3 scripts/gds_fixed_dates.py $(RESULTS)/6_final.gds $(SAVED)/final.gds)
 
 # CHECKS
 # The floorplan check reads the routing layers from the flow's own settings.
@@ -288,8 +292,7 @@ scan-shift-fails: final
 # final database, and the stage margins also read the report of the last 'make signoff', which must be of it.
 CHECK_RC_CORRELATION = env GLOBAL_ROUTED_ODB=$(SAVED)/global_routed.odb FINAL_ODB=$(SAVED)/final.odb \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/rc_correlation.tcl
-CHECK_STAGE_MARGINS = env SAVED_DIR=$(SAVED) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
-	SIGNOFF_REPORT=$(BUILD)/signoff/full/report.json tclsh scripts/stage_margins.tcl
+CHECK_STAGE_MARGINS = env SAVED_DIR=$(SAVED) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/stage_margins.tcl
 
 .PHONY: layer-rc rc-correlation rc-correlation-fails stage-margins stage-margins-fails
 layer-rc: route
@@ -311,20 +314,30 @@ rc-correlation-fails: final
 	@echo "rc_correlation failed the scaled layer table, as it must"
 
 stage-margins: final
-	STAGE_MARGINS=flow/stage_margins.tcl OUT_DIR=$(BUILD)/stage_margins $(CHECK_STAGE_MARGINS)
+	STAGE_MARGINS=flow/stage_margins.tcl OUT_DIR=$(BUILD)/stage_margins SIGNOFF_REPORT=$(BUILD)/signoff/full/report.json \
+		$(CHECK_STAGE_MARGINS)
 
-# With a margin of -100 ps, every stage must read above the sign-off slack.
+# Both cases compare the stage results of the last 'make stage-margins' again. With margins of -100 ps, every stage
+# must read above the sign-off slacks. With every stage exactly its margin above sign-off, within a femtosecond as
+# the sessions and sign-off report them, and sign-off hold exactly the hold kept for the chip, the check must pass.
 stage-margins-fails: final
-	@mkdir -p $(BUILD)/checks
-	@if STAGE_MARGINS=tests/cases/stage_margins_negative.tcl OUT_DIR=$(BUILD)/checks/margins_negative $(CHECK_STAGE_MARGINS) \
-		> $(BUILD)/checks/margins_negative.log 2>&1; then \
+	@test -f $(BUILD)/stage_margins/eco_FF.tsv || { echo "no stage results in $(BUILD)/stage_margins: run make stage-margins"; exit 1; }
+	@rm -rf $(BUILD)/checks/margins_negative $(BUILD)/checks/margins_equal && mkdir -p $(BUILD)/checks/margins_negative
+	@cp $(BUILD)/stage_margins/*_SS.tsv $(BUILD)/stage_margins/*_FF.tsv $(BUILD)/checks/margins_negative/
+	@if REUSE_SESSIONS=1 STAGE_MARGINS=tests/cases/stage_margins_negative.tcl OUT_DIR=$(BUILD)/checks/margins_negative \
+		SIGNOFF_REPORT=$(BUILD)/signoff/full/report.json $(CHECK_STAGE_MARGINS) > $(BUILD)/checks/margins_negative.log 2>&1; then \
 		echo "stage_margins passed a table of negative margins"; exit 1; \
 	fi
 	@for stage in placed cts global_routed routed eco; do \
-		grep -q "^$$stage .* FAIL " $(BUILD)/checks/margins_negative.log || { cat $(BUILD)/checks/margins_negative.log; exit 1; }; \
+		grep -q "^$$stage .* FAIL .* FAIL *$$" $(BUILD)/checks/margins_negative.log || { cat $(BUILD)/checks/margins_negative.log; exit 1; }; \
 	done
-	@grep "^FAIL stage_margins: a stage less its margin" $(BUILD)/checks/margins_negative.log
-	@echo "stage_margins failed the table of negative margins, as it must"
+	@grep "^FAIL stage_margins: placed setup less margin" $(BUILD)/checks/margins_negative.log
+	tclsh tests/cases/stage_margins_equal.tcl $(BUILD)/signoff/full/report.json $(BUILD)/checks/margins_equal
+	@REUSE_SESSIONS=1 STAGE_MARGINS=flow/stage_margins.tcl OUT_DIR=$(BUILD)/checks/margins_equal \
+		SIGNOFF_REPORT=$(BUILD)/checks/margins_equal/report.json $(CHECK_STAGE_MARGINS) > $(BUILD)/checks/margins_equal.log 2>&1 || \
+		{ cat $(BUILD)/checks/margins_equal.log; echo "stage_margins failed stages exactly at their margins"; exit 1; }
+	@grep "^PASS stage_margins" $(BUILD)/checks/margins_equal.log
+	@echo "stage_margins failed the table of negative margins and passed the stages exactly at their margins, as it must"
 
 # CLOCK TREES
 # Insertion delay and skew of each branch, port register offsets and the clock arrivals between pipeline units, at

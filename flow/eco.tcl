@@ -1,4 +1,4 @@
-foreach name {ROUTED_ODB ROUTED_SDC ECO_ODB ECO_SDC ROUTE_RESULTS ECO_REPORT ECO_WORK ECO_SETUP_MARGIN PLATFORM_DIR
+foreach name {ROUTED_ODB ROUTED_SDC ECO_ODB ECO_SDC ROUTE_RESULTS ECO_REPORT ECO_WORK ECO_SETUP_MARGIN ECO_HOLD_MARGIN PLATFORM_DIR
         FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES FILL_CELLS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
         MIN_CLK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION MAX_REPAIR_ANTENNAS_ITER_DRT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "eco: $name is not set" }
@@ -78,12 +78,13 @@ set before [measure]
 set after $before
 
 # REPAIR TARGETS
-# Setup is repaired to this stage's margin in flow/stage_margins.tcl. Hold is repaired to 5 ps: the flow's
-# HOLD_SLACK_MARGIN covers estimates against extraction on every net, and here only the new buffers' own nets
-# are estimates until they are routed and extracted again.
+# Setup is repaired to this stage's margin in flow/stage_margins.tcl, and hold up to the hold that the block keeps
+# for the chip. Hold repair aims 2 ps above that, since the new buffers' own nets are estimates until they are
+# routed and extracted again.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin 5
-set max_rounds 2
+set hold_target $::env(ECO_HOLD_MARGIN)
+set hold_margin [expr {$hold_target + 2}]
+set max_rounds 3
 
 # Repair works on the extracted parasitics, with Steiner estimates for the nets that it changes. The source
 # can't be changed once incremental routing has started.
@@ -112,8 +113,12 @@ proc destroy_wires {names} {
 # named are destroyed, their guides are kept, and the route runs again, up to three times in all.
 proc route {} {
     for {set attempt 1} {1} {incr attempt} {
+        set route_start [clock seconds]
         set failed [catch { tee -file $::work/route.log [list detailed_route {*}$::route_args] } message]
         if {$failed && $message ne "DRT-1231"} { error "eco: detailed_route stopped with $message" }
+        set markers [expr {$failed ? "stopped" : ![file exists $::work/eco_drc.rpt] ? "no report" :
+            [llength [lsearch -all [split [exec cat $::work/eco_drc.rpt] \n] "*violation type*"]]}]
+        lappend ::routes [list $::round $attempt $markers [expr {[clock seconds] - $route_start}]]
         if {$failed} {
             set handle [open $::work/route.log]
             set lines [lsearch -all -inline [split [read $handle] \n] *DRT-1231*]
@@ -154,12 +159,14 @@ proc route {} {
 # Each round repairs on extracted timing, routes what changed, and is extracted again. A second round takes
 # what the first left, such as the few endpoints that hold repair can leave (RSZ-0064).
 set round 0
+set routes {}
+set rerouted 0
 set added 0
 set resized 0
 set removed 0
 set drc_count ""
 set written 0
-while {$round < $max_rounds && ([dict get $after setup] < $setup_margin || [dict get $after hold] < 0)} {
+while {$round < $max_rounds && ([dict get $after setup] < $setup_margin || [dict get $after hold] < $hold_target)} {
     incr round
     remove_fillers
 
@@ -183,7 +190,7 @@ while {$round < $max_rounds && ([dict get $after setup] < $setup_margin || [dict
     if {[dict get $after setup] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     }
-    if {[dict get $after hold] < 0} {
+    if {[dict get $after hold] < $hold_target} {
         repair_timing -hold -hold_margin $hold_margin -verbose
     }
 
@@ -235,6 +242,7 @@ while {$round < $max_rounds && ([dict get $after setup] < $setup_margin || [dict
     }
     # Repair destroys the wires of the nets that it splits; the rest go here
     puts "eco: round $round changed [dict size $changed] nets, [destroy_wires [dict keys $changed]] wires destroyed"
+    incr rerouted [dict size $changed]
 
     global_route -end_incremental -congestion_report_file $work/congestion_eco.rpt
     if {![dict size $changed]} {
@@ -285,12 +293,26 @@ set rows [list \
     [list "Cells added" "" $added] \
     [list "Cells resized" "" $resized] \
     [list "Cells removed" "" $removed] \
+    [list "Nets re-routed" "" $rerouted] \
     [list "Router DRC violations" "" [expr {$written ? $drc_count : "not routed"}]] \
     [list "ECO rounds" "" $round] \
     [list "Run time (min)" "" [format %.1f [expr {([clock seconds] - $start) / 60.0}]]]]
 set handle [open $::env(ECO_REPORT) w]
-puts $handle "ECO of $::env(ROUTED_ODB), setup margin $setup_margin ps, hold margin $hold_margin ps"
+puts $handle "ECO of $::env(ROUTED_ODB), setup margin $setup_margin ps, hold kept $hold_target ps (repaired to $hold_margin ps)"
 puts $handle [format "%-26s %12s %12s" "" before after]
 foreach row $rows { puts $handle [format "%-26s %12s %12s" {*}$row] }
+if {[llength $routes]} {
+    puts $handle ""
+    puts $handle [format "%-6s %-8s %-16s %s" round route "router markers" "time (min)"]
+    foreach entry $routes {
+        lassign $entry number attempt markers seconds
+        puts $handle [format "%-6s %-8s %-16s %.1f" $number $attempt $markers [expr {$seconds / 60.0}]]
+    }
+}
 close $handle
 puts [exec cat $::env(ECO_REPORT)]
+
+# A hold below the target is left to the stage-margin check, which reads it at sign-off
+if {[dict get $after hold] < $hold_target} {
+    puts [format "eco: hold at FF %.1f ps after %d rounds, below the %s ps kept for the chip" [dict get $after hold] $round $hold_target]
+}

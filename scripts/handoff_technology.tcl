@@ -249,9 +249,11 @@ write_list layer_rc.txt [list \
 source flow/stage_margins.tcl
 set lines {}
 dict for {stage entry} $stage_margins {
-    lappend lines [format "%-14s %3s ps  %s" $stage [dict get $entry margin] [dict get $entry reason]]
+    lappend lines [format "%-14s setup %3s ps  %s" $stage [dict get $entry margin] [dict get $entry reason]]
+    lappend lines [format "%-14s hold  %3s ps  %s" $stage [dict get $entry hold_margin] [dict get $entry hold_reason]]
 }
-write_list stage_margins.txt {"Setup margin of each stage at SS, from flow/stage_margins.tcl."} $lines
+lappend lines [format "%-14s hold  %3s ps  %s" final $chip_hold "kept at FF on the final database for the chip's flat timing"]
+write_list stage_margins.txt {"Setup margin at SS and hold margin at FF of each stage, from flow/stage_margins.tcl."} $lines
 
 set written [lsort [glob -tails -directory $out *.txt]]
 puts "PASS handoff_technology: [llength $written] lists in $out ([join $written {, }])"

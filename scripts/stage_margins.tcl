@@ -1,7 +1,8 @@
-# Worst setup slack of each stage at SS, less its recorded margin, against the extracted sign-off slack. The
-# worst hold slack at FF of each stage is reported beside it, as a record of the gap that the hold margin covers.
-# Run by tclsh from the project's root. Each stage is timed in an openroad session of its own, on its saved
-# database and SDC, with the parasitics that the flow uses at that stage.
+# Worst setup slack of each stage at SS and worst hold slack at FF, each less its recorded margin, against the
+# extracted sign-off slack, and the sign-off hold against the hold that the block keeps for the chip. Run by tclsh
+# from the project's root. Each stage is timed in an openroad session of its own, on its saved database and SDC,
+# with the parasitics that the flow uses at that stage. With REUSE_SESSIONS=1 the sessions' results already in
+# OUT_DIR are compared again.
 set stages {placed cts global_routed routed eco}
 
 proc fail {message} {
@@ -69,27 +70,25 @@ if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne "" && ![file exists $::
 if {![file exists $::env(STAGE_MARGINS)]} { fail "$::env(STAGE_MARGINS) is missing" }
 source $::env(STAGE_MARGINS)
 foreach stage $stages {
-    if {![dict exists $stage_margins $stage margin] || ![dict exists $stage_margins $stage reason]} {
-        fail "$::env(STAGE_MARGINS) gives no margin and reason for $stage"
+    foreach key {margin reason hold_margin hold_reason} {
+        if {![dict exists $stage_margins $stage $key]} { fail "$::env(STAGE_MARGINS) gives no $key for $stage" }
     }
     foreach file [list $saved/$stage.odb $saved/$stage.sdc] {
         if {![file exists $file]} { fail "$file is missing" }
     }
 }
 
-# Sign-off slack: the worst setup slack of every mode and corner, with extracted parasitics
+# Sign-off slacks, the worst of every mode and corner with extracted parasitics
 if {![file exists $::env(SIGNOFF_REPORT)]} { fail "$::env(SIGNOFF_REPORT) is missing" }
 set handle [open $::env(SIGNOFF_REPORT)]
 set report [read $handle]
 close $handle
-if {![regexp {"setup_slack_ns":\s*(-?[0-9.eE+-]+)} $report -> signoff_ns]} {
-    fail "$::env(SIGNOFF_REPORT) holds no setup_slack_ns"
+foreach {key name} {setup_slack_ns signoff hold_slack_ns signoff_hold} {
+    if {![regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $report -> value] || ![string is double -strict $value]} {
+        fail "$::env(SIGNOFF_REPORT) holds no $key"
+    }
+    set $name $value
 }
-set signoff [expr {$signoff_ns * 1e3}]
-if {![regexp {"hold_slack_ns":\s*(-?[0-9.eE+-]+)} $report -> signoff_hold_ns]} {
-    fail "$::env(SIGNOFF_REPORT) holds no hold_slack_ns"
-}
-set signoff_hold [expr {$signoff_hold_ns * 1e3}]
 
 # The report must be of the final database that the stages led to
 if {![file exists $saved/final.odb]} { fail "$saved/final.odb is missing" }
@@ -100,8 +99,13 @@ if {![regexp "\"\[^\"\]*final.odb\":\\s*\"$digest\"" $report]} {
 
 file mkdir $out
 set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+set reuse [expr {[info exists ::env(REUSE_SESSIONS)] && $::env(REUSE_SESSIONS) eq "1"}]
 foreach stage $stages {
     foreach corner {SS FF} {
+        if {$reuse} {
+            if {![file exists $out/${stage}_$corner.tsv]} { fail "no $out/${stage}_$corner.tsv to reuse" }
+            continue
+        }
         file delete -force $out/${stage}_$corner.tsv
         set ::env(MARGIN_STAGE) $stage
         set ::env(MARGIN_CORNER) $corner
@@ -112,34 +116,69 @@ foreach stage $stages {
     }
 }
 
+# Every figure is compared as an integer of femtoseconds, the resolution of sign-off's report (0.000001 ns). A
+# margin in ps taken from a slack in ps and compared with a slack converted from ns can differ in the last binary
+# digit, so that a stage exactly at sign-off would fail.
+proc femtoseconds {value scale} {
+    return [expr {round($value * $scale)}]
+}
+proc picoseconds {femtoseconds} {
+    return [format %.3f [expr {$femtoseconds / 1000.0}]]
+}
+set signoff_fs [femtoseconds $signoff 1e6]
+set signoff_hold_fs [femtoseconds $signoff_hold 1e6]
+
 # TABLE
-set failed 0
+set failed {}
 set table [open $out/stage_margins.tsv w]
-puts $table [join {stage worst_slack_ps margin_ps less_margin_ps signoff_slack_ps result worst_endpoint hold_FF_ps
-    signoff_hold_ps reason} \t]
-puts [format "%-14s %10s %8s %12s %10s  %-6s %10s %12s" stage slack_ps margin less_margin signoff result hold_FF signoff_hold]
+puts $table [join {stage setup_ps margin_ps less_margin_ps signoff_ps result worst_endpoint hold_ps hold_margin_ps
+    hold_less_margin_ps signoff_hold_ps hold_result hold_endpoint reason hold_reason} \t]
+puts [format "%-14s %10s %6s %11s %10s  %-6s %10s %6s %11s %10s  %-6s" stage setup_ps margin less_margin signoff result \
+    hold_FF margin less_margin signoff result]
 foreach stage $stages {
     set handle [open $out/${stage}_SS.tsv]
     lassign [split [string trim [read $handle]] \t] name slack endpoint
     close $handle
     set handle [open $out/${stage}_FF.tsv]
-    lassign [split [string trim [read $handle]] \t] name hold
+    lassign [split [string trim [read $handle]] \t] name hold hold_endpoint
     close $handle
     if {![string is double -strict $slack]} { fail "$stage gave no setup slack" }
     if {![string is double -strict $hold]} { fail "$stage gave no hold slack" }
-    set margin [dict get $stage_margins $stage margin]
-    # Compared at the report's resolution of 1 fs
-    set less [expr {round(($slack - $margin) * 1e3) / 1e3}]
-    set result [expr {$less <= $signoff ? "PASS" : "FAIL"}]
-    if {$result eq "FAIL"} { set failed 1 }
-    puts $table [join [list $stage [format %.1f $slack] $margin [format %.1f $less] [format %.1f $signoff] $result $endpoint \
-        [format %.1f $hold] [format %.1f $signoff_hold] [dict get $stage_margins $stage reason]] \t]
-    puts [format "%-14s %10.1f %8s %12.1f %10.1f  %-6s %10.1f %12.1f" $stage $slack $margin $less $signoff $result $hold $signoff_hold]
+    foreach key {margin hold_margin} {
+        set value [dict get $stage_margins $stage $key]
+        if {![string is double -strict $value]} { fail "$::env(STAGE_MARGINS) gives $stage a $key of '$value'" }
+    }
+    set less [expr {[femtoseconds $slack 1e3] - [femtoseconds [dict get $stage_margins $stage margin] 1e3]}]
+    set hold_less [expr {[femtoseconds $hold 1e3] - [femtoseconds [dict get $stage_margins $stage hold_margin] 1e3]}]
+    set result [expr {$less <= $signoff_fs ? "PASS" : "FAIL"}]
+    set hold_result [expr {$hold_less <= $signoff_hold_fs ? "PASS" : "FAIL"}]
+    if {$result eq "FAIL"} {
+        lappend failed "$stage setup less margin [picoseconds $less] ps above sign-off [picoseconds $signoff_fs] ps"
+    }
+    if {$hold_result eq "FAIL"} {
+        lappend failed "$stage hold less margin [picoseconds $hold_less] ps above sign-off [picoseconds $signoff_hold_fs] ps"
+    }
+    puts $table [join [list $stage [picoseconds [femtoseconds $slack 1e3]] [dict get $stage_margins $stage margin] \
+        [picoseconds $less] [picoseconds $signoff_fs] $result $endpoint \
+        [picoseconds [femtoseconds $hold 1e3]] [dict get $stage_margins $stage hold_margin] [picoseconds $hold_less] \
+        [picoseconds $signoff_hold_fs] $hold_result $hold_endpoint \
+        [dict get $stage_margins $stage reason] [dict get $stage_margins $stage hold_reason]] \t]
+    puts [format "%-14s %10.3f %6s %11.3f %10.3f  %-6s %10.3f %6s %11.3f %10.3f  %-6s" $stage $slack \
+        [dict get $stage_margins $stage margin] [picoseconds $less] [picoseconds $signoff_fs] $result \
+        $hold [dict get $stage_margins $stage hold_margin] [picoseconds $hold_less] [picoseconds $signoff_hold_fs] $hold_result]
 }
 close $table
 
-if {$failed} {
-    puts "FAIL stage_margins: a stage less its margin is more optimistic than the sign-off slack of [format %.1f $signoff] ps"
+# Hold kept for the chip
+if {![info exists chip_hold] || ![string is double -strict $chip_hold]} { fail "$::env(STAGE_MARGINS) gives no chip_hold" }
+set chip_hold_fs [femtoseconds $chip_hold 1e3]
+set chip_result [expr {$signoff_hold_fs >= $chip_hold_fs ? "PASS" : "FAIL"}]
+puts [format "%-14s hold at sign-off %.3f ps, kept for the chip %s ps  %s" final [picoseconds $signoff_hold_fs] $chip_hold $chip_result]
+if {$chip_result eq "FAIL"} { lappend failed "sign-off hold [picoseconds $signoff_hold_fs] ps below the $chip_hold ps kept for the chip" }
+
+if {[llength $failed]} {
+    puts "FAIL stage_margins: [join $failed {; }]"
     exit 1
 }
-puts "PASS stage_margins: every stage less its margin is at or below the sign-off slack of [format %.1f $signoff] ps"
+puts "PASS stage_margins: every stage less its margins is at or below the sign-off slacks of [picoseconds $signoff_fs] ps\
+    setup and [picoseconds $signoff_hold_fs] ps hold, and sign-off hold keeps $chip_hold ps for the chip"

@@ -1,0 +1,33 @@
+# Stage results for scripts/stage_margins.tcl in which every stage, less its margin in flow/stage_margins.tcl,
+# equals the sign-off slack, and sign-off hold equals the hold kept for the chip. Each stage reads a few tenths of
+# a femtosecond off, as a session reports it, and the sign-off report has six decimals of ns, as signoff writes
+# it. The check must pass. Arguments: sign-off report.json to copy, output folder.
+lassign $argv report out
+source flow/stage_margins.tcl
+file mkdir $out
+
+# Sign-off at 17.196 ps setup and exactly the chip hold, which r14's routed stage came within 1 fs of
+set signoff 17.196
+set signoff_hold $chip_hold
+foreach stage {placed cts global_routed routed eco} {
+    set setup [format %.6f [expr {$signoff + [dict get $stage_margins $stage margin] - 0.000422}]]
+    set hold [format %.6f [expr {$signoff_hold + [dict get $stage_margins $stage hold_margin] + 0.000377}]]
+    foreach {corner slack} [list SS $setup FF $hold] {
+        set handle [open $out/${stage}_$corner.tsv w]
+        puts $handle [join [list $stage $slack endpoint_of_$stage] \t]
+        close $handle
+    }
+}
+
+set handle [open $report]
+set text [read $handle]
+close $handle
+set edits [regsub {"setup_slack_ns":\s*-?[0-9.eE+-]+} $text "\"setup_slack_ns\": [format %.6f [expr {$signoff / 1e3}]]" text]
+incr edits [regsub {"hold_slack_ns":\s*-?[0-9.eE+-]+} $text "\"hold_slack_ns\": [format %.6f [expr {$signoff_hold / 1e3}]]" text]
+if {$edits != 2} {
+    puts "stage_margins_equal: $report holds no setup_slack_ns or hold_slack_ns"
+    exit 1
+}
+set handle [open $out/report.json w]
+puts -nonewline $handle $text
+close $handle
