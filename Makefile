@@ -392,10 +392,14 @@ hold-buffers-fails: cts
 # Reports without a verdict: the limits on Vt share and power are judged by check-vt-final and signoff, and the
 # static drop per rail is signoff's own figure. Power takes each instance's power from the workload run of the last
 # 'make signoff' where it exists, and from the timer's default activity otherwise, which the report then states.
+# The block's table for the chip level (chip_power.txt) needs the workload run and fails without it.
+POWER_TABLE := $(BUILD)/signoff/full/power/instances.tsv
 ANALYSIS = env ANALYSIS_ODB=$(SAVED)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) OUT_DIR=$(BUILD)/analyses \
-	POWER_TABLE=$(BUILD)/signoff/full/power/instances.tsv $(OPENROAD)
+	POWER_TABLE=$(POWER_TABLE) $(OPENROAD)
+CHIP_POWER = env ANALYSIS_ODB=$(SAVED)/final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	POWER_DOMAINS=$(BUILD)/analyses/power_domains.tsv $(OPENROAD) scripts/chip_power.tcl
 
-.PHONY: analyses vt-mix power-split
+.PHONY: analyses vt-mix power-split power-split-fails
 analyses: vt-mix power-split
 
 vt-mix: final
@@ -403,6 +407,29 @@ vt-mix: final
 
 power-split: final
 	$(ANALYSIS) scripts/power_split.tcl
+	OUT_DIR=$(BUILD)/analyses POWER_TABLE=$(POWER_TABLE) $(CHIP_POWER)
+	@$(MAKE) --no-print-directory power-split-fails
+
+# A copy of the workload table with one SRAM's leakage unreadable, and a table that is not there, must both fail.
+power-split-fails:
+	@test -f $(BUILD)/analyses/power_domains.tsv || { echo "no $(BUILD)/analyses/power_domains.tsv: run make power-split"; exit 1; }
+	@mkdir -p $(BUILD)/checks/chip_power && rm -f $(BUILD)/checks/no_power.tsv
+	tclsh tests/cases/break_power_table.tcl $(POWER_TABLE) $(BUILD)/checks/broken_power.tsv
+	@if OUT_DIR=$(BUILD)/checks/chip_power POWER_TABLE=$(BUILD)/checks/broken_power.tsv $(CHIP_POWER) \
+		> $(BUILD)/checks/chip_power_broken.log 2>&1; then \
+		echo "chip_power passed a table with an unreadable figure"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/chip_power_broken.log
+	@grep -q "^FAIL chip_power: unparsed line [0-9]* in .*broken_power.tsv: u_table" $(BUILD)/checks/chip_power_broken.log || \
+		{ echo "chip_power missed the unreadable figure"; exit 1; }
+	@if OUT_DIR=$(BUILD)/checks/chip_power POWER_TABLE=$(BUILD)/checks/no_power.tsv $(CHIP_POWER) \
+		> $(BUILD)/checks/chip_power_missing.log 2>&1; then \
+		echo "chip_power passed without a workload table"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/chip_power_missing.log
+	@grep -q "^FAIL chip_power: .*no_power.tsv is missing" $(BUILD)/checks/chip_power_missing.log || \
+		{ echo "chip_power missed the missing table"; exit 1; }
+	@echo "chip_power failed the broken and the missing table, as it must"
 
 # VT SHARE
 VT_ODB ?= $(SAVED)/placed.odb

@@ -201,12 +201,104 @@ below are those of r14's final netlist, which ``scripts/scan_shift.py`` shifted 
 Power
 -----
 
+The block draws 33.4 mW at TT on the testbench's ``workload`` run, with each SRAM at the specification's 2.5 mW. The
+table gives the figure by clock domain, as measured on r14's final database. Dynamic power and leakage at TT come from
+the instance table of ``signoff``'s workload run (extracted parasitics, 100% of pins annotated). Leakage at FF is read
+from the kit's FF libraries in a session of its own. ``make power-split`` writes the table to
+``build/analyses/chip_power.txt``.
+
+.. list-table:: Power in mW, release run r14
+   :header-rows: 1
+
+   * - Domain
+     - Dynamic, TT
+     - Leakage, TT
+     - Leakage, FF
+     - Total, TT
+   * - ``det_clk``
+     - 11.50
+     - 0.0718
+     - 0.0364
+     - 11.57
+   * - ``fab_clk``
+     - 1.85
+     - 0.0046
+     - 0.0025
+     - 1.86
+   * - ``pclk``
+     - 0.017
+     - 0.0010
+     - 0.0005
+     - 0.018
+   * - Cells
+     - 13.36
+     - 0.0774
+     - 0.0393
+     - 13.44
+   * - SRAMs, 8 x 2.5 mW (estimate)
+     - not split
+     - not split
+     - not split
+     - 20.0
+   * - Block
+     -
+     -
+     -
+     - 33.4
+
+Each domain holds its registers, clock gates and clock tree, and the logic that they reach. Some points on the
+figures:
+
+* The SRAM share is 60% of the block and is an estimate, because the macro has no power data. We take the
+  specification's 2.5 mW per SRAM as its whole power, and assume that it draws no more at FF.
+* The kit's FF libraries are characterized at 0.77 V and 0 C, against 0.70 V and 25 C at TT, so the cells leak about
+  half as much at FF. FF is therefore not the leakage corner. On r14's database the cells leak 0.69 mW with the SS
+  libraries (0.63 V, 100 C), a figure that the table does not carry.
+* The workload table carries no state probabilities, so at FF the timer's defaults apply. At TT those defaults give
+  0.072 mW of cell leakage on r14's database, against the workload's 0.077 mW.
+
+``signoff`` reports 52.8 mW for the same run. It counts the cells as the table does, but each SRAM at 4.92 mW:
+the 2.5 mW of ``macro_mw.fakeram_256x64`` in the limits, which it adds to every instance, and 2.42 mW from the SRAM's
+Liberty view. That view is a placeholder. Its clock pin has an internal energy of 1.345 pJ for each edge, as the timer
+reads the file's units, which at two edges every 1.176 ns gives 2.29 mW, and it states 0.129 mW of leakage. The two figures reconcile to within 0.001 mW:
+
+.. list-table:: Power in mW on r14's workload run
+   :header-rows: 1
+
+   * - Part
+     - ``signoff``
+     - Table above
+   * - cells, internal
+     - 7.32
+     - 7.32
+   * - cells, switching
+     - 6.04
+     - 6.04
+   * - cells, leakage
+     - 0.077
+     - 0.077
+   * - SRAMs, Liberty view
+     - 19.33
+     - not counted
+   * - SRAMs, 8 x 2.5 mW
+     - 20.00
+     - 20.00
+   * - Total
+     - 52.77
+     - 33.44
+
+In ``report.json`` the internal (25.62 mW), switching (6.05 mW) and leakage (1.11 mW) figures include the SRAMs'
+Liberty share, and the 20.0 mW of the limits appears only in ``power_mw`` and ``macro_power_mw`` (39.33 mW).
+
+``signoff`` computes its static IR drop at its own power, so the drop also sees each SRAM at 4.92 mW, nearly twice
+the specification's assumption. It read 0.78% on ``VDD``, worst at an SRAM, and 0.87% on ``VSS`` in r14, with ideal
+supplies on the 12 M9 pin shapes of each rail. Both are estimates on the pessimistic side, and the drop at 2.5 mW per
+SRAM has not been computed.
+
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
-is passed to levels inside. ``signoff`` read 0.78% on ``VDD`` and 0.87% on ``VSS`` in the release run r14, with
-ideal supplies on the 12 M9 pin shapes of each rail. The figure assumes 2.5 mW per SRAM, since the SRAM view has no
-power data, so it is an estimate. A chip that places the block adds its own drop up to those pins, which must come
-out of the same 3%: at r14's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin
-along its length, from bumps or from the layer above.
+is passed to levels inside. A chip that places the block adds its own drop up to those pins, which must come out of
+the same 3%: at r14's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
+length, from bumps or from the layer above.
 
 Views
 -----

@@ -137,6 +137,9 @@ while {1} {
 }
 
 # TABLES
+# The clock domain of every instance also goes to power_domains.tsv, for the block's power table at the chip level.
+set domains [open $::env(OUT_DIR)/power_domains.tsv w]
+puts $domains "instance\tdomain"
 set by_domain [dict create]
 set by_unit [dict create]
 set total 0.0
@@ -161,9 +164,11 @@ foreach inst [$block getInsts] {
         if {$power > 0} { lappend unowned "$name ([$master getName])" }
     }
     if {$unit eq ""} { set unit top }
+    puts $domains "[plain_name $name]\t$root"
     dict set by_domain $root [expr {([dict exists $by_domain $root] ? [dict get $by_domain $root] : 0.0) + $power}]
     dict set by_unit $unit [expr {([dict exists $by_unit $unit] ? [dict get $by_unit $unit] : 0.0) + $power}]
 }
+close $domains
 if {$total <= 0} { fail "the instances draw no power" }
 
 set handle [open $::env(OUT_DIR)/power_split.txt w]

@@ -44,10 +44,10 @@ Every figure below is from run r14, a clean-checkout `make signoff` of commit 37
 | Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation | r14, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
 | Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r14, `scripts/check_floorplan.tcl` |
 | Slew, capacitance | Liberty limits | met | r14, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.78% VDD, 0.87% VSS (estimate: typical-only SRAM view at 2.5 mW) | r14, signoff |
+| Static IR drop | at most 3% per rail | 0.78% VDD, 0.87% VSS (estimate: signoff counts each SRAM at 4.92 mW) | r14, signoff |
 | Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 41.1 ps `det_clk` port skew at SS, 46.2 ps clock slew at TT | r14, signoff `clocks`; `make clock-report` |
 | DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r14, signoff |
-| Power | | 52.8 mW at TT on the workload (SRAMs estimated) | r14, signoff |
+| Power | | 33.4 mW at TT on the workload with 2.5 mW per SRAM (estimate); signoff's 52.8 mW adds the placeholder Liberty power of the SRAMs | r14, `scripts/chip_power.tcl`; signoff |
 | Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.80% mean, 2.85% worst | r14, `scripts/rc_correlation.tcl` |
 | Stage margins | no stage, less its margin, above the sign-off slack | met at every stage: tree +9.4 ps, global route +0.1 ps, detailed route and ECO 17.2 ps, against 17.2 ps signed off | r14, `scripts/stage_margins.tcl` |
 
@@ -169,8 +169,10 @@ reruns only when the content of its inputs changes; databases go to `build/tdmr_
 FF, netlists, SPEF, SDC by mode and the technology lists in `build/handoff/`, read back as integration would; see
 `doc/integration.rst`; `make handoff-fails` sees its checks fail on a broken LEF and a two-corner model), `make
 hold-buffers` (the hold buffers of the tree stage and of the final database by class), `make analyses` (Vt and
-function mix, power by clock domain and unit from the workload), and `make signoff SIGNOFF_FLAGS=--record`, which
-writes `runs/signoff.csv`. `NUM_CORES` (default 8) sets the threads of every flow step, and `CI_FLOW_CORES` the split
+function mix, power by clock domain and unit from the workload, and the block's power table for the chip level;
+`make power-split-fails` sees the table's script fail on a broken and a missing workload table), and `make signoff
+SIGNOFF_FLAGS=--record`, which writes `runs/signoff.csv`. `NUM_CORES` (default 8) sets the threads of every flow step,
+and `CI_FLOW_CORES` the split
 of `make ci`. The thread count is part of every stage's command, since results repeat only at a fixed count, so a
 target called with another `NUM_CORES` rebuilds from synthesis.
 
