@@ -812,38 +812,49 @@ earlier.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each stage from placement to the ECO step has a setup margin at SS in ``flow/stage_margins.tcl``. A stage's worst
-slack, less its margin, may not be above the extracted sign-off slack, and ``scripts/stage_margins.tcl``
-(``make stage-margins``) checks it on every run. The clock-tree and global-route repairs aim at their stage's margin,
-so a stage that meets its margin leaves no setup miss at sign-off. Each margin is the largest gap from the stage to
-sign-off in the runs named, rounded up to 5 ps.
+Each stage from placement to the ECO step has a setup margin at SS and a hold margin at FF in
+``flow/stage_margins.tcl``. A stage's worst slack, less its margin, may not be above the extracted sign-off slack, and
+``scripts/stage_margins.tcl`` (``make stage-margins``) checks both on every run. The clock-tree and global-route
+repairs aim at their stage's setup margin, so a stage that meets its margin leaves no setup miss at sign-off. Each
+setup margin is the largest gap from the stage to sign-off in the runs named, rounded up to 5 ps, and each hold margin
+the same rounded up to 1 ps. Every figure is compared as an integer number of femtoseconds, the resolution of the
+sign-off report, because a slack in ps and one converted from ns can differ in the last binary digit.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Margin
+     - Setup margin
+     - Hold margin
      - Runs
      - Reason
    * - placement
      - 45 ps
-     - r03
-     - ideal clocks and Steiner estimates; only slew and capacitance are repaired here, so no repair aims at it
+     - 0 ps
+     - r03, r14
+     - ideal clocks and Steiner estimates; only slew and capacitance are repaired here, so no repair aims at it.
+       Hold is not repaired before the tree and reads below sign-off.
    * - clock tree
      - 25 ps
-     - r04, r05
-     - the propagated tree on placement estimates read 2.4 and 20.2 ps above sign-off
+     - 0 ps
+     - r04, r05, r14
+     - the propagated tree on placement estimates read 2.4 and 20.2 ps above sign-off. The scan hops that this stage
+       leaves are repaired at global route, so its hold reads below sign-off.
    * - global route
      - 25 ps
-     - r04, r05
-     - global-route parasitics read 1.5 and 24.6 ps above sign-off
+     - 6 ps
+     - r04, r05, r10 to r14
+     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Detailed routing took 5.5, 5.0, 2.2 and
+       4.7 ps of FF hold in r10, r11, r12 and r14.
    * - detailed route
      - 0 ps
-     - r03
+     - 0 ps
+     - r03, r14
      - timed with sign-off's OpenRCX rules
    * - ECO
      - 0 ps
-     - r03, r10
+     - 0 ps
+     - r03, r10, r14
      - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin
 
 In r14 the tree stage read +34.4 ps, global routing +25.1 ps, detailed routing and the ECO stage +17.2 ps, and
@@ -859,19 +870,55 @@ inputs lost 6.7 ps at worst. With 20 ps, 2,376 of 5,919 scan hops needed a buffe
 clock-to-QN at FF (35.6 ps on average) and the SI wire (0.2 ps) less the SI hold time (4.8 ps) and the uncertainty
 leave 23.0 ps on average.
 
+The final database keeps 6 ps of hold at FF for the chip (``chip_hold`` in ``flow/stage_margins.tcl``), on top of the
+uncertainty. On this kit, hold inside a block of this size has read 4 to 6 ps worse in a chip's flat timing than in
+the block alone, and we take the upper end. Detailed routing takes up to 5.5 ps of what global routing leaves:
+
+.. list-table:: Worst hold slack at FF in ps
+   :header-rows: 1
+
+   * - Run
+     - Global route
+     - Sign-off
+     - Loss
+   * - r10
+     - 19.3
+     - 13.8
+     - 5.5
+   * - r11
+     - 9.9
+     - 4.9
+     - 5.0
+   * - r12
+     - 8.7
+     - 6.5
+     - 2.2
+   * - r14
+     - 10.0
+     - 5.3
+     - 4.7
+
+With the 10 ps target at global route, sign-off can therefore end as low as 4.5 ps. Rather than add buffers on
+every path at global route for the few endpoints that detailed routing moves, the ECO stage repairs the routed
+database up to 6 ps, and ``make stage-margins`` fails if sign-off reads less.
+
 ECO
 ~~~
 
 The ``eco`` stage (``flow/eco.tcl``) works on the filled, detailed-routed database and keeps it unchanged. OpenRCX
 extracts it in a session of its own, with the final report's rules, and the SPEF is read into the SS and FF corners
-before the flow SDC is sourced with the tree built. If setup at SS is below the ECO margin or hold at FF below zero,
-setup is repaired by sizing and threshold swaps alone and hold by buffers to 5 ps, since only the new buffers' nets
-are estimates at that point. Unchanged cells stay locked while new and resized cells are legalized, only changed nets
-are routed again, and the fill is put back. A route that stops with DRT-1231 or ends with violations runs again once
-the wires of the nets it names are destroyed, three routes at most. A second round follows if the extracted result
-still misses. If nothing needs repair, the routed database is copied. Either way ``eco.rpt`` in the flow's reports
-holds the figures before and after, and the result is what the final stage streams out.
+before the flow SDC is sourced with the tree built. If setup at SS is below the ECO margin or hold at FF below the
+6 ps kept for the chip, setup is repaired by sizing and threshold swaps alone and hold by buffers to 8 ps, since the
+new buffers' nets are estimates until they are routed. Unchanged cells stay locked while new and resized cells are
+legalized, only changed nets are routed again, and the fill is put back. A route that stops with DRT-1231 or ends
+with violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to three
+rounds run while the extracted result still misses. If nothing needs repair, the routed database is copied. Either
+way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells added, the nets re-routed and
+the router markers and time of each route, and the result is what the final stage streams out.
 
+* On a copy of r14's routed database with 4 threads, the stage added 3 hold buffers and re-routed 6 nets. The one
+  route ended with 0 markers after 14.0 minutes, and hold at FF rose from +5.3 to +8.1 ps with setup unchanged at
+  +17.2 ps, in 21.2 minutes in all.
 * In the release run r14 the stage read +17.2 ps of setup at SS and +5.3 ps of hold at FF, where sign-off read
   +17.207 and +5.297 ps, and it copied the routed database (2.1 minutes with 8 threads). In r12 it read +17.0 and
   +6.5 ps, as sign-off did, and also copied the database.
