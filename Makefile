@@ -468,11 +468,11 @@ handoff: final
 	$(MAKE) --no-print-directory handoff-fails || status=1; \
 	exit $$status
 
-# Two broken copies of the views: a LEF without the llr_valid pin must fail the LEF check, and an FF model written
-# with both corners loaded must fail the clock-to-output check.
+# Three broken copies of the views: a LEF without the llr_valid pin must fail the LEF check, a late FF model written
+# with both corners loaded the clock-to-output check, and the plain write_timing_model output at SS the budget check.
 handoff-fails:
 	@test -f $(HANDOFF)/tdmr_sova.lef || { echo "no $(HANDOFF)/tdmr_sova.lef: run make handoff"; exit 1; }
-	@rm -rf $(BUILD)/checks/handoff_lef $(BUILD)/checks/handoff_liberty && mkdir -p $(BUILD)/checks
+	@rm -rf $(BUILD)/checks/handoff_lef $(BUILD)/checks/handoff_liberty $(BUILD)/checks/handoff_plain && mkdir -p $(BUILD)/checks
 	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_lef tdmr_sova.lef llr_valid
 	@if HANDOFF_DIR=$(BUILD)/checks/handoff_lef CHECKS=lef $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_lef.log 2>&1; then \
 		echo "the hand-off check passed a LEF without llr_valid"; exit 1; \
@@ -480,9 +480,9 @@ handoff-fails:
 	@grep "^FAIL" $(BUILD)/checks/handoff_lef.log
 	@grep -q "^FAIL lef: .*llr_valid (output) has no LEF pin" $(BUILD)/checks/handoff_lef.log || \
 		{ echo "the hand-off check missed the LEF pin"; exit 1; }
-	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_liberty tdmr_sova_ff.lib
+	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_liberty tdmr_sova_ff_late.lib
 	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF) FINAL_ODB=$(SAVED)/final.odb \
-		BROKEN_LIBERTY=$(BUILD)/checks/handoff_liberty/tdmr_sova_ff.lib \
+		BROKEN_LIBERTY=$(BUILD)/checks/handoff_liberty/tdmr_sova_ff_late.lib \
 		$(OPENROAD) tests/cases/handoff_two_corners.tcl > $(BUILD)/checks/handoff_two_corners.log 2>&1
 	@if HANDOFF_DIR=$(BUILD)/checks/handoff_liberty CHECKS=clock_to_output $(HANDOFF_CHECK) \
 		> $(BUILD)/checks/handoff_liberty.log 2>&1; then \
@@ -491,4 +491,11 @@ handoff-fails:
 	@grep "^FAIL" $(BUILD)/checks/handoff_liberty.log
 	@grep -q "^FAIL clock_to_output: [0-9]* outputs not faster at FF" $(BUILD)/checks/handoff_liberty.log || \
 		{ echo "the hand-off check missed the two-corner model"; exit 1; }
-	@echo "the hand-off check failed the LEF without llr_valid and the two-corner FF model, as it must"
+	tclsh tests/cases/handoff_plain_model.tcl $(HANDOFF) $(BUILD)/checks/handoff_plain SS
+	@if HANDOFF_DIR=$(BUILD)/checks/handoff_plain CHECKS=budgets $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_plain.log 2>&1; then \
+		echo "the hand-off check passed the plain timing model"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/handoff_plain.log
+	@grep -q "^FAIL budgets_func_ss: [0-9]* port slacks read better through the views than in the block" \
+		$(BUILD)/checks/handoff_plain.log || { echo "the hand-off check missed the plain model"; exit 1; }
+	@echo "the hand-off check failed the LEF without llr_valid, the two-corner FF model and the plain SS model, as it must"

@@ -1,9 +1,14 @@
 # Reads the hand-off views back as chip integration would, each tool in a fresh session. Run by tclsh from the
 # project's root with HANDOFF_DIR (the views) and PLATFORM_DIR; CHECKS may name a subset of the checks below.
+# scripts/handoff_views.tcl also runs its budget session on the uncalibrated models.
 set design tdmr_sova
 set corners {SS FF}
 set all_checks {files netlist lef sdc budgets clock_to_output gds}
 set modes {func shift}
+set libraries {}
+foreach corner $corners {
+    foreach view {late early} { lappend libraries ${design}_[string tolower $corner]_$view }
+}
 
 proc fail {message} {
     puts "FAIL handoff: $message"
@@ -26,6 +31,17 @@ proc read_libraries {corner {groups {AO INVBUF OA SEQ SIMPLE}}} {
         }
     }
     read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+proc read_table {file} {
+    set handle [open $file]
+    set rows [lmap line [split [string trim [read $handle]] \n] { split $line \t }]
+    close $handle
+    return $rows
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
 }
 
 # Worst slack and arrival at each port, max or min: paths from an input, paths to an output
@@ -66,11 +82,10 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
         }
         close $handle
 
-        foreach corner $corners {
-            set lower [string tolower $corner]
-            read_liberty $views/${design}_$lower.lib
-            set handle [open $out/liberty_$lower.tsv w]
-            foreach pin [get_lib_pins ${design}_$lower/$design/*] {
+        foreach library $libraries {
+            read_liberty $views/$library.lib
+            set handle [open $out/liberty_$library.tsv w]
+            foreach pin [get_lib_pins $library/$design/*] {
                 puts $handle [join [list [get_full_name $pin] [get_property $pin direction]] \t]
             }
             close $handle
@@ -194,19 +209,45 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
     }
 
     if {[string match budget_* $session]} {
-        # THE BLOCK FROM ITS OWN LIBERTY
-        # The model sits in a wrapper whose ports carry the block's names, so the block's own SDC constrains it. Its
-        # budgets count from the mean clock arrival inside the block, which the model's arcs already contain: each
-        # input delay is moved later and each output delay earlier by that arrival.
-        set corner [string range $session 7 end]
+        # THE BLOCK THROUGH ITS VIEWS
+        # The views sit in a wrapper whose ports carry the block's names, so the block's own SDC constrains them.
+        # Its budgets count from the mean clock arrival inside the block, which the views' arcs already contain:
+        # each input delay is moved later and each output delay earlier by that arrival.
+        lassign [split $session _] - mode corner
         set lower [string tolower $corner]
+        set buses [dict create]
+        set bits [dict create]
+        foreach row [read_table $out/ports.tsv] {
+            lassign $row name direction
+            set name [plain $name]
+            if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+                dict set buses $base $direction
+                dict lappend bits $base $bit
+            } else {
+                dict set buses $name $direction
+            }
+        }
+        set handle [open $out/wrapper.v w]
+        puts $handle "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
+        dict for {name direction} $buses {
+            set range ""
+            if {[dict exists $bits $name]} {
+                set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
+            }
+            puts $handle "  $direction $range$name;"
+        }
+        puts $handle "  $design u_block ([join [lmap name [dict keys $buses] { expr {".$name\($name\)"} }] {, }]);"
+        puts $handle "endmodule"
+        close $handle
+
         read_libraries $corner INVBUF
-        read_liberty $views/${design}_$lower.lib
+        read_liberty -max $views/${design}_${lower}_late.lib
+        read_liberty -min $views/${design}_${lower}_early.lib
         read_verilog $out/wrapper.v
         link_design ${design}_wrapper
 
         set arrivals [dict create]
-        set handle [open $views/clock_arrivals_$lower.txt]
+        set handle [open $views/clock_arrivals_${mode}_$lower.txt]
         foreach line [split [string trim [read $handle]] \n] {
             lassign $line clock - time
             dict set arrivals $clock $time
@@ -253,12 +294,16 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
             set ports [lmap port [lindex $args end] { expr {[get_full_name $port] in $clock_ports ? [continue] : $port} }]
             handoff_set_driving_cell {*}[lrange $args 0 end-1] $ports
         }
-        source constraints/func.sdc
+        source constraints/$mode.sdc
 
         # With ideal clocks, OpenSTA takes the model's clock tree path off every arc from its clock pins.
         set_propagated_clock [all_clocks]
 
-        set handle [open $out/budget_$lower.tsv w]
+        # The views contain the block's derates, so the SDC's derates must not apply to them a second time
+        set_timing_derate -early 1.0 -cell_delay [get_cells u_block]
+        set_timing_derate -late 1.0 -cell_delay [get_cells u_block]
+
+        set handle [open $out/budget_${mode}_$lower.tsv w]
         foreach side {max min} { port_timing $side $handle }
         close $handle
         exit 0
@@ -295,25 +340,17 @@ proc run_session {tool session results} {
     }
 }
 
-proc read_table {file} {
-    set handle [open $file]
-    set rows [lmap line [split [string trim [read $handle]] \n] { split $line \t }]
-    close $handle
-    return $rows
-}
-
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
-
 # FILES
 set expected [list $design.gds $design.lef $design.v ${design}_physical.v $design.spef]
 foreach mode $modes {
     foreach corner $corners { lappend expected ${design}_${mode}_[string tolower $corner].sdc }
 }
-foreach corner $corners {
-    set lower [string tolower $corner]
-    lappend expected ${design}_$lower.lib clock_arrivals_$lower.txt timed_ports_$lower.tsv
+foreach library $libraries { lappend expected $library.lib }
+foreach mode $modes {
+    foreach corner $corners {
+        set lower [string tolower $corner]
+        lappend expected clock_arrivals_${mode}_$lower.txt timed_ports_${mode}_$lower.tsv
+    }
 }
 foreach list {synthesis_cells repair_cells clock_tree_cells dont_use physical_cells vt layers layer_rc stage_margins} {
     lappend expected technology/$list.txt
@@ -332,11 +369,10 @@ if {[lsearch -regexp $checks {netlist|lef|budgets|clock_to_output|gds}] >= 0} {
     if {[dict size $ports] == 0} { fail "no port in $views/$design.v" }
 }
 if {"netlist" in $checks} {
-    foreach corner $corners {
-        set lower [string tolower $corner]
-        if {![file exists $out/liberty_$lower.tsv]} { fail "no pin list of ${design}_$lower.lib, see $out/netlist.log" }
+    foreach library $libraries {
+        if {![file exists $out/liberty_$library.tsv]} { fail "no pin list of $library.lib, see $out/netlist.log" }
         set pins [dict create]
-        foreach row [read_table $out/liberty_$lower.tsv] {
+        foreach row [read_table $out/liberty_$library.tsv] {
             lassign $row name direction
             set name [plain [lindex [split $name /] end]]
             # Bus pins are listed as a whole and bit by bit
@@ -355,9 +391,9 @@ if {"netlist" in $checks} {
         dict for {name direction} $pins {
             if {![dict exists $ports $name]} { lappend problems "$name ($direction) not in the netlist" }
         }
-        result liberty_pins_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
-            "${design}_$lower.lib against $design.v: [join [lrange $problems 0 9] {; }]" : \
-            "${design}_$lower.lib has the [dict size $ports] ports of $design.v, with their directions"}]
+        result liberty_pins_[string range $library [string length ${design}_] end] [expr {![llength $problems]}] \
+            [expr {[llength $problems] ? "$library.lib against $design.v: [join [lrange $problems 0 9] {; }]" : \
+            "$library.lib has the [dict size $ports] ports of $design.v, with their directions"}]
     }
 
     if {![file exists $out/spef_annotation.txt]} { fail "no SPEF annotation report, see $out/netlist.log" }
@@ -488,32 +524,12 @@ if {"sdc" in $checks} {
     }
 }
 
-# PORT BUDGETS FROM THE LIBERTY MODELS
+# PORT BUDGETS THROUGH THE VIEWS
 if {[lsearch -regexp $checks {budgets|clock_to_output}] >= 0} {
-    set handle [open $out/wrapper.v w]
-    set buses [dict create]
-    set bits [dict create]
-    dict for {name direction} $ports {
-        if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
-            dict set buses $base $direction
-            dict lappend bits $base $bit
-        } else {
-            dict set buses $name $direction
+    foreach mode [expr {"budgets" in $checks ? $modes : "func"}] {
+        foreach corner $corners {
+            run_session sta budget_${mode}_$corner [list budget_${mode}_[string tolower $corner].tsv]
         }
-    }
-    puts $handle "module ${design}_wrapper ([join [dict keys $buses] {, }]);"
-    dict for {name direction} $buses {
-        set range ""
-        if {[dict exists $bits $name]} {
-            set range "\[[tcl::mathfunc::max {*}[dict get $bits $name]]:[tcl::mathfunc::min {*}[dict get $bits $name]]\] "
-        }
-        puts $handle "  $direction $range$name;"
-    }
-    puts $handle "  $design u_block ([join [lmap name [dict keys $buses] { expr {".$name\($name\)"} }] {, }]);"
-    puts $handle "endmodule"
-    close $handle
-    foreach corner $corners {
-        run_session sta budget_$corner [list budget_[string tolower $corner].tsv]
     }
 }
 
@@ -534,57 +550,89 @@ proc port_group {name} {
     return other
 }
 
-# The model is written without the block's derates (write_timing_model ignores them) and its budgets are moved by
-# the mean clock arrival, while the block's own SDC counts from the register nearest it, so the two slacks differ.
-# Reset bounds ignore clock latency, which the model's arcs contain, so their gap is left out of the figure.
+# Keeps the entry with the lowest or highest figure for a key
+proc keep {variable key kind figure name} {
+    upvar $variable table
+    if {[dict exists $table $key $kind]} {
+        set kept [lindex [dict get $table $key $kind] 0]
+        if {($kind in {block view least} && $figure >= $kept) || ($kind eq "most" && $figure <= $kept)} return
+    }
+    dict set table $key $kind [list $figure $name]
+}
+
+# Pessimism is the block's own slack less the slack through the views. A port slack that reads better through the
+# views by more than half a picosecond fails, since a chip timed through them would pass paths that the block fails.
+set optimism_limit 0.5
 if {"budgets" in $checks} {
-    foreach corner $corners {
-        set lower [string tolower $corner]
-        set model [load_timing $out/budget_$lower.tsv]
-        set block [load_timing $views/timed_ports_$lower.tsv]
-        set problems {}
-        set worst [dict create]
-        set gap 0.0
-        dict for {name sides} $block {
-            dict for {side entry} $sides {
-                set key [list [port_group $name] $side]
-                set own [lindex $entry 0]
-                if {![dict exists $worst $key block] || $own < [lindex [dict get $worst $key block] 0]} {
-                    dict set worst $key block [list $own $name]
-                }
-                if {![dict exists $model $name $side]} {
-                    lappend problems "$name ($side) timed in the block, not through the model"
-                    continue
-                }
-                set slack [lindex [dict get $model $name $side] 0]
-                if {[port_group $name] ne "resets"} { set gap [expr {max($gap, abs($slack - $own))}] }
-                if {![dict exists $worst $key model] || $slack < [lindex [dict get $worst $key model] 0]} {
-                    dict set worst $key model [list $slack $name]
-                }
-                if {$slack < 0} { lappend problems "$name $side slack [format %.1f $slack] ps through the model" }
-                if {$own < 0} { lappend problems "$name $side slack [format %.1f $own] ps in the block" }
-            }
-        }
-        set handle [open $out/budgets_$lower.txt w]
-        puts $handle "Worst port slack in ps at $corner, max (setup) and min (hold), through ${design}_$lower.lib and in the block"
-        puts $handle [format "%-7s %-4s %10s  %-22s %10s  %s" group side model port block port]
-        foreach key [lsort [dict keys $worst]] {
-            set row $key
-            foreach view {model block} {
-                if {[dict exists $worst $key $view]} {
-                    lassign [dict get $worst $key $view] slack name
-                    lappend row [format %.1f $slack] $name
-                } else {
-                    lappend row - -
+    foreach mode $modes {
+        foreach corner $corners {
+            set lower [string tolower $corner]
+            set views_timing [load_timing $out/budget_${mode}_$lower.tsv]
+            set block [load_timing $views/timed_ports_${mode}_$lower.tsv]
+            set untimed {}
+            set optimistic {}
+            set negative {}
+            set worst [dict create]
+            dict for {name sides} $block {
+                dict for {side entry} $sides {
+                    set key [list [port_group $name] $side]
+                    set own [lindex $entry 0]
+                    keep worst $key block $own $name
+                    if {![dict exists $views_timing $name $side]} {
+                        lappend untimed "$name ($side)"
+                        continue
+                    }
+                    set slack [lindex [dict get $views_timing $name $side] 0]
+                    set pessimism [expr {$own - $slack}]
+                    keep worst $key view $slack $name
+                    keep worst $key least $pessimism $name
+                    keep worst $key most $pessimism $name
+                    if {$pessimism < -$optimism_limit} { lappend optimistic [list $pessimism "$name $side [format %.1f $slack] ps, block [format %.1f $own] ps"] }
+                    if {$slack < 0} { lappend negative "$name $side [format %.1f $slack] ps" }
                 }
             }
-            puts $handle [format "%-7s %-4s %10s  %-22s %10s  %s" {*}$row]
+
+            set handle [open $out/budgets_${mode}_$lower.txt w]
+            puts $handle "Worst port slack in ps in $mode mode at $corner, max (setup) and min (hold), in the block and through\
+                ${design}_${lower}_late.lib and _early.lib, and the least and most pessimism of the views (block slack less view slack)"
+            set format "%-7s %-4s %9s  %-18s %9s  %-18s %9s  %-18s %9s  %s"
+            puts $handle [format $format group side block port view port least port most port]
+            foreach key [lsort [dict keys $worst]] {
+                set row $key
+                foreach kind {block view least most} {
+                    if {[dict exists $worst $key $kind]} {
+                        lassign [dict get $worst $key $kind] figure name
+                        lappend row [format %.1f $figure] $name
+                    } else {
+                        lappend row - -
+                    }
+                }
+                puts $handle [format $format {*}$row]
+            }
+            close $handle
+
+            set extra 0
+            dict for {name sides} $views_timing {
+                dict for {side entry} $sides {
+                    if {![dict exists $block $name $side]} { incr extra }
+                }
+            }
+
+            set problems {}
+            if {[llength $optimistic]} {
+                set optimistic [lsort -real -index 0 $optimistic]
+                lappend problems "[llength $optimistic] port slacks read better through the views than in the block by more\
+                    than $optimism_limit ps: [join [lmap item [lrange $optimistic 0 4] { lindex $item 1 }] {; }]"
+            }
+            if {[llength $untimed]} { lappend problems "[llength $untimed] port slacks timed in the block, not through the views: [join [lrange $untimed 0 4] {, }]" }
+            if {[llength $negative]} { lappend problems "[llength $negative] negative port slacks through the views: [join [lrange $negative 0 4] {, }]" }
+            if {![dict size $block]} { lappend problems "no port timed in $views/timed_ports_${mode}_$lower.tsv" }
+            set most [tcl::mathfunc::max {*}[lmap key [dict keys $worst] { expr {[dict exists $worst $key most] ? [lindex [dict get $worst $key most] 0] : 0} }]]
+            result budgets_${mode}_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? [join $problems {; }] : \
+                "the [dict size $block] ports that the block times in $mode mode read at most [format %.1f $most] ps worse\
+                through the views at $corner, and none better by more than $optimism_limit ps; $extra more port slacks are\
+                timed through the views only (see budgets_${mode}_$lower.txt)"}]
         }
-        close $handle
-        result budgets_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
-            "[llength $problems] problems: [join [lrange $problems 0 9] {; }]" : \
-            "the [dict size $block] ports that the block times meet their budgets in the block and through\
-            ${design}_$lower.lib, at most [format %.1f $gap] ps apart (see budgets_$lower.txt)"}]
     }
 }
 
@@ -593,8 +641,8 @@ if {"budgets" in $checks} {
 # kit's cells are about a third faster at FF than at SS, so an output that gains less than a tenth is taken as that.
 set fast_limit 0.9
 if {"clock_to_output" in $checks} {
-    set slow [load_timing $out/budget_ss.tsv]
-    set fast [load_timing $out/budget_ff.tsv]
+    set slow [load_timing $out/budget_func_ss.tsv]
+    set fast [load_timing $out/budget_func_ff.tsv]
     set problems {}
     set count 0
     set ratio 0.0

@@ -1,4 +1,5 @@
-# Writes the FF timing model of the final database with both corners loaded, as a multi-corner flow session would.
+# Writes the late FF timing model of the final database with both corners loaded, as a flow session with
+# several corners would.
 set platform $::env(PLATFORM_DIR)
 set views $::env(HANDOFF_DIR)
 define_corners SS FF
@@ -16,4 +17,4 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 source constraints/func.sdc
 set_propagated_clock [all_clocks]
-write_timing_model -scene FF -library_name tdmr_sova_ff -cell_name tdmr_sova $::env(BROKEN_LIBERTY)
+write_timing_model -scene FF -library_name tdmr_sova_ff_late -cell_name tdmr_sova $::env(BROKEN_LIBERTY)
