@@ -123,45 +123,122 @@ below.
 has a path from its reset port, bounded to one period of its clock.
 
 The table gives the worst slack of each port group in the ``func`` mode on r14's final database with OpenRCX
-parasitics, in ps. "Block" is the block's own timing with its SDC less the input driver, and "model" the same ports
-timed through the Liberty model in a wrapper (see `Read-back checks`_). The scan ports are those of the ``func``
-mode, and the resets have only their one-period bound.
+parasitics, in ps. "Block" is the block's own timing with its SDC, less the driving cell on the clock ports, and
+"views" the same ports timed through the Liberty views in a wrapper (see `Read-back checks`_). The scan ports are
+those of the ``func`` mode, and the resets have only their one-period bound.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Setup at SS, block / model
-     - Hold at SS, block / model
-     - Hold at FF, block / model
+     - Setup at SS, block / views
+     - Hold at SS, block / views
+     - Hold at FF, block / views
    * - ``smp_*``
-     - 183.8 / 235.8
-     - 23.9 / 69.2
-     - 7.4 / 34.8
+     - 177.0 / 177.0
+     - 29.0 / 28.9
+     - 10.3 / 10.3
    * - ``llr_*``
-     - 157.7 / 210.6
-     - 74.8 / 95.6
-     - 37.3 / 41.9
+     - 152.2 / 152.2
+     - 79.5 / 79.5
+     - 39.7 / 39.7
    * - ``fbus_*``
-     - 513.8 / 547.1
-     - 38.5 / 84.9
-     - 7.5 / 36.7
+     - 505.0 / 505.0
+     - 44.5 / 44.5
+     - 10.3 / 10.3
    * - ``apb_*``
-     - 5,164.2 / 5,199.9
-     - 27.4 / 50.2
-     - 6.8 / 19.8
+     - 5,157.3 / 5,157.2
+     - 34.6 / 34.5
+     - 10.3 / 10.3
    * - ``scan_*``
-     - 286.2 / 257.1
-     - 10.7 / 56.6
-     - 10.8 / 28.1
+     - 286.2 / 286.1
+     - 14.8 / 14.7
+     - 13.0 / 12.9
    * - resets
-     - 681.8 / 822.1
+     - 676.4 / 676.3
      -
      -
 
-Port by port, the model reads better than the block at every input, by 15 to 53 ps at SS, and worse for setup at
-every output, by 16 to 50 ps. At the outputs its hold slack is up to 180 ps better (``apb_prdata``, whose shortest
-path through the read multiplexer is far shorter than its longest). The reasons are under `Views`_.
+The views are moved to the block port by port (see `Views`_), so no port reads better through them than in the
+block. The next table gives how much worse they read: the block's slack less the slack through the views, in ps, at
+the port of each group where the difference is largest. It was measured on r14's final database in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func, SS setup
+     - func, SS hold
+     - func, FF setup
+     - func, FF hold
+     - shift, SS setup
+     - shift, SS hold
+     - shift, FF setup
+     - shift, FF hold
+   * - ``smp_*``
+     - 3.9
+     - 2.3
+     - 1.6
+     - 1.5
+     - 4.3
+     - 37.3
+     - 1.6
+     - 29.4
+   * - ``llr_*``
+     - 3.9
+     - 2.4
+     - 1.6
+     - 1.5
+     - 14.2
+     - 22.5
+     - 6.4
+     - 14.1
+   * - ``fbus_*``
+     - 12.1
+     - 2.1
+     - 6.5
+     - 1.1
+     - 12.1
+     - 2.1
+     - 6.5
+     - 1.0
+   * - ``apb_*``
+     - 2.6
+     - 2.9
+     - 1.3
+     - 1.4
+     - 2.6
+     - 110.6
+     - 1.3
+     - 63.7
+   * - ``scan_*``
+     - 12.1
+     - 2.3
+     - 6.5
+     - 1.5
+     - 12.1
+     - 2.9
+     - 6.5
+     - 1.4
+   * - resets
+     - 0.1
+     -
+     - 0.1
+     -
+     - 12.1
+     -
+     - 6.5
+     -
+
+In the ``func`` mode no group is more than 12.1 ps worse through the views. Every figure above 0.1 ps there comes
+from the shift mode: each port is moved by the larger of its two differences, and the two modes count their budgets
+from different registers and see different paths.
+
+Three groups exceed 20 ps, all at hold in the ``shift`` mode: ``apb_*`` (110.6 ps at SS), ``smp_*`` (37.3 ps) and
+``llr_*`` (22.5 ps). With ``scan_en`` held at 1, OpenSTA clocks no register behind a clock gate, so the block's own
+shift timing sees only the paths to the ungated registers. The views keep the ``func`` paths to all of them, which
+are clocked in silicon while the gates are open. For example, ``apb_paddr[5]`` has 164.8 ps of hold slack in the
+block's shift timing and 62.4 ps in its ``func`` timing, and 54.3 ps through the views in shift mode.
 
 Firmware
 --------
@@ -304,8 +381,9 @@ Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r14's final database, with ``NUM_CORES=8``, ``make handoff`` took 9.5 minutes,
-of which the four SDC sessions took 2.3 and the two broken copies below 1.8.
+session loads exactly one corner. On r14's final database, with ``NUM_CORES=3`` on a shared machine, the views
+took 9.5 minutes, the read-back checks 2.6 and the three broken copies below 2.3, so 14.4 minutes in all without the
+technology lists. The two ``func`` timing sessions take two minutes each, most of it for the port timing.
 
 .. list-table::
    :header-rows: 1
@@ -317,9 +395,9 @@ of which the four SDC sessions took 2.3 and the two broken copies below 1.8.
    * - ``tdmr_sova.lef``
      - abstract from ``write_abstract_lef -bloat_occupied_layers``, with the M9 obstruction taken out so that the
        chip's grid can reach the supply pins
-   * - ``tdmr_sova_ss.lib``, ``tdmr_sova_ff.lib``
-     - timing models of the ``func`` mode at SS and at FF, each from ``write_timing_model`` in a session of its own,
-       with the SPEF read and without ``set_driving_cell``; supplies as ``pg_pin``, area that of the outline
+   * - ``tdmr_sova_ss_late.lib``, ``tdmr_sova_ss_early.lib``, ``tdmr_sova_ff_late.lib``, ``tdmr_sova_ff_early.lib``
+     - timing views at SS and at FF, late for setup and early for hold, moved to the block's own timing as described
+       below; supplies as ``pg_pin``, area that of the outline. Both modes are covered by the same files
    * - ``tdmr_sova.v``
      - final netlist without taps, fill and decap, for simulation and timing
    * - ``tdmr_sova_physical.v``
@@ -332,29 +410,48 @@ of which the four SDC sessions took 2.3 and the two broken copies below 1.8.
        ``write_sdc``. Each port delay counts from the register nearest its clock's mean arrival at that corner
        (``-reference_pin``), and SS and FF name different registers, so each corner has its own file. The reasons
        of the exceptions are in ``constraints/``
-   * - ``clock_arrivals_ss.txt``, ``clock_arrivals_ff.txt``
-     - the mean clock arrivals above
-   * - ``timed_ports_ss.tsv``, ``timed_ports_ff.tsv``
-     - worst slack at each port in the block's own timing, max and min
+   * - ``clock_arrivals_func_ss.txt`` and the other three
+     - the mean clock arrivals above, and those of the shift mode
+   * - ``timed_ports_func_ss.tsv`` and the other three
+     - worst slack at each port in the block's own timing in each mode and corner, max and min
+   * - ``calibration/``
+     - the plain ``write_timing_model`` output of each corner, and ``shifts_ss.tsv`` and ``shifts_ff.tsv`` with the
+       move of each port and side and the differences that it comes from
    * - ``technology/``
      - the technology set-up, below
    * - ``checks/``
      - the read-back checks, ``summary.txt`` with one PASS or FAIL line each
 
+``write_timing_model`` leaves out the SDC's derates (5% on cells and nets, 10% on the SRAM) and writes one late
+clock-to-output table per output, which would also serve hold. In r14's first hand-off, through such models, the
+block read better than it is at every port group: setup at SS by up to 52 ps, hold at FF by up to 29 ps, and hold
+at ``apb_prdata`` by up to 180 ps. ``scripts/handoff_views.tcl`` therefore moves the model to the block, one port at
+a time:
+
+#. It writes the model of each corner in a session with the ``func`` SDC but without ``set_driving_cell``. In the
+   same kind of session, one per mode and corner, it takes the block's own port timing with the SDC's driving cell
+   on every input but the clocks.
+#. The model is timed in the wrapper of the read-back check, in both modes, and compared with the block port by port.
+#. All arcs of a port are moved by its larger difference over the two modes, rounded up to 0.1 ps: setup and hold
+   constraints and the late clock-to-output later, the early clock-to-output earlier. The early view is the late
+   table moved by the hold difference. Each table keeps its dependence on load, and the slews are left as written.
+
 A chip timing run reads the views as follows:
 
-* Read one model per corner (``read_liberty -corner``), and time the block with propagated clocks. With an ideal
-  clock, OpenSTA takes the model's clock-tree path off every arc from a clock pin: with r14's SS model and a 4 fF
-  load, ``apb_pready`` then leaves after 113.9 ps instead of 246.0 ps.
-* Give the block's clock pins no driving cell: the models contain the tree from the port.
-* ``write_timing_model`` ignores timing derates, so the models are nominal. The chip's 5% cell derate then applies to
-  the clock-to-output arcs, as it should, but not to the setup and hold arcs of the inputs, which lack the block's
-  own 5%.
-* Each output has one clock-to-output table, the late one, which serves hold as well. Hold at the chip inputs that
-  the block drives is therefore optimistic by the spread between the block's early and late paths.
-
-The last two items are measured by the budget check below: ``checks/budgets_ss.txt`` and ``budgets_ff.txt`` give the
-worst slack of each port group through the model and in the block.
+* Read both views of a corner, the late one for setup and the early one for hold. In OpenSTA this is
+  ``read_liberty -corner SS -max tdmr_sova_ss_late.lib`` and ``read_liberty -corner SS -min
+  tdmr_sova_ss_early.lib``, and the same at FF. The input constraints are the same in both files, and only the
+  clock-to-output tables differ. A tool that reads a single library per corner will check hold at the chip inputs
+  that the block drives against the late table, which is up to 200 ps later than the block's early paths.
+* Time the block with propagated clocks. With an ideal clock, OpenSTA takes the views' clock-tree path off every arc
+  from a clock pin.
+* Give the block's clock pins no driving cell, because the views contain the tree from the pin.
+* Do not derate the block instance. The views already contain the block's own derates, so the check sets
+  ``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on the instance. A chip cell derate on it would only
+  add pessimism, about 5% of each clock-to-output. A cell check derate must not be applied to it, because an early
+  one would shrink its hold constraints.
+* Use the same views in shift mode, with the chip's shift SDC. The scan ports are timed by the arcs of the ``func``
+  mode, which are those of the open clock gates.
 
 Technology set-up
 ~~~~~~~~~~~~~~~~~
@@ -400,9 +497,14 @@ Read-back checks
 
 ``scripts/handoff_check.tcl`` reads the views back in fresh sessions, as integration would, and ``make handoff``
 fails on any FAIL line or on a missing view, list or report. ``make handoff``, and ``make handoff-fails`` on its
-own, also break two copies of the views (``tests/cases/break_handoff.tcl``): one without the ``llr_valid`` pin in
-the LEF, which the LEF check must fail, and one whose FF model is written with both corners loaded
-(``tests/cases/handoff_two_corners.tcl``), which the clock-to-output check must fail.
+own, also break three copies of the views, each of which its check must fail:
+
+* one without the ``llr_valid`` pin in the LEF (``tests/cases/break_handoff.tcl``), for the LEF check
+* one whose late FF view is written with both corners loaded (``tests/cases/handoff_two_corners.tcl``), for the
+  clock-to-output check
+* one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
+  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r14's final database it fails with 1,153 port
+  slacks that read better than in the block in the ``func`` mode, up to 362 ps at ``fab_rst_n`` and 202 ps at ``apb_prdata``.
 
 .. list-table::
    :header-rows: 1
@@ -413,9 +515,9 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
    * - ``files``
      - ``build/handoff/``
      - every view and list is present and not empty
-   * - ``liberty_pins_ss``, ``_ff``
-     - each model and ``tdmr_sova.v`` in ``sta``
-     - the model's pins are the netlist's ports, with the same directions
+   * - ``liberty_pins_ss_late`` and the other three
+     - each view and ``tdmr_sova.v`` in ``sta``
+     - the view's pins are the netlist's ports, with the same directions
    * - ``spef``
      - ``tdmr_sova.spef`` on ``tdmr_sova.v`` at SS
      - every driver with a load is annotated (unread inputs and the tree's dummy loads have no wire)
@@ -428,27 +530,38 @@ the LEF, which the LEF check must fail, and one whose FF model is written with b
      - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
        which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r14). On r14's final database the
        ``func`` files gave 17.21 ps of setup slack at SS and 5.30 ps of hold at FF, as ``signoff`` did
-   * - ``budgets_ss``, ``_ff``
-     - each model in a wrapper of the block's own ports in ``sta``, with ``constraints/func.sdc``
-     - every port that the block times is timed through the model, and its slack is not negative there nor in the
-       block
+   * - ``budgets_func_ss`` and the other three
+     - both views of a corner in a wrapper of the block's own ports in ``sta``, with the mode's SDC from
+       ``constraints/``
+     - every port slack that the block times is timed through the views, is not negative there, and is not better
+       there than in the block by more than 0.5 ps. ``checks/budgets_func_ss.txt`` and the other three give the worst
+       slack of each port group in both, and the least and the largest pessimism
    * - ``clock_to_output``
-     - both wrappers
-     - every output's clock-to-output at FF is at most 90% of that at SS. In r14 the models gave at most 63%, and an
-       FF model written with both corners loaded 99% (``llr_valid`` 459.7 against 465.9 ps)
+     - the ``func`` wrappers
+     - every output's late clock-to-output at FF is at most 90% of that at SS. On r14's final database the views gave
+       at most 63%, and a late FF view written with both corners loaded 100% (``apb_pready`` 240.2 against 239.7 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it
 
-In the wrapper each input delay is moved later, and each output delay earlier, by the mean clock arrival of its clock
-at that corner, since the model's arcs count from the clock pin.
+The wrapper times the block as the chip will. Its clock ports have no driving cell, the other inputs have the SDC's,
+and the block instance is not derated. Each input delay is moved later, and each output delay earlier, by the mean
+clock arrival of its clock in that mode and corner, since the views' arcs count from the clock pin. In shift mode
+the mean covers only the registers that OpenSTA clocks there, those outside the clock gates. At SS it is 312.0 ps
+for ``det_clk``, 302.8 ps for ``fab_clk`` and 115.5 ps for ``pclk`` (r14).
 
 Not checked
 ~~~~~~~~~~~
 
-* The models cover the ``func`` mode only. Shift timing at the chip needs the block's netlist, SPEF and
-  ``tdmr_sova_shift_ss.sdc`` or ``tdmr_sova_shift_ff.sdc``.
-* The models have no power tables. The LEF has no antenna data, since the kit's LEFs have none either.
+* The views match the block at the SDC's loads (4 fF, 10 fF on ``fbus_out_*``) and with its ``BUFx4_ASAP7_75t_L``
+  input driver. At other loads the clock-to-output tables keep the load dependence that ``write_timing_model`` gave
+  them, but they are not compared with the block there. The input constraints are scalars, so a slower input
+  transition than that of the driver is not covered.
+* The early view's output transitions are those of the late paths.
+* In shift mode the block's own timing covers 69 ports at each corner, against 741 in the ``func`` mode, since OpenSTA
+  clocks no register behind a clock gate. The other ports are timed through the views with their ``func`` arcs, and
+  no block figure in shift mode is compared with them.
+* ``scan_en`` is held constant in both modes, so neither the block nor the views time it. Its budget applies only in
+  the flow's own constraints.
+* The views have no power tables. The LEF has no antenna data, since the kit's LEFs have none either.
 * The GDS and the physical netlist are not checked again at hand-off: DRC and LVS of the same files are ``signoff``'s.
-* The models hold one clock-to-output table per output and no OCV derates (see `Views`_), so hold at the chip inputs
-  that the block drives must be judged with the margin that the budget files show, or flat.
