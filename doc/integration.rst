@@ -395,7 +395,7 @@ technology lists. The two ``func`` timing sessions take two minutes each, most o
    * - ``tdmr_sova.lef``
      - abstract from ``write_abstract_lef -bloat_occupied_layers``, with the M9 obstruction taken out so that the
        chip's grid can reach the supply pins
-   * - ``tdmr_sova_ss_late.lib``, ``tdmr_sova_ss_early.lib``, ``tdmr_sova_ff_late.lib``, ``tdmr_sova_ff_early.lib``
+   * - ``tdmr_sova_ss_late.lib``, ``_ss_early.lib``, ``_ff_late.lib``, ``_ff_early.lib``
      - timing views at SS and at FF, late for setup and early for hold, moved to the block's own timing as described
        below; supplies as ``pg_pin``, area that of the outline. Both modes are covered by the same files
    * - ``tdmr_sova.v``
@@ -504,7 +504,8 @@ own, also break three copies of the views, each of which its check must fail:
   clock-to-output check
 * one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
   (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r14's final database it fails with 1,153 port
-  slacks that read better than in the block in the ``func`` mode, up to 362 ps at ``fab_rst_n`` and 202 ps at ``apb_prdata``.
+  slacks that read better than in the block in the ``func`` mode, up to 362 ps at ``fab_rst_n`` and 202 ps at
+  ``apb_prdata``.
 
 .. list-table::
    :header-rows: 1

@@ -271,7 +271,9 @@ proc write_view {raw view library note shifts view_side} {
         } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
         } elseif {[regexp {^\s*(\w+)\([^)]*\)\s*\{$} $line -> table]} {
         } elseif {[regexp {^\s*values\(} $line]} {
-            if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} { fail "$raw: table not on one line: $line" }
+            if {![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head numbers tail]} {
+                fail "$raw: table not on one line: $line"
+            }
             switch -glob -- $type {
                 setup_* { set side max }
                 hold_* { set side min }
@@ -279,7 +281,8 @@ proc write_view {raw view library note shifts view_side} {
                 *_clock_tree_path { set side "" }
                 default { fail "$raw: timing type $type at $pin" }
             }
-            if {$side ne "" && $table in {rise_constraint fall_constraint cell_rise cell_fall} && [dict exists $shifts $pin $side]} {
+            set timed [expr {$table in {rise_constraint fall_constraint cell_rise cell_fall}}]
+            if {$side ne "" && $timed && [dict exists $shifts $pin $side]} {
                 set amount [dict get $shifts $pin $side]
                 if {$type in {rising_edge falling_edge} && $side eq "min"} { set amount [expr {-$amount}] }
                 set numbers [join [lmap value [split $numbers ,] { format %.5f [expr {[string trim $value] + $amount}] }] ,]
@@ -312,14 +315,16 @@ foreach corner $corners {
         set ::env(HANDOFF_DIR) $calibration
         set timed $calibration/checks/budget_${mode}_$lower.tsv
         file delete $timed
-        if {[catch { exec sta -no_init -no_splash -exit scripts/handoff_check.tcl > $out/logs/calibration_${mode}_$corner.log 2>@1 }] ||
-            ![file exists $timed]} {
-            fail "the model at $corner was not timed in $mode mode, see $out/logs/calibration_${mode}_$corner.log"
+        set log $out/logs/calibration_${mode}_$corner.log
+        if {[catch { exec sta -no_init -no_splash -exit scripts/handoff_check.tcl > $log 2>@1 }] || ![file exists $timed]} {
+            fail "the model at $corner was not timed in $mode mode, see $log"
         }
         set model [read_slacks $timed]
         dict for {name sides} [read_slacks $out/timed_ports_${mode}_$lower.tsv] {
             dict for {side slack} $sides {
-                if {![dict exists $model $name $side]} { fail "$name ($side) is timed in the block in $mode mode, not through the model at $corner" }
+                if {![dict exists $model $name $side]} {
+                    fail "$name ($side) is timed in the block in $mode mode, not through the model at $corner"
+                }
                 dict set differences [list $name $side] $mode [expr {[dict get $model $name $side] - $slack}]
             }
         }
@@ -328,11 +333,13 @@ foreach corner $corners {
 
     set shifts [dict create]
     set handle [open $calibration/shifts_$lower.tsv w]
-    puts $handle "# Written by scripts/handoff_views.tcl: port, side, shift of its arcs in ps, and model slack less block slack in each mode that times it"
+    puts $handle "# Written by scripts/handoff_views.tcl: port, side, shift of its arcs in ps, and model slack less\
+        block slack in each mode that times it"
     dict for {key by_mode} $differences {
         set shift [expr {ceil(10.0 * [tcl::mathfunc::max {*}[dict values $by_mode]]) / 10.0}]
         dict set shifts {*}$key $shift
-        puts $handle [join [list {*}$key [format %.1f $shift] {*}[dict map {mode value} $by_mode { format %.2f $value }]] \t]
+        set figures [dict map {mode value} $by_mode { format %.2f $value }]
+        puts $handle [join [list {*}$key [format %.1f $shift] {*}$figures] \t]
     }
     close $handle
 
