@@ -907,12 +907,12 @@ ECO
 
 The ``eco`` stage (``flow/eco.tcl``) works on the filled, detailed-routed database and keeps it unchanged. OpenRCX
 extracts it in a session of its own, with the final report's rules, and the SPEF is read into the SS and FF corners
-before the flow SDC is sourced with the tree built. If setup at SS is below the ECO margin or hold at FF below the
-6 ps kept for the chip, setup is repaired by sizing and threshold swaps alone and hold by buffers to 8 ps, since the
-new buffers' nets are estimates until they are routed. Unchanged cells stay locked while new and resized cells are
+before the flow SDC is sourced with the tree built. If setup at SS is below the ECO margin or hold at FF below 8 ps,
+setup is repaired by sizing and threshold swaps alone and hold by buffers to 8 ps: the 6 ps kept for the chip and 2 ps
+for the new buffers' nets, which are estimates until they are routed. Unchanged cells stay locked while new and resized cells are
 legalized, only changed nets are routed again, and the fill is put back. A route that stops with DRT-1231 or ends
-with violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to three
-rounds run while the extracted result still misses. If nothing needs repair, the routed database is copied. Either
+with violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to two more
+rounds run while the extracted result misses the setup margin or the 6 ps of hold. If nothing needs repair, the routed database is copied. Either
 way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells added, the nets re-routed and
 the router markers and time of each route, and the result is what the final stage streams out.
 

@@ -166,7 +166,12 @@ set resized 0
 set removed 0
 set drc_count ""
 set written 0
-while {$round < $max_rounds && ([dict get $after setup] < $setup_margin || [dict get $after hold] < $hold_target)} {
+
+# The first round repairs hold wherever it is below the repair aim, and a later round only where the routed result
+# has fallen below the hold kept.
+while {$round < $max_rounds} {
+    set hold_limit [expr {$round == 0 ? $hold_margin : $hold_target}]
+    if {[dict get $after setup] >= $setup_margin && [dict get $after hold] >= $hold_limit} break
     incr round
     remove_fillers
 
@@ -190,7 +195,7 @@ while {$round < $max_rounds && ([dict get $after setup] < $setup_margin || [dict
     if {[dict get $after setup] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     }
-    if {[dict get $after hold] < $hold_target} {
+    if {[dict get $after hold] < $hold_limit} {
         repair_timing -hold -hold_margin $hold_margin -verbose
     }
 
