@@ -203,6 +203,24 @@ Stage times
 Synthesis 2 min 47 s, floorplan 2 min 48 s, placement 8 min 20 s, clock tree 3 min 32 s, global routing 11 min 23 s,
 detailed routing 25 min 57 s, ECO 2 min 6 s, fill, GDS and reports 3 min 47 s, signoff 25 min.
 
+Checksums
+---------
+
+sha256 of the final files in ``build/tdmr_sova/``. The GDS of this run still carries the run's dates in its library
+and cell records; from release 1.2 on the final stage zeroes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``final.odb``
+     - ``7fc9fad562d275d589cc2e57e279df8a9ac76e52341ea96ffdf7633b34801594``
+   * - ``final.gds``
+     - ``6d143d6f371e0f7fe1671d32f5dc55accf4a2c5c213f3199225d1b9b2858690b``
+   * - ``final.v``
+     - ``1032f64443d01ef084373199bd73ce60cf3975222d6b1a8ae29508d2cbf0dc95``
+
 Not checked here
 ----------------
 
