@@ -147,3 +147,23 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 64,526
      - 249.48 x 124.74
+   * - `r15 <r15_release.rst>`_
+     - 0354cab; clean checkout of 1116a7d, release 1.2
+     - GDS, SIGNOFF PASS with record, own checks, hand-off
+     - +19.6 (signoff, SS, extracted)
+     - 0
+     - +8.2 (FF, after 4 ECO hold buffers)
+     - 0
+     - 0 router markers
+     - 64,530
+     - 249.48 x 124.74
+   * - `r16 <r16_rebuilds.rst>`_
+     - 0354cab; rebuilds of 0689002 and 1116a7d in other folders, stage calls on r14's and r15's databases
+     - GDS, SIGNOFF PASS (rbx, the twin of r15)
+     - +11.9 (signoff, SS, extracted)
+     - 0
+     - +8.1 (FF, after 3 ECO hold buffers)
+     - 0
+     - 0 router markers
+     - 64,529
+     - 249.48 x 124.74
