@@ -14,7 +14,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r14), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r15), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -29,7 +29,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r14.
+check of run r15.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ Clocks and resets
 The port budgets count from the mean clock arrival at the block's registers, which lies behind the block's tree. A
 chip register that talks to the block should therefore be clocked that much after the block's clock port.
 
-.. list-table:: Mean clock arrival after the clock port in ps, release run r14 (final database, OpenRCX)
+.. list-table:: Mean clock arrival after the clock port in ps, ``func`` mode, release run r15 (final database, OpenRCX)
    :header-rows: 1
 
    * - Clock
@@ -79,11 +79,29 @@ chip register that talks to the block should therefore be clocked that much afte
      - 313.4
      - 193.0
    * - ``fab_clk``
-     - 326.3
-     - 219.3
+     - 325.1
+     - 218.6
    * - ``pclk``
-     - 123.6
-     - 75.0
+     - 123.7
+     - 75.1
+
+The hand-off gives these in ``clock_arrivals_func_ss.txt`` and ``_func_ff.txt``. The shift mode has its own files
+(``clock_arrivals_shift_ss.txt`` and ``_shift_ff.txt``), whose means cover only the registers outside the clock gates
+(see `Read-back checks`_).
+
+Hold margin
+~~~~~~~~~~~
+
+The block keeps 6 ps of hold slack at FF inside itself on its final database, on top of the SDC's 8 ps hold
+uncertainty, for the chip's flat timing. On this kit, hold inside a block of this size has read 4 to 6 ps worse in a
+chip's flat timing than in the block alone, and we take the upper end. Detailed routing took 2.2 to 5.5 ps of FF hold
+from global route in r10, r11, r12 and r14 (see the table in the "Hold margin" section of the specification), so a
+repair to 10 ps at global route alone can leave 4.5 ps. The ECO stage therefore repairs the routed database to 8 ps,
+and ``make stage-margins`` fails below 6 ps.
+
+In r15 detailed routing left +4.3 ps. The ECO added 4 hold buffers and re-routed 8 nets, and ``signoff`` read
++8.18 ps at FF. A chip flat run that reads the block's internal hold within 6 ps of the block's own figure sees no
+miss.
 
 Port budgets
 ------------
@@ -122,7 +140,7 @@ below.
 ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
 has a path from its reset port, bounded to one period of its clock.
 
-The table gives the worst slack of each port group in the ``func`` mode on r14's final database with OpenRCX
+The table gives the worst slack of each port group in the ``func`` mode on r15's final database with OpenRCX
 parasitics, in ps. "Block" is the block's own timing with its SDC, less the driving cell on the clock ports, and
 "views" the same ports timed through the Liberty views in a wrapper (see `Read-back checks`_). The scan ports are
 those of the ``func`` mode, and the resets have only their one-period bound.
@@ -135,33 +153,34 @@ those of the ``func`` mode, and the resets have only their one-period bound.
      - Hold at SS, block / views
      - Hold at FF, block / views
    * - ``smp_*``
-     - 177.0 / 177.0
-     - 29.0 / 28.9
-     - 10.3 / 10.3
+     - 177.7 / 177.6
+     - 29.8 / 29.8
+     - 10.7 / 10.6
    * - ``llr_*``
-     - 152.2 / 152.2
-     - 79.5 / 79.5
-     - 39.7 / 39.7
+     - 151.9 / 151.8
+     - 80.7 / 80.7
+     - 40.3 / 40.3
    * - ``fbus_*``
-     - 505.0 / 505.0
-     - 44.5 / 44.5
-     - 10.3 / 10.3
+     - 505.6 / 505.5
+     - 44.1 / 44.0
+     - 10.2 / 10.2
    * - ``apb_*``
-     - 5,157.3 / 5,157.2
-     - 34.6 / 34.5
-     - 10.3 / 10.3
+     - 5,157.1 / 5,157.1
+     - 35.1 / 35.0
+     - 10.6 / 10.6
    * - ``scan_*``
-     - 286.2 / 286.1
-     - 14.8 / 14.7
-     - 13.0 / 12.9
+     - 287.1 / 287.0
+     - 16.8 / 16.7
+     - 11.9 / 11.8
    * - resets
-     - 676.4 / 676.3
+     - 677.0 / 677.0
      -
      -
 
 The views are moved to the block port by port (see `Views`_), so no port reads better through them than in the
 block. The next table gives how much worse they read: the block's slack less the slack through the views, in ps, at
-the port of each group where the difference is largest. It was measured on r14's final database in both modes.
+the port of each group where the difference is largest. It was measured on r15's final database in both modes
+(``checks/budgets_func_ss.txt`` and the other three).
 
 .. list-table::
    :header-rows: 1
@@ -176,69 +195,70 @@ the port of each group where the difference is largest. It was measured on r14's
      - shift, FF setup
      - shift, FF hold
    * - ``smp_*``
-     - 3.9
-     - 2.3
-     - 1.6
+     - 3.3
+     - 2.5
      - 1.5
-     - 4.3
-     - 37.3
-     - 1.6
-     - 29.4
+     - 1.7
+     - 5.9
+     - 36.9
+     - 1.5
+     - 30.5
    * - ``llr_*``
-     - 3.9
-     - 2.4
-     - 1.6
+     - 3.3
+     - 2.5
      - 1.5
-     - 14.2
-     - 22.5
-     - 6.4
-     - 14.1
+     - 1.7
+     - 14.7
+     - 21.3
+     - 6.8
+     - 14.0
    * - ``fbus_*``
-     - 12.1
+     - 11.8
      - 2.1
-     - 6.5
+     - 6.3
      - 1.1
-     - 12.1
-     - 2.1
-     - 6.5
-     - 1.0
+     - 11.9
+     - 2.2
+     - 6.3
+     - 1.2
    * - ``apb_*``
      - 2.6
      - 2.9
      - 1.3
      - 1.4
      - 2.6
-     - 110.6
+     - 111.4
      - 1.3
-     - 63.7
+     - 63.9
    * - ``scan_*``
-     - 12.1
-     - 2.3
-     - 6.5
-     - 1.5
-     - 12.1
+     - 11.9
+     - 2.6
+     - 6.3
+     - 1.7
+     - 11.8
      - 2.9
-     - 6.5
+     - 6.3
      - 1.4
    * - resets
      - 0.1
      -
      - 0.1
      -
-     - 12.1
+     - 11.9
      -
-     - 6.5
+     - 6.3
      -
 
-In the ``func`` mode no group is more than 12.1 ps worse through the views. Every figure above 0.1 ps there comes
+In the ``func`` mode no group is more than 11.9 ps worse through the views. Every figure above 0.1 ps there comes
 from the shift mode: each port is moved by the larger of its two differences, and the two modes count their budgets
 from different registers and see different paths.
 
-Three groups exceed 20 ps, all at hold in the ``shift`` mode: ``apb_*`` (110.6 ps at SS), ``smp_*`` (37.3 ps) and
-``llr_*`` (22.5 ps). With ``scan_en`` held at 1, OpenSTA clocks no register behind a clock gate, so the block's own
-shift timing sees only the paths to the ungated registers. The views keep the ``func`` paths to all of them, which
-are clocked in silicon while the gates are open. For example, ``apb_paddr[5]`` has 164.8 ps of hold slack in the
-block's shift timing and 62.4 ps in its ``func`` timing, and 54.3 ps through the views in shift mode.
+Three groups exceed 20 ps, all at hold in the ``shift`` mode: ``apb_*`` (111.4 ps at SS), ``smp_*`` (36.9 ps at
+SS, 30.5 ps at FF) and ``llr_*`` (21.3 ps at SS). With ``scan_en`` held at 1, OpenSTA clocks no register behind a
+clock gate, so the block's own shift timing sees only the paths to the ungated registers. The views keep the
+``func`` paths to all of them, which are clocked in silicon while the gates are open. For example, ``apb_paddr[5]``
+has 165.5 ps of hold slack at SS in the block's shift timing and 62.3 ps in its ``func`` timing, and 54.1 ps through
+the views in shift mode (r15).
 
 Firmware
 --------
@@ -257,7 +277,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r14's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r15's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -279,12 +299,12 @@ Power
 -----
 
 The block draws 33.4 mW at TT on the testbench's ``workload`` run, with each SRAM at the specification's 2.5 mW. The
-table gives the figure by clock domain, as measured on r14's final database. Dynamic power and leakage at TT come from
+table gives the figure by clock domain, as measured on r15's final database. Dynamic power and leakage at TT come from
 the instance table of ``signoff``'s workload run (extracted parasitics, 100% of pins annotated). Leakage at FF is read
 from the kit's FF libraries in a session of its own. ``make power-split`` writes the table to
 ``build/analyses/chip_power.txt``.
 
-.. list-table:: Power in mW, release run r14
+.. list-table:: Power in mW, release run r15
    :header-rows: 1
 
    * - Domain
@@ -293,7 +313,7 @@ from the kit's FF libraries in a session of its own. ``make power-split`` writes
      - Leakage, FF
      - Total, TT
    * - ``det_clk``
-     - 11.50
+     - 11.49
      - 0.0718
      - 0.0364
      - 11.57
@@ -329,17 +349,17 @@ figures:
 * The SRAM share is 60% of the block and is an estimate, because the macro has no power data. We take the
   specification's 2.5 mW per SRAM as its whole power, and assume that it draws no more at FF.
 * The kit's FF libraries are characterized at 0.77 V and 0 C, against 0.70 V and 25 C at TT, so the cells leak about
-  half as much at FF. FF is therefore not the leakage corner. On r14's database the cells leak 0.69 mW with the SS
+  half as much at FF. FF is therefore not the leakage corner. On r15's database the cells leak 0.69 mW with the SS
   libraries (0.63 V, 100 C), a figure that the table does not carry.
 * The workload table carries no state probabilities, so at FF the timer's defaults apply. At TT those defaults give
-  0.072 mW of cell leakage on r14's database, against the workload's 0.077 mW.
+  0.072 mW of cell leakage on r15's database, against the workload's 0.077 mW.
 
 ``signoff`` reports 52.8 mW for the same run. It counts the cells as the table does, but each SRAM at 4.92 mW:
 the 2.5 mW of ``macro_mw.fakeram_256x64`` in the limits, which it adds to every instance, and 2.42 mW from the SRAM's
 Liberty view. That view is a placeholder. Its clock pin has an internal energy of 1.345 pJ for each edge, as the timer
 reads the file's units, which at two edges every 1.176 ns gives 2.29 mW, and it states 0.129 mW of leakage. The two figures reconcile to within 0.001 mW:
 
-.. list-table:: Power in mW on r14's workload run
+.. list-table:: Power in mW on r15's workload run
    :header-rows: 1
 
    * - Part
@@ -368,22 +388,23 @@ In ``report.json`` the internal (25.62 mW), switching (6.05 mW) and leakage (1.1
 Liberty share, and the 20.0 mW of the limits appears only in ``power_mw`` and ``macro_power_mw`` (39.33 mW).
 
 ``signoff`` computes its static IR drop at its own power, so the drop also sees each SRAM at 4.92 mW, nearly twice
-the specification's assumption. It read 0.78% on ``VDD``, worst at an SRAM, and 0.87% on ``VSS`` in r14, with ideal
-supplies on the 12 M9 pin shapes of each rail. Both are estimates on the pessimistic side, and the drop at 2.5 mW per
-SRAM has not been computed.
+the specification's assumption. It read 0.78% on ``VDD``, worst at an SRAM, and 0.87% on ``VSS`` in r15 (the same
+as in r14), with ideal supplies on the 12 M9 pin shapes of each rail. Both are estimates on the pessimistic side,
+and the drop at 2.5 mW per SRAM has not been computed.
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
 is passed to levels inside. A chip that places the block adds its own drop up to those pins, which must come out of
-the same 3%: at r14's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
+the same 3%: at r15's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
 length, from bumps or from the layer above.
 
 Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r14's final database, with ``NUM_CORES=3`` on a shared machine, the views
-took 9.5 minutes, the read-back checks 2.6 and the three broken copies below 2.3, so 14.4 minutes in all without the
-technology lists. The two ``func`` timing sessions take two minutes each, most of it for the port timing.
+session loads exactly one corner. On r15's final database, with ``NUM_CORES=8`` on a shared machine, the views
+took 7.0 minutes, the read-back checks 2.1 and the three broken copies below 1.9, so 11.1 minutes in all without the
+technology lists (r14: 14.4 minutes with ``NUM_CORES=3``). The two ``func`` timing sessions took 78 and 77 s. The
+times are taken from the time stamps of the run's log and of the files that each step wrote.
 
 .. list-table::
    :header-rows: 1
@@ -503,8 +524,8 @@ own, also break three copies of the views, each of which its check must fail:
 * one whose late FF view is written with both corners loaded (``tests/cases/handoff_two_corners.tcl``), for the
   clock-to-output check
 * one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
-  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r14's final database it fails with 1,153 port
-  slacks that read better than in the block in the ``func`` mode, up to 362 ps at ``fab_rst_n`` and 202 ps at
+  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r15's final database it fails with 1,153 port
+  slacks that read better than in the block in the ``func`` mode, up to 361 ps at ``fab_rst_n`` and 202 ps at
   ``apb_prdata``.
 
 .. list-table::
@@ -529,8 +550,10 @@ own, also break three copies of the views, each of which its check must fail:
    * - ``sdc_func_ss`` and the other three
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except in shift mode the endpoints behind clock gates,
-       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r14). On r14's final database the
-       ``func`` files gave 17.21 ps of setup slack at SS and 5.30 ps of hold at FF, as ``signoff`` did
+       which OpenSTA leaves untimed with ``scan_en`` held at 1 (10,167 in r15). On r15's final database the
+       ``func`` files gave 19.57 ps of setup slack at SS and 8.18 ps of hold at FF, as ``signoff`` did. The
+       ``shift`` file gave 7.73 ps of hold at FF, where ``signoff`` reads 8.18 ps in shift mode (r14: 6.21 against
+       5.30). The cause of that difference has not been investigated
    * - ``budgets_func_ss`` and the other three
      - both views of a corner in a wrapper of the block's own ports in ``sta``, with the mode's SDC from
        ``constraints/``
@@ -539,8 +562,8 @@ own, also break three copies of the views, each of which its check must fail:
        slack of each port group in both, and the least and the largest pessimism
    * - ``clock_to_output``
      - the ``func`` wrappers
-     - every output's late clock-to-output at FF is at most 90% of that at SS. On r14's final database the views gave
-       at most 63%, and a late FF view written with both corners loaded 100% (``apb_pready`` 240.2 against 239.7 ps)
+     - every output's late clock-to-output at FF is at most 90% of that at SS. On r15's final database the views gave
+       at most 63%, and a late FF view written with both corners loaded 100% (``apb_pready`` 240.5 against 240.0 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it
@@ -548,8 +571,8 @@ own, also break three copies of the views, each of which its check must fail:
 The wrapper times the block as the chip will. Its clock ports have no driving cell, the other inputs have the SDC's,
 and the block instance is not derated. Each input delay is moved later, and each output delay earlier, by the mean
 clock arrival of its clock in that mode and corner, since the views' arcs count from the clock pin. In shift mode
-the mean covers only the registers that OpenSTA clocks there, those outside the clock gates. At SS it is 312.0 ps
-for ``det_clk``, 302.8 ps for ``fab_clk`` and 115.5 ps for ``pclk`` (r14).
+the mean covers only the registers that OpenSTA clocks there, those outside the clock gates. At SS it is 313.0 ps
+for ``det_clk``, 301.7 ps for ``fab_clk`` and 115.5 ps for ``pclk`` (r15).
 
 Not checked
 ~~~~~~~~~~~
