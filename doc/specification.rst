@@ -274,7 +274,9 @@ ACS. The setup line of sign-off was::
 The copies add 16 flops and change neither the arithmetic nor the latency. Sign-off has timed them since r10. In the
 release run r12 setup at SS passed with +17.0 ps, and the worst endpoint whose worst path starts at a copy
 (``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[16]``) read +20.0 ps. In the release run r14 the block's worst
-setup path starts at a copy (``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[22]``, +17.2 ps).
+setup path started at a copy (``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[22]``, +17.2 ps). In the release run
+r15 the worst path runs from ``u_acs.e4_metric[36]`` to ``u_rex.best_tail_rel[5]`` (+19.6 ps), and the worst endpoint
+whose worst path starts at a copy (``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_runner[59]``) reads +23.5 ps.
 
 Flow control
 ~~~~~~~~~~~~
@@ -582,8 +584,11 @@ The trees are built as follows.
   pairs. Flops on one leaf net become neighbours, and the leaf groups are ordered along a short path from the chain's
   ``scan_in`` to its ``scan_out``, preferring neighbours under one parent net. In the release run r12, hops between
   leaf nets fell from 3,154 to 866 of 5,919 and the scan wire from 11.9 to 11.7 mm, and the tree stage inserted 1,814
-  hold buffers against r11's 2,938. In r14, with the clock-gate buffers, the hops fell from 3,155 to 866 and the tree
-  stage inserted 1,661.
+  hold buffers against r11's 2,938. In r14 and r15, with the clock-gate buffers, the hops fell from 3,155 to 866 and
+  the tree stage inserted 1,661. The final database of r15 holds 1,965 hold buffers (``make hold-buffers``), the tree
+  stage's 1,661 and 304 added at global routing and in the ECO (r14: 1,961). Of these, 1,609 sit on port paths
+  (1,384 on ``fbus_in_data``), 277 on scan hops across gated branches or leaf nets, 76 on functional paths
+  and 3 on SRAM inputs.
 
 Targets
 ^^^^^^^
@@ -627,9 +632,12 @@ Measured at the tree stage
 every branch, the offset of every port register from its clock's mean, and the clock arrivals at the pipeline
 interfaces, at SS and at FF. The figures below are from r08's tree-stage database, with placement estimates and clock
 wires on M5. Arrivals are in ps, midway between early and late, and the mean leaves the SRAM pins out as the port
-budgets do. The extracted figures of the release run are in ``runs/r14_release.rst``: there the ``det_clk`` registers
-read 345.2 ps of mean insertion at SS with 84.0 ps of skew, the worst port register lies 41.1 ps after the mean, and
-the two ``fab_clk`` branches arrive within 0.3 ps of each other.
+budgets do. On the extracted final database of the release run r15 the ``det_clk`` registers read 345.0 ps of mean
+insertion at SS with 84.0 ps of skew, the worst port register lies 41.0 ps after the mean, and the two ``fab_clk``
+branches arrive at 344.8 and 343.3 ps (r14: 345.2, 84.0 and 41.1 ps, branches within 0.3 ps). Sign-off read 47.7 ps
+of clock-pin slew at TT (r14: 46.2 ps). The four interfaces of the second table, in its order, read
++26.3, -26.7, +18.0 and -58.5 ps at SS and +13.4, -16.1, +6.5 and -35.8 ps at FF (r14 at SS: +32.8, -26.6, +17.5
+and -60.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -804,10 +812,11 @@ on average (below).
 Placement-stage estimates keep the platform's single wire RC, and clock wires are estimated on M5 during the tree
 stage. ``scripts/rc_correlation.tcl`` (``make rc-correlation``) times the 1,000 worst setup paths at SS once with the
 globally routed database and this table, and once with the final database and OpenRCX, and compares their data-path
-delays. The limits are 5% on average and 10% on any path. In the release run r14 the mean error was 0.80% and the
-worst 2.85% (r12: 0.81% and 3.10%). From global routing to extraction the paths gained 1.94 ps of slack on average
-there, with the data paths 3.33 ps faster, the launch clocks 12.97 ps earlier and the capture clocks 14.35 ps
-earlier.
+delays. The limits are 5% on average and 10% on any path. In the release run r15 the 1,000 paths read a mean error
+of 0.91%, a bias of +0.66% and a worst error of 2.79% (r14: 0.80%, +0.35% and 2.85%, r12: 0.81%, +0.33% and
+3.10%). From global routing to extraction the paths gained 5.22 ps of slack on average in r15, with the data paths
+6.26 ps faster, the launch clocks 13.50 ps earlier and the capture clocks 14.54 ps earlier (r14: 1.94, 3.33, 12.97
+and 14.35 ps).
 
 Stage margins
 ~~~~~~~~~~~~~
@@ -843,9 +852,9 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
    * - global route
      - 25 ps
      - 6 ps
-     - r04, r05, r10 to r14
-     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Detailed routing took 5.5, 5.0, 2.2 and
-       4.7 ps of FF hold in r10, r11, r12 and r14.
+     - r04, r05, r10 to r15
+     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Detailed routing took 5.5, 5.0, 2.2,
+       4.7 and 5.7 ps of FF hold in r10, r11, r12, r14 and r15.
    * - detailed route
      - 0 ps
      - 0 ps
@@ -857,9 +866,11 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
      - r03, r10, r14
      - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin
 
-In r14 the tree stage read +34.4 ps, global routing +25.1 ps, detailed routing and the ECO stage +17.2 ps, and
-sign-off +17.2 ps, so every stage less its margin lay at or below the sign-off slack (r12: +22.7, +23.8, +17.0 and
-+17.0 ps).
+In the release run r15 the tree stage read +34.4 ps of setup, global routing +25.1 ps, detailed routing and the ECO
+stage +19.6 ps, and sign-off +19.573 ps, so every stage less its margin lay at or below the sign-off slack (r14:
++34.4, +25.1, +17.2 and +17.207 ps, r12: +22.7, +23.8, +17.0 and +17.0 ps). Hold at FF read +10.0 ps after global
+routing, +4.3 ps after detailed routing and +8.2 ps after the ECO, and sign-off read +8.176 ps, which keeps the 6 ps
+for the chip (r14: +10.0, +5.3, +5.3 and +5.297 ps).
 
 Hold margin
 ~~~~~~~~~~~
@@ -872,7 +883,8 @@ leave 23.0 ps on average.
 
 The final database keeps 6 ps of hold at FF for the chip (``chip_hold`` in ``flow/stage_margins.tcl``), on top of the
 uncertainty. On this kit, hold inside a block of this size has read 4 to 6 ps worse in a chip's flat timing than in
-the block alone, and we take the upper end. Detailed routing takes up to 5.5 ps of what global routing leaves:
+the block alone, and we take the upper end. Detailed routing has taken up to 5.7 ps of what global routing leaves.
+In r15 the loss is taken before the ECO, which then raised the routed +4.3 ps to +8.2 ps:
 
 .. list-table:: Worst hold slack at FF in ps
    :header-rows: 1
@@ -897,10 +909,14 @@ the block alone, and we take the upper end. Detailed routing takes up to 5.5 ps 
      - 10.0
      - 5.3
      - 4.7
+   * - r15
+     - 10.0
+     - 8.2 (4.3 before the ECO)
+     - 5.7
 
-With the 10 ps target at global route, sign-off can therefore end as low as 4.5 ps. Rather than add buffers on
-every path at global route for the few endpoints that detailed routing moves, the ECO stage repairs the routed
-database up to 6 ps, and ``make stage-margins`` fails if sign-off reads less.
+With the 10 ps target at global route, detailed routing can therefore leave as little as 4.3 ps. Rather than add
+buffers on every path at global route for the few endpoints that detailed routing moves, the ECO stage repairs the
+routed database up to 6 ps, and ``make stage-margins`` fails if sign-off reads less.
 
 ECO
 ~~~
@@ -916,9 +932,15 @@ rounds run while the extracted result misses the setup margin or the 6 ps of hol
 way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells added, the nets re-routed and
 the router markers and time of each route, and the result is what the final stage streams out.
 
+* In the release run r15 the stage read +19.6 ps of setup at SS and +4.3 ps of hold at FF. It added 4 hold buffers
+  and re-routed 8 nets, and its one route ended with 0 markers after 8.4 minutes, in 12.9 minutes in all with 8
+  threads. Hold at FF rose to +8.2 ps with setup unchanged, and sign-off read +19.573 and +8.176 ps.
 * On a copy of r14's routed database with 4 threads, the stage added 3 hold buffers and re-routed 6 nets. The one
   route ended with 0 markers after 14.0 minutes, and hold at FF rose from +5.3 to +8.1 ps with setup unchanged at
-  +17.2 ps, in 21.2 minutes in all.
+  +17.2 ps, in 21.2 minutes in all. Sign-off on that final database passed (29 passed) with +17.209 ps of setup and
+  +7.711 ps of hold, worst from ``smp_valid`` to ``u_input.count_cut``, 0.4 ps below the ECO's own figure. The ECO's
+  session loads both corners and resolves the reference register of the input budgets differently from sign-off's
+  session of one corner.
 * In the release run r14 the stage read +17.2 ps of setup at SS and +5.3 ps of hold at FF, where sign-off read
   +17.207 and +5.297 ps, and it copied the routed database (2.1 minutes with 8 threads). In r12 it read +17.0 and
   +6.5 ps, as sign-off did, and also copied the database.

@@ -13,8 +13,9 @@ Runs
 ``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
 (``+test=short,framing,drops``). Every domain is reset between two tests of a run. All twelve runs pass on the RTL of
 commit 0354cab under ``make bench NUM_CORES=4``, which is ``signoff run --only lock,design,bench,coverage,mutants``,
-and in the release runs r12 and r14 (``make signoff`` on a49b484 and 37814a1, whose RTL and bench are those of
-0354cab). Together they took 2.8 s of simulation in r12 and 2.7 s in r14 (signoff's ``rtl_simulation_s``).
+and in the release runs r12, r14 and r15 (``make signoff`` on a49b484, 37814a1 and 1116a7d, whose RTL and bench are
+those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 and 3.2 s in r15 (signoff's
+``rtl_simulation_s``).
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +123,10 @@ eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
 Figures
 -------
 
-The figures below come from the release run r12 (``make signoff NUM_CORES=8`` on a49b484, whose RTL, bench and model
-are those of 0354cab), except the model's error rate, which ``make model-test`` gives on the same model. The release
-run r14 (37814a1, same RTL, bench and model) gave the same bench, coverage and mutant figures.
+The figures below come from the release run r15 (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on 1116a7d,
+whose RTL, bench and model are those of 0354cab), except the model's error rate, which ``make model-test`` gives on
+the same model. The release runs r12 (a49b484) and r14 (37814a1), on the same RTL, bench and model, gave the same
+bench, coverage, mutant and four-state figures.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +187,9 @@ power.
 
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
 ``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset
-(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab and in r12. ``make vectors-check`` confirms that
-the nine committed cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and replays each through
-the model.
+(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab and in r12, r14 and r15. ``make vectors-check``
+confirms that the nine committed cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and
+replays each through the model.
 It passed on 0354cab once the hand-written inputs of the failing tests in the same folder (``*.tcl``, ``*.patch`` and
 ``*.mk``) were all left out of the comparison.
 
@@ -238,6 +240,12 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
      - as r12, with the clock-gate buffers. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed,
        ``make scan-shift`` shifted all 18 chains (86 s) and its failing test failed, and ``check-floorplan-final`` read
        the final database.
+   * - r15
+     - 0354cab
+     - as r14. The ECO added 4 hold buffers to the routed database. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and
+       ``crossings`` passed, ``make scan-shift`` shifted all 18 chains (126 to 349 flops, 68 s) and its failing test
+       failed, and ``check-floorplan-final`` found the 18 chains of the final database in one domain each with 6
+       synchronizers whole.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
@@ -248,3 +256,70 @@ on a chain.
 The chains are re-stitched in clock-leaf order after the clock tree (``flow/scan_restitch.tcl``), so the scan shift
 simulation and the chain check of ``make check-floorplan-final`` are what show that the final chains still hold
 every flop once, in one domain, with each synchronizer pair adjacent.
+
+Own checks
+----------
+
+``make signoff`` runs ``signoff`` and then the project's own checks, whatever the verdict, and fails when any of them
+fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r15
+(``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on 1116a7d) sign-off ended
+``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable (``record`` writes the figures to ``runs/signoff.csv`` under ``--record`` and compares
+nothing). Every own check passed, and every twin that ran failed as it must. ``make handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same database. The hand-off
+passed its 18 read-back checks, and its three broken copies of the views failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r15 result
+     - Broken input of the twin
+     - Twin in r15
+   * - ``check-utilization``
+     - 45.93% on the frozen outline (44% to 48%)
+     - half the core (``die_area_half.mk``)
+     - 93.53%, failed
+   * - ``check-floorplan-final``
+     - every rule passed on the final database
+     - ``check-floorplan-fails`` (``break_floorplan.tcl``) runs in CI on the placed database
+     - not run
+   * - ``check-vt-final``
+     - 353 of 64,530 cells SLVT, 0.55% (cap 32%)
+     - ``check-vt-fails`` (``break_vt.tcl``) runs in CI on the placed database
+     - not run
+   * - ``scan-shift``
+     - 18 of 18 chains, 68 s
+     - one APB flop's scan enable tied low, one bus flop's scan input tied high (``break_scan_shift.tcl``)
+     - 5,649 of 5,937 flops on a chain, failed
+   * - ``rc-correlation``
+     - 1,000 paths, mean 0.91%, worst 2.79%
+     - layer table at 1.5 times the fit (``layer_rc_scaled.tcl``)
+     - mean 12.65%, worst 18.49%, failed
+   * - ``stage-margins``
+     - every stage less its margins at or below sign-off's +19.573 ps setup and +8.176 ps hold, which keeps the
+       6 ps for the chip
+     - margins of -100 ps (``stage_margins_negative.tcl``), and stages exactly at their margins
+       (``stage_margins_equal.tcl``)
+     - failed at every stage, and passed the equal stages
+   * - ``xcheck``
+     - 201 checks, no unknown control output
+     - output valid bit without reset (``xcheck_unreset_valid.patch``)
+     - 201 of 201 checks saw an unknown, failed
+   * - ``clock-report``
+     - every branch, port register and interface at SS and FF
+     - tree-stage database with one SRAM clock pin and the ACS step gate's clock cut (``break_clock_tree.tcl``)
+     - failed on both cuts
+   * - ``power-split`` (``make analyses``)
+     - block table for the chip level, 33.44 mW at TT with each SRAM at 2.5 mW (an estimate)
+     - workload table with one SRAM's leakage unreadable, and no table (``break_power_table.tcl``)
+     - failed on both
+
+``make stage-margins`` compares every stage from placement to the ECO, less its setup margin at SS and its hold
+margin at FF, with sign-off's setup and hold, all as integers of femtoseconds, and fails when sign-off hold is below
+the 6 ps kept for the chip. The second case of its twin puts every stage exactly its margin above sign-off, within a
+femtosecond as the sessions and sign-off report them, with sign-off hold exactly 6 ps, and the check must pass. The
+earlier comparison of a rounded stage slack in ps with sign-off's slack converted from ns failed that case (17.196
+against 17.195999999999998).
+
+``make hold-buffers`` classed the 1,661 hold buffers of the tree stage and the 1,965 of the final database. Its twin
+``hold-buffers-fails`` was not run in r15.
