@@ -632,12 +632,12 @@ Measured at the tree stage
 every branch, the offset of every port register from its clock's mean, and the clock arrivals at the pipeline
 interfaces, at SS and at FF. The figures below are from r08's tree-stage database, with placement estimates and clock
 wires on M5. Arrivals are in ps, midway between early and late, and the mean leaves the SRAM pins out as the port
-budgets do. On the extracted final database of the release run r15 the ``det_clk`` registers read 345.0 ps of mean
-insertion at SS with 84.0 ps of skew, the worst port register lies 41.0 ps after the mean, and the two ``fab_clk``
-branches arrive at 344.8 and 343.3 ps (r14: 345.2, 84.0 and 41.1 ps, branches within 0.3 ps). Sign-off read 47.7 ps
-of clock-pin slew at TT (r14: 46.2 ps). The four interfaces of the second table, in its order, read
-+26.3, -26.7, +18.0 and -58.5 ps at SS and +13.4, -16.1, +6.5 and -35.8 ps at FF (r14 at SS: +32.8, -26.6, +17.5
-and -60.1 ps).
+budgets do. On the extracted final database of the release run r15 (``runs/r15_release.rst``) the ``det_clk``
+registers read 345.0 ps of mean insertion at SS with 84.0 ps of skew, the worst port register lies 41.0 ps after the
+mean, and the two ``fab_clk`` branches arrive at 344.8 and 343.3 ps (r14: 345.2, 84.0 and 41.1 ps, branches within
+0.3 ps). Sign-off read 47.7 ps of clock-pin slew at TT (r14: 46.2 ps). The four interfaces of the second table, in
+its order, read +26.3, -26.7, +18.0 and -58.5 ps at SS and +13.4, -16.1, +6.5 and -35.8 ps at FF (r14 at SS: +32.8,
+-26.6, +17.5 and -60.1 ps).
 
 .. list-table::
    :header-rows: 1
