@@ -119,5 +119,7 @@ Not checked here
 ----------------
 
 * rb1 was stopped during detailed routing, so its final figures were not measured.
-* Whether writing the globally routed database as DEF and reading it back, which would reorder its objects, makes the
-  detailed route repeat was not tried.
+* Writing the globally routed database as DEF and guides and reading them back into a new database was tried in part.
+  From r15's and rbx's global routes it gave two byte-identical databases, so a detailed route from such a database
+  would repeat. No detailed route was run from one, and what the round trip drops (the new database is 65.9 MB, the
+  flow's ``5_1_grt.odb`` 67.8 MB) was not checked, so the flow does not use it.
