@@ -354,10 +354,11 @@ figures:
 * The workload table carries no state probabilities, so at FF the timer's defaults apply. At TT those defaults give
   0.072 mW of cell leakage on r15's database, against the workload's 0.077 mW.
 
-``signoff`` reports 52.8 mW for the same run. It counts the cells as the table does, but each SRAM at 4.92 mW:
-the 2.5 mW of ``macro_mw.fakeram_256x64`` in the limits, which it adds to every instance, and 2.42 mW from the SRAM's
-Liberty view. That view is a placeholder. Its clock pin has an internal energy of 1.345 pJ for each edge, as the timer
-reads the file's units, which at two edges every 1.176 ns gives 2.29 mW, and it states 0.129 mW of leakage. The two figures reconcile to within 0.001 mW:
+``signoff`` reports 52.8 mW for the same run. It counts the cells as the table does, but each SRAM at 4.92 mW: the 2.5
+mW of ``macro_mw.fakeram_256x64`` in the limits, which it adds to every instance, and 2.42 mW from the SRAM's Liberty
+view. That view is a placeholder. Its clock pin has an internal energy of 1.345 pJ for each edge, as the timer reads the
+file's units, which at two edges every 1.176 ns gives 2.29 mW, and it states 0.129 mW of leakage. The two figures
+reconcile to within 0.001 mW:
 
 .. list-table:: Power in mW on r15's workload run
    :header-rows: 1

@@ -925,12 +925,12 @@ The ``eco`` stage (``flow/eco.tcl``) works on the filled, detailed-routed databa
 extracts it in a session of its own, with the final report's rules, and the SPEF is read into the SS and FF corners
 before the flow SDC is sourced with the tree built. If setup at SS is below the ECO margin or hold at FF below 8 ps,
 setup is repaired by sizing and threshold swaps alone and hold by buffers to 8 ps: the 6 ps kept for the chip and 2 ps
-for the new buffers' nets, which are estimates until they are routed. Unchanged cells stay locked while new and resized cells are
-legalized, only changed nets are routed again, and the fill is put back. A route that stops with DRT-1231 or ends
-with violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to two more
-rounds run while the extracted result misses the setup margin or the 6 ps of hold. If nothing needs repair, the routed database is copied. Either
-way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells added, the nets re-routed and
-the router markers and time of each route, and the result is what the final stage streams out.
+for the new buffers' nets, which are estimates until they are routed. Unchanged cells stay locked while new and resized
+cells are legalized, only changed nets are routed again, and the fill is put back. A route that stops with DRT-1231 or
+ends with violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to two more
+rounds run while the extracted result misses the setup margin or the 6 ps of hold. If nothing needs repair, the routed
+database is copied. Either way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells added,
+the nets re-routed and the router markers and time of each route, and the result is what the final stage streams out.
 
 * In the release run r15 the stage read +19.6 ps of setup at SS and +4.3 ps of hold at FF. It added 4 hold buffers
   and re-routed 8 nets, and its one route ended with 0 markers after 8.4 minutes, in 12.9 minutes in all with 8
@@ -939,8 +939,9 @@ the router markers and time of each route, and the result is what the final stag
   route ended with 0 markers after 14.0 minutes, and hold at FF rose from +5.3 to +8.1 ps with setup unchanged at
   +17.2 ps, in 21.2 minutes in all. Sign-off on that final database passed (29 passed) with +17.209 ps of setup and
   +7.711 ps of hold, worst from ``smp_valid`` to ``u_input.count_cut``, 0.4 ps below the ECO's own figure. The ECO's
-  session loads both corners and resolves the reference register of the input budgets differently from sign-off's
-  session of one corner.
+  session loads both corners, and in r12 such a session resolved the reference register of the input budgets
+  differently from sign-off's session of one corner. That this explains the 0.4 ps on this input path was not
+  checked.
 * In the release run r14 the stage read +17.2 ps of setup at SS and +5.3 ps of hold at FF, where sign-off read
   +17.207 and +5.297 ps, and it copied the routed database (2.1 minutes with 8 threads). In r12 it read +17.0 and
   +6.5 ps, as sign-off did, and also copied the database.

@@ -261,12 +261,12 @@ Own checks
 ----------
 
 ``make signoff`` runs ``signoff`` and then the project's own checks, whatever the verdict, and fails when any of them
-fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r15
-(``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on 1116a7d) sign-off ended
-``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
-``record`` not applicable (``record`` writes the figures to ``runs/signoff.csv`` under ``--record`` and compares
-nothing). Every own check passed, and every twin that ran failed as it must. ``make handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same database. The hand-off
-passed its 18 read-back checks, and its three broken copies of the views failed.
+fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r15 (``make
+signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on 1116a7d) sign-off ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with
+``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``record`` writes the
+figures to ``runs/signoff.csv`` under ``--record`` and compares nothing). Every own check passed, and every twin that
+ran failed as it must. ``make handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same database.
+The hand-off passed its 18 read-back checks, and its three broken copies of the views failed.
 
 .. list-table::
    :header-rows: 1

@@ -33,7 +33,8 @@ below.
 um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
 (see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There
 has been one, at commit 0354cab: each BMU lane has its own copy of the start flag, for the setup failure of runs r05
-and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10, r12, r14 and r15).
+and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10,
+r12, r14 and r15).
 
 ## Targets and results
 
