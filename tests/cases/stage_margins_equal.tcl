@@ -6,7 +6,8 @@ lassign $argv report out
 source flow/stage_margins.tcl
 file mkdir $out
 
-# Sign-off at 17.196 ps setup and exactly the chip hold, which r14's routed stage came within 1 fs of
+# Sign-off at 17.196 ps of setup, as in a rebuild of r14's design whose routed stage read 17.195578 ps, and at
+# exactly the chip hold
 set signoff 17.196
 set signoff_hold $chip_hold
 foreach stage {placed cts global_routed routed eco} {
