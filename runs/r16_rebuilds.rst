@@ -121,5 +121,7 @@ Not checked here
 * rb1 was stopped during detailed routing, so its final figures were not measured.
 * Writing the globally routed database as DEF and guides and reading them back into a new database was tried in part.
   From r15's and rbx's global routes it gave two byte-identical databases, so a detailed route from such a database
-  would repeat. No detailed route was run from one, and what the round trip drops (the new database is 65.9 MB, the
-  flow's ``5_1_grt.odb`` 67.8 MB) was not checked, so the flow does not use it.
+  would repeat. One detailed route from r15's copy, with 6 threads, ran past the flow's usual iterations and ended
+  with 4 violations after 45 minutes, where the flow's own route of the same global routes ended with none. What the
+  round trip drops (the new database is 65.9 MB, the flow's ``5_1_grt.odb`` 67.8 MB) was not found, so the flow does
+  not use it.

@@ -87,7 +87,8 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
 - A rebuild does not repeat detailed routing: the tree stage orders its database objects differently on every run,
   with the same layout, and the router follows that order. Setup moved by 7.7 ps between two rebuilds of 1116a7d.
   Which step sets the order was not found. A round trip through DEF and guides before routing gives equal
-  databases from both rebuilds, but no route was run from one and the flow does not use it (`runs/r16_rebuilds.rst`).
+  databases from both rebuilds, but a route from one ended with 4 violations where the flow's ended with none, so the
+  flow does not use it (`runs/r16_rebuilds.rst`).
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates. signoff's IR drop sees each SRAM at 4.92 mW; the drop at 2.5 mW per SRAM was not computed.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
