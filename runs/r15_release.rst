@@ -89,6 +89,25 @@ r10. The ECO added four ``BUFx2`` hold buffers, re-routed the 8 nets that they s
 without a marker. Sign-off then read +8.176 ps at FF, equal to the ECO's own extracted figure. This is the first run
 in which the ECO's repair and re-route path ran inside a full flow.
 
+Trial before the run
+--------------------
+
+Before this run the new ECO stage was tried by hand on a copy of r14's routed database, with 4 threads, and the
+copy was taken through the final stage and ``signoff``. These are diagnosis figures, not signed-off ones. From its
+``eco.rpt``::
+
+    ECO of .../eco14/tdmr_sova/routed.odb, setup margin 0 ps, hold kept 6 ps (repaired to 8 ps)
+    Hold at FF (ps)                     5.3          8.1
+    Cells added                                        3
+    Nets re-routed                                     6
+    Router DRC violations                              0
+    Run time (min)                                  21.2
+
+``signoff`` on that copy ended ``SIGNOFF PASS tdmr_sova: 29 passed`` with +17.209 ps of setup and +7.711 ps of hold,
+worst from ``smp_valid`` to ``u_input.count_cut``, 0.4 ps below the ECO's own figure. The trial showed that the
+repair and re-route path routes cleanly and signs off, so the hold margin went into this run. The trigger was then
+moved from 6 to 8 ps (commit 7b8aef4), so that a routed database just above 6 ps is still lifted to the aim.
+
 Stage margins
 -------------
 
