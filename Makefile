@@ -166,7 +166,7 @@ check-utilization-fails: synth
 		{ cat $(BUILD)/checks/utilization_half.log; exit 1; }
 	@echo "check_utilization failed half the core, as it must"
 
-ci-flow: place check-utilization check-utilization-fails check-floorplan check-floorplan-fails check-vt check-vt-fails
+ci-flow: place check-utilization check-utilization-fails check-floorplan check-floorplan-fails check-vt check-vt-fails check-spares-placed check-spares-placed-fails
 
 # The same check on the final database, ECO included: no signal wire on M8 or M9, bus stages whole after hold repair.
 .PHONY: check-floorplan-final
@@ -200,7 +200,7 @@ early: place
 
 # The project's own checks run after signoff whatever its verdict, and the target fails when any of them does.
 OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-final check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
-	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails
+	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails check-spares check-spares-fails
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the run that is recorded.
 SIGNOFF_FLAGS ?=
@@ -447,6 +447,42 @@ check-vt-fails: place
 		echo "check_vt passed a database over the SLVT cap"; exit 1; \
 	fi
 	@echo "check_vt failed the broken database, as it must"
+
+# SPARE CELLS
+# Every spare of flow/spares.csv as planned, tied, unread and off the scan chains, and every logic cell within 20 um
+# of a complete group. The table of groups goes to $(BUILD)/spares/. A copy with group g05 moved by 2 um, the input
+# spare_g10_nand2/A on a logic net and group g20 removed must fail on all three.
+CHECK_SPARES = $(OPENROAD) scripts/check_spares.tcl
+
+define check_spares_fails
+	@mkdir -p $(BUILD)/checks
+	SOURCE_ODB=$(1) BROKEN_ODB=$(BUILD)/checks/broken_spares_$(2).odb $(OPENROAD) tests/cases/break_spares.tcl
+	@if CHECK_ODB=$(BUILD)/checks/broken_spares_$(2).odb OUT_DIR=$(BUILD)/checks/spares_$(2) $(CHECK_SPARES) \
+		> $(BUILD)/checks/spares_$(2).log 2>&1; then \
+		echo "check_spares passed a database with broken spare groups"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/spares_$(2).log
+	@grep -q "^FAIL spares_places: .*group g05: 15 cells moved" $(BUILD)/checks/spares_$(2).log || \
+		{ echo "check_spares missed the moved group g05"; exit 1; }
+	@grep -q "^FAIL spares_ties: .*spare_g10_nand2/A is on " $(BUILD)/checks/spares_$(2).log || \
+		{ echo "check_spares missed the input of spare_g10_nand2 on a logic net"; exit 1; }
+	@grep -q "^FAIL spares_groups: .*group g20 is missing" $(BUILD)/checks/spares_$(2).log || \
+		{ echo "check_spares missed the removed group g20"; exit 1; }
+	@echo "check_spares failed the broken database, as it must"
+endef
+
+.PHONY: check-spares check-spares-fails check-spares-placed check-spares-placed-fails
+check-spares: final
+	CHECK_ODB=$(SAVED)/final.odb OUT_DIR=$(BUILD)/spares/final $(CHECK_SPARES)
+
+check-spares-fails: final
+	$(call check_spares_fails,$(SAVED)/final.odb,final)
+
+check-spares-placed: place
+	CHECK_ODB=$(SAVED)/placed.odb OUT_DIR=$(BUILD)/spares/placed $(CHECK_SPARES)
+
+check-spares-placed-fails: place
+	$(call check_spares_fails,$(SAVED)/placed.odb,placed)
 
 # HAND-OFF
 # Views of the final database for chip integration, and their read-back checks: build/handoff/
