@@ -484,6 +484,32 @@ check-spares-placed: place
 check-spares-placed-fails: place
 	$(call check_spares_fails,$(SAVED)/placed.odb,placed)
 
+# A metal-only change must leave the base layers as they are. The fingerprint lists every instance of the final
+# database, fill and taps included, with its master, place and orientation, and compares the list with
+# FINGERPRINT_REFERENCE (the instances.txt of an earlier database) when that is given. The same list with one
+# filler moved by a site must fail.
+FINGERPRINT = $(OPENROAD) scripts/base_fingerprint.tcl
+
+.PHONY: fingerprint fingerprint-fails
+fingerprint: final
+	FINGERPRINT_ODB=$(SAVED)/final.odb OUT_DIR=$(BUILD)/fingerprint \
+		$(if $(FINGERPRINT_REFERENCE),FINGERPRINT_REFERENCE=$(FINGERPRINT_REFERENCE)) $(FINGERPRINT)
+
+fingerprint-fails: fingerprint
+	@mkdir -p $(BUILD)/checks
+	@awk '!moved && $$2 ~ /^FILLER/ { $$3 += 54; moved = 1 } 1' $(BUILD)/fingerprint/instances.txt \
+		> $(BUILD)/checks/instances_moved.txt
+	@! cmp -s $(BUILD)/fingerprint/instances.txt $(BUILD)/checks/instances_moved.txt || \
+		{ echo "no filler in $(BUILD)/fingerprint/instances.txt to move"; exit 1; }
+	@if FINGERPRINT_ODB=$(SAVED)/final.odb OUT_DIR=$(BUILD)/checks/fingerprint \
+		FINGERPRINT_REFERENCE=$(BUILD)/checks/instances_moved.txt $(FINGERPRINT) > $(BUILD)/checks/fingerprint.log 2>&1; then \
+		echo "base_fingerprint passed a list with a filler moved"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/fingerprint.log
+	@grep -q "^FAIL base_fingerprint: 1 instance differs" $(BUILD)/checks/fingerprint.log || \
+		{ echo "base_fingerprint missed the moved filler"; exit 1; }
+	@echo "base_fingerprint failed the list with a filler moved, as it must"
+
 # HAND-OFF
 # Views of the final database for chip integration, and their read-back checks: build/handoff/
 HANDOFF := $(BUILD)/handoff
