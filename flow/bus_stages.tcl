@@ -115,3 +115,5 @@ if {[dict get $placed west] < 289 || [dict get $placed east] < 289} {
     error "bus_stages: [dict get $placed west] stage-1 and [dict get $placed east] stage-2 flops found, 289 each expected"
 }
 puts "bus_stages: [dict get $placed west] flops fixed in the west end, [dict get $placed east] in the east end"
+
+source [file join [file dirname [info script]] spares.tcl]

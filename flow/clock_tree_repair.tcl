@@ -16,7 +16,7 @@ proc tree_buffer {net} {
 set tree_nets [dict create]
 set seen [dict create]
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     set path {}
     while {[set driver [tree_buffer $net]] ne ""} {
@@ -166,7 +166,7 @@ estimate_parasitics -placement
 # Each gate more than 20 um from its driver gets a buffer beside it.
 set gate_count 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
     set source ""

@@ -6,6 +6,19 @@ sta::redirect_string_begin
 check_setup -verbose
 set findings [split [string trim [sta::redirect_string_end]] \n]
 set findings [lsearch -all -inline -not -regexp $findings {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$}]
+
+# The spare flops (flow/spares.tcl) have their clock pins tied, so they are the only unclocked pins allowed.
+set kept {}
+set spare_pins 0
+foreach line $findings {
+    if {[regexp {^  spare_g[0-9]+_ff[0-9]+/CLK$} $line]} { incr spare_pins; continue }
+    lappend kept $line
+}
+set findings {}
+foreach line $kept {
+    if {[regexp {^Warning: There (is|are) ([0-9]+) unclocked register/latch pins?\.$} $line -> - count] && $count == $spare_pins} continue
+    lappend findings $line
+}
 if {[llength $findings]} {
     puts [join $findings \n]
     error "global_place: check_setup found unconstrained logic"

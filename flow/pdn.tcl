@@ -4,6 +4,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# SPARES DONT_TOUCH
+# Only now, because global_connect skips dont_touch cells and would leave them unpowered.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+
 # CORE GRID
 # M1/M2 rails, M5/M6 straps as in the kit's grid, then M7, M8 and M9 up to the block pins on M9.
 define_pdn_grid -name core -voltage_domains CORE -pins M9

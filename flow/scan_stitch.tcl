@@ -61,8 +61,9 @@ proc scan_centre {inst} {
 # FLOPS BY CLOCK DOMAIN
 set domains [dict create]
 foreach clock [dict keys $scan_chains] { dict set domains $clock {} }
+# Spare flops (flow/spares.tcl) stay off the chains, their SI, SE and clock tied.
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [scan_clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $scan_chains $clock]} {
         error "scan_stitch: [$inst getName] is clocked from '$clock', which has no chains"
