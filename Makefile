@@ -27,7 +27,7 @@ ORFS_BACKEND := $(ORFS) DESIGN_CONFIG=$(ROOT)/flow/backend.mk
 SETUP_INPUTS := flow/setup_platform.tcl flow/layer_rc.tcl $(FLOW_HOME)/platforms/asap7/config.mk
 SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/config.mk \
 	$(wildcard constraints/*.sdc constraints/*.tcl)
-FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorplan.tcl flow/spares.tcl flow/spares.csv \
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl
@@ -41,6 +41,9 @@ stage_margin = $(or $(shell sed -n 's/^dict set stage_margins $(1) margin \([0-9
 # Hold in ps that the final database keeps for the chip, from the same file: the ECO repairs up to it.
 chip_hold = $(or $(shell sed -n 's/^set chip_hold \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
 	$(error no chip_hold in flow/stage_margins.tcl))
+# Hold in ps that global route repairs to, from the same file
+route_hold = $(or $(shell sed -n 's/^set route_hold \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
+	$(error no route_hold in flow/stage_margins.tcl))
 FINAL_INPUTS := $(STAMPS)/eco flow/backend.mk flow/final_report.tcl scripts/gds_fixed_dates.py
 
 # A stage runs again when the content of its inputs, the stamps of the stages before it or its own
@@ -96,7 +99,7 @@ cts: place
 # The globally routed database is kept as well: its congestion and timing are judged before detailed routing.
 route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
-		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) do-5_1_grt && \
+		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) HOLD_SLACK_MARGIN=$(route_hold) do-5_1_grt && \
 		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \
 		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
@@ -166,7 +169,32 @@ check-utilization-fails: synth
 		{ cat $(BUILD)/checks/utilization_half.log; exit 1; }
 	@echo "check_utilization failed half the core, as it must"
 
-ci-flow: place check-utilization check-utilization-fails check-floorplan check-floorplan-fails check-vt check-vt-fails check-spares-placed check-spares-placed-fails
+# SPARE-CELL PLAN
+# flow/spares.csv is generated from the floorplan database, which the plan itself changes only by the spares, and
+# spare-plan-check must find it equal to a fresh plan. A copy with one group moved by a site must differ.
+SPARE_PLAN = env PLAN_ODB=$(SAVED)/floorplan.odb $(OPENROAD) scripts/spare_plan.tcl
+
+.PHONY: spare-plan spare-plan-check spare-plan-check-fails
+spare-plan: floorplan
+	PLAN_CSV=flow/spares.csv $(SPARE_PLAN)
+
+plan_compare = diff -q $(1) $(BUILD)/checks/spares.csv > /dev/null && echo "PASS spare_plan: $(1) is the generator's plan" || \
+	{ echo "FAIL spare_plan: $(1) differs from the generator's plan"; false; }
+
+spare-plan-check: floorplan
+	@mkdir -p $(BUILD)/checks
+	PLAN_CSV=$(BUILD)/checks/spares.csv $(SPARE_PLAN)
+	@$(call plan_compare,flow/spares.csv)
+
+spare-plan-check-fails: spare-plan-check
+	@awk -F, -v OFS=, '$$2 == "spare_g03_ff0" { $$4 = sprintf("%.3f", $$4 + 0.054) } 1' flow/spares.csv \
+		> $(BUILD)/checks/spares_moved.csv
+	@if $(call plan_compare,$(BUILD)/checks/spares_moved.csv); then \
+		echo "the plan check passed a plan with a spare moved by a site"; exit 1; \
+	fi
+	@echo "the plan check failed a plan with a spare moved by a site, as it must"
+
+ci-flow: place spare-plan-check spare-plan-check-fails check-utilization check-utilization-fails check-floorplan check-floorplan-fails check-vt check-vt-fails check-spares-placed check-spares-placed-fails
 
 # The same check on the final database, ECO included: no signal wire on M8 or M9, bus stages whole after hold repair.
 .PHONY: check-floorplan-final

@@ -167,10 +167,10 @@ set removed 0
 set drc_count ""
 set written 0
 
-# The first round repairs hold wherever it is below the repair aim, and a later round only where the routed result
-# has fallen below the hold kept.
+# A round runs only where the routed result has fallen below the hold kept, so that a database that keeps it is
+# copied and its base layers stay as placed. Once it runs, hold is repaired up to the aim above the hold kept.
 while {$round < $max_rounds} {
-    set hold_limit [expr {$round == 0 ? $hold_margin : $hold_target}]
+    set hold_limit $hold_target
     if {[dict get $after setup] >= $setup_margin && [dict get $after hold] >= $hold_limit} break
     incr round
     remove_fillers

@@ -5,8 +5,8 @@
 # in the runs named, rounded up to 5 ps.
 #
 # Hold margins at FF follow the same rule against the sign-off hold slack, rounded up to 1 ps. Hold is repaired
-# at the clock tree and at global route to HOLD_SLACK_MARGIN, and on the routed database by the ECO up to the
-# hold that the block keeps for the chip (chip_hold below).
+# at the clock tree to HOLD_SLACK_MARGIN, at global route to route_hold below, and on the routed database by the
+# ECO wherever it has fallen below the hold that the block keeps for the chip (chip_hold below).
 set stage_margins [dict create]
 
 # PLACEMENT
@@ -25,8 +25,8 @@ dict set stage_margins cts hold_reason "The scan hops that the tree stage leaves
 # GLOBAL ROUTE
 dict set stage_margins global_routed margin 25
 dict set stage_margins global_routed reason "Global-route parasitics read 1.5 ps above sign-off in r04 (+0.02 against -1.5) and 24.6 ps above it in r05 (-0.7 against -25.3), both on the restart fanout of u_bmu.e3_sos."
-dict set stage_margins global_routed hold_margin 6
-dict set stage_margins global_routed hold_reason "Detailed routing took 5.5 ps of FF hold from global route in r10 (+19.3 against +13.8), 5.0 in r11, 2.2 in r12 and 4.7 in r14 (+10.0 against +5.3)."
+dict set stage_margins global_routed hold_margin 9
+dict set stage_margins global_routed hold_reason "Global route repairs hold to route_hold (15 ps) and sign-off must keep chip_hold (6 ps), so the stage may read 9 ps above sign-off. Detailed routing took up to 7.3 ps from a single endpoint in r15 (u_input.count_cut, +10.8 against +3.5 before the ECO)."
 
 # DETAILED ROUTE
 dict set stage_margins routed margin 0
@@ -44,3 +44,9 @@ dict set stage_margins eco hold_reason "The same extraction as the routed stage,
 # Hold inside an ASAP7 block of this size has read 4 to 6 ps worse in a chip's flat timing than in the block
 # alone, so the final database keeps 6 ps at FF on top of the 8 ps hold uncertainty. The ECO repairs to it.
 set chip_hold 6
+
+# HOLD REPAIRED AT GLOBAL ROUTE
+# Detailed routing took up to 7.3 ps of FF hold from single endpoints of r15's global route, so global route repairs
+# to 15 ps. The routed database then keeps the 6 ps for the chip without the ECO, which would otherwise add buffers
+# and move fill after routing, and those changes follow each rebuild's detailed route.
+set route_hold 15
