@@ -35,6 +35,11 @@ set core_y1 [um [$core yMin]]
 set core_x2 [um [$core xMax]]
 set core_y2 [um [$core yMax]]
 
+# Spare cells (flow/spares.tcl) have tied inputs and open outputs, and they stay out of the design's flop counts.
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend srams [list [um [[$inst getBBox] xMin]] $inst] }
@@ -188,7 +193,7 @@ check bus_stages {
     set bad {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential] || [$master isBlock] || [$inst findITerm QN] eq "NULL"} continue
+        if {![$master isSequential] || [$master isBlock] || [$inst findITerm QN] eq "NULL" || [is_spare $inst]} continue
         if {[llength [bus_pins [[$inst findITerm QN] getNet] out 3]]} {
             set side east
         } elseif {[llength [bus_pins [[$inst findITerm D] getNet] in 3]]} {
@@ -341,16 +346,22 @@ check scan_flops {
     set plain {}
     set unconnected {}
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![is_flop $master]} continue
+        if {[is_spare $inst]} {
+            incr spares
+            continue
+        }
         incr flops
         if {![string match SDF* [$master getName]]} { lappend plain "[$inst getName] ([$master getName])"; continue }
         if {[[$inst findITerm SE] getNet] eq "NULL"} { lappend unconnected [$inst getName] }
     }
     set bad [concat $plain [lmap name $unconnected { string cat $name " SE open" }]]
+    set apart [expr {$spares ? ", $spares spare flops counted apart" : ""}]
     item scan_flops [expr {$flops > 0 && ![llength $bad]}] [expr {[llength $bad] ? \
-        "[llength $bad] of $flops: [join [lrange $bad 0 9] {; }]" : "all $flops flops are scan flops with SE connected"}]
+        "[llength $bad] of $flops: [join [lrange $bad 0 9] {; }]$apart" : "all $flops flops are scan flops with SE connected$apart"}]
 }
 
 # Follows a net through buffers, inverters and clock gates back to the port that drives it.
@@ -420,12 +431,15 @@ check scan_chains {
     }
 
     set flops 0
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[is_flop [$inst getMaster]]} { incr flops }
+        if {![is_flop [$inst getMaster]]} continue
+        if {[is_spare $inst]} { incr spares } else { incr flops }
     }
 
     # Trace each chain from its scan_in to its scan_out
     set on_chain 0
+    set spares_on_chain 0
     set first_stages 0
     set chain 0
     dict for {clock count} $scan_chains {
@@ -452,7 +466,9 @@ check scan_chains {
                 if {$net eq "NULL"} { lappend bad "chain $chain ends open at [$target getName]"; break }
                 if {[llength $sequence] > 100000} { lappend bad "chain $chain loops"; break }
             }
-            incr on_chain [llength $sequence]
+            foreach inst $sequence {
+                if {[is_spare $inst]} { incr spares_on_chain } else { incr on_chain }
+            }
             if {[llength $sequence] > $scan_chain_limit} { lappend bad "chain $chain has [llength $sequence] flops" }
             if {[dict keys $domains] ne [list $clock]} { lappend bad "chain $chain on [dict keys $domains], not $clock" }
 
@@ -472,8 +488,15 @@ check scan_chains {
     }
     if {!$first_stages} { lappend bad "no synchronizer first stage on any chain" }
     if {$on_chain != $flops} { lappend bad "$on_chain of $flops flops on chains" }
+
+    # Whether a spare may sit on a chain is for the spare check to judge: here it is only counted apart.
+    set apart ""
+    if {$spares} {
+        set apart ", [expr {$spares - $spares_on_chain}] spare flops off the chains"
+        if {$spares_on_chain} { append apart " and $spares_on_chain on them" }
+    }
     item scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 9] "; "] : \
-        "$expected chains, $on_chain flops, at most $scan_chain_limit a chain, one domain each, $first_stages synchronizers whole"}]
+        "$expected chains, $on_chain flops, at most $scan_chain_limit a chain, one domain each, $first_stages synchronizers whole$apart"}]
 }
 
 puts "check_floorplan: $failures failed"

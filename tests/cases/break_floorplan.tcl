@@ -27,9 +27,10 @@ set die [$block getDieArea]
 place_pin -pin_name llr_valid -layer M5 -location [list [expr {double([$die xMax]) / $dbu / 2 + 0.012}] 0.15] \
     -pin_size {0.024 0.3} -force_to_die_boundary
 
-# scan_flops: one flop back to DFFHQN
+# scan_flops: one flop of the design, not a spare, back to DFFHQN
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match spare_* $name]} continue
     if {![regsub {^SDFH(x[0-9]+_)} [[$inst getMaster] getName] {DFFHQN\1} plain]} continue
     set nets {}
     foreach pin {CLK D QN} { dict set nets $pin [[$inst findITerm $pin] getNet] }
