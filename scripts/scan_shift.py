@@ -196,6 +196,11 @@ class Design:
         cell = self.cells.get(self.instances[name][0])
         return bool(cell and cell["ff"] and "SI" in cell["pins"])
 
+    # Spare cells have their inputs tied and belong to no chain
+    @staticmethod
+    def is_spare(name):
+        return name.lstrip("\\").startswith("spare_")
+
     # SI pins and scan outputs that a net reaches through buffers and inverters
     def link_targets(self, net, inverted, depth=0):
         found = []
@@ -335,7 +340,8 @@ def main():
         chains = abs(scan_in[1] - scan_in[2]) + 1
         if scan_out[1] is None or abs(scan_out[1] - scan_out[2]) + 1 != chains:
             raise CannotRun("scan_in and scan_out differ in width")
-        flop_count = sum(1 for name in instances if design.is_scan_flop(name))
+        flop_count = sum(1 for name in instances if design.is_scan_flop(name) and not design.is_spare(name))
+        spare_count = sum(1 for name in instances if design.is_scan_flop(name) and design.is_spare(name))
         if not flop_count:
             raise CannotRun("no scan flops in the netlist")
     except CannotRun as error:
@@ -344,9 +350,17 @@ def main():
     # TRACE
     traces = [design.trace(chain) for chain in range(chains)]
     lengths = [len(flops) for flops, _, _, error in traces if error is None]
-    on_chains = sum(len(flops) for flops, _, _, _ in traces)
+    traced = [name for flops, _, _, _ in traces for name in flops]
+    on_chains = sum(1 for name in traced if not design.is_spare(name))
+    spares_on_chains = len(traced) - on_chains
     longest = max(lengths + [len(flops) for flops, _, _, _ in traces] + [1])
-    print(f"scan_shift: {top}, {len(instances)} cells, {flop_count} scan flops, {on_chains} traced on {chains} chains")
+    spares = ""
+    if spare_count:
+        spares = f", {spare_count - spares_on_chains} spare flops off the chains"
+        if spares_on_chains:
+            spares += f" and {spares_on_chains} on them"
+    print(f"scan_shift: {top}, {len(instances)} cells, {flop_count} scan flops, {on_chains} traced on {chains} chains"
+          f"{spares}")
 
     # SIMULATION
     walking = 24
