@@ -109,6 +109,18 @@ if {[info exists ::env(REPORT_CORNER)]} {
         return $result
     }
 
+    # Tie cell that holds a spare's clock pin, or nothing. Spare flops and clock gates (flow/spares.tcl) have
+    # their clock pins tied, so no clock reaches them and they are listed apart from the trees.
+    proc spare_tie {iterm} {
+        if {![string match spare_* [[$iterm getInst] getName]] || [$iterm getNet] eq "NULL"} { return "" }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+                return [[$other getInst] getName]
+            }
+        }
+        return ""
+    }
+
     # PORT REGISTERS
     # As flow/clock_tree_repair.tcl finds them, with scan_en low from the func mode
     set port_registers [dict create]
@@ -151,14 +163,24 @@ if {[info exists ::env(REPORT_CORNER)]} {
     # A clock pin that no clock reaches is a branch that cannot be timed
     foreach pin [all_registers -clock_pins] {
         if {[string match ICG* [get_property [$pin instance] ref_name]]} continue
-        if {![dict exists $clocked [get_full_name $pin]]} {
-            puts $handle [join [list unclocked [get_full_name $pin] [branch [[sta::sta_to_db_pin $pin] getNet]]] \t]
+        if {[dict exists $clocked [get_full_name $pin]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set tie [spare_tie $iterm]
+        if {$tie ne ""} {
+            puts $handle [join [list spare flop [get_full_name $pin] $tie] \t]
+        } else {
+            puts $handle [join [list unclocked [get_full_name $pin] [branch [$iterm getNet]]] \t]
         }
     }
 
     # CLOCK GATES
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set tie [spare_tie [$inst findITerm CLK]]
+        if {$tie ne ""} {
+            puts $handle [join [list spare gate [$inst getName]/CLK $tie] \t]
+            continue
+        }
         set pin [get_pins [$inst getName]/CLK]
         set clock [lmap item [get_property $pin clocks] { get_name $item }]
         puts $handle [join [list gate [plain [$inst getName]] [join $clock ,] [arrival $pin] [branch [[$inst findITerm CLK] getNet]]] \t]
@@ -222,7 +244,7 @@ foreach corner $corners {
 
 # READ THE SESSIONS
 set problems {}
-foreach name {arrivals branch_of ports gates paths unclocked} { set $name [dict create] }
+foreach name {arrivals branch_of ports gates paths unclocked spares} { set $name [dict create] }
 foreach corner $corners {
     set handle [open $out/$corner.tsv]
     set lines [split [string trim [read $handle]] \n]
@@ -233,6 +255,7 @@ foreach corner $corners {
             parasitics { set parasitics($corner) [lindex $fields 1] }
             error { lappend problems "$corner: [lindex $fields 1]" }
             unclocked { dict lappend unclocked [list $corner [lindex $fields 2]] [lindex $fields 1] }
+            spare { dict set spares [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] }
             register - macro {
                 lassign $fields kind clock branch name time port
                 if {$time eq ""} {
@@ -374,6 +397,10 @@ proc emit {args} {
 emit "Clock trees of $::env(CLOCK_ODB)"
 foreach corner $corners { emit "$corner: parasitics from $parasitics($corner)" }
 emit "Arrivals of the rising edge in ps, midway between early and late; SRAM pins are not in the clock's mean."
+if {[dict size $spares]} {
+    set counts [lmap kind {flop gate} { expr {[dict exists $spares $kind] ? [dict size [dict get $spares $kind]] : 0} }]
+    emit [format "%d spare flops and %d spare clock gates have their clock pins on tie cells, and no figure counts them." {*}$counts]
+}
 
 dict for {clock entries} $rows {
     emit ""
