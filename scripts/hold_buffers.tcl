@@ -204,6 +204,7 @@ proc endpoint_class {start end} {
     if {[string match port:* $start]} { return "port: input [regsub {\[.*} [label $start] {}]" }
     set end_inst [sta::sta_to_db_inst [$end instance]]
     set start_inst [sta::sta_to_db_inst [$start instance]]
+    if {[string match spare_* [$start_inst getName]] || [string match spare_* [$end_inst getName]]} { return spare }
     set end_pin [get_property $end lib_pin_name]
     if {[[$end_inst getMaster] isBlock]} { return "SRAM: input [regsub {\[.*} $end_pin {}]" }
     set start_unit [expr {[[$start_inst getMaster] isBlock] ? "SRAM" : [unit [$start_inst getName]]}]
@@ -260,9 +261,15 @@ dict for {name master} $holds {
 #   clock_to_q + wire + buffers - hold_time - uncertainty - skew
 # and "at zero skew" is that slack with skew and buffers taken out. The clock arrivals and crpr come from the
 # JSON form of the report, which alone carries them.
+# Spare flops (flow/spares.tcl) have SI tied and lie on no chain, so they have no hop.
 set si_pins {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set iterm [$inst findITerm SI]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend si_pins [get_pins [$iterm getName]] }
 }
@@ -416,6 +423,7 @@ if {$reference ne "" && [file exists $reference/buffers.tsv]} {
 # Mean of each part of the hops, by class, and with and without hold buffers
 emit ""
 emit "Scan shift hops (SI), mean in ps; skew is capture less launch less CRPR; at zero skew also drops the buffers"
+if {$spare_flops} { emit "The $spare_flops spare flops have no hop: their SI is tied." }
 set columns {launch capture crpr skew clock_to_q wire buffers hold_time uncertainty slack zero_skew}
 emit [format "%-48s %6s %9s" hops count buffered] {*}[lmap column $columns { format %9s $column }]
 set groups [dict create]

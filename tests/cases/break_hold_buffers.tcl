@@ -12,10 +12,10 @@ set first [lindex $holds 0]
 [$first findITerm Y] disconnect
 puts "break_hold_buffers: [$first getName]/Y disconnected"
 
-# impostor: an inverter gets a name of the hold buffers' form
+# impostor: an inverter of the design, not a spare, gets a name of the hold buffers' form
 set name hold[expr {[tcl::mathfunc::max {*}[lmap inst $holds { string range [$inst getName] 4 end }]] + 1}]
 foreach inst [$block getInsts] {
-    if {![string match INV* [[$inst getMaster] getName]]} continue
+    if {![string match INV* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     puts "break_hold_buffers: [$inst getName] renamed $name"
     $inst rename $name
     break
