@@ -18,7 +18,8 @@ set block [ord::get_db_block]
 
 # Function of a cell. Buffers and inverters that drive a clock net belong to the tree, as do the builder's
 # dummy loads (clkload), which drive nothing. Those named by repair_timing -hold are hold buffers, synthesis
-# names its own _N_, and every other buffer or inverter was added by repair or scan stitching.
+# names its own _N_, and every other buffer or inverter was added by repair or scan stitching. Spare cells and
+# their tie cells are a class of their own, and they count in the shares like any placed cell.
 proc function {inst} {
     global hold_pattern
     set master [$inst getMaster]
@@ -27,6 +28,7 @@ proc function {inst} {
     if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* $name]} { return tap }
     if {[string match FILLER* $name] || [$master getType] eq "CORE_SPACER"} { return fill }
     if {[string match DECAP* $name]} { return decap }
+    if {[string match spare_* [$inst getName]]} { return spare }
     if {[string match ICG* $name]} { return "clock gate" }
     if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $name]} { return flop }
     if {[regexp {^(BUF|INV|HB)} $name]} {
@@ -81,7 +83,7 @@ emit [format "%-16s %8d" all $total]
 
 emit ""
 emit [format "%-16s %8s %8s %8s %8s %8s" function cells share LVT RVT SLVT]
-foreach kind {logic flop "clock gate" "clock tree" "hold buffer" "repair buffer"} {
+foreach kind {logic flop "clock gate" "clock tree" "hold buffer" "repair buffer" spare} {
     if {![dict exists $by_function $kind]} {
         emit [format "%-16s %8d" $kind 0]
         continue
