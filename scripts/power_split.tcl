@@ -55,11 +55,17 @@ proc clock_pin {inst} {
 
 # REGISTERS, SRAMS AND THE CLOCK NETWORK
 # Each keeps its own unit, and its domain is the root of its clock. Dummy loads and cells on clock nets go to
-# "clock tree" in the unit table.
+# "clock tree" in the unit table. Spare cells, their tie cells included, have no clock and drive no logic of the
+# design, so they are "spare" in both tables.
 set domain [dict create]
 set owner [dict create]
 set registers {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        dict set owner [$inst getName] spare
+        dict set domain [$inst getName] spare
+        continue
+    }
     set master [$inst getMaster]
     set name [$master getName]
     set sequential [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $name]}]
