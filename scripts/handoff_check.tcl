@@ -1,9 +1,9 @@
 # Reads the hand-off views back as chip integration would, each tool in a fresh session. Run by tclsh from the
-# project's root with HANDOFF_DIR (the views) and PLATFORM_DIR; CHECKS may name a subset of the checks below.
-# scripts/handoff_views.tcl also runs its budget session on the uncalibrated models.
+# project's root with HANDOFF_DIR (the views), PLATFORM_DIR and, for the spare list, FINAL_ODB; CHECKS may name a
+# subset of the checks below. scripts/handoff_views.tcl also runs its budget session on the uncalibrated models.
 set design tdmr_sova
 set corners {SS FF}
-set all_checks {files netlist lef sdc budgets clock_to_output gds}
+set all_checks {files netlist lef sdc budgets clock_to_output gds spares}
 set modes {func shift}
 set libraries {}
 foreach corner $corners {
@@ -188,6 +188,20 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
         exit 0
     }
 
+    if {$session eq "spares"} {
+        # SPARE CELLS OF THE FINAL DATABASE
+        read_db $::env(FINAL_ODB)
+        set block [ord::get_db_block]
+        set handle [open $out/spares_database.tsv w]
+        puts $handle [join [list dbu [$block getDbUnitsPerMicron]] \t]
+        foreach inst [$block getInsts] {
+            if {![string match spare_* [$inst getName]]} continue
+            puts $handle [join [list spare [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] \t]
+        }
+        close $handle
+        exit 0
+    }
+
     if {[string match sdc_* $session]} {
         # MODE CONSTRAINTS ON THE NETLIST AND SPEF
         lassign [split $session _] - mode corner
@@ -204,6 +218,16 @@ if {[info exists ::env(HANDOFF_SESSION)]} {
             puts $handle [join [list slack $side [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]] \t]
         }
         foreach line [split $findings \n] { puts $handle [join [list finding $line] \t] }
+
+        # Clock pins of spare flops that a tie cell holds
+        foreach pin [all_registers -clock_pins] {
+            if {![string match spare_* [get_full_name [$pin instance]]]} continue
+            foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+                if {[string match TIE* [get_property [$driver instance] ref_name]]} {
+                    puts $handle [join [list tied_spare [get_full_name $pin]] \t]
+                }
+            }
+        }
         close $handle
         exit 0
     }
@@ -341,7 +365,7 @@ proc run_session {tool session results} {
 }
 
 # FILES
-set expected [list $design.gds $design.lef $design.v ${design}_physical.v $design.spef]
+set expected [list $design.gds $design.lef $design.v ${design}_physical.v $design.spef spares.csv]
 foreach mode $modes {
     foreach corner $corners { lappend expected ${design}_${mode}_[string tolower $corner].sdc }
 }
@@ -352,7 +376,7 @@ foreach mode $modes {
         lappend expected clock_arrivals_${mode}_$lower.txt timed_ports_${mode}_$lower.tsv
     }
 }
-foreach list {synthesis_cells repair_cells clock_tree_cells dont_use physical_cells vt layers layer_rc stage_margins} {
+foreach list {synthesis_cells repair_cells clock_tree_cells dont_use physical_cells spare_cells vt layers layer_rc stage_margins} {
     lappend expected technology/$list.txt
 }
 if {"files" in $checks} {
@@ -482,8 +506,9 @@ if {"lef" in $checks} {
 
 # MODE CONSTRAINTS
 # Each mode's SDC must read on the netlist and SPEF without a warning and leave check_setup nothing to report, with
-# one exception: in shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
-# registers behind the gates are reported unconstrained there. Their count is printed.
+# two exceptions. In shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the
+# registers behind the gates are reported unconstrained there. And the spare flops, whose clock pins tie cells
+# hold, are reported unclocked in both modes. Both counts are printed.
 if {"sdc" in $checks} {
     foreach mode $modes {
         foreach corner $corners {
@@ -492,11 +517,18 @@ if {"sdc" in $checks} {
             set handle [open $out/sdc_${mode}_$corner.log]
             set warnings [lsearch -all -inline -regexp [split [read $handle] \n] "${design}_${mode}_$lower\\.sdc"]
             close $handle
+            set rows [read_table $out/sdc_${mode}_$lower.tsv]
+            set tied [dict create]
+            foreach row $rows {
+                if {[lindex $row 0] eq "tied_spare"} { dict set tied [lindex $row 1] 1 }
+            }
             set slacks [dict create]
             set findings {}
+            set unclocked {}
+            set spares 0
             set gated ""
             set category ""
-            foreach row [read_table $out/sdc_${mode}_$lower.tsv] {
+            foreach row $rows {
                 switch [lindex $row 0] {
                     slack { dict set slacks [lindex $row 1] [lindex $row 2] }
                     finding {
@@ -504,22 +536,29 @@ if {"sdc" in $checks} {
                         if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?} $line -> count] && $mode eq "shift"} {
                             set category gated
                             set gated $count
+                        } elseif {[regexp {^Warning: There (?:is|are) \d+ unclocked register/latch pins?} $line]} {
+                            set category unclocked
+                            set unclocked_warning $line
                         } elseif {[string match Warning:* $line]} {
                             set category other
                             lappend findings $line
+                        } elseif {$category eq "unclocked"} {
+                            if {[dict exists $tied [string trim $line]]} { incr spares } else { lappend unclocked $line }
                         } elseif {$category ne "gated"} {
                             lappend findings $line
                         }
                     }
                 }
             }
+            if {[llength $unclocked]} { lappend findings $unclocked_warning {*}$unclocked }
             set problems [concat $warnings $findings]
             if {[dict size $slacks] != 2} { lappend problems "no worst slack" }
             result sdc_${mode}_$lower [expr {![llength $problems]}] [expr {[llength $problems] ? \
                 "[llength $problems] warnings or findings: [join [lrange $problems 0 4] {; }]" : \
                 "${design}_${mode}_$lower.sdc reads cleanly on $design.v and $design.spef at $corner, worst setup\
                 [dict get $slacks max] ps, hold [dict get $slacks min] ps[expr {$gated ne "" ? \
-                ", $gated endpoints behind clock gates untimed by OpenSTA" : ""}]"}]
+                ", $gated endpoints behind clock gates untimed by OpenSTA" : ""}][expr {$spares ? \
+                ", $spares spare flops unclocked, their clock pins tied" : ""}]"}]
         }
     }
 }
@@ -684,6 +723,65 @@ if {"gds" in $checks} {
         }
     }
     if {![llength [lsearch -all -regexp $lines {^(PASS|FAIL) }]]} { fail "no verdict in $out/gds.txt" }
+}
+
+# SPARE CELLS
+# spares.csv must name exactly the spare_* instances of the final database, each with its cell, its origin in um to
+# three decimals, its orientation and the group that its name gives.
+if {"spares" in $checks} {
+    if {![info exists ::env(FINAL_ODB)] || ![file exists $::env(FINAL_ODB)]} {
+        result spares 0 "no final database to compare spares.csv with (FINAL_ODB)"
+    } else {
+        run_session openroad spares {spares_database.tsv}
+        set dbu 0
+        set database [dict create]
+        foreach row [read_table $out/spares_database.tsv] {
+            switch [lindex $row 0] {
+                dbu { set dbu [lindex $row 1] }
+                spare { dict set database [lindex $row 1] [lrange $row 2 end] }
+                default { fail "unparsed line in $out/spares_database.tsv: [join $row { }]" }
+            }
+        }
+        if {!$dbu} { fail "no database units in $out/spares_database.tsv" }
+
+        set problems {}
+        set listed [dict create]
+        set groups [dict create]
+        set handle [open $views/spares.csv]
+        set lines [split [string trim [read $handle]] \n]
+        close $handle
+        if {[lindex $lines 0] ne "instance,cell,x_um,y_um,orientation,group"} { lappend problems "header '[lindex $lines 0]'" }
+        foreach line [lrange $lines 1 end] {
+            set fields [split $line ,]
+            lassign $fields name cell x y orientation group
+            if {[llength $fields] != 6 || ![string is double -strict $x] || ![string is double -strict $y]} {
+                lappend problems "unparsed line '$line'"
+                continue
+            }
+            if {[dict exists $listed $name]} { lappend problems "$name listed twice" }
+            dict set listed $name 1
+            dict set groups $group 1
+            if {![dict exists $database $name]} {
+                lappend problems "$name is no spare of the database"
+                continue
+            }
+            lassign [dict get $database $name] own_cell own_x own_y own_orientation
+            set place [format "%.3f %.3f %s" [expr {double($own_x) / $dbu}] [expr {double($own_y) / $dbu}] $own_orientation]
+            if {$cell ne $own_cell} { lappend problems "$name listed as $cell, the database has $own_cell" }
+            if {abs($x * $dbu - $own_x) > 0.0005 * $dbu || abs($y * $dbu - $own_y) > 0.0005 * $dbu || $orientation ne $own_orientation} {
+                lappend problems "$name listed at $x $y $orientation, the database has it at $place"
+            }
+            if {![regexp {^spare_(g[0-9]+)_} $name -> own_group] || $group ne $own_group} { lappend problems "$name listed in group $group" }
+        }
+        foreach name [lsort -dictionary [dict keys $database]] {
+            if {![dict exists $listed $name]} { lappend problems "$name is not listed" }
+        }
+        if {![dict size $database]} { lappend problems "the final database has no spare_* instance" }
+        result spares [expr {![llength $problems]}] [expr {[llength $problems] ? \
+            "[llength $problems] problems in spares.csv against $::env(FINAL_ODB): [join [lrange $problems 0 9] {; }]" : \
+            "spares.csv names the [dict size $database] spare_* instances of $::env(FINAL_ODB) in [dict size $groups] groups,\
+            each with its cell, origin and orientation"}]
+    }
 }
 
 set handle [open $out/summary.txt w]

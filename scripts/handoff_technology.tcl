@@ -145,6 +145,32 @@ foreach cell [setting FILL_CELLS] { lappend lines "fill $cell" }
 lappend lines "tie_high [lindex [setting TIEHI_CELL_AND_PORT] 0]" "tie_low [lindex [setting TIELO_CELL_AND_PORT] 0]"
 write_list physical_cells.txt {"Tap, fill and decap (FILL_CELLS) and tie cells that the flow places."} $lines
 
+# SPARE CELLS
+# The plan that the floorplan places (flow/spares.csv). A cell that DONT_USE_CELLS removes is marked, since no repair
+# step of the flow picks it: an ECO that uses such a spare is made by hand.
+set handle [open flow/spares.csv]
+set plan [lsearch -all -inline -not -glob [split [string trim [read $handle]] \n] #*]
+close $handle
+if {[lindex $plan 0] ne "group,instance,cell,x,y,orient,tie"} { fail "flow/spares.csv has no plan header" }
+set spare_counts [dict create]
+set spare_groups [dict create]
+foreach line [lrange $plan 1 end] {
+    lassign [split $line ,] group - cell
+    if {$cell ni $all_cells} { fail "spare cell $cell is in no library that the flow reads" }
+    dict incr spare_counts $cell
+    dict set spare_groups $group 1
+}
+if {![dict size $spare_counts]} { fail "flow/spares.csv places no spare cell" }
+set lines [list [format "%-24s %6s  %s" cell spares note]]
+foreach cell [lsort [dict keys $spare_counts]] {
+    set pattern [dont_use $cell]
+    lappend lines [string trimright [format "%-24s %6d  %s" $cell [dict get $spare_counts $cell] \
+        [expr {$pattern eq "" ? "" : "DONT_USE_CELLS $pattern"}]]]
+}
+write_list spare_cells.txt [list \
+    "Spare cells that flow/spares.csv places, [dict size $spare_groups] groups in all; spares.csv of the hand-off gives each instance." \
+    "A cell marked DONT_USE_CELLS is used by no repair step of the flow."] $lines
+
 # VT
 # The cap is the one that scripts/check_vt.tcl holds the placed and final databases to.
 set handle [open scripts/check_vt.tcl]

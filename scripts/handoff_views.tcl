@@ -118,6 +118,20 @@ if {[info exists ::env(HANDOFF_STEP)]} {
         dict for {name count} $physical { puts $handle "$name $count" }
         close $handle
 
+        # Spare cells for the chip's metal ECOs, as the final database places them: origin in um, orientation
+        # and group
+        set rows {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} continue
+            lassign [$inst getLocation] x y
+            lappend rows [join [list [$inst getName] [[$inst getMaster] getName] [format %.3f [ord::dbu_to_microns $x]] \
+                [format %.3f [ord::dbu_to_microns $y]] [$inst getOrient] $group] ,]
+        }
+        set handle [open $out/spares.csv w]
+        puts $handle "instance,cell,x_um,y_um,orientation,group"
+        foreach row [lsort -dictionary $rows] { puts $handle $row }
+        close $handle
+
         # One OpenRCX rule set, so one extraction serves SS and FF
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -224,7 +238,7 @@ proc run_step {step results} {
 }
 
 file copy -force $::env(FINAL_GDS) $out/$design.gds
-run_step layout [list $design.lef $design.v ${design}_physical.v $design.spef physical_only_cells.txt]
+run_step layout [list $design.lef $design.v ${design}_physical.v $design.spef physical_only_cells.txt spares.csv]
 foreach mode $modes {
     foreach corner $corners {
         set lower [string tolower $corner]
