@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorpl
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/global_route_repair.tcl
 ECO_INPUTS := $(STAMPS)/route flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/eco.tcl
 
 # Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it. The margin
@@ -99,7 +99,8 @@ cts: place
 # The globally routed database is kept as well: its congestion and timing are judged before detailed routing.
 route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
-		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) HOLD_SLACK_MARGIN=$(route_hold) do-5_1_grt && \
+		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) HOLD_SLACK_MARGIN=$(route_hold) \
+			POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route_repair.tcl do-5_1_grt && \
 		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \
 		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
@@ -228,7 +229,8 @@ early: place
 
 # The project's own checks run after signoff whatever its verdict, and the target fails when any of them does.
 OWN_CHECKS := check-utilization check-utilization-fails check-floorplan-final check-vt-final scan-shift scan-shift-fails rc-correlation rc-correlation-fails \
-	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails check-spares check-spares-fails
+	stage-margins stage-margins-fails xcheck xcheck-fails clock-report clock-report-fails check-spares check-spares-fails \
+	spare-plan-check spare-plan-check-fails fingerprint fingerprint-fails
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the run that is recorded.
 SIGNOFF_FLAGS ?=
