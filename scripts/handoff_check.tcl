@@ -431,17 +431,24 @@ if {"netlist" in $checks} {
     }
     set loaded {}
     set unloaded {}
+    set open_spares 0
     foreach row [read_table $out/spef_unannotated.tsv] {
         lassign $row kind name loads
-        if {$kind eq "unannotated" && $loads == 0} { lappend unloaded [plain $name] } else { lappend loaded "[plain $name] ($kind, $loads loads)" }
+        if {$kind eq "unannotated" && $loads == 0} {
+            if {[string match spare_* [plain $name]]} { incr open_spares } else { lappend unloaded [plain $name] }
+        } else {
+            lappend loaded "[plain $name] ($kind, $loads loads)"
+        }
     }
-    if {[llength $loaded] + [llength $unloaded] != $unannotated + $partial} {
-        fail "$out/spef_unannotated.tsv lists [expr {[llength $loaded] + [llength $unloaded]}] drivers, the report [expr {$unannotated + $partial}]"
+    if {[llength $loaded] + [llength $unloaded] + $open_spares != $unannotated + $partial} {
+        fail "$out/spef_unannotated.tsv lists [expr {[llength $loaded] + [llength $unloaded] + $open_spares}] drivers, the report\
+            [expr {$unannotated + $partial}]"
     }
     result spef [expr {![llength $loaded]}] [expr {[llength $loaded] ? \
         "$design.spef on $design.v: [llength $loaded] drivers with loads not annotated: [join [lrange $loaded 0 9] {; }]" : \
         "$design.spef annotates every driven net of $design.v[expr {[llength $unloaded] ? \
-        ", [llength $unloaded] drivers without a load have no wire ([join [lrange $unloaded 0 4] {, }] ...)" : ""}]"}]
+        ", [llength $unloaded] drivers without a load have no wire ([join [lrange $unloaded 0 4] {, }] ...)" : ""}][expr {$open_spares ? \
+        ", nor have the $open_spares open outputs of spare cells" : ""}]"}]
 }
 
 # LEF
