@@ -546,7 +546,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_SETTINGS := DONT_USE_CELLS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES SC_LEF ADDITIONAL_LEFS GDS_FILES TECH_LEF \
 	CTS_BUF_LIST CTS_ARGS HOLD_BUF_CELL TAP_CELL_NAME FILL_CELLS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
 	MIN_BUF_CELL_AND_PORTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER RCX_RULES
-HANDOFF_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/handoff_check.tcl
+HANDOFF_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) FINAL_ODB=$(SAVED)/final.odb NUM_CORES=$(NUM_CORES) tclsh scripts/handoff_check.tcl
 
 .PHONY: handoff handoff-fails
 handoff: final
@@ -560,11 +560,13 @@ handoff: final
 	$(MAKE) --no-print-directory handoff-fails || status=1; \
 	exit $$status
 
-# Three broken copies of the views: a LEF without the llr_valid pin must fail the LEF check, a late FF model written
-# with both corners loaded the clock-to-output check, and the plain write_timing_model output at SS the budget check.
+# Four broken copies of the views: a LEF without the llr_valid pin must fail the LEF check, a late FF model written
+# with both corners loaded the clock-to-output check, the plain write_timing_model output at SS the budget check, and
+# a spare list with one spare moved by a site and another left out the spare check.
 handoff-fails:
 	@test -f $(HANDOFF)/tdmr_sova.lef || { echo "no $(HANDOFF)/tdmr_sova.lef: run make handoff"; exit 1; }
-	@rm -rf $(BUILD)/checks/handoff_lef $(BUILD)/checks/handoff_liberty $(BUILD)/checks/handoff_plain && mkdir -p $(BUILD)/checks
+	@rm -rf $(BUILD)/checks/handoff_lef $(BUILD)/checks/handoff_liberty $(BUILD)/checks/handoff_plain \
+		$(BUILD)/checks/handoff_spares && mkdir -p $(BUILD)/checks
 	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_lef tdmr_sova.lef llr_valid
 	@if HANDOFF_DIR=$(BUILD)/checks/handoff_lef CHECKS=lef $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_lef.log 2>&1; then \
 		echo "the hand-off check passed a LEF without llr_valid"; exit 1; \

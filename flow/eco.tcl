@@ -48,9 +48,10 @@ proc corner_timing {corner side} {
 proc measure {} {
     lassign [corner_timing slow max] setup setup_endpoints
     lassign [corner_timing fast min] hold hold_endpoints
-    puts [format "eco: setup at SS %.1f ps (%d endpoints below 0), hold at FF %.1f ps (%d endpoints below 0)" \
-        $setup $setup_endpoints $hold $hold_endpoints]
-    return [dict create setup $setup setup_endpoints $setup_endpoints hold $hold hold_endpoints $hold_endpoints]
+    set slews [sta::max_slew_violation_count]
+    puts [format "eco: setup at SS %.1f ps (%d endpoints below 0), hold at FF %.1f ps (%d endpoints below 0), %d slew violations" \
+        $setup $setup_endpoints $hold $hold_endpoints $slews]
+    return [dict create setup $setup setup_endpoints $setup_endpoints hold $hold hold_endpoints $hold_endpoints slews $slews]
 }
 
 # LIBRARIES AND DATABASE
@@ -171,7 +172,7 @@ set written 0
 # copied and its base layers stay as placed. Once it runs, hold is repaired up to the aim above the hold kept.
 while {$round < $max_rounds} {
     set hold_limit $hold_target
-    if {[dict get $after setup] >= $setup_margin && [dict get $after hold] >= $hold_limit} break
+    if {[dict get $after setup] >= $setup_margin && [dict get $after hold] >= $hold_limit && ![dict get $after slews]} break
     incr round
     remove_fillers
 
@@ -192,6 +193,12 @@ while {$round < $max_rounds} {
     # Setup is repaired by sizing, threshold and pin swaps alone. Rebuffering follows the guides of the routed
     # database, which are no connected global routes, and stops with RSZ-0074.
     global_route -start_incremental
+
+    # A slew that routing took over the Liberty limit is repaired 10% under it, as the flow's own repair does
+    # with more margin before routing.
+    if {[dict get $after slews]} {
+        repair_design -slew_margin 10 -verbose
+    }
     if {[dict get $after setup] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     }
@@ -295,6 +302,7 @@ set rows [list \
     [list "Setup endpoints below 0" [dict get $before setup_endpoints] [dict get $after setup_endpoints]] \
     [list "Hold at FF (ps)" [format %.1f [dict get $before hold]] [format %.1f [dict get $after hold]]] \
     [list "Hold endpoints below 0" [dict get $before hold_endpoints] [dict get $after hold_endpoints]] \
+    [list "Slew violations" [dict get $before slews] [dict get $after slews]] \
     [list "Cells added" "" $added] \
     [list "Cells resized" "" $resized] \
     [list "Cells removed" "" $removed] \

@@ -7,7 +7,7 @@ set swapped 0
 set count 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} continue
+    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base] || [$inst isDoNotTouch]} continue
     incr count
     if {$count % 2} continue
     set twin [$db findMaster "${base}_ASAP7_75t_SL"]
