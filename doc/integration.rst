@@ -295,6 +295,27 @@ below are those of r15's final netlist, which ``scripts/scan_shift.py`` shifted 
      - ``pclk``
      - 126
 
+Spare cells
+-----------
+
+The block carries 57 groups of spare cells in its base layers, so that a late logic fix can be made in the metal
+layers alone. Each group holds two ``SDFHx1`` flops, an ``ICGx1`` clock gate, ``INVx1``, ``INVx3``, ``BUFx2``,
+``BUFx4``, ``NAND2xp5``, ``NOR2xp33``, ``AOI21xp5``, ``OAI21xp5``, ``XNOR2xp5``, ``AO22x1`` and a ``TIELOx1`` and
+``TIEHIx1`` that hold every input, all LVT. The spares are named ``spare_gNN_<cell>`` and their tie nets
+``spare_gNN_tielo_net`` and ``spare_gNN_tiehi_net``. No output is connected, and the flops are on no scan chain.
+``make handoff`` lists every spare of the final database with its cell, origin, orientation and group
+(``spares.csv``), and ``technology/spare_cells.txt`` gives the plan's cells with the do-not-use patterns that apply
+to them.
+
+* In the chip's timing the spare flops and clock gates have tied clock pins, so ``check_setup`` reports their 114 flop
+  clock pins as unclocked. Those pins, and the open spare outputs, are expected.
+* The spares are ``LOCKED`` and ``dont_touch``, so that a chip-level repair step neither moves nor uses them.
+* Six of the spare cells (``SDFH*``, ``ICG*`` and the ``*xp*`` gates) are on the flow's do-not-use list, so a repair
+  tool never picks them. A change that uses them is written by hand or by script, as ``eco/spare_trial.tcl`` does.
+* A metal-only change must start from the released final database. ``make fingerprint`` gives the sha256 of its
+  instance list (every cell, fill and taps included, with master, place and orientation), and the same list from the
+  changed database must match it.
+
 Power
 -----
 

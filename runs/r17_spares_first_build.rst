@@ -76,8 +76,10 @@ electrical``::
 
 ``_062044_`` (INVx1) sits in the east end and is driven by ``place11370`` (BUFx3) in the centre gap, 116 um away. r15
 had the same net within the limit. The ECO stage now counts slew violations on the extracted database and repairs
-them 10% under the limit with ``repair_design`` (4a64df4). Run on a copy of r17's routed database, it found this one
-violation and added 4 buffers on 6 nets, beside the 28 hold buffers.
+them 10% under the limit with ``repair_design`` (4a64df4). Run on a copy of r17's routed database with 6 threads on a
+loaded machine, it found this one violation and added 4 buffers on 6 nets, beside 28 hold buffers. Its second route
+ended with 0 markers, and the extracted result read 0 slew violations, +8.0 ps of setup and +8.3 ps of hold, after
+38.7 minutes. Sign-off was not run on that copy.
 
 Every other check passed, among them ``structure``, ``equiv``, ``rtl``, ``crossings``, ``clocks`` and
 ``constrained``, none of which reported the spares. ``scripts/check_spares.tcl`` passed every item on the placed, tree,
