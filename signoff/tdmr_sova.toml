@@ -57,3 +57,7 @@ reason = "registers are 32-bit words, so the byte offset within a word is not de
 what = "unread_input"
 names = ["apb_pprot"]
 reason = "the block has no protection levels, and interface.rst lists apb_pprot as ignored"
+
+# SPARE CELLS
+# The 57 spare groups (flow/spares.csv) have no entry. With inputs on tie cells, outputs open and flops on tied clocks,
+# signoff reported none of them in structure, equiv, rtl, crossings, clocks, constrained or electrical (r17).
