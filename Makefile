@@ -593,3 +593,23 @@ handoff-fails:
 	@grep -q "^FAIL budgets_func_ss: [0-9]* port slacks read better through the views than in the block" \
 		$(BUILD)/checks/handoff_plain.log || { echo "the hand-off check missed the plain model"; exit 1; }
 	@echo "the hand-off check failed the LEF without llr_valid, the two-corner FF model and the plain SS model, as it must"
+
+# SPARE TRIAL
+# A metal-only change with spare cells on a copy of the final database, as a diagnosis of the spare plan, signed off
+# by its own configuration against that copy. The GDS is streamed by the flow's own step on a variant of its own.
+SPARE_TRIAL := $(BUILD)/spare_trial
+SPARE_TRIAL_FLOW := $(BUILD)/flow/results/asap7/$(DESIGN)/spare_trial
+
+.PHONY: spare-trial spare-trial-signoff
+spare-trial: final
+	@rm -rf $(SPARE_TRIAL) $(SPARE_TRIAL_FLOW) && mkdir -p $(SPARE_TRIAL) $(SPARE_TRIAL_FLOW) $(BUILD)/flow/logs/asap7/$(DESIGN)/spare_trial
+	cp $(SAVED)/final.odb $(SPARE_TRIAL)/start.odb
+	$(ECO_ENV) && env START_ODB=$(SPARE_TRIAL)/start.odb RESULTS=$(SPARE_TRIAL) PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_SDC=constraints/flow.sdc $(OPENROAD) -log $(SPARE_TRIAL)/spare_trial.log eco/spare_trial.tcl
+	cp $(SPARE_TRIAL)/final.def $(SPARE_TRIAL_FLOW)/6_final.def
+	$(ORFS_BACKEND) FLOW_VARIANT=spare_trial do-gds
+	python3 scripts/gds_fixed_dates.py $(SPARE_TRIAL_FLOW)/6_final.gds $(SPARE_TRIAL)/final.gds
+
+spare-trial-signoff:
+	signoff run signoff/tdmr_sova_trial.toml -j $(NUM_CORES) -D build=$(BUILD) --only frozen,timing,structure,drc,lvs,equiv,rtl \
+		--out $(BUILD)/signoff/spare_trial
