@@ -41,8 +41,14 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 proc dbu {value} { return [expr {round($value * $::dbu)}] }
 
 # A database that already holds spares is planned without them.
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
 }
 
 set suffix _ASAP7_75t_L
