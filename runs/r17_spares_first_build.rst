@@ -115,4 +115,8 @@ their tie nets, no output read, no spare flop on a chain, and the farthest logic
      - 492,843
      - 495,869
 
-Not run on r17: ``make handoff``, ``make analyses`` and the stage margins against a passing sign-off.
+Not run on r17: ``make handoff``, ``make analyses`` and the own checks of ``make signoff``. The own checks' sub-make
+read the Makefile of 4a64df4, whose route stage has a new input (``flow/global_route_repair.tcl``), and began to
+build that stage again, so it was stopped. The spare check, the floorplan check, the scan shift, the clock report, the
+hold-buffer classes, the power split and the hand-off's read-back were run on r17's databases one by one instead,
+with the changes for the spares, and passed.
