@@ -592,7 +592,17 @@ handoff-fails:
 	@grep "^FAIL" $(BUILD)/checks/handoff_plain.log
 	@grep -q "^FAIL budgets_func_ss: [0-9]* port slacks read better through the views than in the block" \
 		$(BUILD)/checks/handoff_plain.log || { echo "the hand-off check missed the plain model"; exit 1; }
-	@echo "the hand-off check failed the LEF without llr_valid, the two-corner FF model and the plain SS model, as it must"
+	tclsh tests/cases/break_handoff.tcl $(HANDOFF) $(BUILD)/checks/handoff_spares spares.csv spare_g03_ff0
+	@if HANDOFF_DIR=$(BUILD)/checks/handoff_spares CHECKS=spares $(HANDOFF_CHECK) > $(BUILD)/checks/handoff_spares.log 2>&1; then \
+		echo "the hand-off check passed a spare list with one spare moved and one left out"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/checks/handoff_spares.log
+	@grep -q "^FAIL spares: .*spare_g03_ff0 listed at .* the database has it at" $(BUILD)/checks/handoff_spares.log || \
+		{ echo "the hand-off check missed the moved spare"; exit 1; }
+	@grep -q "^FAIL spares: .*spare_g[0-9]*_[a-z0-9]* is not listed" $(BUILD)/checks/handoff_spares.log || \
+		{ echo "the hand-off check missed the spare left out"; exit 1; }
+	@echo "the hand-off check failed the LEF without llr_valid, the two-corner FF model, the plain SS model and the spare list with \
+		one spare moved and one left out, as it must"
 
 # SPARE TRIAL
 # A metal-only change with spare cells on a copy of the final database, as a diagnosis of the spare plan, signed off
