@@ -392,6 +392,36 @@ write_def $results/final.def
 dict set watched [[$clone_spare findITerm D] getName] [list "" ""]
 set after [timing $results/final.odb final [dict keys $watched]]
 
+# REGISTERS THAT READ THE CLONE
+# signoff's frozen logic takes a cloned register as no change of like for like, so it names the clone and every
+# register whose next-state logic reads a moved load. They are written in its own form for the trial's except list.
+set fed {}
+set frontier [lmap iterm $moved { $iterm getInst }]
+set seen [dict create]
+while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[[$inst getMaster] isSequential]} {
+            lappend fed [regsub {\$_[A-Za-z0-9_]+$} [string map {\\ ""} [$inst getName]] ""]
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend next [$load getInst] }
+            }
+        }
+    }
+    set frontier $next
+}
+set fed [lsort -unique $fed]
+set handle [open $results/frozen_logic.txt w]
+puts $handle [regsub {\$_[A-Za-z0-9_]+$} [$clone_spare getName] ""]
+foreach name $fed { puts $handle $name }
+close $handle
+
 # REPORT
 set handle [open $results/spare_trial.rpt w]
 puts $handle "Spare-cell trial on $::env(START_ODB)"
@@ -399,6 +429,7 @@ puts $handle ""
 puts $handle "Register [$register getName] cloned into [$clone_spare getName] (D [[[$register findITerm D] getNet] getName],\
     clock [[[$register findITerm CLK] getNet] getName]), with [llength $moved] loads moved to [$clone_output getName]:"
 foreach iterm $moved { puts $handle "    [$iterm getName]" }
+puts $handle "Registers reading the moved loads: [llength $fed] (frozen_logic.txt)"
 puts $handle "Inverter pair [$first_inverter getName] and [$second_inverter getName] in $pair_net ahead of [$pair_load getName]"
 puts $handle ""
 puts $handle [format "%-26s %s" "Cells used" [join [lmap inst $used { $inst getName }] ", "]]
