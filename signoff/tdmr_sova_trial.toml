@@ -19,6 +19,17 @@ keep = ["base_layers", "pins", "pin_order", "outline", "logic"]
 # carry power alone.
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a late change takes spare cells that are already placed and tied, so only the signal wires and vias on M1 to M7 may change"
+# frozen's logic takes a register cloned into a spare flop as a change: it names the clone and each register whose
+# next-state logic reads a load moved to the clone. eco/spare_trial.tcl lists them in frozen_logic.txt, and these are
+# its 25 names for release 1.3's final database. equiv and rtl prove the changed netlist equal.
+except = [
+    "spare_g15_ff0", "u_rex.adj_bit[0][11]", "u_rex.adj_bit[0][28]", "u_rex.adj_bit[1][11]", "u_rex.adj_bit[1][28]",
+    "u_rex.adj_rel[0][140]", "u_rex.adj_rel[0][141]", "u_rex.adj_rel[0][142]", "u_rex.adj_rel[0][143]",
+    "u_rex.adj_rel[0][144]", "u_rex.adj_rel[0][55]", "u_rex.adj_rel[0][56]", "u_rex.adj_rel[0][57]",
+    "u_rex.adj_rel[0][58]", "u_rex.adj_rel[0][59]", "u_rex.adj_rel[1][140]", "u_rex.adj_rel[1][141]",
+    "u_rex.adj_rel[1][142]", "u_rex.adj_rel[1][143]", "u_rex.adj_rel[1][144]", "u_rex.adj_rel[1][55]",
+    "u_rex.adj_rel[1][56]", "u_rex.adj_rel[1][57]", "u_rex.adj_rel[1][58]", "u_rex.adj_rel[1][59]",
+]
 
 # MODES
 [[mode]]
