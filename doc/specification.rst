@@ -797,6 +797,47 @@ once the grid has connected their supplies, ``dont_touch`` with their tie nets. 
 hold repair and the routed ECO stage therefore neither move, resize, remove nor use them. ``scripts/check_spares.tcl``
 checks the final database against the plan.
 
+The spares cost little, as release 1.3 (run r20) shows against release 1.2 (run r15). Both runs use the same RTL,
+outline and clock plan. r20 also repairs hold to 15 ps at global route, times it again after the repair's
+legalization, and lets the ECO act only below the hold kept for the chip, so its hold buffers and timing carry those
+changes too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - r20
+     - Of which the spares
+   * - placed cells
+     - 64,530
+     - 65,694
+     - 855
+   * - cell area (um2)
+     - 8,390.7
+     - 8,508.4
+     - 108.0
+   * - placed utilization
+     - 47.88%
+     - 48.27%
+     - 0.37 points
+   * - hold buffers: tree stage, global route, ECO
+     - 1,661, 300, 4
+     - 1,798, 545, 14
+     - none
+   * - setup at SS, hold at FF
+     - +19.6 ps, +8.2 ps
+     - +5.5 ps, +7.8 ps
+     - 
+   * - wire, vias
+     - 492,843 um, 718,053
+     - 495,844 um, 715,411
+     - 
+   * - leakage at TT, signoff (all cells and SRAMs)
+     - 1.109 mW
+     - 1.111 mW
+     - 
+
 Flow settings
 -------------
 
@@ -901,10 +942,10 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
        leaves are repaired at global route, so its hold reads below sign-off.
    * - global route
      - 25 ps
-     - 6 ps
+     - 9 ps
      - r04, r05, r10 to r15
-     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Detailed routing took 5.5, 5.0, 2.2,
-       4.7 and 5.7 ps of FF hold in r10, r11, r12, r14 and r15.
+     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Hold is repaired here to 15 ps and
+       sign-off must keep 6 ps, so the stage may read 9 ps above it.
    * - detailed route
      - 0 ps
      - 0 ps
@@ -912,12 +953,16 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
      - timed with sign-off's OpenRCX rules
    * - ECO
      - 0 ps
-     - 0 ps
-     - r03, r10, r14
-     - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin
+     - 1 ps
+     - r03, r10, r14, r20
+     - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin.
+       It times the input ports by the flow SDC and sign-off by its port budgets, which read 0.38 ps lower in r20.
 
-In the release run r15 the tree stage read +34.4 ps of setup, global routing +25.1 ps, detailed routing and the ECO
-stage +19.6 ps, and sign-off +19.573 ps, so every stage less its margin lay at or below the sign-off slack (r14:
+In the release run r20 the tree stage read +0.4 ps of setup, global routing +22.9 ps, detailed routing and the ECO
+stage +5.5 ps, and sign-off +5.510 ps. Hold at FF read +15.0 ps after global routing, -1.8 ps after detailed routing
+and +8.2 ps after the ECO, and sign-off read +7.777 ps, which keeps the 6 ps for the chip. In r15 the tree stage read
++34.4 ps of setup, global routing +25.1 ps, detailed routing and the ECO stage +19.6 ps, and sign-off +19.573 ps, so
+every stage less its margin lay at or below the sign-off slack (r14:
 +34.4, +25.1, +17.2 and +17.207 ps, r12: +22.7, +23.8, +17.0 and +17.0 ps). Hold at FF read +10.0 ps after global
 routing, +4.3 ps after detailed routing and +8.2 ps after the ECO, and sign-off read +8.176 ps, which keeps the 6 ps
 for the chip (r14: +10.0, +5.3, +5.3 and +5.297 ps).
@@ -972,6 +1017,11 @@ covers the 7.3 ps of r15 with the 6 ps for the chip, and the ECO acts only where
 13.8 um in r17, which left two SRAM inputs at +5.2 ps. ``flow/global_route_repair.tcl`` therefore times hold again on
 the legalized global routes and repairs it once more.
 
+In r20 the second pass added 10 buffers and left every endpoint at +15.0 ps. Detailed routing still took one endpoint
+below 6 ps: ``u_fabric_bus.fbus_out_data[0]/SI`` fell from at least +15.0 ps to -1.8 ps (in r18 it fell to -2.5 ps, and
+in r17 it fell from +15.7 ps to -2.7 ps), and the ECO repaired it. That endpoint loses the same hold in every build and
+would need its repair before routing for the ECO to stay idle, which was not tried.
+
 ECO
 ~~~
 
@@ -980,14 +1030,21 @@ extracts it in a session of its own, with the final report's rules, and the SPEF
 before the flow SDC is sourced with the tree built. The stage acts only if setup at SS is below the ECO margin, hold at
 FF below the 6 ps kept for the chip, or a slew above the Liberty limit. A database that keeps all three is copied, so
 its base layers stay as placed before routing. Otherwise slews are repaired 10% under the limit by ``repair_design``,
-setup by sizing and threshold swaps alone, and hold by buffers to 8 ps: the 6 ps kept for the chip and 2 ps for the
-new buffers' nets, which are estimates until they are routed. Unchanged cells stay locked while new and resized
-cells are legalized, only changed nets are routed again, and the fill is put back. A route that stops with DRT-1231 or
-ends with violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to two more
-rounds run while the extracted result misses the setup margin, the 6 ps of hold or a slew limit. If nothing needs repair, the routed
-database is copied. Either way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells added,
-the nets re-routed and the router markers and time of each route, and the result is what the final stage streams out.
+setup by sizing and threshold swaps alone, and hold by buffers to 8 ps: the 6 ps kept for the chip and 2 ps for the new
+buffers' nets, which are estimates until they are routed. Unchanged cells stay locked while new and resized cells are
+legalized, only changed nets are routed again, and the fill is put back. A route that stops with DRT-1231 or ends with
+violations runs again once the wires of the nets it names are destroyed, three routes at most. Up to two more rounds run
+while the extracted result misses the setup margin, the 6 ps of hold or a slew limit. If nothing needs repair, the
+routed database is copied. Either way ``eco.rpt`` in the flow's reports holds the figures before and after, the cells
+added, the nets re-routed and the router markers and time of each route, and the result is what the final stage streams
+out.
 
+* In the release run r20 the stage read +5.5 ps of setup at SS, -1.8 ps of hold at FF on
+  ``u_fabric_bus.fbus_out_data[0]/SI`` and one slew over the limit, at ``_062044_/A`` on a 116 um net. It added 3 slew
+  and 14 hold buffers and re-routed 34 nets. Its first route stopped with DRT-1231 on an untouched pin and its second
+  ended with 0 markers, in 16.5 minutes in all with 8 threads. Hold at FF rose to +8.0 ps with setup unchanged, and
+  sign-off read +5.510 and +7.777 ps. In r18, a second build of the same inputs, it read -2.5 ps and one slew and
+  added 18 cells.
 * In the release run r15 the stage read +19.6 ps of setup at SS and +4.3 ps of hold at FF. It added 4 hold buffers
   and re-routed 8 nets, and its one route ended with 0 markers after 8.4 minutes, in 12.9 minutes in all with 8
   threads. Hold at FF rose to +8.2 ps with setup unchanged, and sign-off read +19.573 and +8.176 ps.
