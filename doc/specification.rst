@@ -833,10 +833,18 @@ changes too.
      - 492,843 um, 718,053
      - 495,844 um, 715,411
      - 
-   * - leakage at TT, signoff (all cells and SRAMs)
-     - 1.109 mW
-     - 1.111 mW
-     - 
+   * - cell leakage at TT, on the workload
+     - 0.0774 mW
+     - 0.0796 mW
+     - 0.0010 mW
+   * - cell leakage at FF
+     - 0.0393 mW
+     - 0.0405 mW
+     - 0.0005 mW
+   * - block power at TT, SRAMs at 2.5 mW each (estimate)
+     - 33.44 mW
+     - 33.42 mW
+     - 0.001 mW
 
 Flow settings
 -------------

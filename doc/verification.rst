@@ -246,12 +246,17 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
        ``crossings`` passed, ``make scan-shift`` shifted all 18 chains (126 to 349 flops, 68 s) and its failing test
        failed, and ``check-floorplan-final`` found the 18 chains of the final database in one domain each with 6
        synchronizers whole.
+   * - r20
+     - 0354cab
+     - as r15, with the 57 spare groups. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed and
+       reported no spare. ``make scan-shift`` shifted all 18 chains (126 to 349 flops, 81 s) with the 114 spare flops
+       off the chains, and its failing test failed.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
 ``scan_en`` high, the resets released and every clock at 10 ns. Each chain must give its stream back at ``scan_out``
-after exactly as many cycles as it has flops, with the polarity of its inverting stages, and every scan flop must lie
-on a chain.
+after exactly as many cycles as it has flops, with the polarity of its inverting stages, and every scan flop but the
+spares must lie on a chain.
 
 The chains are re-stitched in clock-leaf order after the clock tree (``flow/scan_restitch.tcl``), so the scan shift
 simulation and the chain check of ``make check-floorplan-final`` are what show that the final chains still hold
@@ -261,42 +266,42 @@ Own checks
 ----------
 
 ``make signoff`` runs ``signoff`` and then the project's own checks, whatever the verdict, and fails when any of them
-fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r15 (``make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on 1116a7d) sign-off ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with
-``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``record`` writes the
-figures to ``runs/signoff.csv`` under ``--record`` and compares nothing). Every own check passed, and every twin that
-ran failed as it must. ``make handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same database.
-The hand-off passed its 18 read-back checks, and its three broken copies of the views failed.
+fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r20 the first
+``make signoff`` failed only ``stage-margins``, on the ECO stage's hold margin of 0 ps. The second, with the margin at
+1 ps and every stage up to date, ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``,
+``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``record`` writes the figures to ``runs/signoff.csv``
+under ``--record`` and compares nothing). Every own check passed, and every twin that ran failed as it must. ``make
+handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same database.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r15 result
+     - r20 result
      - Broken input of the twin
-     - Twin in r15
+     - Twin in r20
    * - ``check-utilization``
      - 45.93% on the frozen outline (44% to 48%)
      - half the core (``die_area_half.mk``)
      - 93.53%, failed
    * - ``check-floorplan-final``
-     - every rule passed on the final database
+     - every rule passed on the final database, the 114 spare flops counted apart
      - ``check-floorplan-fails`` (``break_floorplan.tcl``) runs in CI on the placed database
      - not run
    * - ``check-vt-final``
-     - 353 of 64,530 cells SLVT, 0.55% (cap 32%)
+     - 386 of 65,694 cells SLVT, 0.59% (cap 32%)
      - ``check-vt-fails`` (``break_vt.tcl``) runs in CI on the placed database
      - not run
    * - ``scan-shift``
-     - 18 of 18 chains, 68 s
+     - 18 of 18 chains, 81 s
      - one APB flop's scan enable tied low, one bus flop's scan input tied high (``break_scan_shift.tcl``)
      - 5,649 of 5,937 flops on a chain, failed
    * - ``rc-correlation``
-     - 1,000 paths, mean 0.91%, worst 2.79%
+     - 1,000 paths, mean 0.86%, worst 3.67%
      - layer table at 1.5 times the fit (``layer_rc_scaled.tcl``)
-     - mean 12.65%, worst 18.49%, failed
+     - mean 12.59%, worst 26.70%, failed
    * - ``stage-margins``
-     - every stage less its margins at or below sign-off's +19.573 ps setup and +8.176 ps hold, which keeps the
+     - every stage less its margins at or below sign-off's +5.510 ps setup and +7.777 ps hold, which keeps the
        6 ps for the chip
      - margins of -100 ps (``stage_margins_negative.tcl``), and stages exactly at their margins
        (``stage_margins_equal.tcl``)
@@ -306,13 +311,29 @@ The hand-off passed its 18 read-back checks, and its three broken copies of the 
      - output valid bit without reset (``xcheck_unreset_valid.patch``)
      - 201 of 201 checks saw an unknown, failed
    * - ``clock-report``
-     - every branch, port register and interface at SS and FF
+     - every branch, port register and interface at SS and FF, the tied spare flops and clock gates listed apart
      - tree-stage database with one SRAM clock pin and the ACS step gate's clock cut (``break_clock_tree.tcl``)
      - failed on both cuts
+   * - ``check-spares``
+     - 57 complete groups at their planned places, locked and ``dont_touch``, 1,767 inputs on their ties, none of 741
+       outputs read, no spare flop among the 5,937 chained flops, 64,839 logic cells with the farthest 16.23 um from a
+       complete group (99th percentile 15.82 um, none over 20 um)
+     - group g05 moved 2 um, ``spare_g10_nand2/A`` on a logic net, group g20 removed (``break_spares.tcl``)
+     - failed on all three, and on 1,520 cells over 20 um
+   * - ``spare-plan-check``
+     - ``flow/spares.csv`` equal to the generator's plan from the floorplan database
+     - the plan with one spare moved by a site
+     - failed
+   * - ``fingerprint``
+     - 164,570 instances, sha256 ``1f03ee9e...``
+     - the instance list with one filler moved by a site
+     - 1 instance differs, failed
    * - ``power-split`` (``make analyses``)
-     - block table for the chip level, 33.44 mW at TT with each SRAM at 2.5 mW (an estimate)
+     - block table for the chip level with each SRAM at 2.5 mW (an estimate), spares as a class of their own
      - workload table with one SRAM's leakage unreadable, and no table (``break_power_table.tcl``)
      - failed on both
+
+CI runs ``check-spares-placed`` and its twin on the placed database, with ``spare-plan-check`` and its twin.
 
 ``make stage-margins`` compares every stage from placement to the ECO, less its setup margin at SS and its hold
 margin at FF, with sign-off's setup and hold, all as integers of femtoseconds, and fails when sign-off hold is below
@@ -321,5 +342,5 @@ femtosecond as the sessions and sign-off report them, with sign-off hold exactly
 earlier comparison of a rounded stage slack in ps with sign-off's slack converted from ns failed that case (17.196
 against 17.195999999999998).
 
-``make hold-buffers`` classed the 1,661 hold buffers of the tree stage and the 1,965 of the final database. Its twin
-``hold-buffers-fails`` was not run in r15.
+``make hold-buffers`` classed the 1,798 hold buffers of the tree stage and the 2,357 of the final database in r20.
+Its twin ``hold-buffers-fails`` was not run in r20.

@@ -167,3 +167,33 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 64,529
      - 249.48 x 124.74
+   * - `r17 <r17_spares_first_build.rst>`_
+     - 0354cab; first build with the spares (e1fd1d1 to 611e8aa), synthesis from r15
+     - GDS, SIGNOFF FAIL (electrical: one slew over the limit)
+     - +8.0 (signoff, SS, extracted)
+     - 0
+     - +8.3 (FF, after 28 ECO hold buffers)
+     - 0
+     - 0 router markers
+     - 65,695
+     - 249.48 x 124.74
+   * - `r18 <r20_release.rst#rebuild>`_
+     - 0354cab; clean checkout of a547afe, moved to 4a64df4 and f87e6be while it built; the twin of r20
+     - GDS, ``make final`` only
+     - +3.2 (ECO stage, SS, extracted)
+     - 0
+     - +8.4 (FF, ECO stage, after 13 hold and 5 slew buffers)
+     - 0
+     - 0 router markers
+     - 65,695
+     - 249.48 x 124.74
+   * - `r20 <r20_release.rst>`_
+     - 0354cab; clean checkout of 4a64df4, moved to aaf188c, release 1.3
+     - GDS, SIGNOFF PASS with record, own checks, hand-off, spare trial
+     - +5.5 (signoff, SS, extracted)
+     - 0
+     - +7.8 (FF, after 14 ECO hold and 3 slew buffers)
+     - 0
+     - 0 router markers
+     - 65,694
+     - 249.48 x 124.74

@@ -60,4 +60,4 @@ reason = "the block has no protection levels, and interface.rst lists apb_pprot 
 
 # SPARE CELLS
 # The 57 spare groups (flow/spares.csv) have no entry. With inputs on tie cells, outputs open and flops on tied clocks,
-# signoff reported none of them in structure, equiv, rtl, crossings, clocks, constrained or electrical (r17).
+# signoff reported none of them in structure, equiv, rtl, crossings, clocks, constrained or electrical (r17, r20).
