@@ -601,8 +601,8 @@ handoff-fails:
 		{ echo "the hand-off check missed the moved spare"; exit 1; }
 	@grep -q "^FAIL spares: .*spare_g[0-9]*_[a-z0-9]* is not listed" $(BUILD)/checks/handoff_spares.log || \
 		{ echo "the hand-off check missed the spare left out"; exit 1; }
-	@echo "the hand-off check failed the LEF without llr_valid, the two-corner FF model, the plain SS model and the spare list with \
-		one spare moved and one left out, as it must"
+	@echo "the hand-off check failed the LEF without llr_valid, the two-corner FF model, the plain SS model and the" \
+		"spare list with one spare moved and one left out, as it must"
 
 # SPARE TRIAL
 # A metal-only change with spare cells on a copy of the final database, as a diagnosis of the spare plan, signed off
