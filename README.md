@@ -14,15 +14,16 @@ with an empty `build/`, with `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`. 
 and every own check but the stage margins, which failed on a hold margin of 0 ps at the ECO stage. With the margin at
 1 ps (41be84c) it was run again, and every stage was up to date. That second run ended `SIGNOFF PASS tdmr_sova: 28
 passed`, with the lock compared equal, `runs/signoff.csv` written, every own check passing, each failing test failing
-its broken input, and `make` exiting 0. `make handoff`, run beside it, passed its 19 read-back checks. Setup at SS is +5.5 ps and hold
-at FF +7.8 ps, extracted, which keeps the 6 ps of hold that the block leaves for the chip. Nothing is open in
-`signoff/pending`.
+its broken input, and `make` exiting 0. `make handoff`, run beside it, passed its 19 read-back checks. Setup at SS is
++5.5 ps and hold at FF +7.8 ps, extracted, which keeps the 6 ps of hold that the block leaves for the chip. Nothing is
+open in `signoff/pending`.
 
 The checkout moved forward four times during r20, and no move changed a stage input. It went to f87e6be (the plan
 check's generator) and 29a4d1f (the hand-off's fourth broken copy) while detailed routing ran. After the first `make
 signoff` it went to 41be84c, and to aaf188c (a Tcl quoting fix in the margin's written reason) while the second ran
-`signoff`, before its own checks. Release 1.3 is commit aaf188c and run r20 (`runs/r20_release.rst`). Against release
-1.2 (commit 1116a7d, run r15), on the same RTL, outline, pins, power grid and clock plan:
+`signoff`, before its own checks. Release 1.3 is commit aaf188c and run r20 (`runs/r20_release.rst`); the commits
+after it add records, notes and one message of a failing test. Against release 1.2 (commit 1116a7d, run r15), on the
+same RTL, outline, pins, power grid and clock plan:
 
 - 57 groups of spare cells sit in the base layers, fixed and tied, so that a late logic fix can be made in the metal
   layers alone. Every logic cell of r20 lies within 16.2 um of a complete group (the rule is 20 um).
