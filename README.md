@@ -114,12 +114,13 @@ These were not run, are estimates, or miss a target of the plan (not of the spec
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates. signoff's IR drop sees each SRAM at 4.92 mW; the drop at 2.5 mW per SRAM was not computed.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
-- Through the hand-off views, hold in the `shift` mode reads up to 111 ps worse than the block's own shift timing at
-  `apb_*`, `smp_*` and `llr_*` (r15), because OpenSTA clocks no register behind a clock gate with `scan_en` held, and
-  the views keep those paths. The reset arcs carry up to 362 ps of pessimism from the one-period reset bound. The
-  views match the block at the SDC's loads and input slew only (`doc/integration.rst`).
-- The `shift` hand-off SDC read back on the netlist gave +7.73 ps of hold at FF where signoff gave +8.18 ps in r15;
-  the cause was not investigated.
+- Through the hand-off views, ports in the `shift` mode read up to 111.9 ps worse than the block's own shift timing
+  (r20: `apb_*` 111.9 ps and `llr_*` 37.2 ps at hold, `smp_*` 43.0 ps at setup), because OpenSTA clocks no register
+  behind a clock gate with `scan_en` held, and the views keep those paths. The reset arcs carry up to 403 ps of
+  pessimism from the one-period reset bound. The views match the block at the SDC's loads and input slew only
+  (`doc/integration.rst`).
+- The `shift` hand-off SDC read back on the netlist gives +14.08 ps of hold at FF where signoff gives +7.78 ps (r20;
+  +7.73 against +8.18 ps in r15). The cause was not investigated.
 - The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target, in opposite
   directions, with setup met.
 - 1,157 of r20's 2,357 hold buffers sit on the fabric bus inputs, four a bit. Their minimum input delay of 0,
