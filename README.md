@@ -15,8 +15,9 @@ and every own check but the stage margins, which failed on a hold margin of 0 ps
 1 ps (41be84c) it was run again, and every stage was up to date. That second run ended `SIGNOFF PASS tdmr_sova: 28
 passed`, with the lock compared equal, `runs/signoff.csv` written, every own check passing, each failing test failing
 its broken input, and `make` exiting 0. `make handoff`, run beside it, passed its 19 read-back checks. Setup at SS is
-+5.5 ps and hold at FF +7.8 ps, extracted, which keeps the 6 ps of hold that the block leaves for the chip. Nothing is
-open in `signoff/pending`.
++5.5 ps and hold at FF +7.8 ps, extracted, which keeps the 6 ps of hold that the block leaves for the chip. No
+`signoff` check is open in `signoff/pending`; it holds one row of the project's own, `base_layers_repeat` (see "Open
+points").
 
 The checkout moved forward four times during r20, and no move changed a stage input. It went to f87e6be (the plan
 check's generator) and 29a4d1f (the hand-off's fourth broken copy) while detailed routing ran. After the first `make
@@ -48,12 +49,12 @@ r12, r14 and r15).
 
 ## Targets and results
 
-Every figure below is from run r20 (release 1.3): its second `make signoff`, `make handoff`, `make
-hold-buffers` and `make analyses`.
+Every figure below is from run r20, release 1.3 on commit aaf188c: its second `make signoff` from the clean checkout's
+build, `make handoff`, `make hold-buffers` and `make analyses`. The `Where` column names r20 for that run and commit.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +5.5 ps setup at SS, +7.8 ps hold at FF, extracted | r20, signoff |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +5.5 ps setup at SS, +7.8 ps hold at FF, extracted | r20 (aaf188c), signoff |
 | Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r20, bench `workload` |
 | Latency | at most 24 detector cycles | 24 | r20, bench `workload` |
 | Size | about 50,000 placed cells | 65,694 placed (2,357 hold buffers, 855 spare cells); 61,842 synthesized | r20, signoff; `runs/r20_release.rst` |
@@ -87,7 +88,7 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 ## Closed
 
 Every target of the specification in the table above is met in r20, `signoff` passes every check, and
-`signoff/pending` is empty. Both flow figures are met: the layer RC correlation and the stage margins, which are also
+`signoff/pending` holds no `signoff` check. Both flow figures are met: the layer RC correlation and the stage margins, which are also
 the flow's repair targets. The spare cells are in the base layers, fixed, tied and on no chain, and meet the 20 um
 rule, and a trial change with them on a copy of the final database passed `frozen` as metal-only. The clock plan,
 port skew and clock slew, the scan chains, the ECO stage, the hold kept for the chip, the hand-off views with their
@@ -98,7 +99,7 @@ place.
 
 These were not run, are estimates, or miss a target of the plan (not of the specification):
 
-- Two rebuilds do not give the same base layers. r18 and r20, two builds of the same stage inputs, have the same
+- Two rebuilds do not give the same base layers (`signoff/pending`: `base_layers_repeat`). r18 and r20, two builds of the same stage inputs, have the same
   instance list up to the routed database (sha256 `7d7ec564...` for both), but their final databases differ in 61
   instances. The ECO stage acted in both: detailed routing took the FF hold of `u_fabric_bus.fbus_out_data[0]/SI`
   from +15.7 ps at global route to -2.5 and -1.8 ps, and left the slew at `_062044_/A` over the limit, a 116 um net
