@@ -30,8 +30,10 @@ SYNTH_INPUTS := $(STAMPS)/setup $(sort $(wildcard rtl/*.sv rtl/*.svh)) flow/conf
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorplan.tcl flow/spares.tcl flow/spares.csv \
 	flow/scan_replace.tcl flow/bus_stages.tcl flow/pdn.tcl flow/pdn_check.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/global_route_repair.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl \
+	flow/canonical_order.tcl flow/canonical_def.py
+ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/global_route_repair.tcl \
+	flow/canonical_order.tcl flow/canonical_def.py
 ECO_INPUTS := $(STAMPS)/route flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/eco.tcl
 
 # Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it. The margin
@@ -90,9 +92,16 @@ place: floorplan
 		cp $(RESULTS)/3_place.odb $(SAVED)/placed.odb && \
 		cp $(RESULTS)/3_place.sdc $(SAVED)/placed.sdc)
 
+# The tree stage and the repairs after it create objects in an order that changes from run to run, and the
+# stages after them visit objects in database order. flow/canonical_order.tcl renumbers the database by name.
+CANONICAL = env CANONICAL_WORK=$(BUILD)/canonical $(OPENROAD) flow/canonical_order.tcl
+ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+ROUTE_ENV = eval "$$($(ORFS_BACKEND) $(addprefix print-,$(ROUTE_SETTINGS)) | sed -n "s/^\([A-Z_]*\): \(.*\)/export \1=\"\2\"/p")"
+
 cts: place
 	$(call staged,cts,$(CTS_INPUTS),$(SAVED)/cts.odb,\
 		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,cts) do-cts && \
+		CANONICAL_ODB=$(RESULTS)/4_cts.odb $(CANONICAL) > $(LOGS)/4_2_canonical.log && \
 		cp $(RESULTS)/4_cts.odb $(SAVED)/cts.odb && \
 		cp $(RESULTS)/4_cts.sdc $(SAVED)/cts.sdc)
 
@@ -101,6 +110,8 @@ route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
 		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) HOLD_SLACK_MARGIN=$(route_hold) \
 			POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route_repair.tcl do-5_1_grt && \
+		$(ROUTE_ENV) && CANONICAL_ODB=$(RESULTS)/5_1_grt.odb CANONICAL_ROUTE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(CANONICAL) > $(LOGS)/5_1_canonical.log && \
 		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \
 		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
