@@ -30,6 +30,7 @@ proc extract {odb name} {
     unset ::env(ECO_EXTRACT)
     read_spef -corner slow $::work/$name.spef
     read_spef -corner fast $::work/$name.spef
+    set ::timed [list $odb $::work/$name.spef $name]
 }
 
 # Worst slack in ps and the count of endpoints below zero, of setup (max) or hold (min) at one corner
@@ -45,9 +46,47 @@ proc corner_timing {corner side} {
     return [list $slack [dict size $endpoints]]
 }
 
+# CORNER SESSION
+# Setup and hold are read in a session of one corner each, as at sign-off. The flow SDC counts each port budget
+# from the register nearest the mean clock arrival of all corners in the session. With both corners loaded that
+# register suits neither, and in r20 the ports read 0.24 ps more hold at FF than at sign-off.
+if {[info exists ::env(ECO_CORNER)]} {
+    set corner $::env(ECO_CORNER)
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    define_corners $corner
+    foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) { read_liberty -corner $corner $lib }
+    read_db $::env(ECO_TIMED)
+    read_spef -corner $corner $::env(ECO_SPEF)
+    set ::clock_tree_built 1
+    source $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef -corner $corner $::env(ECO_SPEF)
+    set handle [open $::env(ECO_TIMING) w]
+    puts $handle [corner_timing $corner [dict get {slow max fast min} $corner]]
+    close $handle
+    exit
+}
+
+proc corner_session {corner} {
+    lassign $::timed odb spef name
+    set ::env(ECO_CORNER) $corner
+    set ::env(ECO_TIMED) $odb
+    set ::env(ECO_SPEF) $spef
+    set ::env(ECO_TIMING) $::work/timing_${name}_$corner.txt
+    if {[catch { exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $::script \
+            > $::work/timing_${name}_$corner.log 2>@1 }]} {
+        error "eco: timing of $odb at the $corner corner stopped, see $::work/timing_${name}_$corner.log"
+    }
+    unset ::env(ECO_CORNER)
+    set handle [open $::env(ECO_TIMING)]
+    set result [string trim [read $handle]]
+    close $handle
+    return $result
+}
+
 proc measure {} {
-    lassign [corner_timing slow max] setup setup_endpoints
-    lassign [corner_timing fast min] hold hold_endpoints
+    lassign [corner_session slow] setup setup_endpoints
+    lassign [corner_session fast] hold hold_endpoints
     set slews [sta::max_slew_violation_count]
     puts [format "eco: setup at SS %.1f ps (%d endpoints below 0), hold at FF %.1f ps (%d endpoints below 0), %d slew violations" \
         $setup $setup_endpoints $hold $hold_endpoints $slews]

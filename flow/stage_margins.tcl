@@ -37,8 +37,8 @@ dict set stage_margins routed hold_reason "OpenRCX as at sign-off, and r14 match
 # ECO
 dict set stage_margins eco margin 0
 dict set stage_margins eco reason "The ECO repairs and reports on the final report's OpenRCX extraction, read into each corner as at sign-off, the timing that matched sign-off to 1 fs at the routed stage in r03."
-dict set stage_margins eco hold_margin 1
-dict set stage_margins eco hold_reason "The stage times the input ports by the flow SDC and sign-off by its own port budgets, which read 0.38 ps lower at FF in r20 (smp_data1 bit 1 to u_input.e0_data bit 7 at +7.777 ps, where the stage's worst endpoint read +8.160 ps) and 0.39 ps in the ECO trial on r14's copy."
+dict set stage_margins eco hold_margin 0
+dict set stage_margins eco hold_reason "The stage reads each corner in a session of its own from the flow SDC, as sign-off does, and on r20's final database that read +7.7766 ps at FF on smp_data1 bit 1 to u_input.e0_data bit 7, sign-off's figure to 1 fs. With both corners in one session the port budgets counted from another reference register, 0.24 ps later at FF."
 
 # HOLD KEPT FOR THE CHIP
 # Hold inside an ASAP7 block of this size has read 4 to 6 ps worse in a chip's flat timing than in the block

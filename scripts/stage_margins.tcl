@@ -10,7 +10,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {SAVED_DIR PLATFORM_DIR STAGE_MARGINS SIGNOFF_REPORT OUT_DIR} {
+foreach name {SAVED_DIR PLATFORM_DIR STAGE_MARGINS SIGNOFF_REPORT OUT_DIR FLOW_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set saved $::env(SAVED_DIR)
@@ -26,7 +26,7 @@ if {[info exists ::env(MARGIN_STAGE)]} {
     }
     read_liberty $platform/lib/NLDM/fakeram_256x64.lib
     read_db $saved/$stage.odb
-    read_sdc $saved/$stage.sdc
+    if {$stage ni {routed eco}} { read_sdc $saved/$stage.sdc }
     source $platform/setRC.tcl
     if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} { source $::env(LAYER_RC) }
 
@@ -45,6 +45,14 @@ if {[info exists ::env(MARGIN_STAGE)]} {
             define_process_corner -ext_model_index 0 X
             extract_parasitics -ext_model_file $platform/rcx_patterns.rules
             write_spef $out/${stage}_$corner.spef
+            read_spef $out/${stage}_$corner.spef
+
+            # The saved SDC holds the port budgets' reference register as the route stage chose it. The flow SDC
+            # chooses it again from this corner's extracted arrivals, as sign-off does, and the SPEF is read once
+            # more for the timer to see the loads that it sets.
+            set ::clock_tree_built 1
+            source $::env(FLOW_SDC)
+            set_propagated_clock [all_clocks]
             read_spef $out/${stage}_$corner.spef
         }
     }
