@@ -46,6 +46,9 @@ chip_hold = $(or $(shell sed -n 's/^set chip_hold \([0-9.]*\)$$/\1/p' flow/stage
 # Hold in ps that global route repairs to, from the same file
 route_hold = $(or $(shell sed -n 's/^set route_hold \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
 	$(error no route_hold in flow/stage_margins.tcl))
+# Setup in ps that global route repairs to, from the same file
+route_setup = $(or $(shell sed -n 's/^set route_setup \([0-9.]*\)$$/\1/p' flow/stage_margins.tcl),\
+	$(error no route_setup in flow/stage_margins.tcl))
 FINAL_INPUTS := $(STAMPS)/eco flow/backend.mk flow/final_report.tcl scripts/gds_fixed_dates.py
 
 # A stage runs again when the content of its inputs, the stamps of the stages before it or its own
@@ -108,7 +111,7 @@ cts: place
 # The globally routed database is kept as well: its congestion and timing are judged before detailed routing.
 route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
-		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(call stage_margin,global_routed) HOLD_SLACK_MARGIN=$(route_hold) \
+		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(route_setup) HOLD_SLACK_MARGIN=$(route_hold) \
 			POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route_repair.tcl do-5_1_grt && \
 		$(ROUTE_ENV) && CANONICAL_ODB=$(RESULTS)/5_1_grt.odb CANONICAL_ROUTE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
 			$(CANONICAL) > $(LOGS)/5_1_canonical.log && \
@@ -333,7 +336,7 @@ scan-shift-fails: final
 # final database, and the stage margins also read the report of the last 'make signoff', which must be of it.
 CHECK_RC_CORRELATION = env GLOBAL_ROUTED_ODB=$(SAVED)/global_routed.odb FINAL_ODB=$(SAVED)/final.odb \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/rc_correlation.tcl
-CHECK_STAGE_MARGINS = env SAVED_DIR=$(SAVED) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tclsh scripts/stage_margins.tcl
+CHECK_STAGE_MARGINS = env SAVED_DIR=$(SAVED) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=constraints/flow.sdc NUM_CORES=$(NUM_CORES) tclsh scripts/stage_margins.tcl
 
 .PHONY: layer-rc rc-correlation rc-correlation-fails stage-margins stage-margins-fails
 layer-rc: route

@@ -21,9 +21,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -ap
 # 2,376 of 5,919 scan hops missed with no skew at all (clock-to-QN 35.6 ps at FF), which took 4,412 of the
 # tree stage's 6,430 hold buffers. Ports that lose more are repaired again after global routing.
 export HOLD_SLACK_MARGIN = 10
-# Extracted slews ran up to 22% above the global-route estimates on wide repair nets, so repair_design
-# after global routing aims 30% under the Liberty limit.
-export SLEW_MARGIN = 30
+# Extracted slews ran up to 58% above the global-route estimates on long M2 and M3 runs in the bus area (r20,
+# net11369 into _062044_/A, 210 ps estimated and 332 ps extracted), so repair_design after global routing aims 40%
+# under the Liberty limit.
+export SLEW_MARGIN = 40
 
 # ROUTING
 # Signals stay on M2 to M7 and clocks on M4 to M7, as the platform set-up limits them.

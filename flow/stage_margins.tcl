@@ -50,3 +50,10 @@ set chip_hold 6
 # to 15 ps. The routed database then keeps the 6 ps for the chip without the ECO, which would otherwise add buffers
 # and move fill after routing, and those changes follow each rebuild's detailed route.
 set route_hold 15
+
+# SETUP REPAIRED AT GLOBAL ROUTE
+# Detailed routing took 21.3 ps of SS setup from r20's worst path across the ACS to REX interface (+26.8 ps at global
+# route, +5.5 ps routed) and 12.7 ps from r15's (+32.3 against +19.6), where the dense bus wires couple more than the
+# global-route estimate allows. Global route therefore repairs setup to 40 ps, which a trial on r20's globally routed
+# database reached with 174 resized cells and 19 buffers. The stage margin above stays the check.
+set route_setup 40
