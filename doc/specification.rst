@@ -952,8 +952,8 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
      - 25 ps
      - 9 ps
      - r04, r05, r10 to r15
-     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Hold is repaired here to 15 ps and
-       sign-off must keep 6 ps, so the stage may read 9 ps above it.
+     - global-route parasitics read 1.5 and 24.6 ps above sign-off for setup. Setup is repaired here to 40 ps
+       (below). Hold is repaired here to 15 ps and sign-off must keep 6 ps, so the stage may read 9 ps above it.
    * - detailed route
      - 0 ps
      - 0 ps
@@ -961,10 +961,10 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
      - timed with sign-off's OpenRCX rules
    * - ECO
      - 0 ps
-     - 1 ps
+     - 0 ps
      - r03, r10, r14, r20
-     - timed with sign-off's OpenRCX rules, the SPEF read into each corner; its setup repair aims at this margin.
-       It times the input ports by the flow SDC and sign-off by its port budgets, which read 0.38 ps lower in r20.
+     - timed with sign-off's OpenRCX rules in one session a corner, as at sign-off; its setup repair aims at this
+       margin.
 
 In the release run r20 the tree stage read +0.4 ps of setup, global routing +22.9 ps, detailed routing and the ECO
 stage +5.5 ps, and sign-off +5.510 ps. Hold at FF read +15.0 ps after global routing, -1.8 ps after detailed routing
@@ -974,6 +974,24 @@ every stage less its margin lay at or below the sign-off slack (r14:
 +34.4, +25.1, +17.2 and +17.207 ps, r12: +22.7, +23.8, +17.0 and +17.0 ps). Hold at FF read +10.0 ps after global
 routing, +4.3 ps after detailed routing and +8.2 ps after the ECO, and sign-off read +8.176 ps, which keeps the 6 ps
 for the chip (r14: +10.0, +5.3, +5.3 and +5.297 ps).
+
+The stage check times the routed and ECO databases with the flow SDC, sourced on the corner's own extraction. The
+SDC saved by the route stage names the reference register of the port budgets as that stage chose it, and on r20's
+final database it counted ``smp_data1[1]`` from a register 0.91 ps later at FF than sign-off's.
+
+Setup at global route
+~~~~~~~~~~~~~~~~~~~~~
+
+Global route repairs setup to 40 ps (``route_setup`` in ``flow/stage_margins.tcl``), above its stage margin, because
+detailed routing takes more from the paths across the ACS to REX interface than from the rest. It took 21.3 ps from
+r20's worst path (``u_acs.e4_metric[100]`` to ``u_rex.best_tail_rel[10]``, +26.8 ps at global route and +5.5 ps
+routed) and 12.7 ps from r15's (+32.3 against +19.6 ps), where the interface's dense bus wires couple more than the
+layer RC table allows for. On a copy of r20's globally routed database, repair to 40 ps reached +40.05 ps with 174
+resized cells and 19 buffers.
+
+The same coupling took slews over the limit. Extracted, the 116 um net ``net11369`` into ``_062044_/A`` (r20) read
+332 ps of slew at SS against 210 ps estimated at global route, 1.58 times as much, while the flow's ``repair_design``
+aimed 30% under the 320 ps limit. It now aims 40% under it (``SLEW_MARGIN`` in ``flow/backend.mk``).
 
 Hold margin
 ~~~~~~~~~~~
@@ -1026,9 +1044,15 @@ covers the 7.3 ps of r15 with the 6 ps for the chip, and the ECO acts only where
 the legalized global routes and repairs it once more.
 
 In r20 the second pass added 10 buffers and left every endpoint at +15.0 ps. Detailed routing still took one endpoint
-below 6 ps: ``u_fabric_bus.fbus_out_data[0]/SI`` fell from at least +15.0 ps to -1.8 ps (in r18 it fell to -2.5 ps, and
-in r17 it fell from +15.7 ps to -2.7 ps), and the ECO repaired it. That endpoint loses the same hold in every build and
-would need its repair before routing for the ECO to stay idle, which was not tried.
+below 6 ps: ``u_fabric_bus.fbus_out_data[0]/SI`` fell from +15.7 ps to -1.8 ps (in r18 to -2.5 ps, and in r17 from
++15.7 ps to -2.7 ps), and the ECO repaired it. Its launch and capture clocks part at the ``fab_clk`` port. The capture
+clock arrived 24.1 ps later once routed and the launch clock 7.5 ps later, while the data path and its three hold
+buffers stayed as they were. Most of the capture loss lies on one trunk, ``clknet_1_1_0_fab_clk``, 130 um on M4 and
+M5, whose M4 run beside the fabric bus extracted 30.9 fF against 24.8 fF estimated (85% of it coupling), so its
+wire delay at FF rose from 29.3 to 45.1 ps. The second pass therefore repairs with the late clock wire delays 10%
+above the SDC's OCV. On r20's global routes that asks 11.4 ps more of this endpoint, which would have left it at
++8.9 ps once routed. Where clocks share their path, the derate cancels
+in the reconvergence credit, so it adds buffers only where the two clocks part early.
 
 ECO
 ~~~
@@ -1074,3 +1098,28 @@ out.
   nets and old wires. Extracted, it read +16.6 ps of setup and +18.4 ps of hold, after 79 minutes.
 * Destroying the wires of the 29 nets in those 21 violations and routing once more, in a session of its own, ended
   with no violation after 28 minutes with 2 threads. The timing of that database was not measured again.
+
+Repeatable builds
+~~~~~~~~~~~~~~~~~
+
+A rebuild of the same stage inputs must give the same base layers, so that a metal-only change can start from a
+release that was rebuilt rather than kept. The tree stage and the repairs after it create their buffers and nets in an
+order that changes from run to run, even with one thread and with address-space randomization off
+(``runs/r16_rebuilds.rst``). The instances, places and connections are the same, but the database numbers them
+differently, and the detailed router visits objects in that order. r18's and r20's tree-stage databases held the same
+content and numbered 23 objects differently (``rebuffer12281`` to ``rebuffer12286``, ``hold12294`` to ``hold12308`` and
+their nets).
+
+``flow/canonical_order.tcl`` therefore renumbers the tree-stage and the globally routed databases by name. It writes
+the block as DEF, sorts the components and nets by name and each net's pins (``flow/canonical_def.py``), and reads the
+result into the same technology and libraries. What DEF does not carry is put back from the database before it: the
+``LOCKED`` and ``FIRM`` placement status, the ``dont_touch`` flags of the spares, the block properties, the global
+connection rules and the routing layers. The step stops on a non-default rule, a region, a group or a module instance,
+which it would lose. After global routing, pin access and the global routes are made again on the sorted database in
+a session of their own, with the flow's layers and arguments, so that the guides follow the new numbering too.
+
+Sorted this way, r18's and r20's tree-stage databases became byte-identical, as did their globally routed databases,
+and a third tree stage of the same inputs run in another folder gave the same file again. The detailed router gives the
+same routes from the same file at a fixed thread count, and the ECO and final stages follow from the routed database.
+The ECO can still create objects in a varying order where it acts, so it must stay idle for a rebuild to repeat the
+final layout.
