@@ -98,7 +98,7 @@ place: floorplan
 # The tree stage and the repairs after it create objects in an order that changes from run to run, and the
 # stages after them visit objects in database order. flow/canonical_order.tcl renumbers the database by name.
 CANONICAL = env CANONICAL_WORK=$(BUILD)/canonical $(OPENROAD) flow/canonical_order.tcl
-ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SLOW_LIB_FILES
 ROUTE_ENV = eval "$$($(ORFS_BACKEND) $(addprefix print-,$(ROUTE_SETTINGS)) | sed -n "s/^\([A-Z_]*\): \(.*\)/export \1=\"\2\"/p")"
 
 cts: place
@@ -113,7 +113,8 @@ route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
 		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(route_setup) HOLD_SLACK_MARGIN=$(route_hold) \
 			POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route_repair.tcl do-5_1_grt && \
-		$(ROUTE_ENV) && CANONICAL_ODB=$(RESULTS)/5_1_grt.odb CANONICAL_ROUTE=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(ROUTE_ENV) && CANONICAL_ODB=$(RESULTS)/5_1_grt.odb CANONICAL_SDC=$(RESULTS)/5_1_grt.sdc CANONICAL_ROUTE=1 \
+			PLATFORM_DIR=$(PLATFORM_DIR) \
 			$(CANONICAL) > $(LOGS)/5_1_canonical.log && \
 		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \

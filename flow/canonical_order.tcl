@@ -10,7 +10,12 @@ file mkdir $work
 # database with the flow's layers and arguments, in a session of its own: pin_access crashed in the session
 # that had read the DEF.
 if {[info exists ::env(CANONICAL_ROUTE_SESSION)]} {
+    foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
     read_db $::env(CANONICAL_ODB)
+
+    # The router takes clock nets from the timer, and without the SDC it routes them as signals below M4
+    read_sdc $::env(CANONICAL_SDC)
+    if {![llength [all_clocks]]} { error "canonical_order: $::env(CANONICAL_SDC) creates no clock" }
     source $::env(PLATFORM_DIR)/fastroute.tcl
     pin_access
     global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work/congestion.rpt
@@ -102,7 +107,8 @@ if {$read_counts ne $counts} { error "canonical_order: instances, nets and ports
 
 write_db $::env(CANONICAL_ODB)
 if {[info exists ::env(CANONICAL_ROUTE)] && $::env(CANONICAL_ROUTE)} {
-    foreach name {PLATFORM_DIR GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+    foreach name {PLATFORM_DIR GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SLOW_LIB_FILES
+            CANONICAL_SDC} {
         if {![info exists ::env($name)] || $::env($name) eq ""} { error "canonical_order: $name is not set" }
     }
     set ::env(CANONICAL_ROUTE_SESSION) 1
