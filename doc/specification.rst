@@ -1116,7 +1116,11 @@ result into the same technology and libraries. What DEF does not carry is put ba
 ``LOCKED`` and ``FIRM`` placement status, the ``dont_touch`` flags of the spares, the block properties, the global
 connection rules and the routing layers. The step stops on a non-default rule, a region, a group or a module instance,
 which it would lose. After global routing, pin access and the global routes are made again on the sorted database in
-a session of their own, with the flow's layers and arguments, so that the guides follow the new numbering too.
+a session of their own, with the flow's layers and arguments, so that the guides follow the new numbering too. That
+session reads the slow libraries and the stage's SDC, since the router takes its clock nets from the timer. Without
+them it found none, routed the tree as signals, and r20's netlist routed that way read -18.7 ps of setup and -8.0 ps of
+hold. With them it finds the 1,025 clock nets, and their guides lie on the same layers as the flow's own global route
+to within 5% a layer.
 
 Sorted this way, r18's and r20's tree-stage databases became byte-identical, as did their globally routed databases,
 and a third tree stage of the same inputs run in another folder gave the same file again. The detailed router gives the
