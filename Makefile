@@ -32,8 +32,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/die_area.mk flow/floorpl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/scan_restitch.tcl \
 	flow/canonical_order.tcl flow/canonical_def.py
-ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/global_route_repair.tcl \
-	flow/canonical_order.tcl flow/canonical_def.py
+ROUTE_INPUTS := $(STAMPS)/cts flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/global_route_repair.tcl
 ECO_INPUTS := $(STAMPS)/route flow/backend.mk $(PLATFORM_DIR)/fastroute.tcl flow/eco.tcl
 
 # Setup margin in ps of a stage, from flow/stage_margins.tcl: the repair of that stage aims at it. The margin
@@ -95,11 +94,10 @@ place: floorplan
 		cp $(RESULTS)/3_place.odb $(SAVED)/placed.odb && \
 		cp $(RESULTS)/3_place.sdc $(SAVED)/placed.sdc)
 
-# The tree stage and the repairs after it create objects in an order that changes from run to run, and the
-# stages after them visit objects in database order. flow/canonical_order.tcl renumbers the database by name.
+# The tree stage creates objects in an order that changes from run to run, and the stages after it visit objects
+# in database order. flow/canonical_order.tcl renumbers its database by name, and global and detailed routing then
+# repeat from it.
 CANONICAL = env CANONICAL_WORK=$(BUILD)/canonical $(OPENROAD) flow/canonical_order.tcl
-ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SLOW_LIB_FILES
-ROUTE_ENV = eval "$$($(ORFS_BACKEND) $(addprefix print-,$(ROUTE_SETTINGS)) | sed -n "s/^\([A-Z_]*\): \(.*\)/export \1=\"\2\"/p")"
 
 cts: place
 	$(call staged,cts,$(CTS_INPUTS),$(SAVED)/cts.odb,\
@@ -113,9 +111,6 @@ route: cts
 	$(call staged,route,$(ROUTE_INPUTS),$(SAVED)/routed.odb,\
 		$(ORFS_BACKEND) SETUP_SLACK_MARGIN=$(route_setup) HOLD_SLACK_MARGIN=$(route_hold) \
 			POST_GLOBAL_ROUTE_TCL=$(ROOT)/flow/global_route_repair.tcl do-5_1_grt && \
-		$(ROUTE_ENV) && CANONICAL_ODB=$(RESULTS)/5_1_grt.odb CANONICAL_SDC=$(RESULTS)/5_1_grt.sdc CANONICAL_ROUTE=1 \
-			PLATFORM_DIR=$(PLATFORM_DIR) \
-			$(CANONICAL) > $(LOGS)/5_1_canonical.log && \
 		cp $(RESULTS)/5_1_grt.odb $(SAVED)/global_routed.odb && \
 		cp $(RESULTS)/5_1_grt.sdc $(SAVED)/global_routed.sdc && \
 		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \

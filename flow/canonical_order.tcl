@@ -2,26 +2,7 @@ foreach name {CANONICAL_ODB CANONICAL_WORK} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "canonical_order: $name is not set" }
 }
 set work $::env(CANONICAL_WORK)
-set script [file normalize [info script]]
 file mkdir $work
-
-# GLOBAL ROUTES
-# Guides and pin access points are not in DEF. With CANONICAL_ROUTE set, both are made again on the sorted
-# database with the flow's layers and arguments, in a session of its own: pin_access crashed in the session
-# that had read the DEF.
-if {[info exists ::env(CANONICAL_ROUTE_SESSION)]} {
-    foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
-    read_db $::env(CANONICAL_ODB)
-
-    # The router takes clock nets from the timer, and without the SDC it routes them as signals below M4
-    read_sdc $::env(CANONICAL_SDC)
-    if {![llength [all_clocks]]} { error "canonical_order: $::env(CANONICAL_SDC) creates no clock" }
-    source $::env(PLATFORM_DIR)/fastroute.tcl
-    pin_access
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $work/congestion.rpt
-    write_db $::env(CANONICAL_ODB)
-    exit
-}
 
 read_db $::env(CANONICAL_ODB)
 set block [ord::get_db_block]
@@ -72,10 +53,10 @@ set counts [list [llength [$block getInsts]] [llength [$block getNets]] [llength
 
 # ROUND TRIP
 # The block is written as DEF, sorted by name and read into the same technology and libraries, so that its
-# objects are numbered by their names. The detailed router and the repairs visit objects in that order.
+# objects are numbered by their names. The repairs and the routers after the tree visit objects in that order.
 write_def -version 5.8 $work/written.def
-exec python3 [file join [file dirname $script] canonical_def.py] $work/written.def $work/sorted.def
-# The libraries keep the block's pin access points, which must go with the block.
+exec python3 [file join [file dirname [file normalize [info script]]] canonical_def.py] $work/written.def $work/sorted.def
+# The libraries keep the block's pin access points, which must go with the block
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
         foreach index [dict keys $access_indices] { $master clearPinAccess $index }
@@ -106,15 +87,4 @@ set read_counts [list [llength [$block getInsts]] [llength [$block getNets]] [ll
 if {$read_counts ne $counts} { error "canonical_order: instances, nets and ports $counts became $read_counts" }
 
 write_db $::env(CANONICAL_ODB)
-if {[info exists ::env(CANONICAL_ROUTE)] && $::env(CANONICAL_ROUTE)} {
-    foreach name {PLATFORM_DIR GLOBAL_ROUTE_ARGS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER SLOW_LIB_FILES
-            CANONICAL_SDC} {
-        if {![info exists ::env($name)] || $::env($name) eq ""} { error "canonical_order: $name is not set" }
-    }
-    set ::env(CANONICAL_ROUTE_SESSION) 1
-    if {[catch { exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script \
-            > $work/global_route.log 2>@1 }]} {
-        error "canonical_order: global routing of $::env(CANONICAL_ODB) stopped, see $work/global_route.log"
-    }
-}
 puts "canonical_order: $::env(CANONICAL_ODB) written in name order, [lindex $counts 0] instances, [lindex $counts 1] nets"
