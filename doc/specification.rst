@@ -1110,20 +1110,22 @@ differently, and the detailed router visits objects in that order. r18's and r20
 content and numbered 23 objects differently (``rebuffer12281`` to ``rebuffer12286``, ``hold12294`` to ``hold12308`` and
 their nets).
 
-``flow/canonical_order.tcl`` therefore renumbers the tree-stage and the globally routed databases by name. It writes
-the block as DEF, sorts the components and nets by name and each net's pins (``flow/canonical_def.py``), and reads the
-result into the same technology and libraries. What DEF does not carry is put back from the database before it: the
-``LOCKED`` and ``FIRM`` placement status, the ``dont_touch`` flags of the spares, the block properties, the global
-connection rules and the routing layers. The step stops on a non-default rule, a region, a group or a module instance,
-which it would lose. After global routing, pin access and the global routes are made again on the sorted database in
-a session of their own, with the flow's layers and arguments, so that the guides follow the new numbering too. That
-session reads the slow libraries and the stage's SDC, since the router takes its clock nets from the timer. Without
-them it found none, routed the tree as signals, and r20's netlist routed that way read -18.7 ps of setup and -8.0 ps of
-hold. With them it finds the 1,025 clock nets, and their guides lie on the same layers as the flow's own global route
-to within 5% a layer.
+``flow/canonical_order.tcl`` therefore renumbers the tree-stage database by name. It writes the block as DEF, sorts
+the components and nets by name and each net's pins (``flow/canonical_def.py``), and reads the result into the same
+technology and libraries. What DEF does not carry is put back from the database before it: the ``LOCKED`` and
+``FIRM`` placement status, the ``dont_touch`` flags of the spares, the block properties, the global connection rules
+and the routing layers. The step stops on a non-default rule, a region, a group or a module instance, which it would
+lose.
 
-Sorted this way, r18's and r20's tree-stage databases became byte-identical, as did their globally routed databases,
-and a third tree stage of the same inputs run in another folder gave the same file again. The detailed router gives the
-same routes from the same file at a fixed thread count, and the ECO and final stages follow from the routed database.
-The ECO can still create objects in a varying order where it acts, so it must stay idle for a rebuild to repeat the
-final layout.
+Sorted this way, r18's and r20's tree-stage databases became byte-identical, and two more tree stages of the same
+inputs, run in other folders, gave the same file again. From that file the global-route stage, with its repairs and
+its second hold pass, wrote the same database twice, in the same object order (its DEF in database order and its
+guides byte-identical). The detailed router gives the same routes from the same file at a fixed thread count, and the
+ECO and final stages follow from the routed database. The ECO can still create objects in a varying order where it
+acts, so it must stay idle for a rebuild to repeat the final layout.
+
+We also tried renumbering the globally routed database and making its global routes again, which needs no
+repeatable global-route stage. The router then routes the clock tree afresh on the repaired netlist, and the clock
+arrivals that hold had been repaired against move. r20's netlist routed that way read -0.3 ps of setup at SS and
+-8.8 ps of hold at FF (r20: +5.5 and -1.8 ps), and without the SDC in that session, which leaves the router no clock
+net, -18.7 and -8.0 ps. The flow does not renumber after the tree stage.
