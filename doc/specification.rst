@@ -922,7 +922,9 @@ Stage margins
 
 Each stage from placement to the ECO step has a setup margin at SS and a hold margin at FF in
 ``flow/stage_margins.tcl``. A stage's worst slack, less its margin, may not be above the extracted sign-off slack, and
-``scripts/stage_margins.tcl`` (``make stage-margins``) checks both on every run. The clock-tree and global-route
+``scripts/stage_margins.tcl`` (``make stage-margins``) checks both on every run. Setup is compared with sign-off's worst
+setup and hold with sign-off's worst hold at FF, the corner at which the stages time it. Sign-off's worst hold of every
+corner must keep the 6 ps for the chip. In r21 it lay at SS on a scan input (+7.9 ps, against +9.2 ps at FF). The clock-tree and global-route
 repairs aim at their stage's setup margin, so a stage that meets its margin leaves no setup miss at sign-off. Each
 setup margin is the largest gap from the stage to sign-off in the runs named, rounded up to 5 ps, and each hold margin
 the same rounded up to 1 ps. Every figure is compared as an integer number of femtoseconds, the resolution of the
@@ -975,7 +977,8 @@ every stage less its margin lay at or below the sign-off slack (r14:
 routing, +4.3 ps after detailed routing and +8.2 ps after the ECO, and sign-off read +8.176 ps, which keeps the 6 ps
 for the chip (r14: +10.0, +5.3, +5.3 and +5.297 ps).
 
-The stage check times the routed and ECO databases with the flow SDC, sourced on the corner's own extraction. The
+The ECO stage reads hold at SS as well as FF, and acts on the worse. The stage check times the routed and ECO
+databases with the flow SDC, sourced on the corner's own extraction. The
 SDC saved by the route stage names the reference register of the port budgets as that stage chose it, and on r20's
 final database it counted ``smp_data1[1]`` from a register 0.91 ps later at FF than sign-off's.
 
@@ -1058,9 +1061,9 @@ ECO
 ~~~
 
 The ``eco`` stage (``flow/eco.tcl``) works on the filled, detailed-routed database and keeps it unchanged. OpenRCX
-extracts it in a session of its own, with the final report's rules, and the SPEF is read into the SS and FF corners
-before the flow SDC is sourced with the tree built. The stage acts only if setup at SS is below the ECO margin, hold at
-FF below the 6 ps kept for the chip, or a slew above the Liberty limit. A database that keeps all three is copied, so
+extracts it in a session of its own, with the final report's rules. Setup and hold are read in one session a corner,
+with the SPEF read before and after the flow SDC, as sign-off does. The stage acts only if setup at SS is below the ECO
+margin, hold at SS or FF below the 6 ps kept for the chip, or a slew above the Liberty limit. A database that keeps all three is copied, so
 its base layers stay as placed before routing. Otherwise slews are repaired 10% under the limit by ``repair_design``,
 setup by sizing and threshold swaps alone, and hold by buffers to 8 ps: the 6 ps kept for the chip and 2 ps for the new
 buffers' nets, which are estimates until they are routed. Unchanged cells stay locked while new and resized cells are

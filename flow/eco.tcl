@@ -62,7 +62,9 @@ if {[info exists ::env(ECO_CORNER)]} {
     set_propagated_clock [all_clocks]
     read_spef -corner $corner $::env(ECO_SPEF)
     set handle [open $::env(ECO_TIMING) w]
-    puts $handle [corner_timing $corner [dict get {slow max fast min} $corner]]
+    set figures [corner_timing $corner min]
+    if {$corner eq "slow"} { set figures [concat [corner_timing slow max] $figures] }
+    puts $handle $figures
     close $handle
     exit
 }
@@ -84,11 +86,15 @@ proc corner_session {corner} {
     return $result
 }
 
+# Hold is the worse of SS and FF. Port paths can read less hold at SS, where the clock arrivals that their budgets
+# count from spread further (r21: +7.9 ps at SS and +9.2 ps at FF at sign-off).
 proc measure {} {
-    lassign [corner_session slow] setup setup_endpoints
+    lassign [corner_session slow] setup setup_endpoints slow_hold slow_hold_endpoints
     lassign [corner_session fast] hold hold_endpoints
+    if {$slow_hold < $hold} { set hold $slow_hold }
+    set hold_endpoints [expr {max($hold_endpoints, $slow_hold_endpoints)}]
     set slews [sta::max_slew_violation_count]
-    puts [format "eco: setup at SS %.1f ps (%d endpoints below 0), hold at FF %.1f ps (%d endpoints below 0), %d slew violations" \
+    puts [format "eco: setup at SS %.1f ps (%d endpoints below 0), hold at SS and FF %.1f ps (%d endpoints below 0), %d slew violations" \
         $setup $setup_endpoints $hold $hold_endpoints $slews]
     return [dict create setup $setup setup_endpoints $setup_endpoints hold $hold hold_endpoints $hold_endpoints slews $slews]
 }
@@ -339,7 +345,7 @@ file copy -force $::env(ROUTED_SDC) $::env(ROUTE_RESULTS)/5_route.sdc
 set rows [list \
     [list "Setup at SS (ps)" [format %.1f [dict get $before setup]] [format %.1f [dict get $after setup]]] \
     [list "Setup endpoints below 0" [dict get $before setup_endpoints] [dict get $after setup_endpoints]] \
-    [list "Hold at FF (ps)" [format %.1f [dict get $before hold]] [format %.1f [dict get $after hold]]] \
+    [list "Hold at SS and FF (ps)" [format %.1f [dict get $before hold]] [format %.1f [dict get $after hold]]] \
     [list "Hold endpoints below 0" [dict get $before hold_endpoints] [dict get $after hold_endpoints]] \
     [list "Slew violations" [dict get $before slews] [dict get $after slews]] \
     [list "Cells added" "" $added] \
@@ -366,5 +372,6 @@ puts [exec cat $::env(ECO_REPORT)]
 
 # A hold below the target is left to the stage-margin check, which reads it at sign-off
 if {[dict get $after hold] < $hold_target} {
-    puts [format "eco: hold at FF %.1f ps after %d rounds, below the %s ps kept for the chip" [dict get $after hold] $round $hold_target]
+    puts [format "eco: hold at SS and FF %.1f ps after %d rounds, below the %s ps kept for the chip" [dict get $after hold] $round \
+        $hold_target]
 }

@@ -86,17 +86,21 @@ foreach stage $stages {
     }
 }
 
-# Sign-off slacks, the worst of every mode and corner with extracted parasitics
+# Sign-off slacks, the worst of every mode and corner with extracted parasitics. The stages time hold at FF, so
+# they are compared with sign-off's hold at FF, the worse of both modes; the hold kept for the chip is the worst of
+# every corner.
 if {![file exists $::env(SIGNOFF_REPORT)]} { fail "$::env(SIGNOFF_REPORT) is missing" }
 set handle [open $::env(SIGNOFF_REPORT)]
 set report [read $handle]
 close $handle
-foreach {key name} {setup_slack_ns signoff hold_slack_ns signoff_hold} {
+foreach {key name} {setup_slack_ns signoff hold_slack_ns chip_signoff_hold hold_slack_func_FF_ns func_hold
+        hold_slack_shift_FF_ns shift_hold} {
     if {![regexp "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $report -> value] || ![string is double -strict $value]} {
         fail "$::env(SIGNOFF_REPORT) holds no $key"
     }
     set $name $value
 }
+set signoff_hold [expr {min($func_hold, $shift_hold)}]
 
 # The report must be of the final database that the stages led to
 if {![file exists $saved/final.odb]} { fail "$saved/final.odb is missing" }
@@ -135,6 +139,7 @@ proc picoseconds {femtoseconds} {
 }
 set signoff_fs [femtoseconds $signoff 1e6]
 set signoff_hold_fs [femtoseconds $signoff_hold 1e6]
+set chip_signoff_hold_fs [femtoseconds $chip_signoff_hold 1e6]
 
 # TABLE
 set failed {}
@@ -180,13 +185,17 @@ close $table
 # Hold kept for the chip
 if {![info exists chip_hold] || ![string is double -strict $chip_hold]} { fail "$::env(STAGE_MARGINS) gives no chip_hold" }
 set chip_hold_fs [femtoseconds $chip_hold 1e3]
-set chip_result [expr {$signoff_hold_fs >= $chip_hold_fs ? "PASS" : "FAIL"}]
-puts [format "%-14s hold at sign-off %.3f ps, kept for the chip %s ps  %s" final [picoseconds $signoff_hold_fs] $chip_hold $chip_result]
-if {$chip_result eq "FAIL"} { lappend failed "sign-off hold [picoseconds $signoff_hold_fs] ps below the $chip_hold ps kept for the chip" }
+set chip_result [expr {$chip_signoff_hold_fs >= $chip_hold_fs ? "PASS" : "FAIL"}]
+puts [format "%-14s hold at sign-off %.3f ps, kept for the chip %s ps  %s" final [picoseconds $chip_signoff_hold_fs] $chip_hold \
+    $chip_result]
+if {$chip_result eq "FAIL"} {
+    lappend failed "sign-off hold [picoseconds $chip_signoff_hold_fs] ps below the $chip_hold ps kept for the chip"
+}
 
 if {[llength $failed]} {
     puts "FAIL stage_margins: [join $failed {; }]"
     exit 1
 }
 puts "PASS stage_margins: every stage less its margins is at or below the sign-off slacks of [picoseconds $signoff_fs] ps\
-    setup and [picoseconds $signoff_hold_fs] ps hold, and sign-off hold keeps $chip_hold ps for the chip"
+    setup and [picoseconds $signoff_hold_fs] ps hold at FF, and sign-off hold of [picoseconds $chip_signoff_hold_fs] ps keeps\
+    $chip_hold ps for the chip"
