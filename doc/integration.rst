@@ -14,7 +14,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r20), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r21), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -29,7 +29,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r20.
+check of run r21.
 
 .. list-table::
    :header-rows: 1
@@ -69,21 +69,21 @@ Clocks and resets
 The port budgets count from the mean clock arrival at the block's registers, which lies behind the block's tree. A
 chip register that talks to the block should therefore be clocked that much after the block's clock port.
 
-.. list-table:: Mean clock arrival after the clock port in ps, ``func`` mode, release run r20 (final database, OpenRCX)
+.. list-table:: Mean clock arrival after the clock port in ps, ``func`` mode, run r21 (final database, OpenRCX)
    :header-rows: 1
 
    * - Clock
      - SS
      - FF
    * - ``det_clk``
-     - 306.1
-     - 187.8
+     - 297.6
+     - 185.2
    * - ``fab_clk``
-     - 342.1
-     - 236.1
+     - 329.0
+     - 225.1
    * - ``pclk``
-     - 123.8
-     - 75.4
+     - 123.9
+     - 75.5
 
 The hand-off gives these in ``clock_arrivals_func_ss.txt`` and ``_func_ff.txt``. The shift mode has its own files
 (``clock_arrivals_shift_ss.txt`` and ``_shift_ff.txt``), whose means cover only the registers outside the clock gates
@@ -100,11 +100,11 @@ margin" section of the specification). Global route therefore repairs hold to 15
 after legalization. The ECO stage acts only where the routed hold is below 6 ps or a slew is over its limit,
 and then repairs hold to 8 ps. ``make stage-margins`` fails below 6 ps.
 
-In r20 the second pass at global route left every endpoint at +15.0 ps or more. Detailed routing took the hold at
-``u_fabric_bus.fbus_out_data[0]/SI`` down to -1.8 ps and left one slew over the limit, so the ECO acted. It added 14
-hold buffers and 3 slew buffers and re-routed 34 nets with 0 router markers, and read +8.0 ps at FF afterwards.
-``signoff`` read +7.78 ps at FF, worst from ``smp_data1[1]`` to ``u_input.e0_data[7]``. A chip flat run that reads
-the block's internal hold within 6 ps of the block's own figure sees no miss.
+In r21 the second pass at global route, which times late clock wires 10% slower, left every endpoint at +15.2 ps or
+more. Detailed routing left the worst hold at FF at +9.2 ps and no slew over its limit, so the ECO made no change.
+``signoff`` read +9.16 ps at FF, worst from ``scan_in[12]`` to ``u_bmu.g_lane[7].g_pattern[0].g_reader[1].square_q[3]``.
+The block's worst hold is now at SS, where ``signoff`` read +7.94 ps from ``scan_in[8]`` to ``u_regs.cut_count[14]``.
+A chip flat run that reads the block's internal hold within 6 ps of the block's own figure sees no miss.
 
 Port budgets
 ------------
@@ -143,7 +143,7 @@ below.
 ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
 has a path from its reset port, bounded to one period of its clock.
 
-The table gives the worst slack of each port group in the ``func`` mode on r20's final database with OpenRCX
+The table gives the worst slack of each port group in the ``func`` mode on r21's final database with OpenRCX
 parasitics, in ps. "Block" is the block's own timing with its SDC, less the driving cell on the clock ports, and
 "views" the same ports timed through the Liberty views in a wrapper (see `Read-back checks`_). The scan ports are
 those of the ``func`` mode, and the resets have only their one-period bound.
@@ -156,33 +156,33 @@ those of the ``func`` mode, and the resets have only their one-period bound.
      - Hold at SS, block / views
      - Hold at FF, block / views
    * - ``smp_*``
-     - 222.5 / 222.4
-     - 39.3 / 39.2
-     - 9.2 / 9.2
+     - 209.3 / 209.3
+     - 38.5 / 38.4
+     - 14.2 / 14.2
    * - ``llr_*``
-     - 155.3 / 155.3
-     - 75.4 / 75.3
-     - 29.8 / 29.7
+     - 135.4 / 135.3
+     - 92.0 / 91.9
+     - 39.8 / 39.7
    * - ``fbus_*``
-     - 461.3 / 461.2
-     - 65.1 / 65.0
-     - 27.6 / 27.6
+     - 495.9 / 495.9
+     - 79.8 / 79.7
+     - 25.0 / 24.9
    * - ``apb_*``
-     - 5,160.9 / 5,160.8
-     - 41.2 / 41.2
-     - 13.1 / 13.1
+     - 5,141.6 / 5,141.6
+     - 47.1 / 47.1
+     - 17.7 / 17.6
    * - ``scan_*``
-     - 282.7 / 282.7
-     - 16.2 / 16.2
-     - 10.4 / 6.9
+     - 286.4 / 286.4
+     - 11.6 / 11.6
+     - 10.7 / 10.6
    * - resets
-     - 673.1 / 673.1
+     - 673.8 / 673.8
      -
      -
 
 The views are moved to the block port by port (see `Views`_), so no port reads better through them than in the
 block. The next table gives how much worse they read: the block's slack less the slack through the views, in ps, at
-the port of each group where the difference is largest. It was measured on r20's final database in both modes
+the port of each group where the difference is largest. It was measured on r21's final database in both modes
 (``checks/budgets_func_ss.txt`` and the other three).
 
 .. list-table::
@@ -198,70 +198,70 @@ the port of each group where the difference is largest. It was measured on r20's
      - shift, FF setup
      - shift, FF hold
    * - ``smp_*``
-     - 2.9
-     - 1.4
-     - 1.5
-     - 0.9
-     - 43.0
-     - 1.4
-     - 5.9
-     - 9.5
+     - 1.8
+     - 1.8
+     - 0.8
+     - 0.7
+     - 66.5
+     - 1.9
+     - 15.2
+     - 9.6
    * - ``llr_*``
-     - 2.9
-     - 1.3
-     - 1.4
-     - 0.9
-     - 16.2
-     - 37.2
-     - 1.5
-     - 34.5
+     - 1.9
+     - 1.9
+     - 0.8
+     - 0.6
+     - 36.0
+     - 3.1
+     - 13.8
+     - 11.4
    * - ``fbus_*``
-     - 1.7
-     - 2.2
-     - 3.1
-     - 3.5
-     - 1.7
-     - 2.3
-     - 3.1
-     - 3.5
-   * - ``apb_*``
-     - 2.7
-     - 3.0
-     - 1.4
-     - 1.5
-     - 2.7
-     - 111.9
-     - 1.4
-     - 64.0
-   * - ``scan_*``
-     - 1.7
-     - 2.2
-     - 3.1
-     - 3.5
+     - 5.2
+     - 1.3
      - 2.9
-     - 2.3
-     - 3.1
-     - 3.5
+     - 0.4
+     - 5.2
+     - 1.3
+     - 3.0
+     - 0.4
+   * - ``apb_*``
+     - 2.8
+     - 2.6
+     - 1.4
+     - 1.4
+     - 2.7
+     - 111.1
+     - 1.4
+     - 63.5
+   * - ``scan_*``
+     - 5.3
+     - 1.4
+     - 2.9
+     - 0.4
+     - 5.2
+     - 1.8
+     - 2.9
+     - 0.7
    * - resets
      - 0.1
      -
      - 0.1
      -
+     - 5.2
+     -
      - 2.9
      -
-     - 3.1
-     -
 
-In the ``func`` mode no group is more than 3.5 ps worse through the views. Every figure above 0.1 ps there comes
+In the ``func`` mode no group is more than 5.3 ps worse through the views. Every figure above 0.1 ps there comes
 from the shift mode: each port is moved by the larger of its two differences, and the two modes count their budgets
 from different registers and see different paths.
 
-Three groups exceed 20 ps, all in the ``shift`` mode: ``apb_*`` at hold (111.9 ps at SS, 64.0 ps at FF), ``llr_*``
-at hold (37.2 ps at SS, 34.5 ps at FF) and ``smp_*`` at setup (43.0 ps at SS). With ``scan_en`` held at 1, OpenSTA
+Three groups exceed 20 ps, all in the ``shift`` mode: ``apb_*`` at hold (111.1 ps at SS, 63.5 ps at FF), ``smp_*``
+at setup (66.5 ps at SS) and ``llr_*`` at setup (36.0 ps at SS). With ``scan_en`` held at 1, OpenSTA
 clocks no register behind a clock gate, so the block's own shift timing sees only the paths to the ungated registers.
 The views keep the ``func`` paths to all of them, which are clocked in silicon while the gates are open. For example,
-``apb_paddr[5]`` has 162.3 ps of hold slack at SS in the block's shift timing and 58.6 ps in its ``func`` timing, and
-50.8 ps through the views in shift mode (r20).
+``apb_paddr[5]`` has 179.3 ps of hold slack at SS in the block's shift timing and 77.6 ps in its ``func`` timing, and
+71.0 ps through the views in shift mode (r21).
 
 Firmware
 --------
@@ -280,7 +280,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r20's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r21's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -322,13 +322,13 @@ to them.
 Power
 -----
 
-The block draws 33.4 mW at TT on the testbench's ``workload`` run, with each SRAM at the specification's 2.5 mW. The
-table gives the figure by clock domain, as measured on r20's final database. Dynamic power and leakage at TT come from
+The block draws 33.8 mW at TT on the testbench's ``workload`` run, with each SRAM at the specification's 2.5 mW. The
+table gives the figure by clock domain, as measured on r21's final database. Dynamic power and leakage at TT come from
 the instance table of ``signoff``'s workload run (extracted parasitics, 100% of pins annotated). Leakage at FF is read
 from the kit's FF libraries in a session of its own. ``make power-split`` writes the table to
 ``build/analyses/chip_power.txt``.
 
-.. list-table:: Power in mW, release run r20
+.. list-table:: Power in mW, run r21
    :header-rows: 1
 
    * - Domain
@@ -337,30 +337,30 @@ from the kit's FF libraries in a session of its own. ``make power-split`` writes
      - Leakage, FF
      - Total, TT
    * - ``det_clk``
-     - 11.54
-     - 0.0734
-     - 0.0372
-     - 11.61
+     - 11.58
+     - 0.0775
+     - 0.0392
+     - 11.66
    * - ``fab_clk``
-     - 1.78
-     - 0.0042
-     - 0.0023
-     - 1.79
+     - 2.08
+     - 0.0057
+     - 0.0031
+     - 2.08
    * - ``pclk``
-     - 0.017
-     - 0.0010
-     - 0.0005
      - 0.018
+     - 0.0012
+     - 0.0006
+     - 0.019
    * - spare cells
      - 0
      - 0.0010
      - 0.0005
      - 0.001
    * - Cells
-     - 13.34
-     - 0.0796
-     - 0.0405
-     - 13.42
+     - 13.67
+     - 0.0854
+     - 0.0433
+     - 13.76
    * - SRAMs, 8 x 2.5 mW (estimate)
      - not split
      - not split
@@ -370,12 +370,12 @@ from the kit's FF libraries in a session of its own. ``make power-split`` writes
      -
      -
      -
-     - 33.4
+     - 33.8
 
 Each domain holds its registers, clock gates and clock tree, and the logic that they reach. The spare cells belong
 to no domain and draw only leakage. Some points on the figures:
 
-* The SRAM share is 60% of the block and is an estimate, because the macro has no power data. We take the
+* The SRAM share is 59% of the block and is an estimate, because the macro has no power data. We take the
   specification's 2.5 mW per SRAM as its whole power, and assume that it draws no more at FF.
 * The kit's FF libraries are characterized at 0.77 V and 0 C, against 0.70 V and 25 C at TT, so the cells leak about
   half as much at FF. FF is therefore not the leakage corner. On r15's database the cells leak 0.69 mW with the SS
@@ -383,27 +383,27 @@ to no domain and draw only leakage. Some points on the figures:
 * The workload table carries no state probabilities, so at FF the timer's defaults apply. At TT those defaults give
   0.072 mW of cell leakage on r15's database, against the workload's 0.077 mW.
 
-``signoff`` reports 52.75 mW for the same run. It counts the cells as the table does, but each SRAM at 4.92 mW: the 2.5
+``signoff`` reports 53.09 mW for the same run. It counts the cells as the table does, but each SRAM at 4.92 mW: the 2.5
 mW of ``macro_mw.fakeram_256x64`` in the limits, which it adds to every instance, and 2.42 mW from the SRAM's Liberty
 view. That view is a placeholder. Its clock pin has an internal energy of 1.345 pJ for each edge, as the timer reads the
 file's units, which at two edges every 1.176 ns gives 2.29 mW, and it states 0.129 mW of leakage. The two figures
 reconcile to within 0.001 mW:
 
-.. list-table:: Power in mW on r20's workload run
+.. list-table:: Power in mW on r21's workload run
    :header-rows: 1
 
    * - Part
      - ``signoff``
      - Table above
    * - cells, internal
-     - 7.28
-     - 7.28
+     - 7.51
+     - 7.51
    * - cells, switching
-     - 6.06
-     - 6.06
+     - 6.16
+     - 6.16
    * - cells, leakage
-     - 0.080
-     - 0.080
+     - 0.085
+     - 0.085
    * - SRAMs, Liberty view
      - 19.33
      - not counted
@@ -411,30 +411,30 @@ reconcile to within 0.001 mW:
      - 20.00
      - 20.00
    * - Total
-     - 52.75
-     - 33.42
+     - 53.09
+     - 33.76
 
-In ``report.json`` the internal (25.58 mW), switching (6.06 mW) and leakage (1.11 mW) figures include the SRAMs'
+In ``report.json`` the internal (25.81 mW), switching (6.17 mW) and leakage (1.12 mW) figures include the SRAMs'
 Liberty share, and the 20.0 mW of the limits appears only in ``power_mw`` and ``macro_power_mw`` (39.33 mW).
 
 ``signoff`` computes its static IR drop at its own power, so the drop also sees each SRAM at 4.92 mW, nearly twice
-the specification's assumption. It read 0.84% on ``VDD``, worst at a ``det_clk`` tree buffer, and 0.87% on ``VSS``
-in r20 (r15: 0.78% and 0.87%), with ideal supplies on the 12 M9 pin shapes of each rail. Both are estimates on the
+the specification's assumption. It read 0.78% on ``VDD``, worst at the SRAM ``u_table.u_bank[6]``, and 0.87% on ``VSS``
+in r21 (r20: 0.84% and 0.87%), with ideal supplies on the 12 M9 pin shapes of each rail. Both are estimates on the
 pessimistic side, and the drop at 2.5 mW per SRAM has not been computed.
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
 is passed to levels inside. A chip that places the block adds its own drop up to those pins, which must come out of
-the same 3%: at r20's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
+the same 3%: at r21's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
 length, from bumps or from the layer above.
 
 Views
 -----
 
 ``make handoff`` reads ``build/tdmr_sova/final.odb`` and writes the views below into ``build/handoff/``. Every timing
-session loads exactly one corner. On r20's final database, with ``NUM_CORES=8`` on a shared machine, the views
-took 6.5 minutes, the read-back checks 2.1 and the four broken copies below 1.8, so 10.3 minutes in all without the
-technology lists (r14: 14.4 minutes with ``NUM_CORES=3``). The two ``func`` timing sessions took 68 and 67 s. The
-times are taken from the time stamps of the run's log and of the files that each step wrote.
+session loads exactly one corner. On r21's final database, with ``NUM_CORES=8`` on a shared machine, the views
+took 7.5 minutes, the read-back checks 2.8 and the four broken copies below 2.4, so 12.6 minutes in all without the
+technology lists (r20: 10.3 minutes, r14: 14.4 minutes with ``NUM_CORES=3``). The two ``func`` timing sessions took
+75 and 87 s. The times are taken from the time stamps of the run's log and of the files that each step wrote.
 
 .. list-table::
    :header-rows: 1
@@ -558,8 +558,8 @@ own, also break four copies of the views, each of which its check must fail:
 * one whose late FF view is written with both corners loaded (``tests/cases/handoff_two_corners.tcl``), for the
   clock-to-output check
 * one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
-  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r20's final database it fails with 1,155 port
-  slacks that read better than in the block in the ``func`` mode, up to 403 ps at ``fab_rst_n`` and 204 ps at
+  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r21's final database it fails with 1,147 port
+  slacks that read better than in the block in the ``func`` mode, up to 381 ps at ``fab_rst_n`` and 171 ps at
   ``apb_prdata``.
 * one whose ``spares.csv`` has one spare moved by a site and another left out (``tests/cases/break_handoff.tcl``),
   for the spare check
@@ -588,10 +588,10 @@ own, also break four copies of the views, each of which its check must fail:
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except the 114 tied clock pins of the spare flops and,
        in shift mode, the endpoints behind clock gates, which OpenSTA leaves untimed with ``scan_en`` held at 1
-       (10,167 in r20). On r20's final database the ``func`` files gave 5.51 ps of setup slack at SS and 7.78 ps of
-       hold at FF, as ``signoff`` did. The ``shift`` file gave 14.08 ps of hold at FF, where ``signoff`` reads
-       7.78 ps in shift mode (r15: 7.73 against 8.18, r14: 6.21 against 5.30). The cause of that difference has not
-       been investigated
+       (10,167 in r21). On r21's final database the ``func`` files gave 29.60 ps of setup slack at SS, and 7.94 ps
+       of hold at SS and 9.16 ps at FF, as ``signoff`` did. The ``shift`` file gave 14.84 ps of hold at FF, where
+       ``signoff`` reads 9.16 ps in shift mode (r20: 14.08 against 7.78, r15: 7.73 against 8.18, r14: 6.21 against
+       5.30). The cause of that difference has not been investigated
    * - ``budgets_func_ss`` and the other three
      - both views of a corner in a wrapper of the block's own ports in ``sta``, with the mode's SDC from
        ``constraints/``
@@ -600,8 +600,9 @@ own, also break four copies of the views, each of which its check must fail:
        slack of each port group in both, and the least and the largest pessimism
    * - ``clock_to_output``
      - the ``func`` wrappers
-     - every output's late clock-to-output at FF is at most 90% of that at SS. On r20's final database the views gave
-       at most 65%, and a late FF view written with both corners loaded 100% (``apb_pready`` 248.6 against 248.8 ps)
+     - every output's late clock-to-output at FF is at most 90% of that at SS. On r21's final database the views gave
+       at most 64%, and a late FF view written with both corners loaded 100% (``apb_pready`` 246.82 against
+       246.78 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it
@@ -613,8 +614,8 @@ own, also break four copies of the views, each of which its check must fail:
 The wrapper times the block as the chip will. Its clock ports have no driving cell, the other inputs have the SDC's,
 and the block instance is not derated. Each input delay is moved later, and each output delay earlier, by the mean
 clock arrival of its clock in that mode and corner, since the views' arcs count from the clock pin. In shift mode
-the mean covers only the registers that OpenSTA clocks there, those outside the clock gates. At SS it is 320.1 ps
-for ``det_clk``, 352.2 ps for ``fab_clk`` and 116.1 ps for ``pclk`` (r20).
+the mean covers only the registers that OpenSTA clocks there, those outside the clock gates. At SS it is 317.5 ps
+for ``det_clk``, 328.8 ps for ``fab_clk`` and 117.2 ps for ``pclk`` (r21).
 
 Not checked
 ~~~~~~~~~~~
