@@ -968,7 +968,10 @@ sign-off report, because a slack in ps and one converted from ns can differ in t
      - timed with sign-off's OpenRCX rules in one session a corner, as at sign-off; its setup repair aims at this
        margin.
 
-In the release run r20 the tree stage read +0.4 ps of setup, global routing +22.9 ps, detailed routing and the ECO
+In the release run r23 the tree stage read +0.4 ps of setup, global routing +27.8 ps, detailed routing and the ECO
+stage +29.6 ps, and sign-off +29.600 ps. Hold at FF read +15.2 ps after global routing and +9.162 ps after detailed
+routing and the ECO, as sign-off did at FF; sign-off's worst hold, +7.942 ps at SS, keeps the 6 ps for the chip. In
+the release run r20 the tree stage read +0.4 ps of setup, global routing +22.9 ps, detailed routing and the ECO
 stage +5.5 ps, and sign-off +5.510 ps. Hold at FF read +15.0 ps after global routing, -1.8 ps after detailed routing
 and +8.2 ps after the ECO, and sign-off read +7.777 ps, which keeps the 6 ps for the chip. In r15 the tree stage read
 +34.4 ps of setup, global routing +25.1 ps, detailed routing and the ECO stage +19.6 ps, and sign-off +19.573 ps, so
@@ -990,7 +993,9 @@ detailed routing takes more from the paths across the ACS to REX interface than 
 r20's worst path (``u_acs.e4_metric[100]`` to ``u_rex.best_tail_rel[10]``, +26.8 ps at global route and +5.5 ps
 routed) and 12.7 ps from r15's (+32.3 against +19.6 ps), where the interface's dense bus wires couple more than the
 layer RC table allows for. On a copy of r20's globally routed database, repair to 40 ps reached +40.05 ps with 174
-resized cells and 19 buffers.
+resized cells and 19 buffers. In r23 the repair reached +32.3 ps, with 50 endpoints left below 40 ps (the worst a clock
+gate's enable, ``u_acs.u_gate_step``), the hold passes after it left +27.8 ps, and detailed routing took none of it:
+sign-off read +29.600 ps.
 
 The same coupling took slews over the limit. Extracted, the 116 um net ``net11369`` into ``_062044_/A`` (r20) read
 332 ps of slew at SS against 210 ps estimated at global route, 1.58 times as much, while the flow's ``repair_design``
@@ -1054,7 +1059,8 @@ buffers stayed as they were. Most of the capture loss lies on one trunk, ``clkne
 M5, whose M4 run beside the fabric bus extracted 30.9 fF against 24.8 fF estimated (85% of it coupling), so its
 wire delay at FF rose from 29.3 to 45.1 ps. The second pass therefore repairs with the late clock wire delays 10%
 above the SDC's OCV. On r20's global routes that asks 11.4 ps more of this endpoint, which would have left it at
-+8.9 ps once routed. Where clocks share their path, the derate cancels
++8.9 ps once routed. In r23 the second pass added 495 buffers, the fabric bus data inputs held 1,888 hold
+buffers in all (r20: 1,152), and that endpoint read +16.6 ps of hold at FF at sign-off. Where clocks share their path, the derate cancels
 in the reconvergence credit, so it adds buffers only where the two clocks part early.
 
 ECO
@@ -1074,6 +1080,8 @@ routed database is copied. Either way ``eco.rpt`` in the flow's reports holds th
 added, the nets re-routed and the router markers and time of each route, and the result is what the final stage streams
 out.
 
+* In the release run r23 the stage read +29.6 ps of setup at SS, +7.9 ps of hold at SS and FF and no slew over the
+  limit, and copied the routed database (3.8 minutes in r21 with 8 threads).
 * In the release run r20 the stage read +5.5 ps of setup at SS, -1.8 ps of hold at FF on
   ``u_fabric_bus.fbus_out_data[0]/SI`` and one slew over the limit, at ``_062044_/A`` on a 116 um net. It added 3 slew
   and 14 hold buffers and re-routed 34 nets. Its first route stopped with DRT-1231 on an untouched pin and its second
@@ -1126,6 +1134,12 @@ its second hold pass, wrote the same database twice, in the same object order (i
 guides byte-identical). The detailed router gives the same routes from the same file at a fixed thread count, and the
 ECO and final stages follow from the routed database. The ECO can still create objects in a varying order where it
 acts, so it must stay idle for a rebuild to repeat the final layout.
+
+Four clean builds, r21 and r22 of ea1ec0a and r23 and r24 of b5d4dbc, gave the same final DEF, GDS and netlist and
+the same base-layer fingerprint, and r21 and r22 the same sign-off figures (``runs/r23_release.rst``). Their database
+files still differ: pin access works on several threads and stores the access points of a few masters in the order
+its threads finish, always the same points. The GDS and the fingerprint are therefore the record of a release's base
+layers.
 
 We also tried renumbering the globally routed database and making its global routes again, which needs no
 repeatable global-route stage. The router then routes the clock tree afresh on the repaired netlist, and the clock
