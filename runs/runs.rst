@@ -197,3 +197,53 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 65,694
      - 249.48 x 124.74
+   * - `r19 <r23_release.rst#figures>`_
+     - 0354cab; the tree and global-route stages of 469e777 and b18f52b on r20's placement, in another folder
+     - global route (stopped in detailed routing)
+     - +27.8 (global route, SS)
+     - 0
+     - +15.2 (FF, global route)
+     - 0
+     - not routed
+     - not counted
+     - 249.48 x 124.74
+   * - `r21 <r23_release.rst>`_
+     - 0354cab; clean checkout of ea1ec0a, renumbered tree stage, setup repaired to 40 ps at global route
+     - GDS, SIGNOFF PASS with record (own checks stopped), hand-off, spare trial
+     - +29.6 (signoff, SS, extracted)
+     - 0
+     - +7.9 (SS; +9.2 at FF), ECO idle
+     - 0
+     - 0 router markers
+     - 67,078
+     - 249.48 x 124.74
+   * - `r22 <r23_release.rst#rebuilds>`_
+     - 0354cab; clean checkout of ea1ec0a, started 3 minutes after r21; the twin of r21
+     - GDS, signoff (record not written)
+     - +29.6 (signoff, SS, extracted)
+     - 0
+     - +7.9 (SS; +9.2 at FF), ECO idle
+     - 0
+     - 0 router markers
+     - 67,078
+     - 249.48 x 124.74
+   * - `r23 <r23_release.rst>`_
+     - 0354cab; clean checkout of b5d4dbc, release 1.4
+     - GDS, SIGNOFF PASS with record, own checks, hand-off, spare trial
+     - +29.6 (signoff, SS, extracted)
+     - 0
+     - +7.9 (SS; +9.2 at FF), ECO idle
+     - 0
+     - 0 router markers
+     - 67,078
+     - 249.48 x 124.74
+   * - `r24 <r23_release.rst#rebuilds>`_
+     - 0354cab; clean checkout of b5d4dbc, started 4 minutes after r23; the twin of r23
+     - GDS, ``make final`` and ``make fingerprint``, not signed off
+     - +29.6 (ECO stage, SS, extracted)
+     - 0
+     - +7.9 (SS and FF, ECO stage), ECO idle
+     - 0
+     - 0 router markers
+     - 67,078
+     - 249.48 x 124.74
