@@ -14,7 +14,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r21), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r23), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -29,7 +29,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r21.
+check of run r23.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ Clocks and resets
 The port budgets count from the mean clock arrival at the block's registers, which lies behind the block's tree. A
 chip register that talks to the block should therefore be clocked that much after the block's clock port.
 
-.. list-table:: Mean clock arrival after the clock port in ps, ``func`` mode, run r21 (final database, OpenRCX)
+.. list-table:: Mean clock arrival after the clock port in ps, ``func`` mode, run r23 (final database, OpenRCX)
    :header-rows: 1
 
    * - Clock
@@ -100,7 +100,7 @@ margin" section of the specification). Global route therefore repairs hold to 15
 after legalization. The ECO stage acts only where the routed hold is below 6 ps or a slew is over its limit,
 and then repairs hold to 8 ps. ``make stage-margins`` fails below 6 ps.
 
-In r21 the second pass at global route, which times late clock wires 10% slower, left every endpoint at +15.2 ps or
+In r23 the second pass at global route, which times late clock wires 10% slower, left every endpoint at +15.2 ps or
 more. Detailed routing left the worst hold at FF at +9.2 ps and no slew over its limit, so the ECO made no change.
 ``signoff`` read +9.16 ps at FF, worst from ``scan_in[12]`` to ``u_bmu.g_lane[7].g_pattern[0].g_reader[1].square_q[3]``.
 The block's worst hold is now at SS, where ``signoff`` read +7.94 ps from ``scan_in[8]`` to ``u_regs.cut_count[14]``.
@@ -143,7 +143,7 @@ below.
 ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
 has a path from its reset port, bounded to one period of its clock.
 
-The table gives the worst slack of each port group in the ``func`` mode on r21's final database with OpenRCX
+The table gives the worst slack of each port group in the ``func`` mode on r23's final database with OpenRCX
 parasitics, in ps. "Block" is the block's own timing with its SDC, less the driving cell on the clock ports, and
 "views" the same ports timed through the Liberty views in a wrapper (see `Read-back checks`_). The scan ports are
 those of the ``func`` mode, and the resets have only their one-period bound.
@@ -182,7 +182,7 @@ those of the ``func`` mode, and the resets have only their one-period bound.
 
 The views are moved to the block port by port (see `Views`_), so no port reads better through them than in the
 block. The next table gives how much worse they read: the block's slack less the slack through the views, in ps, at
-the port of each group where the difference is largest. It was measured on r21's final database in both modes
+the port of each group where the difference is largest. It was measured on r23's final database in both modes
 (``checks/budgets_func_ss.txt`` and the other three).
 
 .. list-table::
@@ -261,7 +261,7 @@ at setup (66.5 ps at SS) and ``llr_*`` at setup (36.0 ps at SS). With ``scan_en`
 clocks no register behind a clock gate, so the block's own shift timing sees only the paths to the ungated registers.
 The views keep the ``func`` paths to all of them, which are clocked in silicon while the gates are open. For example,
 ``apb_paddr[5]`` has 179.3 ps of hold slack at SS in the block's shift timing and 77.6 ps in its ``func`` timing, and
-71.0 ps through the views in shift mode (r21).
+71.0 ps through the views in shift mode (r23).
 
 Firmware
 --------
@@ -280,7 +280,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r21's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r23's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -323,7 +323,8 @@ Power
 -----
 
 The block draws 33.8 mW at TT on the testbench's ``workload`` run, with each SRAM at the specification's 2.5 mW. The
-table gives the figure by clock domain, as measured on r21's final database. Dynamic power and leakage at TT come from
+table gives the figure by clock domain, as measured on r21's final database, whose layout, netlist and GDS are r23's
+(``make analyses`` was not run on r23). Dynamic power and leakage at TT come from
 the instance table of ``signoff``'s workload run (extracted parasitics, 100% of pins annotated). Leakage at FF is read
 from the kit's FF libraries in a session of its own. ``make power-split`` writes the table to
 ``build/analyses/chip_power.txt``.
@@ -419,12 +420,12 @@ Liberty share, and the 20.0 mW of the limits appears only in ``power_mw`` and ``
 
 ``signoff`` computes its static IR drop at its own power, so the drop also sees each SRAM at 4.92 mW, nearly twice
 the specification's assumption. It read 0.78% on ``VDD``, worst at the SRAM ``u_table.u_bank[6]``, and 0.87% on ``VSS``
-in r21 (r20: 0.84% and 0.87%), with ideal supplies on the 12 M9 pin shapes of each rail. Both are estimates on the
+in r23 (r20: 0.84% and 0.87%), with ideal supplies on the 12 M9 pin shapes of each rail. Both are estimates on the
 pessimistic side, and the drop at 2.5 mW per SRAM has not been computed.
 
 The block is flat, so the specification's static IR-drop limit of 3% per rail is its whole share, and no part of it
 is passed to levels inside. A chip that places the block adds its own drop up to those pins, which must come out of
-the same 3%: at r21's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
+the same 3%: at r23's figures that leaves the chip 2.1% on ``VSS``. The chip's grid should join each M9 pin along its
 length, from bumps or from the layer above.
 
 Views
@@ -434,7 +435,8 @@ Views
 session loads exactly one corner. On r21's final database, with ``NUM_CORES=8`` on a shared machine, the views
 took 7.5 minutes, the read-back checks 2.8 and the four broken copies below 2.4, so 12.6 minutes in all without the
 technology lists (r20: 10.3 minutes, r14: 14.4 minutes with ``NUM_CORES=3``). The two ``func`` timing sessions took
-75 and 87 s. The times are taken from the time stamps of the run's log and of the files that each step wrote.
+75 and 87 s. In r23, beside its sign-off run and a spare trial, ``make handoff`` took 18.5 minutes in all, and the two
+``func`` timing sessions 131 and 114 s. The times are taken from the time stamps of the run's log and of the files that each step wrote.
 
 .. list-table::
    :header-rows: 1
@@ -558,7 +560,7 @@ own, also break four copies of the views, each of which its check must fail:
 * one whose late FF view is written with both corners loaded (``tests/cases/handoff_two_corners.tcl``), for the
   clock-to-output check
 * one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
-  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r21's final database it fails with 1,147 port
+  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r23's final database it fails with 1,147 port
   slacks that read better than in the block in the ``func`` mode, up to 381 ps at ``fab_rst_n`` and 171 ps at
   ``apb_prdata``.
 * one whose ``spares.csv`` has one spare moved by a site and another left out (``tests/cases/break_handoff.tcl``),
@@ -588,7 +590,7 @@ own, also break four copies of the views, each of which its check must fail:
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except the 114 tied clock pins of the spare flops and,
        in shift mode, the endpoints behind clock gates, which OpenSTA leaves untimed with ``scan_en`` held at 1
-       (10,167 in r21). On r21's final database the ``func`` files gave 29.60 ps of setup slack at SS, and 7.94 ps
+       (10,167 in r23). On r23's final database the ``func`` files gave 29.60 ps of setup slack at SS, and 7.94 ps
        of hold at SS and 9.16 ps at FF, as ``signoff`` did. The ``shift`` file gave 14.84 ps of hold at FF, where
        ``signoff`` reads 9.16 ps in shift mode (r20: 14.08 against 7.78, r15: 7.73 against 8.18, r14: 6.21 against
        5.30). The cause of that difference has not been investigated
@@ -600,7 +602,7 @@ own, also break four copies of the views, each of which its check must fail:
        slack of each port group in both, and the least and the largest pessimism
    * - ``clock_to_output``
      - the ``func`` wrappers
-     - every output's late clock-to-output at FF is at most 90% of that at SS. On r21's final database the views gave
+     - every output's late clock-to-output at FF is at most 90% of that at SS. On r23's final database the views gave
        at most 64%, and a late FF view written with both corners loaded 100% (``apb_pready`` 246.82 against
        246.78 ps)
    * - ``gds_top``, ``gds_pins``
@@ -615,7 +617,7 @@ The wrapper times the block as the chip will. Its clock ports have no driving ce
 and the block instance is not derated. Each input delay is moved later, and each output delay earlier, by the mean
 clock arrival of its clock in that mode and corner, since the views' arcs count from the clock pin. In shift mode
 the mean covers only the registers that OpenSTA clocks there, those outside the clock gates. At SS it is 317.5 ps
-for ``det_clk``, 328.8 ps for ``fab_clk`` and 117.2 ps for ``pclk`` (r21).
+for ``det_clk``, 328.8 ps for ``fab_clk`` and 117.2 ps for ``pclk`` (r23).
 
 Not checked
 ~~~~~~~~~~~

@@ -251,6 +251,11 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
      - as r15, with the 57 spare groups. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed and
        reported no spare. ``make scan-shift`` shifted all 18 chains (126 to 349 flops, 81 s) with the 114 spare flops
        off the chains, and its failing test failed.
+   * - r23
+     - 0354cab
+     - as r20, from the renumbered flow. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed.
+       ``make scan-shift`` shifted all 18 chains (126 to 349 flops, 91 s) with the 114 spare flops off the
+       chains, and its failing test failed.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
@@ -266,20 +271,20 @@ Own checks
 ----------
 
 ``make signoff`` runs ``signoff`` and then the project's own checks, whatever the verdict, and fails when any of them
-fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r20 the first
-``make signoff`` failed only ``stage-margins``, on the ECO stage's hold margin of 0 ps. The second, with the margin at
-1 ps and every stage up to date, ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``,
-``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``record`` writes the figures to ``runs/signoff.csv``
-under ``--record`` and compares nothing). Every own check passed, and every twin that ran failed as it must. ``make
-handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same database.
+fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r23 ``make
+signoff`` ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable
+(``record`` writes the figures to ``runs/signoff.csv`` under ``--record`` and compares nothing). Every own check passed, every twin failed as it must, and
+``make`` ended without an error, 158.5 minutes after it started. ``make
+handoff`` ran beside it on the same database. ``make hold-buffers`` and ``make analyses`` ran on r21, whose final
+layout, netlist and GDS are r23's.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r20 result
+     - r23 result
      - Broken input of the twin
-     - Twin in r20
+     - Twin in r23
    * - ``check-utilization``
      - 45.93% on the frozen outline (44% to 48%)
      - half the core (``die_area_half.mk``)
@@ -289,20 +294,20 @@ handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same 
      - ``check-floorplan-fails`` (``break_floorplan.tcl``) runs in CI on the placed database
      - not run
    * - ``check-vt-final``
-     - 386 of 65,694 cells SLVT, 0.59% (cap 32%)
+     - 591 of 67,078 cells SLVT, 0.88% (cap 32%)
      - ``check-vt-fails`` (``break_vt.tcl``) runs in CI on the placed database
      - not run
    * - ``scan-shift``
-     - 18 of 18 chains, 81 s
+     - 18 of 18 chains, 91 s
      - one APB flop's scan enable tied low, one bus flop's scan input tied high (``break_scan_shift.tcl``)
      - 5,649 of 5,937 flops on a chain, failed
    * - ``rc-correlation``
-     - 1,000 paths, mean 0.86%, worst 3.67%
+     - 1,000 paths, mean 0.99%, worst 3.55%
      - layer table at 1.5 times the fit (``layer_rc_scaled.tcl``)
-     - mean 12.59%, worst 26.70%, failed
+     - mean 12.06%, worst 23.83%, failed
    * - ``stage-margins``
-     - every stage less its margins at or below sign-off's +5.510 ps setup and +7.777 ps hold, which keeps the
-       6 ps for the chip
+     - every stage less its margins at or below sign-off's +29.600 ps setup and +9.162 ps hold at FF, and
+       sign-off's +7.942 ps hold at SS keeps the 6 ps for the chip
      - margins of -100 ps (``stage_margins_negative.tcl``), and stages exactly at their margins
        (``stage_margins_equal.tcl``)
      - failed at every stage, and passed the equal stages
@@ -316,16 +321,16 @@ handoff``, ``make hold-buffers`` and ``make analyses`` ran after it on the same 
      - failed on both cuts
    * - ``check-spares``
      - 57 complete groups at their planned places, locked and ``dont_touch``, 1,767 inputs on their ties, none of 741
-       outputs read, no spare flop among the 5,937 chained flops, 64,839 logic cells with the farthest 16.23 um from a
+       outputs read, no spare flop among the 5,937 chained flops, 66,223 logic cells with the farthest 16.20 um from a
        complete group (99th percentile 15.82 um, none over 20 um)
      - group g05 moved 2 um, ``spare_g10_nand2/A`` on a logic net, group g20 removed (``break_spares.tcl``)
-     - failed on all three, and on 1,520 cells over 20 um
+     - failed on all three, and on 1,523 cells over 20 um
    * - ``spare-plan-check``
      - ``flow/spares.csv`` equal to the generator's plan from the floorplan database
      - the plan with one spare moved by a site
      - failed
    * - ``fingerprint``
-     - 164,570 instances, sha256 ``1f03ee9e...``
+     - 165,445 instances, sha256 ``b09462aa...``, the same in r21, r22 and r24
      - the instance list with one filler moved by a site
      - 1 instance differs, failed
    * - ``power-split`` (``make analyses``)
@@ -342,5 +347,5 @@ femtosecond as the sessions and sign-off report them, with sign-off hold exactly
 earlier comparison of a rounded stage slack in ps with sign-off's slack converted from ns failed that case (17.196
 against 17.195999999999998).
 
-``make hold-buffers`` classed the 1,798 hold buffers of the tree stage and the 2,357 of the final database in r20.
-Its twin ``hold-buffers-fails`` was not run in r20.
+``make hold-buffers`` classed the 1,798 hold buffers of the tree stage and the 3,157 of the final database in r21
+(r20: 2,357), 1,888 of them on the fabric bus data inputs. Its twin ``hold-buffers-fails`` was not run in r21.

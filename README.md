@@ -7,35 +7,29 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r20](runs/r20_routed.png)
+![routed layout, run r23](runs/r23_routed.png)
 
-**Status: signed off, release 1.3.** Run r20 rebuilt the design from the RTL to GDS from a clean checkout of 4a64df4
-with an empty `build/`, with `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`. That `make signoff` passed `signoff`
-and every own check but the stage margins, which failed on a hold margin of 0 ps at the ECO stage. With the margin at
-1 ps (41be84c) it was run again, and every stage was up to date. That second run ended `SIGNOFF PASS tdmr_sova: 28
-passed`, with the lock compared equal, `runs/signoff.csv` written, every own check passing, each failing test failing
-its broken input, and `make` exiting 0. `make handoff`, run beside it, passed its 19 read-back checks. Setup at SS is
-+5.5 ps and hold at FF +7.8 ps, extracted, which keeps the 6 ps of hold that the block leaves for the chip. No
-`signoff` check is open in `signoff/pending`; it holds one row of the project's own, `base_layers_repeat` (see "Open
-points").
+**Status: signed off, release 1.4.** Run r23 rebuilt the design from the RTL to GDS from a clean checkout of b5d4dbc
+with an empty `build/`, with `make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, and the checkout did not move while it
+ran. It ended `SIGNOFF PASS tdmr_sova: 28 passed`, with
+the lock compared equal and `runs/signoff.csv` written, every own check passing, each failing test failing its broken
+input, and `make` ending without an error. `make handoff`, run beside it, passed its 19 read-back checks.Setup at SS is +29.6 ps and hold +7.9 ps at SS and +9.2 ps at FF,
+extracted, which keeps the 6 ps of hold that the block leaves for the chip. `signoff/pending` is empty.
 
-The checkout moved forward four times during r20, and no move changed a stage input. It went to f87e6be (the plan
-check's generator) and 29a4d1f (the hand-off's fourth broken copy) while detailed routing ran. After the first `make
-signoff` it went to 41be84c, and to aaf188c (a Tcl quoting fix in the margin's written reason) while the second ran
-`signoff`, before its own checks. Release 1.3 is commit aaf188c and run r20 (`runs/r20_release.rst`); the commits
-after it add records, notes and one message of a failing test. Against release 1.2 (commit 1116a7d, run r15), on the
-same RTL, outline, pins, power grid and clock plan:
+Release 1.4 changes the flow only; the RTL, outline, pins, power grid, clock plan and spare cells are those of release
+1.3 (run r20, commit aaf188c). Against it:
 
-- 57 groups of spare cells sit in the base layers, fixed and tied, so that a late logic fix can be made in the metal
-  layers alone. Every logic cell of r20 lies within 16.2 um of a complete group (the rule is 20 um).
-- A trial change on a copy of r20's final database, a register cloned into a spare flop and an inverter pair from
-  another group, re-routed 9 nets and passed `signoff`'s `frozen` check as metal-only, with the timing group,
-  `structure`, `drc`, `lvs`, `equiv` and `rtl` (`runs/r20_spare_trial.rst`).
-- Global route repairs hold to 15 ps and times it again after its own legalization, and the ECO stage acts only where
-  the routed database falls below the 6 ps kept for the chip or over a slew limit, which it now repairs too.
-- `make fingerprint` gives the sha256 of every instance of the final database with its master, place and
-  orientation. Two rebuilds of the release's flow agree up to the routed database and part in the ECO's 17 and 18
-  cells (see "Open points").
+- Two rebuilds of the same commit give the same final layout. The tree stage created its buffers and nets in an
+  order that changed from run to run, and the routers follow database order. The flow now renumbers the tree-stage
+  database by name (`flow/canonical_order.tcl`), and global and detailed routing repeat from it. r21 and r22, two
+  rebuilds of ea1ec0a, gave the same final DEF, GDS and netlist and the same sign-off figures. r23, the release run of b5d4dbc, and r24, a second clean build of that commit started
+  four minutes after it, gave the same files again, and all four builds have the same base-layer fingerprint.
+- Setup at SS rose from +5.5 to +29.6 ps. Global route now repairs setup to 40 ps, since detailed routing took up to
+  21 ps from paths across the ACS to REX interface, where bus wires couple more than the layer table allows.
+- The ECO stage is idle. The two faults that it repaired in r20 are now repaired before routing: slew is repaired 40%
+  under the limit at global route, and the second hold pass times late clock wires 10% slower.
+- The ECO stage and the stage-margin check time each corner in a session of its own, as sign-off does, and read
+  sign-off's figures to 1 fs.
 
 What was not run or stays weak is listed under "Open points" below.
 
@@ -44,94 +38,82 @@ What was not run or stays weak is listed under "Open points" below.
 um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
 (see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There
 has been one, at commit 0354cab: each BMU lane has its own copy of the start flag, for the setup failure of runs r05
-and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10,
-r12, r14 and r15).
+and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10 to
+r23).
 
 ## Targets and results
 
-Every figure below is from run r20, release 1.3 on commit aaf188c: its second `make signoff` from the clean checkout's
-build, `make handoff`, `make hold-buffers` and `make analyses`. The `Where` column names r20 for that run and commit.
+Every figure below is from run r23, release 1.4 on commit b5d4dbc: its `make signoff` from the clean checkout's build
+and `make handoff`. The `Where` column names r23 for that run and commit. r21 and r22 gave the same figures.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +5.5 ps setup at SS, +7.8 ps hold at FF, extracted | r20 (aaf188c), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r20, bench `workload` |
-| Latency | at most 24 detector cycles | 24 | r20, bench `workload` |
-| Size | about 50,000 placed cells | 65,694 placed (2,357 hold buffers, 855 spare cells); 61,842 synthesized | r20, signoff; `runs/r20_release.rst` |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r20, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 0.59% (386 cells) | r20, `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r20, signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation; the 114 spare flops on no chain | r20, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r20, `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r20, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.87% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r20, signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 49.7 ps `det_clk` port skew at SS, 27.4 ps clock slew at TT | r20, signoff `clocks`; `make clock-report` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r20, signoff |
-| Power | | 33.4 mW at TT on the workload with 2.5 mW per SRAM (estimate), of which the spares leak 0.001 mW; signoff's 52.8 mW adds the placeholder Liberty power of the SRAMs | r20, `scripts/chip_power.tcl`; signoff |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.86% mean, 3.67% worst | r20, `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r20, `scripts/stage_margins.tcl` |
-| Hold kept for the chip (own target) | 6 ps at FF on the final database | +7.8 ps | r20, `scripts/stage_margins.tcl` |
-| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.23 um, 99th percentile 15.82 um, none over 20 um | r20, `scripts/check_spares.tcl` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +29.6 ps setup at SS, +7.9 ps hold (at SS; +9.2 ps at FF), extracted | r23 (b5d4dbc), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r23, bench `workload` |
+| Latency | at most 24 detector cycles | 24 | r23, bench `workload` |
+| Size | about 50,000 placed cells | 67,078 placed (3,157 hold buffers, 855 spare cells); 61,842 synthesized | r23, signoff; `runs/r23_release.rst` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r23, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 0.88% (591 cells) | r23, `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r23, signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation; the 114 spare flops on no chain | r23, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r23, `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r23, signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.87% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r23, signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 52.5 ps `det_clk` port skew at SS, 28.6 ps clock slew at TT | r23, signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r23, signoff |
+| Power | | 53.1 mW at signoff, with the placeholder Liberty power of the SRAMs | r23, signoff; `doc/integration.rst` |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.99% mean, 3.55% worst | r23, `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r23, `scripts/stage_margins.tcl` |
+| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +7.9 ps | r23, `scripts/stage_margins.tcl` |
+| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.20 um, 99th percentile 15.82 um, none over 20 um | r23, `scripts/check_spares.tcl` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | same GDS, DEF, netlist and fingerprint | r21, r22, r23, r24; `runs/r23_release.rst` |
 
 The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 61,842 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
-repair and hold buffers and the spares bring the placed count to 65,694.
-
-A rebuild of the same commit repeats every stage up to global routing, and then routes differently. Two rebuilds of
-1116a7d read +19.6 and +11.9 ps of setup at SS (`runs/r16_rebuilds.rst`). The three builds with spares read +8.0
-(r17, before the second hold pass at global route), +3.2 (r18) and +5.5 ps (r20). r20's worst path runs from
-`u_acs.e4_metric[100]` to `u_rex.best_tail_rel[10]`, across the ACS to REX interface. Setup after detailed routing is
-the figure that a rebuild moves most.
+repair and hold buffers and the spares bring the placed count to 67,078.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Closed
 
-Every target of the specification in the table above is met in r20, `signoff` passes every check, and
-`signoff/pending` holds no `signoff` check. Both flow figures are met: the layer RC correlation and the stage margins, which are also
-the flow's repair targets. The spare cells are in the base layers, fixed, tied and on no chain, and meet the 20 um
-rule, and a trial change with them on a copy of the final database passed `frozen` as metal-only. The clock plan,
-port skew and clock slew, the scan chains, the ECO stage, the hold kept for the chip, the hand-off views with their
-read-back checks and the spare list, the block's power for the chip, and the records of every deciding run are in
-place.
+Every target of the specification in the table above is met in r23, `signoff` passes every check, and
+`signoff/pending` is empty. Both flow figures are met: the layer RC correlation and the stage margins. Two rebuilds
+give the same base layers and the same GDS, so a metal-only change can start from a rebuilt release. The cause of
+r20's setup loss is found and repaired before routing, and the ECO stage has nothing to repair. The spare cells meet
+the 20 um rule, and the clock plan, scan chains, hand-off views with their read-back checks, the block's power for
+the chip and the records of every deciding run are in place.
 
 ## Open points
 
 These were not run, are estimates, or miss a target of the plan (not of the specification):
 
-- Two rebuilds do not give the same base layers (`signoff/pending`: `base_layers_repeat`). r18 and r20, two builds of the same stage inputs, have the same
-  instance list up to the routed database (sha256 `7d7ec564...` for both), but their final databases differ in 61
-  instances. The ECO stage acted in both: detailed routing took the FF hold of `u_fabric_bus.fbus_out_data[0]/SI`
-  from +15.7 ps at global route to -2.5 and -1.8 ps, and left the slew at `_062044_/A` over the limit, a 116 um net
-  from the centre gap to the east end. Its repair added 18 and 17 cells, mostly the same buffers at the same places
-  under other names, and the fill around them moved. Since detailed routing differs between rebuilds
-  (`runs/r16_rebuilds.rst`), so does the ECO's repair. A metal-only change must start from the released database
-  itself, whose fingerprint is in `runs/r20_release.rst`. Repairing those two before detailed routing, so that the
-  ECO stays idle, was not tried.
+- The database files of two rebuilds are not byte-identical. Pin access works on several threads and stores the
+  access points of a few masters in the order its threads finish (one master after global route, five in the final
+  database), always the same sets. Detailed routing gives the same routes from them, so the DEF, GDS, netlist and
+  fingerprint repeat while `routed.odb` and `final.odb` differ in those points. Should the router come to follow that
+  order, the routes could part again.
+- The ECO stage, where it acts, was not shown to repeat. On a copy of r20's routed database it gave the same 17 cells
+  at a different thread count, but in release 1.4 it has not acted.
+- The clock tree's share of r20's setup loss (REX capturing 7.3 ps earlier, ACS launching 2.7 ps later) is not repaired
+  where it arises; the repair to 40 ps at global route covers it. The share of the spares was not separated.
+- Hold at sign-off is worst at SS (+7.9 ps, a scan input), not at FF. The flow's hold repair before routing works on
+  both corners, and the ECO now reads both.
+- 3,157 hold buffers, 800 more than r20: 864 at global route's first repair and 495 in its second pass with the clock
+  derate. 1,888 of them sit on the 288 fabric bus data inputs (r20: 1,152), 6.6 a bit on average. Their minimum input delay of 0,
+  counted from a register near the clock's mean, needs about 45 ps of data delay at FF once OCV, uncertainty, hold time
+  and the 10 ps margin are counted, and the derate of the late clock wires asks more of them.
 - The trial change passes `frozen` only with the clone and the 24 registers that read its loads under `except`, since
   `frozen`'s `logic` item takes a cloned register as a change. `equiv` and `rtl` prove the changed netlist equal.
-- Setup at SS is +5.5 ps, against +19.6 ps in r15. The worst path crosses the ACS to REX interface, whose capture
-  clock the tree puts late (see the clock report in `runs/r20_release.rst`).
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates. signoff's IR drop sees each SRAM at 4.92 mW; the drop at 2.5 mW per SRAM was not computed.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
-- Through the hand-off views, ports in the `shift` mode read up to 111.9 ps worse than the block's own shift timing
-  (r20: `apb_*` 111.9 ps and `llr_*` 37.2 ps at hold, `smp_*` 43.0 ps at setup), because OpenSTA clocks no register
-  behind a clock gate with `scan_en` held, and the views keep those paths. The reset arcs carry up to 403 ps of
-  pessimism from the one-period reset bound. The views match the block at the SDC's loads and input slew only
-  (`doc/integration.rst`).
-- The `shift` hand-off SDC read back on the netlist gives +14.08 ps of hold at FF where signoff gives +7.78 ps (r20;
-  +7.73 against +8.18 ps in r15). The cause was not investigated.
-- The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target, in opposite
-  directions, with setup met.
-- 1,157 of r20's 2,357 hold buffers sit on the fabric bus inputs, four a bit. Their minimum input delay of 0,
-  counted from a register near the clock's mean, needs about 45 ps of data delay at FF once OCV, uncertainty, hold
-  time and the 10 ps margin are counted.
-- The layer RC table in use was fitted on r03's routed database. A refit on r12 (not used) moves M2 to M4 by at most
-  2% and M5 to M7 by up to 10%; r20 correlates with the r03 table to 0.86% on average.
+- Through the hand-off views, ports in the `shift` mode read up to 111.1 ps worse than the block's own shift timing,
+  because OpenSTA clocks no register behind a clock gate with `scan_en` held, and the views keep those paths. The
+  views match the block at the SDC's loads and input slew only (`doc/integration.rst`).
+- The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target, with setup met.
+- The layer RC table in use was fitted on r03's routed database; r23 correlates with it to 0.99% on average.
 - Two mutants of the control draw survive, and no legal input sequence shows them (`doc/verification.rst`).
-- The FF corner is not the leakage corner of the kit's libraries (0.77 V, 0 C); the block's power table gives FF
-  leakage as asked, and SS leakage (0.69 mW of cells on r14) only in `doc/integration.rst`.
+- The FF corner is not the leakage corner of the kit's libraries (0.77 V, 0 C).
 - The DRC deck runs on 65 of the die's 325 windows in every sign-off run; the other windows are not checked by it.
 
 ## Layout of the repository
@@ -196,8 +178,9 @@ CI time in seconds, measured on the shared machine (an 8-thread flow run beside 
 
 The same change on three earlier bases took 902 to 935 s in `.ci/run` with the same split. On the CI machine, with the
 flow on 6 cores and the bench on 9, CI passed commit 562f653 in 665 s (11.1 minutes, `.ci/run` with its
-installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of aaf188c (release
-1.3) with an empty HOME passed in 611 s: the bench side took 318 s, the flow to placement 552 s and the placement
+installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of fc5b68f, whose CI
+inputs release 1.4 keeps, passed with an empty HOME in 767 s while two flow runs shared the machine. One of aaf188c (release
+1.3) passed in 611 s: the bench side took 318 s, the flow to placement 552 s and the placement
 checks, the spare checks and `early` 59 s. An earlier one, of 4a93177, stopped in `spare-plan-check`, whose generator
 could not remove the `dont_touch` spares (fixed in f87e6be).
 
@@ -227,13 +210,16 @@ and `CI_FLOW_CORES` the split
 of `make ci`. The thread count is part of every stage's command, since results repeat only at a fixed count, so a
 target called with another `NUM_CORES` rebuilds from synthesis.
 
-The `eco` stage (`flow/eco.tcl`) sits between detailed routing and the GDS. It extracts the routed database at SS and
-FF and acts only where setup falls below the ECO margin in `flow/stage_margins.tcl`, hold below the 6 ps kept for the
-chip, or a slew over the Liberty limit. It then repairs slews 10% under the limit, resizes cells for setup and adds
-hold buffers up to 8 ps, and places and routes only what changed. The routed database is kept, the result goes to
-`build/tdmr_sova/eco.odb`, and `eco.rpt` in the flow's reports gives the figures before and after, the cells added,
-the nets re-routed, and the router markers and time of each route. In r20 it found hold at -1.8 ps and one slew over
-the limit, added 14 hold and 3 slew buffers, re-routed 34 nets with 0 markers and ended at +8.0 ps, in 16.5 minutes.
+The `eco` stage (`flow/eco.tcl`) sits between detailed routing and the GDS. It extracts the routed database and
+reads setup at SS and hold at SS and FF, each corner in a session of its own as at sign-off, and acts only where setup
+falls below the ECO margin in `flow/stage_margins.tcl`, hold below the 6 ps kept for the chip, or a slew over the
+Liberty limit. It then repairs slews 10% under the limit, resizes cells for setup and adds hold buffers up to 8 ps,
+and places and routes only what changed. Otherwise the routed database is copied. `eco.rpt` in the flow's reports
+gives the figures before and after, the cells added, the nets re-routed, and the router markers and time of each
+route. In r23 it found +29.6 ps of setup, +7.9 ps of hold and no slew over the limit, and copied the database.
+
+The tree stage renumbers its database by name (`flow/canonical_order.tcl`, with `flow/canonical_def.py`), so that the
+stages after it repeat from one rebuild to the next (specification, "Repeatable builds").
 
 `make spare-plan` writes `flow/spares.csv` again from the floorplan database. `make fingerprint` writes the sorted
 instance list of the final database and its sha256 to `build/fingerprint/`. `make spare-trial` makes the trial
