@@ -1060,7 +1060,8 @@ M5, whose M4 run beside the fabric bus extracted 30.9 fF against 24.8 fF estimat
 wire delay at FF rose from 29.3 to 45.1 ps. The second pass therefore repairs with the late clock wire delays 10%
 above the SDC's OCV. On r20's global routes that asks 11.4 ps more of this endpoint, which would have left it at
 +8.9 ps once routed. In r23 the second pass added 495 buffers, the fabric bus data inputs held 1,888 hold
-buffers in all (r20: 1,152), and that endpoint read +16.6 ps of hold at FF at sign-off. Where clocks share their path, the derate cancels
+buffers in all (r20: 1,152), and sign-off found no hold below +7.9 ps. Timed by hand on r21's final database, the same
+layout, with sign-off's parasitics, that endpoint read +16.6 ps at FF. Where clocks share their path, the derate cancels
 in the reconvergence credit, so it adds buffers only where the two clocks part early.
 
 ECO

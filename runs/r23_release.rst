@@ -71,7 +71,7 @@ Figures
      - r23
    * - setup at SS, signoff (``det_clk``)
      - +5.510 ps, ``u_acs.e4_metric[100]`` to ``u_rex.best_tail_rel[10]``
-     - +29.600 ps, ``u_filter_bank.g_set[3].g_reader[0].g_tap[0].product_q[11]``
+     - +29.600 ps, ``u_input.e0_valid`` to ``u_filter_bank.g_set[3].g_reader[0].g_tap[0].product_q[11]``
    * - hold, signoff (worst corner; at FF)
      - +7.777 ps (FF)
      - +7.942 ps at SS, ``scan_in[8]`` to ``u_regs.cut_count[14]``; +9.162 ps at FF
@@ -145,9 +145,40 @@ routing. Detailed routing took 1.8 ps of setup and 6.0 ps of hold from the globa
 r20. Stage times in r21 with 8 threads, beside r22: synthesis 2.5 minutes, floorplan 1.3, global placement 5.0, clock
 tree 4.1, global route with both hold passes 22.1, detailed route 26.0, ECO 3.8.
 
-The two faults that the ECO repaired in r20 are gone before routing. ``u_fabric_bus.fbus_out_data[0]/SI`` reads
-+16.6 ps of hold at FF at sign-off (r20: -1.8 ps once routed), and the slew at ``_062044_/A``, still on the unbuffered
-115 um ``net11369``, reads 206 ps at SS against the 320 ps limit (r20: 332 ps), with 29.3 fF of wire against 34.5 fF.
+The two faults that the ECO repaired in r20 are gone before routing: sign-off found no slew violation and no hold
+below +7.9 ps. Timed by hand on r21's final database (r23's layout) with sign-off's SPEF, as a diagnosis,
+``u_fabric_bus.fbus_out_data[0]/SI`` read +16.6 ps of hold at FF (r20: -1.8 ps once routed), and the slew at
+``_062044_/A``, still on the unbuffered 115 um ``net11369``, read 206 ps at SS against the 320 ps limit (r20: 332 ps),
+with 29.3 fF of wire against 34.5 fF.
+
+From r23's reports::
+
+    SIGNOFF PASS tdmr_sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    5_1_grt.log, final congestion
+    Total          3946651        849195           21.52%             0 /  0 /  0
+    worst slack min 15.201
+    worst slack max 27.799
+
+    eco.rpt
+    Setup at SS (ps)                   29.6         29.6
+    Hold at SS and FF (ps)              7.9          7.9
+    Slew violations                       0            0
+    Cells added                                        0
+    ECO rounds                                         0
+
+    stage_margins.tsv (setup ps, margin, less margin, sign-off; hold ps at FF, margin, less margin, sign-off at FF)
+    placed          9.681  45  -35.319  29.600   -7.823  0   -7.823  9.162
+    cts             0.415  25  -24.585  29.600  -23.838  0  -23.838  9.162
+    global_routed  27.799  25    2.799  29.600   15.201  9    6.201  9.162
+    routed         29.600   0   29.600  29.600    9.162  0    9.162  9.162
+    eco            29.600   0   29.600  29.600    9.162  0    9.162  9.162
+
+The ECO stage's measurement with one session a corner was first run on a copy of r20's routed database, in a folder
+of its own with 4 threads. It read r20's -1.8 ps of hold and one slew, added 17 cells and re-routed 34 nets as r20's
+8-thread ECO had, ended at +7.8 ps (sign-off's +7.777 ps), and its result had r20's fingerprint, 164,570 instances.
+On r21's routed database it read +7.9 ps of hold at SS and FF and copied the database. This is a diagnosis; the ECO
+has not acted in release 1.4.
 
 Rebuilds
 --------

@@ -49,24 +49,24 @@ and `make handoff`. The `Where` column names r23 for that run and commit. r21 an
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +29.6 ps setup at SS, +7.9 ps hold (at SS; +9.2 ps at FF), extracted | r23 (b5d4dbc), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r23, bench `workload` |
-| Latency | at most 24 detector cycles | 24 | r23, bench `workload` |
-| Size | about 50,000 placed cells | 67,078 placed (3,157 hold buffers, 855 spare cells); 61,842 synthesized | r23, signoff; `runs/r23_release.rst` |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r23, `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 0.88% (591 cells) | r23, `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r23, signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation; the 114 spare flops on no chain | r23, `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r23, `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r23, signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.87% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r23, signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 52.5 ps `det_clk` port skew at SS, 28.6 ps clock slew at TT | r23, signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r23, signoff |
-| Power | | 53.1 mW at signoff, with the placeholder Liberty power of the SRAMs | r23, signoff; `doc/integration.rst` |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.99% mean, 3.55% worst | r23, `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r23, `scripts/stage_margins.tcl` |
-| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +7.9 ps | r23, `scripts/stage_margins.tcl` |
-| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.20 um, 99th percentile 15.82 um, none over 20 um | r23, `scripts/check_spares.tcl` |
-| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | same GDS, DEF, netlist and fingerprint | r21, r22, r23, r24; `runs/r23_release.rst` |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r23 (b5d4dbc), bench `workload` |
+| Latency | at most 24 detector cycles | 24 | r23 (b5d4dbc), bench `workload` |
+| Size | about 50,000 placed cells | 67,078 placed (3,157 hold buffers, 855 spare cells); 61,842 synthesized | r23 (b5d4dbc), signoff; `runs/r23_release.rst` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r23 (b5d4dbc), `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 0.88% (591 cells) | r23 (b5d4dbc), `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r23 (b5d4dbc), signoff |
+| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation; the 114 spare flops on no chain | r23 (b5d4dbc), `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r23 (b5d4dbc), `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r23 (b5d4dbc), signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.87% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r23 (b5d4dbc), signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 52.5 ps `det_clk` port skew at SS, 28.6 ps clock slew at TT | r23 (b5d4dbc), signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r23 (b5d4dbc), signoff |
+| Power | | 53.1 mW at signoff, with the placeholder Liberty power of the SRAMs | r23 (b5d4dbc), signoff; `doc/integration.rst` |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.99% mean, 3.55% worst | r23 (b5d4dbc), `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r23 (b5d4dbc), `scripts/stage_margins.tcl` |
+| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +7.9 ps | r23 (b5d4dbc), `scripts/stage_margins.tcl` |
+| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.20 um, 99th percentile 15.82 um, none over 20 um | r23 (b5d4dbc), `scripts/check_spares.tcl` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | same GDS, DEF, netlist and fingerprint | r21, r22 (ea1ec0a), r23, r24 (b5d4dbc); `runs/r23_release.rst` |
 
 The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 61,842 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
