@@ -47,8 +47,8 @@ now have a directed test; two were faults and were fixed.
    * - A registered ``smp_ready`` or ``apb_pready`` is still high at the edge where the synchronous reset acts, so
        that transfer is taken and lost.
      - serious
-     - Both, and ``llr_valid`` and ``fbus_out_valid``, are ANDed with their raw reset input at the port, bounded by
-       ``set_max_delay``.
+     - The synchronizer's port output clears the registers behind ``smp_ready``, ``llr_valid`` and ``apb_pready``
+       one edge before the logic behind them, and gates ``fbus_out_valid`` (commit edf66ba).
      - ``det_reset``, ``apb_reset``, ``fab_reset``
    * - Chains stitched by location join flops under different clock gates; with ``scan_en`` held in the flow's SDC
        those shift paths are never timed.

@@ -140,8 +140,7 @@ below.
      - 40% of its period in shift
      - 4 fF
 
-``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` are ANDed with their raw reset input, so each
-has a path from its reset port, bounded to one period of its clock.
+Each reset port reaches only its synchronizer, and the handshake outputs change only on their own clock.
 
 The table gives the worst slack of each port group in the ``func`` mode on r23's final database with OpenRCX
 parasitics, in ps. "Block" is the block's own timing with its SDC, less the driving cell on the clock ports, and
@@ -270,8 +269,8 @@ Firmware
    ``0x4000 + 8 * w`` and then the high half at ``0x4004 + 8 * w``, with ``w = 32 * zone + pattern``.
 2. Set ``LLR_SCALE`` (default 2) before the sectors that should use it; a change takes effect at the next sector
    start.
-3. Rewriting a zone between its sectors is safe: the detector reloads it at its next sector start. A rewrite while
-   one of its sectors is being read is not supported.
+3. Rewriting a zone between its sectors is safe: the detector reloads it at its next sector start. A rewrite during
+   one of its sectors takes effect at the zone's next sector start.
 4. Read ``SECTORS`` and ``ERRORS`` for framing statistics; ``CONTROL.CLEAR`` clears both.
 
 Scan

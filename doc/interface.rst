@@ -168,7 +168,8 @@ Sample stream
 A pair is taken at an edge where ``smp_valid`` and ``smp_ready`` are high. The source may change ``smp_valid`` and
 the data at any time; the block looks only at taken pairs. ``smp_ready`` comes straight from a register. It is low while the block is in
 reset, while 32 taken samples of open sectors have not yet left as LLR pairs, and for a few cycles at a zone load (5
-cycles) or after a short sector (see below). Dropped samples never hold it low.
+cycles) or after a short sector (see below). Dropped samples never hold it low. A dropped sample never enters the skid
+register, so during an E0 hold ``smp_ready`` stays high until a sample of a sector waits there.
 
 Samples form sectors:
 
@@ -181,9 +182,9 @@ Samples form sectors:
 * A sector that is never closed keeps its last 17 pairs until a later ``smp_sos`` or ``det_rst_n``.
 
 The loaded zone set is read again at a sector start when the zone differs, when none is loaded, or when the loaded set
-has been written since it was loaded. That start costs 5 cycles of ``smp_ready``. A sector that ends fewer than 17
-cycles after the previous sector ended (which only a sector shorter than 17 samples can do) is held until the
-previous sector's last pair has been emitted.
+has been written since it was loaded. That start costs 5 cycles of ``smp_ready``. A sector end whose drain would
+overlap the previous sector's drain waits in E0 until its first pair can follow that drain's last pair in the next
+cycle.
 
 LLR stream
 ----------
@@ -231,7 +232,8 @@ the slave (at most three wait states). ``apb_pprot`` is ignored.
      - ``STATUS``
      - RO
      - det
-     - [0] loader busy, [1] reload pending, [2] a set is loaded, [3] sector open, [13:8] loaded zone
+     - [0] loader busy, [1] reload pending (never set while no set is loaded), [2] a set is loaded, [3] sector
+       open, [13:8] loaded zone
      - 0
    * - 0x000C
      - ``SECTORS``
@@ -257,6 +259,12 @@ the slave (at most three wait states). ``apb_pprot`` is ignored.
      - det
      - word ``w = paddr[13:3] = 32 * zone + pattern``; ``paddr[2]`` selects bits [31:0] (0) or [63:32] (1)
      - not reset
+
+Bits not listed read 0, and writes ignore them.
+
+``STATUS`` bit 3 changes at the edge that takes a ``smp_sos`` or ``smp_eos`` sample. Bits 0, 2 and [13:8] change,
+and bit 1 clears, at the first edge after a loading ``smp_sos`` sample enters E0, and bit 0 falls four edges later. A
+read returns the value of one ``det_clk`` edge during the access.
 
 Responses:
 
@@ -284,6 +292,10 @@ Where requests meet
        it again, also in the same zone.
    * - APB write to a zone while the loader reads it
      - The load reads the old word, the write follows and marks the set for reload.
+   * - Table write to the sector's zone, or ``CONTROL.RELOAD``, that completes while a ``smp_sos`` sample waits for
+       its load decision
+     - The order is free. The start may see it or miss it, and one that it misses marks the set for reload at the
+       next sector start.
    * - ``LLR_SCALE`` write mid-sector
      - Used from the next sector whose ``smp_sos`` is taken after the write completed.
    * - ``CONTROL.CLEAR`` in the cycle of a counted event
@@ -311,9 +323,9 @@ cycles.
      - ``smp_ready`` and ``llr_valid`` fall at the third ``det_clk`` edge after assertion, and transfers up to that
        edge complete normally. One edge later the detector is cleared: samples and pairs in flight are lost, no
        sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. ``smp_ready`` rises again at the
-       fourth edge after release. The APB side answers detector and table accesses with ``apb_pslverr`` from at most
-       three ``pclk`` edges after assertion until at most three after release. SRAM contents and the fabric bus are
-       untouched.
+       fourth edge after release. An APB answer at or before the third ``pclk`` edge after assertion is not
+       affected by the reset. Detector and table accesses answered from the fourth edge until at most three edges
+       after release get ``apb_pslverr``. SRAM contents and the fabric bus are untouched.
    * - ``presetn``
      - ``apb_pready`` falls at the third ``pclk`` edge after assertion. One edge later the APB slave and the staging
        register are cleared and an access in flight is dropped without a response. The detector keeps running; a
@@ -330,7 +342,7 @@ Fabric bus
 ----------
 
 A beat with ``fbus_in_valid`` high at a ``fab_clk`` edge leaves on ``fbus_out_*`` two cycles later. The bus has no
-ready. ``fbus_out_data`` holds the last beat while ``fbus_out_valid`` is low.
+ready. ``fbus_out_data`` holds the last beat presented, a dropped one included, while ``fbus_out_valid`` is low.
 
 Scan
 ----
