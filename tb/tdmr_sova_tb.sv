@@ -308,6 +308,7 @@ module tdmr_sova_tb;
   int drops_seen;
   int skid_takes;
   int source_gaps;
+  int sink_stalls;
   bit expect_valid_next;
 
   // samples and pairs of the running case
@@ -392,6 +393,7 @@ module tdmr_sova_tb;
     drops_seen = 0;
     skid_takes = 0;
     source_gaps = 0;
+    sink_stalls = 0;
   endfunction
 
   function automatic void flush_detector();
@@ -703,8 +705,11 @@ module tdmr_sova_tb;
         fail($sformatf("%0d samples in flight, more than %0d", samples_kept - pairs_taken, IN_FLIGHT_LIMIT));
       if (!llr_valid)
         last_valid_low_edge = now;
-      else if (!llr_ready)
+      else if (!llr_ready) begin
         last_stall_edge = now;
+        if (case_live)
+          sink_stalls++;
+      end
     end
     if (!(took && kept))
       gap_total++;
@@ -1349,7 +1354,24 @@ module tdmr_sova_tb;
     int pairs;
     int cycles;
     int rate;
+    int zone_changes;
+    int rewrites;
     run_case(case_name);
+
+    // every kind of loading start, with no gap inside a sector and no sink stall
+    zone_changes = 0;
+    rewrites = 0;
+    for (int sector = 1; sector < sector_total; sector++)
+      if (sec_load[sector] && sec_zone[sector] != sec_zone[sector - 1])
+        zone_changes++;
+      else if (sec_load[sector])
+        rewrites++;
+    if (sector_total == 0 || !sec_load[0] || zone_changes == 0 || rewrites == 0)
+      fail($sformatf("case %s lacks a loading start after reset, at a zone change or after a rewrite (%0d, %0d, %0d)",
+                     case_name, sector_total > 0 && sec_load[0], zone_changes, rewrites));
+    if (source_gaps != 0 || sink_stalls != 0)
+      fail($sformatf("case %s: smp_valid fell %0d times inside a run of samples and llr_ready stalled %0d times",
+                     case_name, source_gaps, sink_stalls));
 
     // longest run of back-to-back sectors of one zone
     best_first = 0;
@@ -1387,7 +1409,7 @@ module tdmr_sova_tb;
     if (clean_pairs < exp_count / 2)
       fail($sformatf("only %0d pairs had no gap or stall", clean_pairs));
     $display("FIGURE llr_bits_per_kcycle %0d", rate);
-    $display("FIGURE latency_cycles %0d", clean_latency_max);
+    $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
   task automatic test_stalls();
