@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it: metric ranges, window and
-latency counts, sector framing, per-sector overhead, resets at port edges, scan, and the floorplan's track budget.
-Each row gives the failing case, its fix as now specified, and the test or run that covers it. Tests are runs of
-``tb/tdmr_sova_tb.sv`` (``+test=NAME``); runs are records in ``runs/``. The last five rows come from a second
-reading of the plan after the first RTL freeze. Three of those cases were already handled by the built design and
-now have a directed test; two were faults and were fixed.
+The plan was reviewed against the requirements by working concrete cases through it: metric ranges, window and latency
+counts, sector framing, per-sector overhead, resets at port edges, scan, and the floorplan's track budget. Each row
+gives the failing case, its fix as now specified or the reason for none, and the test or run that covers it. Tests are
+runs of ``tb/tdmr_sova_tb.sv`` (``+test=NAME``); runs are records in ``runs/``. The last five rows come from a second
+reading of the plan after the first RTL freeze. Three of those cases were already handled by the built design and now
+have a directed test; two were faults and were fixed.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,13 @@ now have a directed test; two were faults and were fixed.
      - minor
      - The bound is stated for a gap-free stream; a gap or stall of g cycles adds g.
      - ``stalls``
+   * - A sector start that loads a zone set holds its ``smp_sos`` sample 5 cycles in E0, so the sector's first two
+       pairs take 29 cycles, against the bound of 24.
+     - serious
+     - None in this plan, and the miss is open in ``signoff/pending``. The first sample's E2 needs the levels of all
+       32 words of the set, and the eight SRAMs, read from the edge that takes that sample, give 16 words by then.
+       The set could only be ready if its zone were known before the sector's first sample is taken.
+     - ``workload`` (``FIGURE latency_cycles`` 29, goal at most 24)
    * - Hold, port and clock buffers add several thousand cells after synthesis.
      - minor
      - The 50,000 is a placed count; ``PREDICTOR_SETS`` is chosen on the expected placed count.

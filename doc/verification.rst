@@ -27,7 +27,9 @@ those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 a
    * - ``workload``
      - ``workload``
      - 5 sectors of 1,024 samples in one zone, a zone change, a rewrite of the loaded zone, a scale change
-     - source and sink never stall; prints ``FIGURE llr_bits_per_kcycle`` and ``FIGURE latency_cycles``
+     - source and sink never stall, and zone sets load at the first start after reset, at the zone change and after
+       the rewrite, which the run checks; prints ``FIGURE llr_bits_per_kcycle`` and ``FIGURE latency_cycles``, the
+       largest latency of any pair, from the edge that took its sample to the edge that took the pair
    * - ``stalls``
      - ``stalls +seed=1``, ``stalls +seed=2 +case=random``
      - stress, random
@@ -138,8 +140,9 @@ bench, coverage, mutant and four-state figures.
      - 2000 (goal at least 2000)
      - ``make signoff``, run ``workload``
    * - ``bench_latency_cycles``
-     - 24 (goal at most 24)
-     - ``make signoff``, run ``workload``
+     - 29 (goal at most 24, missed): the first two pairs of each of the three sector starts that load a zone set.
+       The other 9,210 pairs take 24.
+     - r25 (``make signoff`` with the bench of 58dfaa4), run ``workload``
    * - line coverage
      - 100.0%, 423 of 423 lines (bar 90%)
      - ``make signoff``, check ``coverage``

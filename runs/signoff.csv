@@ -1,5 +1,5 @@
 name,figure,value
-tdmr_sova,bench_latency_cycles,24
+tdmr_sova,bench_latency_cycles,29
 tdmr_sova,bench_llr_bits_per_kcycle,2000
 tdmr_sova,cell_area_um2,8687.36
 tdmr_sova,core_area_um2,29522.2
