@@ -308,6 +308,7 @@ module tdmr_sova_tb;
   int drops_seen;
   int skid_takes;
   int source_gaps;
+  int open_gaps;
   int sink_stalls;
   bit expect_valid_next;
 
@@ -393,6 +394,7 @@ module tdmr_sova_tb;
     drops_seen = 0;
     skid_takes = 0;
     source_gaps = 0;
+    open_gaps = 0;
     sink_stalls = 0;
   endfunction
 
@@ -679,9 +681,11 @@ module tdmr_sova_tb;
           fail("the LLR pair changed while it waited for llr_ready");
       end
 
-      // source held high inside a run of samples
+      // source held high inside a run of samples, and inside a sector
       if (case_live && expect_valid_next && !smp_valid)
         source_gaps++;
+      if (case_live && sector_open && smp_ready && !smp_valid)
+        open_gaps++;
 
       if (took && case_live) begin
         kept = take_sample(now);
@@ -1369,9 +1373,9 @@ module tdmr_sova_tb;
     if (sector_total == 0 || !sec_load[0] || zone_changes == 0 || rewrites == 0)
       fail($sformatf("case %s lacks a loading start after reset, at a zone change or after a rewrite (%0d, %0d, %0d)",
                      case_name, sector_total > 0 && sec_load[0], zone_changes, rewrites));
-    if (source_gaps != 0 || sink_stalls != 0)
-      fail($sformatf("case %s: smp_valid fell %0d times inside a run of samples and llr_ready stalled %0d times",
-                     case_name, source_gaps, sink_stalls));
+    if (open_gaps != 0 || sink_stalls != 0)
+      fail($sformatf("case %s: smp_valid was low at %0d edges inside a sector and llr_ready at %0d edges with a pair",
+                     case_name, open_gaps, sink_stalls));
 
     // longest run of back-to-back sectors of one zone
     best_first = 0;
