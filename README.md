@@ -192,7 +192,7 @@ The same change on three earlier bases took 902 to 935 s in `.ci/run` with the s
 flow on 6 cores and the bench on 9, CI passed commit 562f653 in 665 s (11.1 minutes, `.ci/run` with its
 installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of fc5b68f, whose CI
 inputs release 1.4 keeps, passed with an empty HOME in 767 s while two flow runs shared the machine, and one of
-4b1408c, with the bench that measures every pair's latency, in 686 s on an otherwise idle machine. One of aaf188c (release
+ae0d3bd, with the bench that measures every pair's latency, in 644 s on an otherwise idle machine. One of aaf188c (release
 1.3) passed in 611 s: the bench side took 318 s, the flow to placement 552 s and the placement
 checks, the spare checks and `early` 59 s. An earlier one, of 4a93177, stopped in `spare-plan-check`, whose generator
 could not remove the `dont_touch` spares (fixed in f87e6be).
