@@ -10,6 +10,10 @@ reset, at a zone change and after a rewrite of the loaded zone, with no source g
 What ran
 --------
 
+Before r25, ``signoff run --only lock,design,bench`` and ``--only bench,goals`` on the working tree with the new bench
+(the RTL of release 1.4) gave ``bench_latency_cycles=29``, and ``goals`` failed on ``bench_max_latency_cycles: 29
+(at most 24)``. These were checks of the bench, not sign-off figures.
+
 r25 is a clean clone of ada90ec (the RTL and flow of release 1.4) with an empty ``build/`` on a new machine (Debian
 13.6, OpenROAD 26Q2, Yosys 0.69, Verilator 5.046, signoff 1.6d). ``make final NUM_CORES=8`` ran from 01:16 to 02:10.
 The checkout then moved to 58dfaa4, whose changes since ada90ec are the bench, ``signoff/pending`` and the interface
