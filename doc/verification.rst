@@ -142,7 +142,7 @@ bench, coverage, mutant and four-state figures.
    * - ``bench_latency_cycles``
      - 29 (goal at most 24, missed): the first two pairs of each of the three sector starts that load a zone set.
        The other 9,210 pairs take 24.
-     - r25 (``make signoff`` with the bench of 58dfaa4), run ``workload``
+     - r26 (``make signoff`` on a clean checkout of 20372b7; r25 gave the same), run ``workload``
    * - line coverage
      - 100.0%, 423 of 423 lines (bar 90%)
      - ``make signoff``, check ``coverage``

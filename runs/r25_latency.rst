@@ -104,3 +104,20 @@ with the present 8,687 um2 of cells exceeds the frozen core of 29,522 um2. The s
 zone is known at least 5 cycles before the sector's first sample is taken.
 
 ``signoff/pending`` lists the goal with this cause, and the README's targets table gives 29 cycles as missed.
+
+r26: the same from a clean checkout
+-----------------------------------
+
+r25's checkout moved between the flow and sign-off, so r26 repeated it without a move: a clean clone of 20372b7 (the
+bench of ae0d3bd, whose workload also fails on an idle edge inside a sector, and the pending row naming r25) with an
+empty ``build/``, ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from 03:52 to 05:42, ``make`` exit status 0::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+            fail bench_max_latency_cycles: 29 (at most 24) [open: ...]
+    SIGNOFF OPEN tdmr_sova (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+
+Its ``cts.odb`` (``e09c7922...``), ``final.gds`` (``30ab6c18...``), ``6_final.def`` (``92775bca...``), ``final.v``
+(``09a2f70e...``) and fingerprint (``b09462aa...``, 165,445 instances) equal r23's and r25's, and ``runs/signoff.csv``
+as it wrote it equals r25's. Every own check passed (stage margins, scan shift of 18 chains, RC correlation 0.99% mean
+and 3.55% worst, SLVT 0.88%, spares largest 16.20 um, fingerprint) and every failing twin failed.

@@ -257,3 +257,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 67,078
      - 249.48 x 124.74
+   * - `r26 <r25_latency.rst#r26-the-same-from-a-clean-checkout>`_
+     - 0354cab; clean checkout of 20372b7, no move
+     - GDS, ``make signoff``, ``SIGNOFF OPEN`` on the latency goal (29 cycles at a loading start)
+     - +29.6 (signoff, SS, extracted)
+     - 0
+     - +7.9 (signoff, SS; +9.2 at FF), ECO idle
+     - 0
+     - 0 router markers
+     - 67,078
+     - 249.48 x 124.74

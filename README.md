@@ -13,11 +13,12 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 two pairs take 29 detector cycles against at most 24 (see the first open point). It is the one row of
 `signoff/pending`, and every other target is met.
 
-Run r25 built the design from the RTL to GDS in a clean checkout of ada90ec with an empty `build/` (`make final
-NUM_CORES=8`). Its checkout then moved to 58dfaa4, which changes only the bench, the pending list and documents, and
-`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8` ran with no stage rebuilt. The bench of 58dfaa4 measures the latency
-of every pair. r25 ended `SIGNOFF OPEN tdmr_sova`, with `goals` failing on `bench_max_latency_cycles` (29) alone, and
-its layout, netlist and GDS are r23's byte for byte. Release 1.4 (run r23, commit b5d4dbc) passed sign-off with a bench
+Run r26 rebuilt the design from the RTL to GDS in a clean checkout of 20372b7 with an empty `build/`, with
+`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, and the checkout did not move while it ran. Its bench measures the
+latency of every pair. It ended `SIGNOFF OPEN tdmr_sova: 27 passed`, with `goals` failing on
+`bench_max_latency_cycles` (29) alone, every own check passing, each failing test failing its broken input, and `make`
+ending without an error. Its layout, netlist and GDS are r23's byte for byte, and so are its other sign-off figures.
+r25, an earlier build whose checkout moved from ada90ec to 58dfaa4 between the flow and sign-off, gave the same. Release 1.4 (run r23, commit b5d4dbc) passed sign-off with a bench
 that left the pairs behind the block's own `smp_ready` stall out of the latency figure. Setup at SS is +29.6 ps and
 hold +7.9 ps at SS and +9.2 ps at FF, extracted, which keeps the 6 ps of hold that the block leaves for the chip.
 
@@ -49,14 +50,14 @@ r23).
 ## Targets and results
 
 Every figure below is from run r23, release 1.4 on commit b5d4dbc: its `make signoff` from the clean checkout's build
-and `make handoff`. The latency is r25's, measured with the bench of 58dfaa4 on the same RTL. The `Where` column names
-the run and commit. r21, r22 and r25 gave r23's sign-off figures.
+and `make handoff`. The latency is r26's, from the clean checkout of 20372b7 with the present bench and the same RTL. The
+`Where` column names the run and commit. r21, r22, r25 and r26 gave r23's sign-off figures.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +29.6 ps setup at SS, +7.9 ps hold (at SS; +9.2 ps at FF), extracted | r23 (b5d4dbc), signoff |
 | Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r23 (b5d4dbc), bench `workload` |
-| Latency | at most 24 detector cycles | **missed**: 29 for the first two pairs of a sector start that loads a zone set, 24 for every other pair | r25 (58dfaa4), bench `workload`; `signoff/pending` |
+| Latency | at most 24 detector cycles | **missed**: 29 for the first two pairs of a sector start that loads a zone set, 24 for every other pair | r26 (20372b7), bench `workload`; `signoff/pending` |
 | Size | about 50,000 placed cells | 67,078 placed (3,157 hold buffers, 855 spare cells); 61,842 synthesized | r23 (b5d4dbc), signoff; `runs/r23_release.rst` |
 | Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r23 (b5d4dbc), `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
 | SLVT share | at most 32% of cells | 0.88% (591 cells) | r23 (b5d4dbc), `scripts/check_vt.tcl` |
@@ -72,7 +73,7 @@ the run and commit. r21, r22 and r25 gave r23's sign-off figures.
 | Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r23 (b5d4dbc), `scripts/stage_margins.tcl` |
 | Hold kept for the chip (own target) | 6 ps at every corner on the final database | +7.9 ps | r23 (b5d4dbc), `scripts/stage_margins.tcl` |
 | Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.20 um, 99th percentile 15.82 um, none over 20 um | r23 (b5d4dbc), `scripts/check_spares.tcl` |
-| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | same GDS, DEF, netlist and fingerprint | r21, r22 (ea1ec0a), r23, r24 (b5d4dbc), r25 (ada90ec, on another machine); `runs/r23_release.rst`, `runs/r25_latency.rst` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | same GDS, DEF, netlist and fingerprint | r21, r22 (ea1ec0a), r23, r24 (b5d4dbc), r25 (ada90ec), r26 (20372b7), both on another machine; `runs/r23_release.rst`, `runs/r25_latency.rst` |
 
 The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 61,842 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
@@ -82,9 +83,9 @@ Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Closed
 
-Every target of the specification in the table above but the latency is met in r23 and r25, and `signoff` passes every
+Every target of the specification in the table above but the latency is met in r23, r25 and r26, and `signoff` passes every
 check but that goal. Both flow figures are met: the layer RC correlation and the stage margins. Rebuilds give the same
-base layers and the same GDS, also on another machine (r25), so a metal-only change can start from a rebuilt release.
+base layers and the same GDS, also on another machine (r25, r26), so a metal-only change can start from a rebuilt release.
 The cause of r20's setup loss is found and repaired before routing, and the ECO stage has nothing to repair. The spare
 cells meet the 20 um rule, and the clock plan, scan chains, hand-off views with their read-back checks, the block's
 power for the chip and the records of every deciding run are in place.
