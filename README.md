@@ -13,14 +13,15 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 two pairs take 29 detector cycles against at most 24 (see the first open point). It is the one row of
 `signoff/pending`, and every other target is met.
 
-Run r26 rebuilt the design from the RTL to GDS in a clean checkout of 20372b7 with an empty `build/`, with
-`make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, and the checkout did not move while it ran. Its bench measures the
+Run r26 rebuilt the design from the RTL to GDS in a clean checkout of 20372b7 with an empty `build/`, with `make
+signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, and the checkout did not move while it ran. Its bench measures the
 latency of every pair. It ended `SIGNOFF OPEN tdmr_sova: 27 passed`, with `goals` failing on
 `bench_max_latency_cycles` (29) alone, every own check passing, each failing test failing its broken input, and `make`
 ending without an error. Its layout, netlist and GDS are r23's byte for byte, and so are its other sign-off figures.
-r25, an earlier build whose checkout moved from ada90ec to 58dfaa4 between the flow and sign-off, gave the same. Release 1.4 (run r23, commit b5d4dbc) passed sign-off with a bench
-that left the pairs behind the block's own `smp_ready` stall out of the latency figure. Setup at SS is +29.6 ps and
-hold +7.9 ps at SS and +9.2 ps at FF, extracted, which keeps the 6 ps of hold that the block leaves for the chip.
+r25, an earlier build whose checkout moved from ada90ec to 58dfaa4 between the flow and sign-off, gave the same.
+Release 1.4 (run r23, commit b5d4dbc) passed sign-off with a bench that left the pairs behind the block's own
+`smp_ready` stall out of the latency figure. Setup at SS is +29.6 ps and hold +7.9 ps at SS and +9.2 ps at FF,
+extracted, which keeps the 6 ps of hold that the block leaves for the chip.
 
 Release 1.4 changes the flow only; the RTL, outline, pins, power grid, clock plan and spare cells are those of release
 1.3 (run r20, commit aaf188c). Against it:
