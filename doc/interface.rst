@@ -305,8 +305,8 @@ Where requests meet
    * - Sample outside a sector
      - Dropped and counted.
    * - APB access while ``det_rst_n`` is asserted
-     - ``apb_pslverr`` as above. An access already waiting on the crossing when the reset arrives ends with
-       ``apb_pslverr``; a write may or may not have taken effect.
+     - As in "Resets". A write that was waiting on the crossing when the reset arrived and is answered with
+       ``apb_pslverr`` may or may not have taken effect.
 
 Resets
 ------
