@@ -55,7 +55,7 @@ Ports
      - in
      - 6
      - ``det_clk``
-     - zone of the sector, read with ``smp_sos``
+     - zone of the next sector, read at every edge
    * - ``llr_valid``
      - out
      - 1
@@ -166,33 +166,55 @@ Sample stream
 -------------
 
 A pair is taken at an edge where ``smp_valid`` and ``smp_ready`` are high. The source may change ``smp_valid`` and
-the data at any time; the block looks only at taken pairs. ``smp_ready`` comes straight from a register. It is low while the block is in
-reset, while 32 taken samples of open sectors have not yet left as LLR pairs, and for a few cycles at a zone load (5
-cycles) or after a short sector (see below). Dropped samples never hold it low. A dropped sample never enters the skid
-register, so during an E0 hold ``smp_ready`` stays high until a sample of a sector waits there.
+the data at any time. The block looks only at taken pairs, except for ``smp_zone``, which it reads at every edge.
+``smp_ready`` comes straight from a register. It is low while the block is in reset, while 32 taken samples of open
+sectors have not yet left as LLR pairs, while no sector is open and the next zone's set is not ready (see below), and
+after a short sector (see below). Dropped samples never hold it low. A dropped sample never enters the skid register,
+so during an E0 hold ``smp_ready`` stays high until a sample of a sector waits there.
 
 Samples form sectors:
 
-* A taken sample with ``smp_sos`` opens a sector in zone ``smp_zone``. If a sector was open, that one ends first, as
-  if its last sample had carried ``smp_eos``, and ``ERRORS.CUTS`` counts one.
+* A taken sample with ``smp_sos`` opens a sector in the zone that ``smp_zone`` gave at the edge before. If a sector
+  was open, that one ends first, as if its last sample had carried ``smp_eos``, and ``ERRORS.CUTS`` counts one.
 * A taken sample with ``smp_eos`` closes the sector. ``smp_sos`` and ``smp_eos`` together make a sector of one sample.
 * A taken sample without ``smp_sos`` while no sector is open is dropped and counted in ``ERRORS.DROPS``. It gives no
   LLR pair.
 * A sector of ``N`` samples gives exactly ``N`` LLR pairs, in the order of its samples.
 * A sector that is never closed keeps its last 17 pairs until a later ``smp_sos`` or ``det_rst_n``.
 
-The loaded zone set is read again at a sector start when the zone differs, when none is loaded, or when the loaded set
-has been written since it was loaded. That start costs 5 cycles of ``smp_ready``. A sector end whose drain would
-overlap the previous sector's drain waits in E0 until its first pair can follow that drain's last pair in the next
-cycle.
+A sector end whose drain would overlap the previous sector's drain waits in E0 until its first pair can follow that
+drain's last pair in the next cycle.
+
+Zone sets
+~~~~~~~~~
+
+``smp_zone`` names the zone of the next sector. The source gives a sector's zone at the edge before the one that
+takes its ``smp_sos`` sample, and can give the following sector's zone from the edge that takes that sample. A source that changes
+``smp_zone`` only after the ``smp_sos`` sample has been taken needs one idle edge before a ``smp_sos`` sample that
+directly follows it in another zone.
+
+The block holds two zone sets, the set in use and a spare. A set is current when it was loaded after the last table
+write to its zone and the last ``CONTROL.RELOAD``. When the zone that ``smp_zone`` gave at the previous edge is
+current in neither set, the loader reads it into the spare. If ``smp_zone`` first gives the zone at edge ``t``, the
+loader reads its four beats at edges ``t+1`` to ``t+4`` and the spare is current from edge ``t+5``. A load that has
+begun always ends first, and a spare that a start has just switched to is not read again before that start's
+``smp_sos`` sample has left E1.
+
+While no sector is open, ``smp_ready`` is set at an edge only if the zone that ``smp_zone`` gives at that edge is
+current in one of the two sets after it. A source that names the next zone at least 6 edges before it offers the
+``smp_sos`` sample therefore never waits, and after a later change the sample is taken from edge ``t+6`` on. A
+sector start keeps the set in use when it is current for the sector's zone and otherwise switches to the spare. No
+start holds the stream.
 
 LLR stream
 ----------
 
 ``llr_valid`` and the pair stay until a transfer. ``llr_valid`` comes straight from a register.
 The latency from the edge that takes a sample to the edge that takes its pair is 24 cycles when neither stream has a
-gap or stall between them, and grows by the length of each gap or stall. Back-to-back sectors of one zone give one
-pair per cycle with no gap between sectors.
+gap or stall between them, and grows by the length of each gap or stall. It is the same at every sector start, since
+the wait for a zone set comes before the ``smp_sos`` sample is taken, and only a cut whose set is not current is
+later (see "Where requests meet"). Back-to-back sectors of one zone give one pair per cycle with no gap between
+sectors.
 
 ``llr_main`` is ``+rel`` for a 0 bit and ``-rel`` for a 1 bit, with ``rel`` from 0 to 31. The last two main-track
 bits and the last adjacent-track bit of a sector take ``rel`` from the metric margin between the best final state and
@@ -225,15 +247,15 @@ the slave (at most three wait states). ``apb_pprot`` is ignored.
      - ``CONTROL``
      - WO
      - det
-     - [0] ``CLEAR``: write 1 to clear ``SECTORS`` and ``ERRORS``; [1] ``RELOAD``: write 1 to mark the loaded set
-       for reload at the next sector start. Reads 0.
+     - [0] ``CLEAR``: write 1 to clear ``SECTORS`` and ``ERRORS``; [1] ``RELOAD``: write 1 to make both zone sets
+       not current. Reads 0.
      - 0
    * - 0x0008
      - ``STATUS``
      - RO
      - det
-     - [0] loader busy, [1] reload pending (never set while no set is loaded), [2] a set is loaded, [3] sector
-       open, [13:8] loaded zone
+     - [0] loader busy, [1] reload pending: the set in use is not current (never set while no set is in use),
+       [2] a set is in use, [3] sector open, [13:8] zone of the set in use
      - 0
    * - 0x000C
      - ``SECTORS``
@@ -262,9 +284,10 @@ the slave (at most three wait states). ``apb_pprot`` is ignored.
 
 Bits not listed read 0, and writes ignore them.
 
-``STATUS`` bit 3 changes at the edge that takes a ``smp_sos`` or ``smp_eos`` sample. Bits 0, 2 and [13:8] change,
-and bit 1 clears, at the first edge after a loading ``smp_sos`` sample enters E0, and bit 0 falls four edges later. A
-read returns the value of one ``det_clk`` edge during the access.
+``STATUS`` bit 3 changes at the edge that takes a ``smp_sos`` or ``smp_eos`` sample. Bits 2 and [13:8] change, and
+bit 1 clears, at the edge that takes a ``smp_sos`` sample that switches sets. Bit 1 sets at the edge after a table
+write to the zone in use reaches the SRAM, or after ``CONTROL.RELOAD`` is applied. Bit 0 rises at the edge of a load's
+first read and falls four edges later. A read returns the value of one ``det_clk`` edge during the access.
 
 Responses:
 
@@ -286,22 +309,25 @@ Where requests meet
    * - Case
      - Outcome
    * - Loader and APB table access
-     - The loader has the SRAMs for its four beats; the APB access waits with ``apb_pready`` low and then completes.
-   * - APB write to the loaded zone, mid-sector
-     - The running sector keeps the loaded registers. The set is marked for reload, and the next sector start loads
-       it again, also in the same zone.
+     - The loader has the SRAMs for its four reads; the APB access waits with ``apb_pready`` low and then completes.
+   * - APB write to the zone in use, mid-sector
+     - The running sector keeps the set in use, which is no longer current. The loader reads the zone again into the
+       spare while ``smp_zone`` names it, and the next start in that zone switches to the spare.
    * - APB write to a zone while the loader reads it
-     - The load reads the old word, the write follows and marks the set for reload.
-   * - Table write to the sector's zone, or ``CONTROL.RELOAD``, that completes while a ``smp_sos`` sample waits for
-       its load decision
-     - The order is free. The start may see it or miss it, and one that it misses marks the set for reload at the
-       next sector start.
+     - The load reads the old word, the write follows and makes the spare not current, and the loader reads it
+       again.
+   * - Table write to the next sector's zone, or ``CONTROL.RELOAD``, near the sector start
+     - One that the detector applies before the edge that takes the ``smp_sos`` sample is in the sector's set, and
+       so is every one answered before that sample is offered. One applied at that edge or later is not, and it
+       leaves the set in use not current, so the next start in that zone switches to a new load.
    * - ``LLR_SCALE`` write mid-sector
      - Used from the next sector whose ``smp_sos`` is taken after the write completed.
    * - ``CONTROL.CLEAR`` in the cycle of a counted event
      - The clear wins and the event is not counted.
    * - ``smp_sos`` inside an open sector
-     - Cut: the open sector ends with all its pairs, ``llr_eos`` on its last, and the new sector starts.
+     - Cut: the open sector ends with all its pairs, ``llr_eos`` on its last, and the new sector starts. If its
+       zone is current in neither set, the cutting sample waits in E0 until the spare has been loaded, and its
+       pairs come later by that wait.
    * - Sample outside a sector
      - Dropped and counted.
    * - APB access while ``det_rst_n`` is asserted
@@ -322,8 +348,8 @@ cycles.
    * - ``det_rst_n``
      - ``smp_ready`` and ``llr_valid`` fall at the third ``det_clk`` edge after assertion, and transfers up to that
        edge complete normally. One edge later the detector is cleared: samples and pairs in flight are lost, no
-       sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. ``smp_ready`` rises again at the
-       fourth edge after release. An APB answer at or before the third ``pclk`` edge after assertion is not
+       sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. ``smp_ready`` rises again once the
+       set of ``smp_zone`` is loaded, at the ninth edge after release when ``smp_zone`` is steady. An APB answer at or before the third ``pclk`` edge after assertion is not
        affected by the reset. Detector and table accesses answered from the fourth edge until at most three edges
        after release get ``apb_pslverr``. SRAM contents and the fabric bus are untouched.
    * - ``presetn``

@@ -201,8 +201,8 @@ sample with ``smp_sos`` while a sector is open ends the open sector as if its la
 counted. After ``det_rst_n`` no sector is open. A sector that is never closed keeps its last 17 pairs inside until the
 next ``smp_sos`` cuts it or a reset clears it.
 
-The zone number of a sector is ``smp_zone`` on its ``smp_sos`` sample, and its scaling setting is ``LLR_SCALE`` when
-that sample is accepted at the port.
+The zone number of a sector is the value of ``smp_zone`` at the edge before the one that accepts its ``smp_sos``
+sample, and its scaling setting is ``LLR_SCALE`` when that sample is accepted at the port.
 
 Pipeline
 --------
@@ -282,11 +282,13 @@ Flow control
 ~~~~~~~~~~~~
 
 * E0 has a second, skid register, so ``smp_ready`` is a register output and the stream runs at one sample per cycle.
-  A hold of E0 (zone load or drain spacing) is known only once the sample is in E0, and the sample taken at the next
-  edge then waits in the skid register while ``smp_ready`` falls. Without a hold the skid register is bypassed and
+  A hold of E0 (drain spacing, or a cut that waits for its zone set) is known only once the sample is in E0, and the
+  sample taken at the next edge then waits in the skid register while ``smp_ready`` falls. Without a hold the skid register is bypassed and
   adds no latency.
 * E1 to E3 carry a valid bit and may hold bubbles. The ACS and REX step, and their clock gates open, only on a valid
   step.
+* Between sectors ``smp_ready`` also waits for the next zone's set (see "Zone loading"), so that a sector's first
+  sample is never taken before its set is in place.
 * ``smp_ready`` is high when fewer than 32 samples are in flight, counting taken samples that are not dropped, less
   pairs taken at ``llr_*``. The output FIFO has 32 entries behind the output register, so it never overflows and the drain
   never waits. The loop from acceptance to the pop is 24 cycles plus one for the registered ready, so 32 sustains the
@@ -301,14 +303,24 @@ Flow control
 Zone loading
 ~~~~~~~~~~~~
 
-A sector start loads its zone set when its zone differs from the loaded one, when no set has been loaded since
-``det_rst_n``, or when the loaded set was written over APB (or by ``CONTROL.reload``) since it was loaded. The
-``smp_sos`` sample then waits in E0. In the four cycles after it entered E0 the loader reads beat ``b = 0..3``
-(word ``4 * zone + b`` of all eight SRAMs together, which is patterns ``8b .. 8b+7``), and each beat is written into
-the zone registers one edge after its read. The sample moves to E1 at the edge after the last write, five edges later
-than it would have. Earlier samples are at least one stage ahead, so their last use of a level (E2) or a weight (E3)
-comes no later than the edge that writes the first beat. The stream loses 5 cycles at such a start. A sector in the loaded, unwritten
-zone starts with no gap.
+The zone set registers are kept twice: the set in use, which the filters and the BMU read, and a spare, which the
+loader fills. A set is current when it was loaded after the last table write to its zone and the last
+``CONTROL.RELOAD``. ``smp_zone`` names the next sector's zone at every edge, and when that zone is current in
+neither set the loader reads it into the spare. In the four edges from the start of a load it reads beat
+``b = 0..3`` (word ``4 * zone + b`` of all eight SRAMs together, which is patterns ``8b .. 8b+7``), and each beat is
+written into the spare one edge after its read. The spare is therefore current five edges after ``smp_zone`` first
+named the zone. Between sectors ``smp_ready`` stays low while the next zone is current in neither set.
+
+A start keeps the set in use when it is current for its zone. Otherwise it switches: the spare is copied into the set
+in use in three parts, each at the edge after which the previous sector no longer needs the old part. The taps are
+copied as the ``smp_sos`` sample enters E0, since the products of its second sample are formed at the next entry
+(its own products still use the old taps, which matters only after a cut). The levels are copied as it moves to E1
+and the weights as it moves to E2, since the sample ahead of it uses them at E2 and E3. No sample waits, so a start
+that switches keeps the 24-cycle latency. The spare is not loaded again until the weights have been copied.
+
+A cutting ``smp_sos`` sample is taken while a sector is open, so ``smp_ready`` cannot wait for its set. If its zone
+is current in neither set, it waits in E0 until the loader has filled the spare, and it copies the taps one edge
+before it leaves.
 
 SRAM map
 ~~~~~~~~
@@ -343,9 +355,9 @@ One module per file in ``rtl/``. All detector units run on ``det_clk``.
    * - ``sova_output``
      - drain buffer, output register, 32-entry FIFO, ``llr_*``
    * - ``sova_zone_regs``
-     - levels, weights and taps of the loaded zone set
+     - levels, weights and taps of the spare zone set and of the set in use
    * - ``sova_loader``
-     - loaded zone, reload decision, four read beats
+     - spare loading, set switching at a sector start, four read beats
    * - ``sova_table``
      - eight ``sova_sram``, loader and register-port arbitration
    * - ``sova_regs``

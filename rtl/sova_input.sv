@@ -19,11 +19,23 @@ module sova_input #(
   output logic            smp_ready,
   input  logic            pop,
   input  logic [2:0]      llr_scale,
+  input  logic            in_use_current,
+  input  logic            spare_current,
+  input  logic            switch_pending,
+  input  logic            set_ready,
   input  logic            load_hold,
+  input  logic            wait_copy,
+  output logic [5:0]      next_zone,
+  output logic            take_switch,
+  output logic            skid_switch,
+  output logic            skid_wait,
+  output logic [5:0]      skid_zone,
+  output logic            e0_switch,
+  output logic            e0_wait,
+  output logic            copy_taps,
   output logic            e0_load,
   output logic [1:0][5:0] hist1,
   output logic [1:0][5:0] hist2,
-  output logic            e0_valid,
   output logic            e0_sos,
   output logic            e0_eos,
   output logic            e0_cut,
@@ -44,6 +56,8 @@ module sova_input #(
     logic            cut;
     logic [2:0]      scale;
     logic [5:0]      zone;
+    logic            switch_set;  // a start that switches to the spare set
+    logic            load_wait;   // and finds it not yet loaded
   } sample_t;
 
   // PORT AND FRAMING
@@ -67,7 +81,17 @@ module sova_input #(
   assign port_sample.eos = smp_eos;
   assign port_sample.cut = smp_sos & sector_open;
   assign port_sample.scale = smp_sos ? llr_scale : sector_scale_q;
-  assign port_sample.zone = smp_zone;
+  assign port_sample.zone = next_zone;
+  assign port_sample.switch_set = smp_sos & ~in_use_current;
+  assign port_sample.load_wait = smp_sos & ~in_use_current & (~spare_current | switch_pending);
+  assign take_switch = take & port_sample.switch_set;
+
+  // NEXT ZONE
+  // smp_zone names the zone of the next sector and is read at every edge. A sector takes the value of the edge
+  // before its smp_sos sample, which the ready decision of that edge has already seen.
+  always_ff @(posedge clk) begin
+    next_zone <= smp_zone;
+  end
 
   sova_clock_gate u_gate_scale (
     .clk     (clk),
@@ -118,10 +142,12 @@ module sova_input #(
   // SKID SLOT AND E0
   // E0 and the filter products behind e0_load load at every edge where E0 is free, whether or not
   // a sample comes in, to keep the late smp_valid away from their clock gates.
+  logic    e0_valid;
   logic    hold;
   logic    drain_hold;
   logic    skid_valid_q;
   logic    skid_next;
+  logic    open_next;
   logic    skid_load;
   logic    skid_clk;
   logic    e0_clk;
@@ -133,6 +159,7 @@ module sova_input #(
   assign e0_load = ~(e0_valid & hold);
   assign skid_next = (skid_valid_q | keep) & ~e0_load;
   assign skid_load = ~skid_valid_q & ~e0_load;
+  assign open_next = keep ? ~smp_eos : sector_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,7 +169,7 @@ module sova_input #(
     end else begin
       e0_valid <= ~e0_load | skid_valid_q | keep;
       skid_valid_q <= skid_next;
-      ready_q <= ~skid_next & ~flight_next[5] & port_rst_n;
+      ready_q <= ~skid_next & ~flight_next[5] & port_rst_n & (open_next | set_ready);
     end
   end
 
@@ -174,6 +201,19 @@ module sova_input #(
   assign e0_cut = e0_q.cut;
   assign e0_scale = e0_q.scale;
   assign e0_zone = e0_q.zone;
+  assign e0_switch = e0_valid & e0_q.switch_set;
+  assign e0_wait = e0_q.load_wait;
+  assign skid_switch = skid_valid_q & skid_q.switch_set;
+  assign skid_wait = skid_q.load_wait;
+  assign skid_zone = skid_q.zone;
+
+  // A start that switches sets copies the spare taps as it enters E0, so that the products of its second sample
+  // use them. Its own products, formed at the same edge, still use the taps of the set before.
+  logic entry_switch;
+
+  assign entry_switch = skid_valid_q ? (skid_q.switch_set & ~skid_q.load_wait)
+                                     : (keep & port_sample.switch_set & ~port_sample.load_wait);
+  assign copy_taps = (e0_load & entry_switch) | wait_copy;
 
   // DRAIN SPACING
   // A sector's tail is copied 5 edges after its eos sample leaves E0 (4 after a cutting sos) and

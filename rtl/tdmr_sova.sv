@@ -82,11 +82,23 @@ module tdmr_sova #(
   // INPUT STAGE
   logic                      pop;
   logic [2:0]                llr_scale;
+  logic                      in_use_current;
+  logic                      spare_current;
+  logic                      switch_pending;
+  logic                      set_ready;
   logic                      load_hold;
+  logic                      wait_copy;
+  logic [5:0]                next_zone;
+  logic                      take_switch;
+  logic                      skid_switch;
+  logic                      skid_wait;
+  logic [5:0]                skid_zone;
+  logic                      e0_switch;
+  logic                      e0_wait;
+  logic                      copy_taps;
   logic                      e0_load;
   logic [1:0][5:0]           hist1;
   logic [1:0][5:0]           hist2;
-  logic                      e0_valid;
   logic                      e0_sos;
   logic                      e0_eos;
   logic                      e0_cut;
@@ -102,35 +114,47 @@ module tdmr_sova #(
   sova_input #(
     .P (P)
   ) u_input (
-    .clk          (det_clk),
-    .rst_n        (det_rst_sync_n),
-    .scan_en      (scan_en),
-    .port_rst_n   (det_port_rst_n),
-    .smp_valid    (smp_valid),
-    .smp_data0    (smp_data0),
-    .smp_data1    (smp_data1),
-    .smp_sos      (smp_sos),
-    .smp_eos      (smp_eos),
-    .smp_zone     (smp_zone),
-    .smp_ready    (smp_ready),
-    .pop          (pop),
-    .llr_scale    (llr_scale),
-    .load_hold    (load_hold),
-    .e0_load      (e0_load),
-    .hist1        (hist1),
-    .hist2        (hist2),
-    .e0_valid     (e0_valid),
-    .e0_sos       (e0_sos),
-    .e0_eos       (e0_eos),
-    .e0_cut       (e0_cut),
-    .e0_scale     (e0_scale),
-    .e0_zone      (e0_zone),
-    .e0_data      (e0_data),
-    .e0_advance   (e0_advance),
-    .sector_open  (sector_open),
-    .count_sector (count_sector),
-    .count_cut    (count_cut),
-    .count_drop   (count_drop)
+    .clk            (det_clk),
+    .rst_n          (det_rst_sync_n),
+    .scan_en        (scan_en),
+    .port_rst_n     (det_port_rst_n),
+    .smp_valid      (smp_valid),
+    .smp_data0      (smp_data0),
+    .smp_data1      (smp_data1),
+    .smp_sos        (smp_sos),
+    .smp_eos        (smp_eos),
+    .smp_zone       (smp_zone),
+    .smp_ready      (smp_ready),
+    .pop            (pop),
+    .llr_scale      (llr_scale),
+    .in_use_current (in_use_current),
+    .spare_current  (spare_current),
+    .switch_pending (switch_pending),
+    .set_ready      (set_ready),
+    .load_hold      (load_hold),
+    .wait_copy      (wait_copy),
+    .next_zone      (next_zone),
+    .take_switch    (take_switch),
+    .skid_switch    (skid_switch),
+    .skid_wait      (skid_wait),
+    .skid_zone      (skid_zone),
+    .e0_switch      (e0_switch),
+    .e0_wait        (e0_wait),
+    .copy_taps      (copy_taps),
+    .e0_load        (e0_load),
+    .hist1          (hist1),
+    .hist2          (hist2),
+    .e0_sos         (e0_sos),
+    .e0_eos         (e0_eos),
+    .e0_cut         (e0_cut),
+    .e0_scale       (e0_scale),
+    .e0_zone        (e0_zone),
+    .e0_data        (e0_data),
+    .e0_advance     (e0_advance),
+    .sector_open    (sector_open),
+    .count_sector   (count_sector),
+    .count_cut      (count_cut),
+    .count_drop     (count_drop)
   );
 
   // FILTER BANK
@@ -307,6 +331,8 @@ module tdmr_sova #(
   logic [7:0][63:0]      read_data;
   logic                  beat_write;
   logic [1:0]            beat;
+  logic                  copy_levels;
+  logic                  copy_weights;
   logic                  loader_busy;
   logic                  reload_pending;
   logic                  zone_loaded;
@@ -316,14 +342,27 @@ module tdmr_sova #(
     .clk              (det_clk),
     .rst_n            (det_rst_sync_n),
     .scan_en          (scan_en),
-    .e0_valid         (e0_valid),
-    .e0_advance       (e0_advance),
-    .e0_sos           (e0_sos),
+    .smp_zone         (smp_zone),
+    .next_zone        (next_zone),
+    .take_switch      (take_switch),
+    .skid_switch      (skid_switch),
+    .skid_wait        (skid_wait),
+    .skid_zone        (skid_zone),
+    .e0_switch        (e0_switch),
+    .e0_wait          (e0_wait),
     .e0_zone          (e0_zone),
+    .e0_advance       (e0_advance),
     .table_write      (table_write),
     .table_write_zone (table_write_zone),
     .reload_request   (reload_request),
+    .in_use_current   (in_use_current),
+    .spare_current    (spare_current),
+    .switch_pending   (switch_pending),
+    .set_ready        (set_ready),
     .load_hold        (load_hold),
+    .wait_copy        (wait_copy),
+    .copy_levels      (copy_levels),
+    .copy_weights     (copy_weights),
     .read_enable      (read_enable),
     .read_address     (read_address),
     .beat_write       (beat_write),
@@ -337,14 +376,17 @@ module tdmr_sova #(
   sova_zone_regs #(
     .P (P)
   ) u_zone_regs (
-    .clk        (det_clk),
-    .scan_en    (scan_en),
-    .beat_write (beat_write),
-    .beat       (beat),
-    .beat_data  (read_data),
-    .level      (level),
-    .weight     (weight),
-    .taps       (taps)
+    .clk          (det_clk),
+    .scan_en      (scan_en),
+    .beat_write   (beat_write),
+    .beat         (beat),
+    .beat_data    (read_data),
+    .copy_taps    (copy_taps),
+    .copy_levels  (copy_levels),
+    .copy_weights (copy_weights),
+    .level        (level),
+    .weight       (weight),
+    .taps         (taps)
   );
 
   // ZONE TABLE
