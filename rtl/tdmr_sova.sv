@@ -3,7 +3,7 @@
 
 module tdmr_sova #(
   parameter int PREDICTOR_SETS = 4,
-  localparam int SCAN_CHAINS = 18
+  localparam int SCAN_CHAINS = 22
 ) (
   input  wire                    det_clk,
   input  wire                    det_rst_n,

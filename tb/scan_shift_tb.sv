@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-  parameter int CHAINS = 18;
+  parameter int CHAINS = 22;
   parameter int MAX_CYCLES = 4096;
   localparam real PERIOD = 10.0;    // shift clock, 100 MHz on all three domains
 

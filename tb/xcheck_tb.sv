@@ -25,7 +25,7 @@ module xcheck_tb;
   logic        apb_pslverr;
   logic        fbus_out_valid;
   logic [287:0] fbus_out_data;
-  logic [17:0] scan_out;
+  logic [21:0] scan_out;
 
   tdmr_sova dut (
     .det_clk        (det_clk),
@@ -62,7 +62,7 @@ module xcheck_tb;
     .fbus_out_valid (fbus_out_valid),
     .fbus_out_data  (fbus_out_data),
     .scan_en        (1'b0),
-    .scan_in        (18'd0),
+    .scan_in        (22'd0),
     .scan_out       (scan_out)
   );
 
