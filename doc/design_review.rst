@@ -28,15 +28,15 @@ have a directed test; two were faults and were fixed.
    * - Drain and reload cost about 27 cycles a sector, so a detector on alternate sectors falls behind; a figure
        taken inside one sector hides it.
      - serious
-     - Drain buffer at sector end with an immediate restart; reload only on a zone change or a written set.
-     - ``workload`` (``FIGURE llr_bits_per_kcycle`` over five back-to-back sectors, goal at least 2000; gap at a zone
-       change checked as 5 cycles)
+     - Drain buffer at sector end with an immediate restart; a zone set is loaded into a spare set ahead of the start.
+     - ``workload`` (``FIGURE llr_bits_per_kcycle`` over five back-to-back sectors, goal at least 2000)
    * - A registered ``smp_ready`` from registered flags fell a cycle late, so a new sector's first sample entered
        with the old zone set; dropping ready at the pins instead deadlocked. A reset mid-sector or a missing
        ``smp_eos`` had no recovery.
      - serious
-     - The ``smp_sos`` sample is taken and held in E0 (with a skid slot) while the set loads; a ``smp_sos`` inside
-       an open sector cuts it and counts; a sample outside a sector is dropped and counted.
+     - Between sectors ``smp_ready`` is set from the loader's state and ``smp_zone``, so the ``smp_sos`` sample is
+       taken only once its set is ready; a ``smp_sos`` inside an open sector cuts it and counts; a sample outside a
+       sector is dropped and counted.
      - ``framing``, ``short``, ``det_reset``, ``workload``
    * - A fixed 16-cycle drain gave 16 pairs for a one-sample sector and N+1 for longer ones; a credit that counted
        only stage valid bits overflowed the FIFO in a long stall across ``smp_eos``.
@@ -87,13 +87,14 @@ have a directed test; two were faults and were fixed.
      - minor
      - The bound is stated for a gap-free stream; a gap or stall of g cycles adds g.
      - ``stalls``
-   * - A sector start that loads a zone set holds its ``smp_sos`` sample 5 cycles in E0, so the sector's first two
-       pairs take 29 cycles, against the bound of 24.
+   * - A sector start that loads a zone set after its ``smp_sos`` sample is taken holds that sample 5 cycles in E0,
+       so the sector's first two pairs take 29 cycles, against the bound of 24. The first sample's E2 needs the
+       levels of all 32 words, and the eight SRAMs read from the edge that takes it give 16 words by then.
      - serious
-     - None in this plan, and the miss is open in ``signoff/pending``. The first sample's E2 needs the levels of all
-       32 words of the set, and the eight SRAMs, read from the edge that takes that sample, give 16 words by then.
-       The set could only be ready if its zone were known before the sector's first sample is taken.
-     - ``workload`` (``FIGURE latency_cycles`` 29, goal at most 24)
+     - ``smp_zone`` names the next sector's zone at every edge. The loader fills a spare set as soon as that zone is
+       current in neither set, and between sectors ``smp_ready`` waits for it, so the wait comes before the sample
+       is taken.
+     - ``workload`` (``FIGURE latency_cycles``, goal at most 24), ``load_reset``, ``load_zone``, ``load_rewrite``, ``load_reload``
    * - Hold, port and clock buffers add several thousand cells after synthesis.
      - minor
      - The 50,000 is a placed count; ``PREDICTOR_SETS`` is chosen on the expected placed count.
@@ -132,8 +133,23 @@ have a directed test; two were faults and were fixed.
      - Resets assert and release through their synchronizers. The port handshake registers clear one edge before
        the logic behind them, and the raw gates are gone (commit edf66ba).
      - ``reset_edges`` (every handshake output changes only at its own clock edge, edge counts of each reset)
-   * - A zone load holds the ``smp_sos`` sample in E0, but the hold is known only after that sample entered, so
-       the sample taken at the next edge needs a place to wait.
+   * - An E0 hold (drain spacing, or a cut that waits for its zone set) is known only after the held sample entered,
+       so the sample taken at the next edge needs a place to wait.
      - serious
      - The E0 skid register takes it, and ``smp_ready`` falls from the skid occupancy (so built from the first RTL).
      - ``zone_gapless`` (a sample offered at every edge across zone loads and drain holds)
+   * - A start that switches to the spare set while the previous sector's last samples are still in E0 to E2: one
+       copy of the whole set at the start would give those samples the new levels and weights, and one copy after
+       them would give the new sector's second sample the old taps.
+     - serious
+     - The spare is copied in three parts, each at the edge after the sample ahead last uses it: taps as the
+       ``smp_sos`` sample enters E0, levels as it moves to E1, weights as it moves to E2. The spare is not loaded
+       again until then, and a second switching start behind it waits.
+     - every case's expected values across zone changes, ``load_zone``
+   * - The source changes ``smp_zone`` at the edge where it offers the ``smp_sos`` sample, or a table write lands
+       between the load of the spare and the start.
+     - serious
+     - The sector takes the zone given at the edge before the one that takes its sample, which is the value the
+       registered ``smp_ready`` was set from. A set is current only if no table write to its zone and no
+       ``CONTROL.RELOAD`` came after its load began, and ``smp_ready`` waits for a current set.
+     - ``zone_late``, ``load_rewrite``

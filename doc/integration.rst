@@ -262,6 +262,14 @@ The views keep the ``func`` paths to all of them, which are clocked in silicon w
 ``apb_paddr[5]`` has 179.3 ps of hold slack at SS in the block's shift timing and 77.6 ps in its ``func`` timing, and
 71.0 ps through the views in shift mode (r23).
 
+Sample source
+-------------
+
+* Drive ``smp_zone`` with the zone of the next sector, at least 6 ``det_clk`` edges before its ``smp_sos`` sample is
+  offered, and keep it until the edge before the one that takes that sample. A zone named later costs a pause of
+  ``smp_ready`` before the sample, not latency.
+* After ``det_rst_n``, ``smp_ready`` rises once the set of ``smp_zone`` is loaded, at the eighth edge after release.
+
 Firmware
 --------
 
@@ -269,8 +277,9 @@ Firmware
    ``0x4000 + 8 * w`` and then the high half at ``0x4004 + 8 * w``, with ``w = 32 * zone + pattern``.
 2. Set ``LLR_SCALE`` (default 2) before the sectors that should use it; a change takes effect at the next sector
    start.
-3. Rewriting a zone between its sectors is safe: the detector reloads it at its next sector start. A rewrite during
-   one of its sectors takes effect at the zone's next sector start.
+3. Rewriting a zone is safe at any time. A sector whose ``smp_sos`` sample is offered after the write has been
+   answered uses the new contents, and a sector already running keeps the old ones. The detector loads the zone again
+   before its next sector start, which waits for that load if it comes within 6 ``det_clk`` edges.
 4. Read ``SECTORS`` and ``ERRORS`` for framing statistics; ``CONTROL.CLEAR`` clears both.
 
 Scan

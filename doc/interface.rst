@@ -349,7 +349,7 @@ cycles.
      - ``smp_ready`` and ``llr_valid`` fall at the third ``det_clk`` edge after assertion, and transfers up to that
        edge complete normally. One edge later the detector is cleared: samples and pairs in flight are lost, no
        sector is open, no set is loaded, ``LLR_SCALE`` is 2 and the counters are 0. ``smp_ready`` rises again once the
-       set of ``smp_zone`` is loaded, at the ninth edge after release when ``smp_zone`` is steady. An APB answer at or before the third ``pclk`` edge after assertion is not
+       set of ``smp_zone`` is loaded, at the eighth edge after release when ``smp_zone`` is steady. An APB answer at or before the third ``pclk`` edge after assertion is not
        affected by the reset. Detector and table accesses answered from the fourth edge until at most three edges
        after release get ``apb_pslverr``. SRAM contents and the fabric bus are untouched.
    * - ``presetn``
