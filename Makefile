@@ -143,9 +143,12 @@ final: eco
 		python3 scripts/gds_fixed_dates.py $(RESULTS)/6_final.gds $(SAVED)/final.gds)
 
 # CHECKS
+# The outline was sized for 46% starting utilization at RTL freeze. Later netlists are held to this band on it.
+UTILIZATION_BAND = UTILIZATION_MIN=44 UTILIZATION_MAX=48
+
 # The floorplan check reads the routing layers from the flow's own settings.
 FLOW_LAYERS = $$($(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed -n 's/^\(M[A-Z]*_ROUTING_LAYER\): /\1=/p')
-CHECK_FLOORPLAN = env $(FLOW_LAYERS) FLOORPLAN_ODB=$(SAVED)/floorplan_start.odb $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = env $(FLOW_LAYERS) FLOORPLAN_ODB=$(SAVED)/floorplan_start.odb $(UTILIZATION_BAND) $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-fails ci-flow
 check-floorplan: place
@@ -165,7 +168,7 @@ check-floorplan-fails: place
 	@echo "check_floorplan failed the broken database, as it must"
 
 # Starting utilization of the netlist on the frozen outline (flow/die_area.mk), and the same on half the core.
-CHECK_UTILIZATION = env SYNTH_ODB=$(SAVED)/synth.odb UTILIZATION_MIN=44 UTILIZATION_MAX=48 $(OPENROAD) scripts/check_utilization.tcl
+CHECK_UTILIZATION = env SYNTH_ODB=$(SAVED)/synth.odb $(UTILIZATION_BAND) $(OPENROAD) scripts/check_utilization.tcl
 
 .PHONY: check-utilization check-utilization-fails
 check-utilization: synth

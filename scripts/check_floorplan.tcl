@@ -1,5 +1,3 @@
-set utilization_target 46.0
-set utilization_tolerance 0.5 ;# percentage points: snapping to row pairs and the floorplan's own repair
 set channel_width 10.0
 set halo 2.0
 source constraints/scan_chains.tcl
@@ -64,8 +62,8 @@ check utilization {
     }
     set start_core [$start_block getCoreArea]
     set percent [expr {100.0 * $area / ([um [$start_core dx]] * [um [$start_core dy]])}]
-    item utilization [expr {abs($percent - $utilization_target) <= $utilization_tolerance}] \
-        [format "%.2f%% at the floorplan, target %.1f%% +/- %.1f" $percent $utilization_target $utilization_tolerance]
+    item utilization [expr {$percent >= $::env(UTILIZATION_MIN) && $percent <= $::env(UTILIZATION_MAX)}] \
+        [format "%.2f%% at the floorplan, band %s%% to %s%%" $percent $::env(UTILIZATION_MIN) $::env(UTILIZATION_MAX)]
 }
 
 # MACROS
