@@ -188,6 +188,13 @@ foreach inst [$block getInsts] {
 }
 if {$gate_count} { estimate_parasitics -placement }
 
+# SCAN CHAINS IN LEAF ORDER
+# The chains were stitched by location before the tree existed. Restitched along the leaves, far fewer
+# shift hops cross between leaf nets, so hold repair below sees the new order. The first and
+# last flop of a chain are port registers, since functional timing leaves scan_en free, so the chains are
+# restitched before the port registers are found.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # PORT REGISTERS TO THE MEAN
 # Port budgets count from the mean arrival of all registers of a clock, while the builder balances the
 # ungated register tree against the clock gates' subtrees only roughly (the ungated port registers of
@@ -354,11 +361,6 @@ for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
 }
 puts "clock_tree: $leaf_count leaf buffers, $moved branches moved up, $delayed delay buffers"
-
-# SCAN CHAINS IN LEAF ORDER
-# The chains were stitched by location before the tree existed. Restitched along the leaves, far fewer
-# shift hops cross between leaf nets, so hold repair below sees the new order.
-source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # CONSTRAINTS WITH THE BUILT TREE
 # Port delays now count from the registers' mean clock arrival.
