@@ -316,11 +316,23 @@ for {set round 0} {$round < 6} {incr round} {
             disconnect_pin [get_nets [$old getName]] $pin
             connect_pin [get_nets [$target getName]] $pin
             # The branch buffer goes next to its new driver: left where it was, its input stub ran tens of
-            # microns and came 20 ps late (r06).
+            # microns and came 20 ps late (r06). A buffer that drives registers goes halfway between the driver and them, since
+            # next to the driver its output ran 45 um and the registers' clock slew reached 60.3 ps at TT (r29).
             set source [clock_driver $target]
             if {$source ne ""} {
                 set box [$source getBBox]
-                $root setLocation [$box xMax] [$box yMin]
+                set x [$box xMax]
+                set y [$box yMin]
+                set sinks {}
+                foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+                    if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+                    lappend sinks [[$iterm getInst] getBBox]
+                }
+                if {[llength $sinks]} {
+                    set x [expr {($x + [tcl::mathop::+ {*}[lmap sink $sinks { $sink xMin }]] / [llength $sinks]) / 2}]
+                    set y [expr {($y + [tcl::mathop::+ {*}[lmap sink $sinks { $sink yMin }]] / [llength $sinks]) / 2}]
+                }
+                $root setLocation $x $y
             }
             while {[llength [$old getITerms]] == 1} {
                 set driver [clock_driver $old]
