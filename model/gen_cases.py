@@ -17,8 +17,8 @@ op  command                fields
                            ``0x4004 + 8 * w``.
 2   ``LLR_SCALE`` write    [2:0] value, written to 0x0014
 3   sample                 [19] ``smp_sos``, [18] ``smp_eos``, [17:12]
-                           ``smp_zone``, [11:6] ``smp_data1``, [5:0]
-                           ``smp_data0``
+                           zone of the sector on a ``smp_sos`` sample,
+                           [11:6] ``smp_data1``, [5:0] ``smp_data0``
 4   ``CONTROL`` write      [1:0] value, written to 0x0004
 5   idle                   [15:0] number of ``det_clk`` cycles with
                            ``smp_valid`` low
@@ -564,6 +564,93 @@ def case_drops(predictor_sets):
     return case
 
 
+# Zone sets of three channels that differ in gain and response, so that a sample detected with
+# the wrong set gives other pairs
+def zone_channels(case, predictor_sets, seed, zones):
+    channels = [Channel(seed),
+                Channel(seed + 1, main_gain=(10.0, 3.0), adjacent_gain=(2.0, 9.0)),
+                Channel(seed + 2, white=3.0, main_response=(1.0, 0.8, 0.3), adjacent_response=(1.0, 0.6))]
+    for zone, channel in zip(zones, channels):
+        case.table_zone(zone, channel.zone_set(predictor_sets))
+    return dict(zip(zones, channels))
+
+
+def case_zones(predictor_sets):
+    case = Case("zones")
+    zone_a, zone_b, zone_c = 20, 21, 22
+    channels = zone_channels(case, predictor_sets, 1101, (zone_a, zone_b, zone_c))
+
+    # back to back, each start switching sets while the sector before it is still in the pipeline
+    plan = [(40, zone_a), (40, zone_b), (24, zone_a), (24, zone_c), (7, zone_a), (30, zone_b)]
+
+    # one-sample sectors followed by another zone, one of them after a drain
+    plan += [(1, zone_c), (20, zone_a), (1, zone_b), (1, zone_a), (18, zone_c), (2, zone_b), (17, zone_a),
+             (1, zone_a), (1, zone_c), (33, zone_b)]
+    for length, zone in plan:
+        case.channel_sector(channels[zone], length, zone)
+
+    # a cut into another zone, and one back into the first
+    case.channel_sector(channels[zone_a], 30, zone_a, close=False)
+    case.channel_sector(channels[zone_c], 20, zone_c, close=False)
+    case.channel_sector(channels[zone_a], 25, zone_a)
+    return case
+
+
+def case_late(predictor_sets):
+    case = Case("late")
+    zone_a, zone_b, zone_c = 24, 25, 26
+    channels = zone_channels(case, predictor_sets, 1201, (zone_a, zone_b, zone_c))
+    plan = [(20, zone_a), (20, zone_b), (20, zone_a), (20, zone_c), (20, zone_b), (20, zone_a), (20, zone_c),
+            (1, zone_b), (20, zone_a), (2, zone_c), (20, zone_b), (1, zone_b), (1, zone_c), (20, zone_a),
+            (3, zone_b), (20, zone_c), (20, zone_c)]
+    for length, zone in plan:
+        case.channel_sector(channels[zone], length, zone)
+    return case
+
+
+def case_rewrite(predictor_sets):
+    case = Case("rewrite")
+    zone_a, zone_b = 27, 28
+    channels = zone_channels(case, predictor_sets, 1301, (zone_a, zone_b))
+    retrained = Channel(1311, white=2.8, main_gain=(7.0, 5.0))
+    for _ in range(2):
+        case.channel_sector(channels[zone_a], 30, zone_a)
+
+    # the zone in use rewritten between its sectors
+    case.table_zone(zone_a, retrained.zone_set(predictor_sets))
+    for _ in range(2):
+        case.channel_sector(channels[zone_a], 30, zone_a)
+
+    # Four words of the next sector's zone are written after the spare has been loaded with it.
+    words = channels[zone_b].zone_set(predictor_sets)
+    case.channel_sector(channels[zone_a], 30, zone_a)
+    for pattern in (0, 9, 18, 27):
+        case.table_word(zone_b * PATTERNS + pattern, words[pattern] ^ 0x60 ^ (0x50 << 8))
+    for _ in range(2):
+        case.channel_sector(channels[zone_b], 30, zone_b)
+    return case
+
+
+def case_reload(predictor_sets):
+    case = Case("reload")
+    zone_a, zone_b = 29, 30
+    channels = zone_channels(case, predictor_sets, 1401, (zone_a, zone_b))
+    for _ in range(2):
+        case.channel_sector(channels[zone_a], 30, zone_a)
+
+    # between sectors of one zone
+    case.control(2)
+    for _ in range(2):
+        case.channel_sector(channels[zone_a], 30, zone_a)
+
+    # with the next zone already in the spare, and with CLEAR
+    case.control(2)
+    case.channel_sector(channels[zone_b], 30, zone_b)
+    case.control(3)
+    case.channel_sector(channels[zone_b], 30, zone_b)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "short": case_short,
@@ -574,6 +661,10 @@ CASES = {
     "stress": case_stress,
     "lengths": case_lengths,
     "drops": case_drops,
+    "zones": case_zones,
+    "late": case_late,
+    "rewrite": case_rewrite,
+    "reload": case_reload,
 }
 
 
