@@ -70,14 +70,14 @@
       "+test=stalls +seed=1",
       "+test=short,framing,drops",
       "+test=fullscale,scaling",
-      "+test=random",
+      "+test=random +zone_lead=3",
       "+test=det_reset,reset_live",
       "+test=apb_reset,fab_reset",
       "+test=tables",
       "+test=stalls +seed=2 +case=random",
       "+test=reset_edges",
-      "+test=zone_gapless",
-      "+test=gapless +case=lengths"
+      "+test=zone_gapless,gapless",
+      "+test=load_reset,load_zone,load_rewrite,load_reload,zone_late"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,8 +10,12 @@ module tdmr_sova_tb;
   localparam int IN_FLIGHT_LIMIT = 32;
   localparam int LATENCY = 24;
   localparam int WINDOW = 17;
-  localparam int LOAD_GAP = 5;
   localparam int LONG_STALL = 72;
+  localparam int ZONE_LEAD = 6;
+  localparam int READY_EDGE = 8;
+  localparam int LOAD_TIME = 5;
+  localparam int HYPOTHESES = 96;
+  localparam int NEVER = 1 << 30;
 
   localparam real FAB_PERIOD = 1.876;
   localparam real APB_PERIOD = 10.0;
@@ -52,6 +56,7 @@ module tdmr_sova_tb;
   int sink_stall_max;
   bit background_on;
   bit background_wanted;
+  int zone_lead;
 
   // CLOCKS
   logic det_clk;
@@ -191,8 +196,14 @@ module tdmr_sova_tb;
   int cs_scale [0:SECTOR_DEPTH-1];
   bit cs_clean_start [0:SECTOR_DEPTH-1];
   int cs_table_cmd [0:SECTOR_DEPTH-1];
+  int cs_lead [0:SECTOR_DEPTH-1];
   bit case_zone_used [0:63];
   int case_zone_written [0:63];
+
+  // stream position of each command, in samples and idle cycles
+  int cmd_pos [0:CMD_DEPTH-1];
+  int cmd_sector [0:CMD_DEPTH-1];
+  int sos_from [0:CMD_DEPTH];
 
   function automatic void scan_case();
     bit open;
@@ -200,6 +211,8 @@ module tdmr_sova_tb;
     int ordinal;
     int sector;
     int scale;
+    int position;
+    int last;
     logic [95:0] command;
     case_first_sample = -1;
     case_leading_tables_only = 1'b1;
@@ -213,10 +226,19 @@ module tdmr_sova_tb;
     open = 1'b0;
     ordinal = 0;
     sector = -1;
+    position = 0;
+    last = 0;
     for (int index = 0; index < CMD_DEPTH; index++) begin
       command = cmd_mem[index];
+      cmd_pos[index] = position;
+      cmd_sector[index] = -1;
+      last = index;
       if (command[95:92] == OP_END)
         break;
+      if (command[95:92] == OP_SAMPLE)
+        position++;
+      if (command[95:92] == OP_IDLE)
+        position += int'(command[15:0]);
       if (command[95:92] > OP_IDLE) begin
         fail($sformatf("case %s: command %0d has opcode %0d, or the file has no end command", case_name, index,
                        command[95:92]));
@@ -251,6 +273,8 @@ module tdmr_sova_tb;
         cs_scale[sector] = scale;
         cs_clean_start[sector] = clean && !open;
         cs_table_cmd[sector] = case_zone_written[command[17:12]];
+        cs_lead[sector] = zone_lead;
+        cmd_sector[index] = sector;
         open = 1'b1;
       end
       if (open) begin
@@ -264,6 +288,11 @@ module tdmr_sova_tb;
         end
       end
     end
+
+    // first sector start at or after each command
+    sos_from[last + 1] = -1;
+    for (int index = last; index >= 0; index--)
+      sos_from[index] = cmd_sector[index] >= 0 ? index : sos_from[index + 1];
   endfunction
 
   task automatic load_case(input string name);
@@ -317,6 +346,8 @@ module tdmr_sova_tb;
   int pairs_taken;
   int smp_edge [0:PAIR_DEPTH-1];
   int smp_sector [0:PAIR_DEPTH-1];
+  bit smp_parked [0:PAIR_DEPTH-1];
+  bit sample_parked;
   int sector_total;
   bit sector_open;
   int sec_zone [0:SECTOR_DEPTH-1];
@@ -329,15 +360,18 @@ module tdmr_sova_tb;
   int sec_first_pair_edge [0:SECTOR_DEPTH-1];
   int sec_last_pair_edge [0:SECTOR_DEPTH-1];
   int sec_pairs [0:SECTOR_DEPTH-1];
-  int sec_gap [0:SECTOR_DEPTH-1];
-  bit sec_load [0:SECTOR_DEPTH-1];
-  int sample_cmd;
 
-  // loaded set as the documents define it
-  bit ld_valid;
-  int ld_zone;
-  bit ld_dirty;
+  // largest latency of a sector's pairs, parked samples left out
+  int sec_latency [0:SECTOR_DEPTH-1];
+  bit sec_switch [0:SECTOR_DEPTH-1];
+  int sec_pause [0:SECTOR_DEPTH-1];
+  int sec_wait [0:SECTOR_DEPTH-1];
+  int sample_cmd;
+  int sos_offer_edge;
   logic [2:0] scale_shadow;
+
+  // smp_zone at the previous edge, which the loader and a sector start read
+  int zone_seen;
 
   // gaps and stalls
   int gap_total;
@@ -356,25 +390,59 @@ module tdmr_sova_tb;
   int clean_latency_max;
   int latency_max;
 
-  // E0 occupancy and drain slots, for the expected smp_ready
-  int e0_entry_last;
-  int e0_exit_last;
-  int drain_last;
+  // expected smp_ready
   int ready_edges;
   int ready_stalls;
   int drain_holds;
+  int start_pauses;
+  int start_waits;
 
-  // load gap measurement
-  bit gm_active;
-  int gm_start;
-  int gm_sector;
-  int gm_expect;
-  int gm_taken;
-  int gm_stalls;
-  bit gm_continuous;
-  bit gm_usable;
-  int loads_measured;
-  int starts_measured;
+  // ZONE SETS AND LOADER
+  // Edges are det_clk edge numbers. A start that waits in E0 for its set keeps its step in wait_*, and
+  // the sample taken behind it in skid_*.
+  typedef struct packed {
+    bit use_valid;
+    bit use_current;
+    int use_zone;
+    bit spare_valid;
+    bit spare_current;
+    int spare_zone;
+    bit busy;
+    bit load_stale;
+    int load_zone;
+    int load_first;
+    int spare_free;
+    int e0_entry_last;
+    int e0_exit_last;
+    int drain_last;
+    bit wait_on;
+    int wait_sector;
+    int wait_zone;
+    int wait_entry;
+    int wait_cut_length;
+    bit wait_close;
+    int wait_length;
+    bit skid_on;
+    int skid_take;
+    bit skid_sos;
+    bit skid_cut;
+    int skid_sector;
+    int skid_zone;
+    int skid_cut_length;
+    bit skid_close;
+    int skid_length;
+    bit write_done;
+  } timing_t;
+
+  // The edge at which an APB write reaches the detector is not known, so every edge of the access is
+  // followed as a possibility until smp_ready rules it out.
+  timing_t hyp [0:HYPOTHESES-1];
+  int hyp_count;
+  bit write_pending;
+  bit write_answered;
+  bit write_refused;
+  bit write_reload;
+  int write_zone;
 
   function automatic void reset_scoreboard();
     samples_kept = 0;
@@ -385,12 +453,11 @@ module tdmr_sova_tb;
     clean_latency_max = 0;
     latency_max = 0;
     max_in_flight = 0;
-    gm_active = 1'b0;
-    loads_measured = 0;
-    starts_measured = 0;
     ready_edges = 0;
     ready_stalls = 0;
     drain_holds = 0;
+    start_pauses = 0;
+    start_waits = 0;
     drops_seen = 0;
     skid_takes = 0;
     source_gaps = 0;
@@ -399,45 +466,273 @@ module tdmr_sova_tb;
   endfunction
 
   function automatic void flush_detector();
+    timing_t empty;
+    empty = '0;
+    empty.spare_free = -NEVER;
+    empty.e0_entry_last = -1000;
+    empty.e0_exit_last = -1000;
+    empty.drain_last = -1000;
+    hyp[0] = empty;
+    hyp_count = 1;
     sector_open = 1'b0;
-    ld_valid = 1'b0;
-    ld_zone = 0;
-    ld_dirty = 1'b0;
     scale_shadow = 3'd2;
-    gm_active = 1'b0;
-    e0_entry_last = -1000;
-    e0_exit_last = -1000;
-    drain_last = -1000;
   endfunction
 
-  // A kept sample enters E0 when the one before it leaves, and leaves one edge later unless a zone
-  // load or a drain holds it. A drain gives one pair per edge, from the E7 of a sector-ending sample
-  // or the E6 of a cutting one, and never overlaps the drain before it. drain_last is the edge at which
-  // a sink that is always ready takes the last pair of the latest drain.
-  function automatic void e0_take(input int now, input bit load, input bit cut, input int cut_length,
-                                  input bit close, input int length);
-    int entry;
+  function automatic bit zone_current(input timing_t t, input int zone);
+    return (t.use_valid && t.use_current && t.use_zone == zone)
+           || (t.spare_valid && t.spare_current && t.spare_zone == zone);
+  endfunction
+
+  function automatic bit expected_ready(input timing_t t, input int now);
+    return t.e0_entry_last < now && samples_kept - pairs_taken < IN_FLIGHT_LIMIT
+           && (sector_open || zone_current(t, zone_seen));
+  endfunction
+
+  // A kept sample enters E0 when the one before it leaves, and leaves one edge later unless a drain or
+  // its zone set holds it. A drain gives one pair per edge, from the E7 of a sector-ending sample or the
+  // E6 of a cutting one, and never overlaps the drain before it. drain_last is the edge at which a sink
+  // that is always ready takes the last pair of the latest drain.
+  function automatic int e0_place(inout timing_t t, input int now, input int entry, input int floor,
+                                  input bit cut, input int cut_length, input bit close, input int length,
+                                  input bit primary);
     int leave;
     int held;
-    entry = now > e0_exit_last ? now : e0_exit_last;
-    if (entry > now)
+    if (entry > now && primary) begin
       skid_takes++;
-    leave = entry + 1;
-    if (load)
-      leave = entry + 1 + LOAD_GAP;
+      sample_parked = 1'b1;
+    end
+    leave = entry + 1 > floor ? entry + 1 : floor;
     held = leave;
-    if (cut && leave < drain_last - 5)
-      leave = drain_last - 5;
-    else if (!cut && close && leave < drain_last - 6)
-      leave = drain_last - 6;
-    if (leave > held)
+    if (cut && leave < t.drain_last - 5)
+      leave = t.drain_last - 5;
+    else if (!cut && close && leave < t.drain_last - 6)
+      leave = t.drain_last - 6;
+    if (leave > held && primary)
       drain_holds++;
     if (cut)
-      drain_last = leave + 5 + (cut_length < WINDOW ? cut_length : WINDOW) + (close ? 1 : 0);
+      t.drain_last = leave + 5 + (cut_length < WINDOW ? cut_length : WINDOW) + (close ? 1 : 0);
     else if (close)
-      drain_last = leave + 6 + (length < WINDOW ? length : WINDOW);
-    e0_entry_last = entry;
-    e0_exit_last = leave;
+      t.drain_last = leave + 6 + (length < WINDOW ? length : WINDOW);
+    t.e0_entry_last = entry;
+    t.e0_exit_last = leave;
+    return leave;
+  endfunction
+
+  function automatic void switch_sets(inout timing_t t, input int leave);
+    t.use_valid = 1'b1;
+    t.use_zone = t.spare_zone;
+    t.use_current = t.spare_current;
+    t.spare_free = leave + 2;
+  endfunction
+
+  // A sector start keeps the set in use when it is current and otherwise switches to the spare. The spare
+  // is read again from the edge after the one at which the start's sample leaves E1. A start whose set is
+  // in neither waits in E0. That is a cut, or a start taken into the skid register behind a waiting cut
+  // that then switched its set away.
+  function automatic void e0_enter(inout timing_t t, input int now, input bit sos, input bit cut, input int sector,
+                                   input int zone, input int cut_length, input bit close, input int length,
+                                   input bit primary);
+    int entry;
+    int leave;
+    bit switching;
+    entry = now > t.e0_exit_last ? now : t.e0_exit_last;
+    switching = 1'b0;
+    if (sos && !(t.use_valid && t.use_current && t.use_zone == zone)) begin
+      if (t.spare_valid && t.spare_current && t.spare_zone == zone)
+        switching = 1'b1;
+      else begin
+        t.wait_on = 1'b1;
+        t.wait_sector = sector;
+        t.wait_zone = zone;
+        t.wait_entry = entry;
+        t.wait_cut_length = cut_length;
+        t.wait_close = close;
+        t.wait_length = length;
+        t.e0_entry_last = entry;
+        t.e0_exit_last = NEVER;
+        if (entry > now && primary) begin
+          skid_takes++;
+          sample_parked = 1'b1;
+        end
+        return;
+      end
+    end
+    leave = e0_place(t, now, entry, 0, cut, cut_length, close, length, primary);
+    if (switching) begin
+      switch_sets(t, leave);
+      if (primary)
+        sec_switch[sector] = 1'b1;
+    end
+  endfunction
+
+  function automatic void sample_timing(inout timing_t t, input int now, input bit sos, input bit cut,
+                                        input int sector, input int zone, input int cut_length, input bit close,
+                                        input int length, input bit primary);
+    if (!t.wait_on) begin
+      e0_enter(t, now, sos, cut, sector, zone, cut_length, close, length, primary);
+      return;
+    end
+    if (t.skid_on) begin
+      if (primary)
+        fail("a second sample was taken behind a cut that waits for its zone set");
+      return;
+    end
+    if (primary)
+      sample_parked = 1'b1;
+    t.skid_on = 1'b1;
+    t.skid_take = now;
+    t.skid_sos = sos;
+    t.skid_cut = cut;
+    t.skid_sector = sector;
+    t.skid_zone = zone;
+    t.skid_cut_length = cut_length;
+    t.skid_close = close;
+    t.skid_length = length;
+    t.e0_entry_last = NEVER;
+  endfunction
+
+  // The loader reads the zone of the previous edge when it is current in neither set, four beats from
+  // that edge on, and the spare is current after the fifth. A load that had to wait for another begins
+  // one edge after that. The zone of a start that waits in E0 goes before smp_zone, and the start copies
+  // the taps one edge after the spare is current and leaves E0 at the next.
+  function automatic void loader_step(inout timing_t t, input int now, input bit primary);
+    int leave;
+    int zone;
+    if (t.busy && now == t.load_first + LOAD_TIME - 1) begin
+      t.busy = 1'b0;
+      t.spare_valid = 1'b1;
+      t.spare_zone = t.load_zone;
+      t.spare_current = !t.load_stale;
+      if (t.spare_free < now + 1)
+        t.spare_free = now + 1;
+      t.load_first = 0;
+      t.load_zone = 0;
+      t.load_stale = 1'b0;
+    end
+    zone = t.wait_on ? t.wait_zone : zone_seen;
+    if (!t.busy && now >= t.spare_free && !zone_current(t, zone)) begin
+      t.busy = 1'b1;
+      t.load_first = now;
+      t.load_zone = zone;
+      t.load_stale = 1'b0;
+      t.spare_valid = 1'b0;
+      t.spare_current = 1'b0;
+    end
+    if (t.wait_on && t.spare_valid && t.spare_current && t.spare_zone == t.wait_zone) begin
+      t.wait_on = 1'b0;
+      leave = e0_place(t, t.wait_entry, t.wait_entry, now + 2, 1'b1, t.wait_cut_length, t.wait_close,
+                       t.wait_length, primary);
+      switch_sets(t, leave);
+      if (primary) begin
+        sec_switch[t.wait_sector] = 1'b1;
+        sec_wait[t.wait_sector] = leave - t.wait_entry - 1;
+        start_waits++;
+      end
+      if (t.skid_on) begin
+        t.skid_on = 1'b0;
+        e0_enter(t, t.skid_take, t.skid_sos, t.skid_cut, t.skid_sector, t.skid_zone, t.skid_cut_length,
+                 t.skid_close, t.skid_length, primary);
+      end
+    end
+  endfunction
+
+  // A table write makes every set of its zone not current, and CONTROL.RELOAD every set. A load that
+  // was under way when either arrived ends not current.
+  function automatic void apply_write(inout timing_t t);
+    if (write_reload || t.use_zone == write_zone)
+      t.use_current = 1'b0;
+    if (write_reload || t.spare_zone == write_zone)
+      t.spare_current = 1'b0;
+    if (t.busy && (write_reload || t.load_zone == write_zone))
+      t.load_stale = 1'b1;
+    t.write_done = 1'b1;
+  endfunction
+
+  function automatic void keep_hypotheses(input bit applied);
+    int kept;
+    kept = 0;
+    for (int h = 0; h < hyp_count; h++)
+      if (hyp[h].write_done == applied) begin
+        hyp[kept] = hyp[h];
+        hyp[kept].write_done = 1'b0;
+        kept++;
+      end
+    if (kept == 0) begin
+      fail($sformatf("an APB write %0s, but smp_ready %0s", applied ? "was answered" : "was refused",
+                     applied ? "never showed it applied" : "showed it applied"));
+      hyp[0].write_done = 1'b0;
+      kept = 1;
+    end
+    hyp_count = kept;
+  endfunction
+
+  function automatic void fork_write();
+    int count;
+    timing_t copy;
+    count = hyp_count;
+    for (int h = 0; h < count; h++)
+      if (!hyp[h].write_done) begin
+        if (hyp_count >= HYPOTHESES) begin
+          fail("too many open cases of an APB write in flight");
+          return;
+        end
+        copy = hyp[h];
+        apply_write(copy);
+        hyp[hyp_count] = copy;
+        hyp_count++;
+      end
+  endfunction
+
+  function automatic void merge_hypotheses();
+    int kept;
+    bit same;
+    kept = 0;
+    for (int h = 0; h < hyp_count; h++) begin
+      same = 1'b0;
+      for (int k = 0; k < kept; k++)
+        if (hyp[k] == hyp[h])
+          same = 1'b1;
+      if (!same) begin
+        hyp[kept] = hyp[h];
+        kept++;
+      end
+    end
+    hyp_count = kept;
+  endfunction
+
+  // smp_ready as set at the previous edge, dropping the cases that it contradicts
+  function automatic void check_ready(input int now);
+    int kept;
+    bit expect_ready;
+    string message;
+    ready_edges++;
+    kept = 0;
+    for (int h = 0; h < hyp_count; h++)
+      if (expected_ready(hyp[h], now) == smp_ready) begin
+        hyp[kept] = hyp[h];
+        kept++;
+      end
+    if (kept > 0) begin
+      hyp_count = kept;
+      if (!smp_ready && smp_valid)
+        ready_stalls++;
+      return;
+    end
+    expect_ready = expected_ready(hyp[0], now);
+    if (!expect_ready && smp_valid)
+      ready_stalls++;
+    if (now - last_clear_edge <= 6)
+      message = $sformatf("smp_ready is %b at det_clk edge %0d after det_rst_n was released, expected %b", smp_ready,
+                          now - last_clear_edge + 2, expect_ready);
+    else
+      message = {$sformatf("case %s: smp_ready is %b, expected %b ", case_name, smp_ready, expect_ready),
+                 $sformatf("(%0d samples in flight, sector %0s, zone %0d %0s, last sample in E0 from edge %0d to %0d, ",
+                           samples_kept - pairs_taken, sector_open ? "open" : "closed", zone_seen,
+                           zone_current(hyp[0], zone_seen) ? "current" : "not current", hyp[0].e0_entry_last,
+                           hyp[0].e0_exit_last),
+                 $sformatf("drain until edge %0d)", hyp[0].drain_last)};
+    fail(message);
+    hyp_count = 1;
   endfunction
 
   function automatic bit no_gap(input int first, input int last);
@@ -459,6 +754,8 @@ module tdmr_sova_tb;
     bit cut;
     int cut_length;
     int sector;
+    int case_zone;
+    timing_t timing;
     cut = smp_sos && sector_open;
     cut_length = cut ? sec_length[sector_total - 1] : 0;
     if (smp_sos) begin
@@ -472,7 +769,11 @@ module tdmr_sova_tb;
       end
       sector = sector_total;
       sector_total++;
-      sec_zone[sector] = int'(smp_zone);
+      case_zone = int'(cmd_mem[sample_cmd][17:12]);
+      if (zone_seen != case_zone)
+        fail($sformatf("case %s: the sector of command %0d takes zone %0d from smp_zone, the case has zone %0d",
+                       case_name, sample_cmd, zone_seen, case_zone));
+      sec_zone[sector] = zone_seen;
       sec_first[sector] = samples_kept;
       sec_length[sector] = 0;
       sec_state[sector] = OPEN;
@@ -482,19 +783,12 @@ module tdmr_sova_tb;
       sec_first_pair_edge[sector] = -1;
       sec_last_pair_edge[sector] = -1;
       sec_pairs[sector] = 0;
-      sec_gap[sector] = -1;
-      sec_load[sector] = !ld_valid || ld_zone != int'(smp_zone) || ld_dirty;
-      gm_active = 1'b1;
-      gm_start = now;
-      gm_sector = sector;
-      gm_expect = sec_load[sector] ? LOAD_GAP : 0;
-      gm_taken = 0;
-      gm_stalls = 0;
-      gm_continuous = 1'b1;
-      gm_usable = sector == 0 || sec_state[sector - 1] == OPEN || sec_length[sector - 1] >= WINDOW;
-      ld_valid = 1'b1;
-      ld_zone = int'(smp_zone);
-      ld_dirty = 1'b0;
+      sec_latency[sector] = 0;
+      sec_switch[sector] = 1'b0;
+      sec_pause[sector] = now - sos_offer_edge;
+      sec_wait[sector] = 0;
+      if (sec_pause[sector] > 0)
+        start_pauses++;
       sector_open = 1'b1;
     end
     kept = sector_open;
@@ -513,7 +807,13 @@ module tdmr_sova_tb;
       close_sector(sector, CLOSED_EOS, now);
       sec_eos_cmd[sector] = sample_cmd;
     end
-    e0_take(now, smp_sos && sec_load[sector], cut, cut_length, smp_eos, sec_length[sector]);
+    sample_parked = 1'b0;
+    for (int h = 0; h < hyp_count; h++) begin
+      timing = hyp[h];
+      sample_timing(timing, now, smp_sos, cut, sector, zone_seen, cut_length, smp_eos, sec_length[sector], h == 0);
+      hyp[h] = timing;
+    end
+    smp_parked[samples_kept - 1] = sample_parked;
     return 1'b1;
   endfunction
 
@@ -556,6 +856,8 @@ module tdmr_sova_tb;
     latency = now - smp_edge[ordinal];
     if (latency > latency_max)
       latency_max = latency;
+    if (!smp_parked[ordinal] && latency > sec_latency[sector])
+      sec_latency[sector] = latency;
     if (sec_first_pair_edge[sector] < 0)
       sec_first_pair_edge[sector] = now;
     sec_last_pair_edge[sector] = now;
@@ -584,46 +886,15 @@ module tdmr_sova_tb;
                      LATENCY));
   endfunction
 
-  function automatic void measure_load_gap(input int now, input bit took, input bit kept);
-    if (!gm_active || now == gm_start)
-      return;
-    if (!smp_valid)
-      gm_continuous = 1'b0;
-    else if (!smp_ready)
-      gm_stalls++;
-    if (samples_kept - pairs_taken > IN_FLIGHT_LIMIT - 4)
-      gm_usable = 1'b0;
-    if (!took)
-      return;
-    if (!kept || smp_sos || smp_eos) begin
-      gm_active = 1'b0;
-      return;
-    end
-    gm_taken++;
-    if (gm_taken < 8)
-      return;
-    gm_active = 1'b0;
-    if (!gm_continuous || !gm_usable)
-      return;
-    sec_gap[gm_sector] = gm_stalls;
-    starts_measured++;
-    if (gm_expect != 0)
-      loads_measured++;
-    if (gm_stalls != gm_expect)
-      fail($sformatf("case %s: sector %0d (zone %0d, %s) started with %0d stall cycles on smp_ready, expected %0d",
-                     case_name, gm_sector, sec_zone[gm_sector], gm_expect != 0 ? "a load" : "no load", gm_stalls,
-                     gm_expect));
-  endfunction
-
   // The port registers see det_rst_n two edges late and the rest of the domain three edges late, so the
   // edge at which the rest is cleared is also the first one at which smp_ready and llr_valid must be low.
   always @(posedge det_clk) begin
     int now;
-    bit expect_ready;
     bit took;
     bit kept;
     bit popped;
     bit clearing;
+    timing_t timing;
     now = det_cycle;
     det_cycle++;
     took = 1'b0;
@@ -645,6 +916,10 @@ module tdmr_sova_tb;
       end
       if (live_through_reset)
         reset_scoreboard();
+      if (write_answered) begin
+        write_pending = 1'b0;
+        write_answered = 1'b0;
+      end
       flush_detector();
       last_clear_edge = now;
       last_valid_low_edge = now;
@@ -654,24 +929,18 @@ module tdmr_sova_tb;
       took = smp_valid && smp_ready;
       popped = llr_valid && llr_ready;
 
-      // smp_ready from E0 occupancy and the in-flight count after the previous edge
-      if (now == last_clear_edge + 1) begin
-        if (smp_ready !== 1'b0 || llr_valid !== 1'b0)
-          fail($sformatf("smp_ready %b and llr_valid %b at the third det_clk edge after det_rst_n was released",
-                         smp_ready, llr_valid));
-      end else if (now == last_clear_edge + 2) begin
-        if (smp_ready !== 1'b1)
-          fail("smp_ready did not rise at the fourth det_clk edge after det_rst_n was released");
-      end else if (case_live) begin
-        expect_ready = e0_entry_last < now && samples_kept - pairs_taken < IN_FLIGHT_LIMIT;
-        ready_edges++;
-        if (!expect_ready && smp_valid)
-          ready_stalls++;
-        if (smp_ready !== expect_ready)
-          fail({$sformatf("case %s: smp_ready is %b, expected %b ", case_name, smp_ready, expect_ready),
-                $sformatf("(%0d samples in flight, last sample in E0 from edge %0d to %0d, drain until edge %0d)",
-                          samples_kept - pairs_taken, e0_entry_last, e0_exit_last, drain_last)});
+      // an APB write that has been answered was applied at one of the edges followed
+      if (write_answered) begin
+        keep_hypotheses(!write_refused);
+        write_pending = 1'b0;
+        write_answered = 1'b0;
       end
+
+      // smp_ready from E0, the in-flight count and the zone sets after the previous edge
+      if (now == last_clear_edge + 1 && llr_valid !== 1'b0)
+        fail("llr_valid is high at the third det_clk edge after det_rst_n was released");
+      if (case_live || now - last_clear_edge <= 6)
+        check_ready(now);
 
       // the pair stays until it is taken
       if (now > last_clear_edge + 1 && prev_llr_valid && !prev_llr_ready) begin
@@ -698,11 +967,25 @@ module tdmr_sova_tb;
           window_pairs++;
       end
       if (now >= trace_first && now <= trace_last)
-        $display("cycle %0d: sample %0d %0s %b%b zone %0d data %0d %0d | pair %0d %0s %s | in flight %0d", now,
+        $display("cycle %0d: sample %0d %0s %b%b zone %0d data %0d %0d | pair %0d %0s %s | in flight %0d%s", now,
                  samples_kept, took ? (kept ? "kept" : "dropped") : "-", smp_sos, smp_eos, smp_zone,
                  $signed(smp_data0), $signed(smp_data1), pairs_taken, popped ? "taken" : (llr_valid ? "waits" : "-"),
-                 pair_text({llr_sos, llr_eos, llr_adj, llr_main}), samples_kept - pairs_taken);
-      measure_load_gap(now, took, kept);
+                 pair_text({llr_sos, llr_eos, llr_adj, llr_main}), samples_kept - pairs_taken,
+                 $sformatf(" | sets %0d %b%b, spare %0d %b%b, busy %b, %0d open cases", hyp[0].use_zone,
+                           hyp[0].use_valid, hyp[0].use_current, hyp[0].spare_zone, hyp[0].spare_valid,
+                           hyp[0].spare_current, hyp[0].busy, hyp_count));
+
+      // loader, and each edge at which a write in flight may land
+      for (int h = 0; h < hyp_count; h++) begin
+        timing = hyp[h];
+        loader_step(timing, now, h == 0);
+        if (timing.spare_free <= now)
+          timing.spare_free = -NEVER;
+        hyp[h] = timing;
+      end
+      if (write_pending)
+        fork_write();
+      merge_hypotheses();
       if (samples_kept - pairs_taken > max_in_flight)
         max_in_flight = samples_kept - pairs_taken;
       if (samples_kept - pairs_taken > IN_FLIGHT_LIMIT)
@@ -718,6 +1001,7 @@ module tdmr_sova_tb;
     if (!(took && kept))
       gap_total++;
     gap_ring[now % RING] = gap_total;
+    zone_seen = int'(smp_zone);
     smp_fired = took;
     prev_llr_valid = llr_valid;
     prev_llr_ready = llr_ready;
@@ -893,9 +1177,17 @@ module tdmr_sova_tb;
   task automatic apb_transfer(input bit write, input logic [14:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] rdata, output bit error,
                               output int waits);
+    bit marked;
+    marked = write && strobe == 4'hF && (address >= ADDR_TABLE && address[2] || address == ADDR_CONTROL && data[1]);
     @(posedge pclk);
     #1;
     apb_setup(write, address, data, strobe);
+    if (marked) begin
+      wait (!write_answered);
+      write_reload = address == ADDR_CONTROL;
+      write_zone = write_reload ? -1 : int'(address[13:8]);
+      write_pending = 1'b1;
+    end
     @(posedge pclk);
     #1;
     apb_penable = 1'b1;
@@ -915,6 +1207,10 @@ module tdmr_sova_tb;
     error = apb_seen_error === 1'b1;
     if (error && rdata !== 32'h0)
       fail($sformatf("apb_prdata is %08h with apb_pslverr at %04h", rdata, address));
+    if (marked) begin
+      write_refused = error;
+      write_answered = 1'b1;
+    end
     apb_idle();
   endtask
 
@@ -938,15 +1234,11 @@ module tdmr_sova_tb;
       known_words.push_back(word);
     table_known[word] = 1'b1;
     table_shadow[word] = value;
-    if (ld_valid && ld_zone == word / 32)
-      ld_dirty = 1'b1;
   endfunction
 
   function automatic void note_register_write(input logic [14:0] address, input logic [31:0] value);
     if (address == ADDR_LLR_SCALE)
       scale_shadow = value[2:0];
-    if (address == ADDR_CONTROL && value[1] && ld_valid)
-      ld_dirty = 1'b1;
   endfunction
 
   task automatic reg_read(input int who, input logic [14:0] address, output logic [31:0] value);
@@ -1027,7 +1319,10 @@ module tdmr_sova_tb;
   endtask
 
   function automatic logic [31:0] expected_status();
-    return {18'h0, ld_valid ? 6'(ld_zone) : 6'd0, 4'h0, sector_open, ld_valid, ld_dirty, 1'b0};
+    timing_t t;
+    t = hyp[0];
+    return {18'h0, t.use_valid ? 6'(t.use_zone) : 6'd0, 4'h0, sector_open, t.use_valid, t.use_valid && !t.use_current,
+            t.busy};
   endfunction
 
   // BACKGROUND APB TRAFFIC
@@ -1083,8 +1378,37 @@ module tdmr_sova_tb;
     smp_data1 = 6'($urandom);
     smp_sos = 1'($urandom);
     smp_eos = 1'($urandom);
-    smp_zone = 6'($urandom);
   endtask
+
+  // ZONE NAMING
+  int named_zone;
+  bit zone_named;
+  int zone_override;
+
+  function automatic void show_zone();
+    smp_zone = zone_override >= 0 ? 6'(zone_override) : 6'(named_zone);
+  endfunction
+
+  // The source names the next sector's zone once its smp_sos sample is at most the sector's lead away
+  // in samples and idle cycles, and never before the current sector's smp_sos sample is taken. leaving
+  // tells that the sample offered at this edge is such a sample and will be taken.
+  function automatic void name_zone(input int index, input int position, input bit leaving);
+    int upcoming;
+    upcoming = sos_from[index];
+    if (leaving && upcoming == index)
+      upcoming = sos_from[index + 1];
+    if (upcoming >= 0 && (!zone_named || cmd_pos[upcoming] - position <= cs_lead[cmd_sector[upcoming]])) begin
+      named_zone = int'(cmd_mem[upcoming][17:12]);
+      zone_named = 1'b1;
+    end
+    show_zone();
+  endfunction
+
+  function automatic void name_first_zone(input int index);
+    named_zone = int'(cmd_mem[sos_from[index]][17:12]);
+    zone_named = 1'b1;
+    show_zone();
+  endfunction
 
   // quiet stretch of the stress run
   int quiet_first;
@@ -1105,37 +1429,50 @@ module tdmr_sova_tb;
     end
     first_offer = 1'b0;
     sample_cmd = index;
+    sos_offer_edge = det_cycle;
     smp_valid = 1'b1;
     smp_data0 = command[5:0];
     smp_data1 = command[11:6];
-    smp_zone = command[17:12];
     smp_eos = command[18];
     smp_sos = command[19];
     waited = 0;
-    do begin
+    forever begin
+      name_zone(index, cmd_pos[index], command[19] && smp_ready === 1'b1);
       @(negedge det_clk);
-      if (driver_abort)
+      if (driver_abort || smp_fired)
         return;
       waited++;
       if (waited > 3000) begin
         fail($sformatf("case %s: sample of command %0d waited %0d cycles for smp_ready", case_name, index, waited));
         return;
       end
-    end while (!smp_fired);
+    end
   endtask
 
   // Starts at a det_clk falling edge and returns at one.
   task automatic drive_commands(input int start, input int last = CMD_DEPTH - 1);
     logic [95:0] command;
     int index;
+    int previous;
     driver_busy = 1'b1;
     first_offer = 1'b1;
     index = start;
+
+    // A zone named anew at the start is given for one edge before the first sample.
+    previous = named_zone;
+    zone_named = 1'b0;
+    name_zone(index, cmd_pos[index], 1'b0);
+    if (named_zone != previous && cmd_mem[index][95:92] == OP_SAMPLE) begin
+      source_idle();
+      @(negedge det_clk);
+    end
     while (!driver_abort && index <= last) begin
       run_hook(index);
       command = cmd_mem[index];
       if (command[95:92] == OP_END)
         break;
+      if (command[95:92] != OP_SAMPLE)
+        name_zone(index, cmd_pos[index], 1'b0);
       case (command[95:92])
         OP_TABLE: begin
           source_idle();
@@ -1158,7 +1495,10 @@ module tdmr_sova_tb;
         end
         OP_IDLE: begin
           source_idle();
-          repeat (int'(command[15:0])) @(negedge det_clk);
+          for (int cycle = 0; cycle < int'(command[15:0]); cycle++) begin
+            name_zone(index, cmd_pos[index] + cycle, 1'b0);
+            @(negedge det_clk);
+          end
         end
         default: begin
           fail($sformatf("case %s: command %0d has opcode %0d", case_name, index, command[95:92]));
@@ -1214,6 +1554,7 @@ module tdmr_sova_tb;
     int waited;
     int last;
     int owed;
+    int switches;
     logic [31:0] sectors;
     logic [31:0] errors;
     waited = 0;
@@ -1245,10 +1586,15 @@ module tdmr_sova_tb;
                      sectors, errors, cnt_mem[0][47:32], cnt_mem[0][31:16], cnt_mem[0][15:0]));
     reg_check(OWNER_TEST, ADDR_STATUS, expected_status(), $sformatf("case %s: STATUS at the end", case_name));
     apb_release(OWNER_TEST);
-    $display("case %s: %0d pairs checked, %0d with no gap or stall (latency at most %0d, %0d overall), at most %0d samples in flight, %0d sector starts timed",
-             case_name, pairs_taken, clean_pairs, clean_latency_max, latency_max, max_in_flight, starts_measured);
+    switches = 0;
+    for (int sector = 0; sector < sector_total; sector++)
+      switches += sec_switch[sector];
+    $display("case %s: %0d pairs checked, %0d with no gap or stall (latency at most %0d, %0d overall), at most %0d samples in flight",
+             case_name, pairs_taken, clean_pairs, clean_latency_max, latency_max, max_in_flight);
     $display("case %s: smp_ready checked at %0d edges, %0d stalls expected and seen, %0d samples held for a drain",
              case_name, ready_edges, ready_stalls, drain_holds);
+    $display("case %s: %0d of %0d sector starts switched sets, %0d paused before smp_sos, %0d starts waited in E0",
+             case_name, switches, sector_total, start_pauses, start_waits);
   endtask
 
   task automatic run_case(input string name);
@@ -1282,8 +1628,8 @@ module tdmr_sova_tb;
     apb_claim(OWNER_TEST);
     if (status_read) begin
       reg_read(OWNER_TEST, ADDR_STATUS, value);
-      if (value[31:14] != 0 || value[7:4] != 0 || value[13:8] != 6'(ld_zone))
-        fail($sformatf("STATUS reads %08h during a load of zone %0d", value, ld_zone));
+      if (value[31:14] != 0 || value[7:4] != 0 || value[13:8] != 6'(hyp[0].use_zone))
+        fail($sformatf("STATUS reads %08h during a load, with zone %0d in use", value, hyp[0].use_zone));
       if (value[0])
         loader_busy_seen = 1'b1;
     end else
@@ -1291,10 +1637,39 @@ module tdmr_sova_tb;
     apb_release(OWNER_TEST);
   endtask
 
+  // STATUS after firmware writes, and what each table write meets
+  bit status_checks;
+  int status_reads;
+  int in_use_writes;
+  int spare_writes;
+
+  task automatic load_hook(input int index);
+    logic [95:0] command;
+    int zone;
+    command = cmd_mem[index];
+    if (command[95:92] == OP_TABLE) begin
+      zone = int'(command[74:69]);
+      if (hyp[0].use_valid && hyp[0].use_zone == zone)
+        in_use_writes++;
+      else if (hyp[0].spare_valid && hyp[0].spare_current && hyp[0].spare_zone == zone)
+        spare_writes++;
+    end
+    if (index == 0 || command[95:92] == OP_TABLE
+        || cmd_mem[index - 1][95:92] != OP_TABLE && cmd_mem[index - 1][95:92] != OP_CONTROL)
+      return;
+    source_idle();
+    repeat (2 * LOAD_TIME) @(negedge det_clk);
+    reg_check(OWNER_DRIVER, ADDR_STATUS, expected_status(),
+              $sformatf("case %s: STATUS after command %0d", case_name, index - 1));
+    status_reads++;
+  endtask
+
   task automatic run_hook(input int index);
     int word;
     int sector;
     logic [63:0] value;
+    if (status_checks)
+      load_hook(index);
     if (test_name != "tables")
       return;
 
@@ -1331,11 +1706,14 @@ module tdmr_sova_tb;
       @(negedge det_clk);
     end
 
-    // loads against waiting APB accesses
+    // The sector's zone is named again a few edges into an APB access, so that its load meets the
+    // access at a later point each time.
     for (sector = hook_sweep_first; sector >= 0 && sector < case_sector_total; sector++) begin
       if (cs_sos_cmd[sector] != index)
         continue;
       guard_idle();
+      zone_override = (cs_zone[sector] + 21) % 64;
+      show_zone();
       reg_write(OWNER_DRIVER, ADDR_CONTROL, 32'h2);
       word = cs_zone[sector] * 32 + (sector * 7) % 32;
       fork
@@ -1344,6 +1722,9 @@ module tdmr_sova_tb;
       wait (apb_psel === 1'b1);
       @(negedge det_clk);
       repeat (hook_sweep_offset) @(negedge det_clk);
+      zone_override = -1;
+      show_zone();
+      @(negedge det_clk);
       hook_sweep_offset += 2;
       hook_count++;
     end
@@ -1362,20 +1743,25 @@ module tdmr_sova_tb;
     int rewrites;
     run_case(case_name);
 
-    // every kind of loading start, with no gap inside a sector and no sink stall
+    // every kind of switching start, with no gap, stall or wait
     zone_changes = 0;
     rewrites = 0;
     for (int sector = 1; sector < sector_total; sector++)
-      if (sec_load[sector] && sec_zone[sector] != sec_zone[sector - 1])
+      if (sec_switch[sector] && sec_zone[sector] != sec_zone[sector - 1])
         zone_changes++;
-      else if (sec_load[sector])
+      else if (sec_switch[sector])
         rewrites++;
-    if (sector_total == 0 || !sec_load[0] || zone_changes == 0 || rewrites == 0)
+    if (sector_total == 0 || !sec_switch[0] || zone_changes == 0 || rewrites == 0)
       fail($sformatf("case %s lacks a loading start after reset, at a zone change or after a rewrite (%0d, %0d, %0d)",
-                     case_name, sector_total > 0 && sec_load[0], zone_changes, rewrites));
+                     case_name, sector_total > 0 && sec_switch[0], zone_changes, rewrites));
     if (open_gaps != 0 || sink_stalls != 0)
       fail($sformatf("case %s: smp_valid was low at %0d edges inside a sector and llr_ready at %0d edges with a pair",
                      case_name, open_gaps, sink_stalls));
+    if (ready_stalls != 0 || start_pauses != 0)
+      fail($sformatf("case %s: the source waited for smp_ready at %0d edges, before %0d sector starts", case_name,
+                     ready_stalls, start_pauses));
+    if (latency_max > LATENCY)
+      fail($sformatf("case %s: a pair took %0d cycles, more than %0d", case_name, latency_max, LATENCY));
 
     // longest run of back-to-back sectors of one zone
     best_first = 0;
@@ -1404,12 +1790,10 @@ module tdmr_sova_tb;
     rate = 2 * pairs * 1000 / cycles;
     $display("throughput: %0d pairs of %0d sectors in zone %0d over %0d cycles", pairs, best_count,
              sec_zone[best_first], cycles);
-    $display("zone loads timed: %0d of %0d sector starts, each %0d cycles", loads_measured, starts_measured,
-             LOAD_GAP);
+    $display("sector starts: %0d, %0d of them switching sets (%0d at a zone change, %0d after a rewrite)",
+             sector_total, zone_changes + rewrites + sec_switch[0], zone_changes, rewrites);
     if (rate < 2000)
       fail($sformatf("back-to-back sectors of one zone gave %0d LLR bits per 1000 cycles", rate));
-    if (loads_measured < 1 || starts_measured - loads_measured < 3)
-      fail("the workload timed too few sector starts");
     if (clean_pairs < exp_count / 2)
       fail($sformatf("only %0d pairs had no gap or stall", clean_pairs));
     $display("FIGURE llr_bits_per_kcycle %0d", rate);
@@ -1568,6 +1952,7 @@ module tdmr_sova_tb;
 
     // release, with the fresh case's first sample offered at once
     word = cs_zone[0] * 32 + 3;
+    name_first_zone(case_first_sample);
     @(negedge det_clk);
     det_rst_n = 1'b1;
     driver_abort = 1'b0;
@@ -1901,11 +2286,13 @@ module tdmr_sova_tb;
     run_loaded_case();
     if (hook_count < 3 + case_sector_total - hook_sweep_first)
       fail($sformatf("only %0d of the table actions ran", hook_count));
-    if (sec_gap[tables_sector_a + 1] != LOAD_GAP || sec_gap[tables_sector_a + 2] != 0
-        || sec_gap[tables_sector_b + 1] != LOAD_GAP)
-      fail($sformatf("sector starts after a rewrite, in the same zone, after RELOAD took %0d, %0d, %0d cycles",
-                     sec_gap[tables_sector_a + 1], sec_gap[tables_sector_a + 2], sec_gap[tables_sector_b + 1]));
-    $display("loads timed: %0d; loader busy %0s in STATUS", loads_measured, loader_busy_seen ? "seen" : "not seen");
+    if (!sec_switch[tables_sector_a + 1] || sec_switch[tables_sector_a + 2] || !sec_switch[tables_sector_b + 1]
+        || sec_pause[tables_sector_a + 1] != 0 || sec_pause[tables_sector_a + 2] != 0
+        || sec_pause[tables_sector_b + 1] != 0)
+      fail($sformatf("starts after a rewrite, in the same zone, after RELOAD: switched %b %b %b, paused %0d %0d %0d",
+                     sec_switch[tables_sector_a + 1], sec_switch[tables_sector_a + 2], sec_switch[tables_sector_b + 1],
+                     sec_pause[tables_sector_a + 1], sec_pause[tables_sector_a + 2], sec_pause[tables_sector_b + 1]));
+    $display("loader busy %0s in STATUS", loader_busy_seen ? "seen" : "not seen");
 
     // counters after the case
     apb_claim(OWNER_TEST);
@@ -1930,6 +2317,175 @@ module tdmr_sova_tb;
       reg_check(OWNER_TEST, ADDR_LLR_SCALE, scale, "LLR_SCALE read-back");
     end
     apb_release(OWNER_TEST);
+  endtask
+
+  // ZONE LOADING
+  // table write to the sector's zone or CONTROL.RELOAD before its start
+  function automatic bit firmware_before(input int sector);
+    logic [95:0] command;
+    if (sector == 0)
+      return 1'b0;
+    for (int index = sec_eos_cmd[sector - 1] + 1; index < sec_sos_cmd[sector]; index++) begin
+      command = cmd_mem[index];
+      if (command[95:92] == OP_TABLE && int'(command[74:69]) == sec_zone[sector]
+          || command[95:92] == OP_CONTROL && command[1])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // pairs within the bound, and a switch at every change of zone
+  function automatic void check_starts(input string what);
+    for (int sector = 1; sector < sector_total; sector++)
+      if (sec_zone[sector] != sec_zone[sector - 1] && !sec_switch[sector])
+        fail($sformatf("case %s: sector %0d in zone %0d after zone %0d kept the set in use", case_name, sector,
+                       sec_zone[sector], sec_zone[sector - 1]));
+    for (int sector = 0; sector < sector_total; sector++)
+      if (sec_latency[sector] > LATENCY)
+        fail($sformatf("case %s: sector %0d (zone %0d, %0d samples) has a pair of %0d cycles %0s, more than %0d",
+                       case_name, sector, sec_zone[sector], sec_length[sector], sec_latency[sector], what, LATENCY));
+    if (open_gaps != 0 || sink_stalls != 0)
+      fail($sformatf("case %s: smp_valid was low at %0d edges inside a sector and llr_ready at %0d edges with a pair",
+                     case_name, open_gaps, sink_stalls));
+  endfunction
+
+  // starts after firmware writes, switching without a pause
+  function automatic int check_reloaded_starts();
+    int count;
+    count = 0;
+    for (int sector = 1; sector < sector_total; sector++)
+      if (firmware_before(sector)) begin
+        count++;
+        if (!sec_switch[sector] || sec_pause[sector] != 0 || sec_latency[sector] != LATENCY)
+          fail($sformatf("case %s: sector %0d after a write or RELOAD: switched %b, paused %0d, latency %0d",
+                         case_name, sector, sec_switch[sector], sec_pause[sector], sec_latency[sector]));
+      end
+    return count;
+  endfunction
+
+  // The first start after det_rst_n, with smp_zone steady through the release and then with the zone
+  // named four edges after it
+  task automatic test_load_reset();
+    int release_edge;
+    int first_take;
+    int zone;
+    load_case(case_name);
+    if (!case_leading_tables_only || case_first_sample < 0)
+      fail($sformatf("case %s must begin with table writes and then samples", case_name));
+    start_case();
+    @(negedge det_clk);
+    drive_commands(0, case_first_sample - 1);
+    zone = int'(cmd_mem[case_first_sample][17:12]);
+    for (int round = 0; round < 2; round++) begin
+      name_first_zone(case_first_sample);
+      if (round == 1) begin
+        zone_override = (zone + 1) % 64;
+        show_zone();
+      end
+      @(negedge det_clk);
+      det_rst_n = 1'b0;
+      repeat (4) @(posedge pclk);
+      @(negedge det_clk);
+      det_rst_n = 1'b1;
+      release_edge = det_cycle;
+      start_case();
+      if (round == 1) begin
+        repeat (4) @(negedge det_clk);
+        zone_override = -1;
+        show_zone();
+      end
+      drive_commands(case_first_sample);
+      finish_case();
+      first_take = smp_edge[0] - release_edge + 1;
+      $display("first sample after det_rst_n taken at edge %0d after the release, zone %0s, first sector latency %0d",
+               first_take, round == 0 ? "steady" : "named at edge 5", sec_latency[0]);
+      if (round == 0 && first_take != READY_EDGE + 1)
+        fail($sformatf("the first sample after det_rst_n was taken at edge %0d after the release, not %0d",
+                       first_take, READY_EDGE + 1));
+      if (sec_latency[0] != LATENCY || !sec_switch[0])
+        fail($sformatf("the first sector after det_rst_n: switched %b, pairs of up to %0d cycles", sec_switch[0],
+                       sec_latency[0]));
+      check_starts("after det_rst_n");
+    end
+  endtask
+
+  task automatic test_load_zone();
+    int seamless;
+    int single;
+    run_case(case_name);
+    check_starts("across zone changes");
+
+    // seamless switches, and one-sample sectors before another zone
+    seamless = 0;
+    single = 0;
+    for (int sector = 1; sector < sector_total; sector++) begin
+      if (sec_sos_cmd[sector] != sec_eos_cmd[sector - 1] + 1 || sec_zone[sector] == sec_zone[sector - 1])
+        continue;
+      if (sec_pause[sector] == 0 && sec_length[sector - 1] >= ZONE_LEAD)
+        seamless++;
+      if (sec_length[sector - 1] == 1 && sec_state[sector - 1] == CLOSED_EOS) begin
+        single++;
+        if (sec_pause[sector] == 0)
+          fail($sformatf("case %s: sector %0d in zone %0d, named with the one-sample sector before it, did not wait",
+                         case_name, sector, sec_zone[sector]));
+      end
+    end
+    $display("%0d switching starts directly behind the sector before, %0d after a one-sample sector", seamless, single);
+    if (seamless < 4 || single < 3 || start_waits != 0)
+      fail($sformatf("case %s: %0d seamless switching starts, %0d after one-sample sectors, %0d starts waited",
+                     case_name, seamless, single, start_waits));
+  endtask
+
+  task automatic test_load_rewrite();
+    int reloaded;
+    status_checks = 1'b1;
+    run_case(case_name);
+    reloaded = check_reloaded_starts();
+    check_starts("after table writes");
+    $display("%0d starts after a table write to their zone, %0d writes to the zone in use, %0d to a loaded spare",
+             reloaded, in_use_writes, spare_writes);
+    $display("%0d STATUS reads after firmware writes", status_reads);
+    if (reloaded < 2 || in_use_writes == 0 || spare_writes == 0 || status_reads < 2)
+      fail($sformatf("case %s lacks a write to the zone in use or to a loaded spare before its start", case_name));
+  endtask
+
+  task automatic test_load_reload();
+    int reloaded;
+    status_checks = 1'b1;
+    run_case(case_name);
+    reloaded = check_reloaded_starts();
+    check_starts("after CONTROL.RELOAD");
+    $display("%0d starts after CONTROL.RELOAD, %0d STATUS reads", reloaded, status_reads);
+    if (reloaded < 3 || status_reads < 3)
+      fail($sformatf("case %s has too few starts after CONTROL.RELOAD", case_name));
+  endtask
+
+  // Sectors 1 to 5 get their zone named 5 down to 1 edges before their smp_sos sample, and a sector
+  // behind a short one has it named as the short one's smp_sos sample is offered.
+  task automatic test_zone_late();
+    int single;
+    load_case(case_name);
+    for (int sector = 1; sector <= 5; sector++)
+      cs_lead[sector] = ZONE_LEAD - sector;
+    run_loaded_case();
+    check_starts("counted from the edge that took its sample");
+    for (int sector = 1; sector <= 5 && sector < sector_total; sector++)
+      if (sec_pause[sector] != sector)
+        fail($sformatf("case %s: sector %0d with its zone named %0d edges ahead waited %0d edges, not %0d", case_name,
+                       sector, cs_lead[sector], sec_pause[sector], sector));
+    single = 0;
+    for (int sector = 1; sector < sector_total; sector++) begin
+      $display("sector %0d: zone %0d, %0d samples, switched %b, paused %0d edges", sector, sec_zone[sector],
+               sec_length[sector], sec_switch[sector], sec_pause[sector]);
+      if (sec_length[sector - 1] <= 3 && sec_zone[sector] != sec_zone[sector - 1]) begin
+        single++;
+        if (sec_pause[sector] == 0)
+          fail($sformatf("case %s: sector %0d after a %0d-sample sector did not wait for its zone", case_name, sector,
+                         sec_length[sector - 1]));
+      end
+    end
+    if (single < 3 || start_pauses < 8)
+      fail($sformatf("case %s: %0d starts behind short sectors, %0d pauses", case_name, single, start_pauses));
   endtask
 
   // RESETS AT ODD TIMES AND GAP-FREE STREAMS
@@ -2016,8 +2572,9 @@ module tdmr_sova_tb;
              drops_seen, stalls_before_restart);
     if (drops_seen <= IN_FLIGHT_LIMIT)
       fail($sformatf("only %0d samples were dropped after the reset, not more than %0d", drops_seen, IN_FLIGHT_LIMIT));
-    if (stalls_before_restart != 0)
-      fail($sformatf("smp_ready was expected low at %0d edges among the dropped samples", stalls_before_restart));
+    if (stalls_before_restart != READY_EDGE - 3)
+      fail($sformatf("smp_ready low at %0d edges among the dropped samples, not %0d up to the eighth after release",
+                     stalls_before_restart, READY_EDGE - 3));
     if (sector_total != 1 || sec_pairs[0] != cs_length[restart])
       fail($sformatf("%0d sectors and %0d pairs after the reset, expected one sector of %0d", sector_total,
                      sector_total > 0 ? sec_pairs[0] : 0, cs_length[restart]));
@@ -2146,6 +2703,7 @@ module tdmr_sova_tb;
         fail($sformatf("STATUS reads %08h, with reserved bits set", fork_rdata));
       driver_abort = 1'b1;
       wait (!driver_busy);
+      name_first_zone(case_first_sample);
       repeat (4) @(posedge pclk);
       det_edge_lead(det_leads[(i + 2) % 5]);
       det_rst_n = 1'b1;
@@ -2181,16 +2739,16 @@ module tdmr_sova_tb;
       back_to_back[length] = 0;
     for (int sector = 1; sector < sector_total; sector++) begin
       joined = sec_sos_cmd[sector] <= sec_eos_cmd[sector - 1] + 1;
-      if (joined && sec_load[sector] && sec_zone[sector] != sec_zone[sector - 1])
+      if (joined && sec_switch[sector] && sec_zone[sector] != sec_zone[sector - 1])
         zone_loads++;
       if (joined && sec_state[sector] == CLOSED_EOS && sec_length[sector] <= WINDOW && sector + 1 < sector_total
           && sec_sos_cmd[sector + 1] == sec_eos_cmd[sector] + 1)
         back_to_back[sec_length[sector]]++;
     end
-    $display("case %s played gap-free: %0d zone loads, %0d drain holds, %0d samples taken into the skid register",
+    $display("case %s played gap-free: %0d zone switches, %0d drain holds, %0d samples taken into the skid register",
              case_name, zone_loads, drain_holds, skid_takes);
     if (zone_changes) begin
-      if (zone_loads == 0 || drain_holds == 0 || skid_takes < zone_loads + 1)
+      if (zone_loads == 0 || drain_holds == 0 || skid_takes == 0)
         fail($sformatf("case %s gives too few zone loads or drain holds for this test", case_name));
     end else
       for (int length = 1; length <= WINDOW; length++)
@@ -2233,6 +2791,11 @@ module tdmr_sova_tb;
     hook_mid_reload = -1;
     hook_sweep_first = -1;
     hook_count = 0;
+    status_checks = 1'b0;
+    status_reads = 0;
+    in_use_writes = 0;
+    spare_writes = 0;
+    zone_override = -1;
     fab_manual = 1'b0;
     fab_valid_permille = 550;
     fab_marker = '0;
@@ -2289,6 +2852,17 @@ module tdmr_sova_tb;
         src_gap_permille = 0;
         sink_stall_permille = 0;
       end
+      "load_reset", "load_zone", "load_rewrite", "load_reload", "zone_late": begin
+        case (name)
+          "load_reset", "load_zone": case_name = "zones";
+          "load_rewrite": case_name = "rewrite";
+          "load_reload": case_name = "reload";
+          default: case_name = "late";
+        endcase
+        src_gap_permille = 0;
+        sink_stall_permille = 0;
+        background_wanted = name != "load_reset";
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endfunction
@@ -2343,6 +2917,16 @@ module tdmr_sova_tb;
     handshake_changes = 0;
     staging_shadow = 32'h0;
     loader_busy_seen = 1'b0;
+    zone_seen = 0;
+    named_zone = 0;
+    zone_named = 1'b0;
+    zone_override = -1;
+    sos_offer_edge = 0;
+    write_pending = 1'b0;
+    write_answered = 1'b0;
+    write_refused = 1'b0;
+    write_reload = 1'b0;
+    write_zone = -1;
     for (int word = 0; word < 2048; word++)
       table_known[word] = 1'b0;
     background_on = 1'b0;
@@ -2367,6 +2951,10 @@ module tdmr_sova_tb;
       end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    zone_lead = ZONE_LEAD;
+    void'($value$plusargs("zone_lead=%d", zone_lead));
+    if (zone_lead < 1)
+      fail($sformatf("+zone_lead=%0d: the source must name a zone at least one edge before its sector", zone_lead));
     void'($urandom(seed));
     trace_first = -1;
     trace_last = -2;
@@ -2379,7 +2967,8 @@ module tdmr_sova_tb;
       configure(tests[number]);
       if (tests.size() == 1)
         void'($value$plusargs("case=%s", case_name));
-      $display("test %s, case %s, seed %0d, det_clk period %0.3f ns", test_name, case_name, seed, det_period);
+      $display("test %s, case %s, seed %0d, zone lead %0d, det_clk period %0.3f ns", test_name, case_name, seed,
+               zone_lead, det_period);
       watchdog_ns = $realtime + 200000.0;
       clear_test_state();
       reset_all();
@@ -2396,6 +2985,11 @@ module tdmr_sova_tb;
         "reset_edges": test_reset_edges();
         "zone_gapless": test_gapless(1'b1);
         "gapless": test_gapless(1'b0);
+        "load_reset": test_load_reset();
+        "load_zone": test_load_zone();
+        "load_rewrite": test_load_rewrite();
+        "load_reload": test_load_reload();
+        "zone_late": test_zone_late();
         default: run_case(case_name);
       endcase
 
