@@ -1174,9 +1174,44 @@ module tdmr_sova_tb;
   endtask
 
   // One access, from a pclk edge to the edge with apb_pready.
+  // One process carries out every transfer, so that its code is built once and not at every call.
+  bit apb_busy;
+  bit apb_request_write;
+  logic [14:0] apb_request_address;
+  logic [31:0] apb_request_data;
+  logic [3:0] apb_request_strobe;
+  logic [31:0] apb_result_rdata;
+  bit apb_result_error;
+  int apb_result_waits;
+
   task automatic apb_transfer(input bit write, input logic [14:0] address, input logic [31:0] data,
                               input logic [3:0] strobe, output logic [31:0] rdata, output bit error,
                               output int waits);
+    if (apb_busy)
+      fail("two APB transfers at once");
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_request_strobe = strobe;
+    apb_busy = 1'b1;
+    wait (!apb_busy);
+    rdata = apb_result_rdata;
+    error = apb_result_error;
+    waits = apb_result_waits;
+  endtask
+
+  initial begin
+    apb_busy = 1'b0;
+    forever begin
+      wait (apb_busy);
+      apb_run(apb_request_write, apb_request_address, apb_request_data, apb_request_strobe, apb_result_rdata,
+              apb_result_error, apb_result_waits);
+      apb_busy = 1'b0;
+    end
+  end
+
+  task automatic apb_run(input bit write, input logic [14:0] address, input logic [31:0] data,
+                         input logic [3:0] strobe, output logic [31:0] rdata, output bit error, output int waits);
     bit marked;
     marked = write && strobe == 4'hF && (address >= ADDR_TABLE && address[2] || address == ADDR_CONTROL && data[1]);
     @(posedge pclk);
@@ -1449,8 +1484,31 @@ module tdmr_sova_tb;
     end
   endtask
 
-  // Starts at a det_clk falling edge and returns at one.
+  // One process plays the commands, so that their code is built once. Starts at a det_clk falling edge
+  // and returns at one.
+  int drive_first;
+  int drive_final;
+  bit drive_request;
+
   task automatic drive_commands(input int start, input int last = CMD_DEPTH - 1);
+    if (drive_request)
+      fail("two command streams at once");
+    drive_first = start;
+    drive_final = last;
+    drive_request = 1'b1;
+    wait (!drive_request);
+  endtask
+
+  initial begin
+    drive_request = 1'b0;
+    forever begin
+      wait (drive_request);
+      play_commands(drive_first, drive_final);
+      drive_request = 1'b0;
+    end
+  end
+
+  task automatic play_commands(input int start, input int last);
     logic [95:0] command;
     int index;
     int previous;
