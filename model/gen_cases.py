@@ -586,6 +586,10 @@ def case_zones(predictor_sets):
     # one-sample sectors followed by another zone, one of them after a drain
     plan += [(1, zone_c), (20, zone_a), (1, zone_b), (1, zone_a), (18, zone_c), (2, zone_b), (17, zone_a),
              (1, zone_a), (1, zone_c), (33, zone_b)]
+
+    # A start that keeps its set waits in the skid register behind a drain hold while the spare is loaded
+    # with the zone after it.
+    plan += [(33, zone_c), (2, zone_c), (6, zone_c), (20, zone_a)]
     for length, zone in plan:
         case.channel_sector(channels[zone], length, zone)
 
