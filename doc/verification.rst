@@ -7,15 +7,26 @@ and status counters it expects. The self-checking testbench ``tb/tdmr_sova_tb.sv
 ``interface.rst`` and ``specification.rst`` and replays those cases through the ports, with its own random gaps and
 stalls, resets and background APB and fabric-bus traffic.
 
+The source drives ``smp_zone`` with the zone of the next sector. It names that zone once the sector's ``smp_sos``
+sample is at most ``+zone_lead=N`` samples and idle cycles away (6 by default, the least with which a gap-free stream
+never waits), and never before the current sector's ``smp_sos`` sample is taken. A sector shorter than the lead
+therefore has the next zone named at the edge that offers its own ``smp_sos`` sample, which the interface allows. The
+zone field of the case's ``smp_sos`` command says which zone the sector must take, and the bench checks that it was
+given at the edge before the one that took the sample.
+
 Runs
 ----
 
 ``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
-(``+test=short,framing,drops``). Every domain is reset between two tests of a run. All twelve runs pass on the RTL of
-commit 0354cab under ``make bench NUM_CORES=4``, which is ``signoff run --only lock,design,bench,coverage,mutants``,
-and in the release runs r12, r14 and r15 (``make signoff`` on a49b484, 37814a1 and 1116a7d, whose RTL and bench are
-those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 and 3.2 s in r15 (signoff's
-``rtl_simulation_s``).
+(``+test=short,framing,drops``). Every domain is reset between two tests of a run. The five zone-loading tests share
+one run, and ``zone_gapless`` and ``gapless`` share another. All twelve runs pass on the RTL of commit 196f73a (the
+spare zone set) under ``make bench NUM_CORES=4`` on af93ae8, which is ``signoff run --only
+lock,design,bench,coverage,mutants``. Together they took 3.6 s of simulation there (signoff's ``rtl_simulation_s``),
+and the whole check took 12 minutes with four cores.
+
+All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16, on the bench of af93ae8. These were run outside the
+repository, on cases written by ``model/gen_cases.py --predictor-sets`` and a copy of the bench that sets the
+parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allows no parameter override.
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +38,10 @@ those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 a
    * - ``workload``
      - ``workload``
      - 5 sectors of 1,024 samples in one zone, a zone change, a rewrite of the loaded zone, a scale change
-     - source and sink never stall, and zone sets load at the first start after reset, at the zone change and after
-       the rewrite, which the run checks; prints ``FIGURE llr_bits_per_kcycle`` and ``FIGURE latency_cycles``, the
-       largest latency of any pair, from the edge that took its sample to the edge that took the pair
+     - Source and sink never stall. The starts after reset, at the zone change and after the rewrite switch to a
+       spare loaded ahead of them, no start waits for ``smp_ready`` and no pair takes more than 24 cycles, all of
+       which the run checks. It prints ``FIGURE llr_bits_per_kcycle`` and ``FIGURE latency_cycles``, the largest
+       latency of any pair from the edge that took its sample to the edge that took the pair.
    * - ``stalls``
      - ``stalls +seed=1``, ``stalls +seed=2 +case=random``
      - stress, random
@@ -57,20 +69,22 @@ those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 a
      - one data set at ``LLR_SCALE`` 0, 2, 5 and 7
      -
    * - ``random``
-     - ``random``
+     - ``random +zone_lead=3``
      - three zones, random sector lengths and flags, ``CONTROL.RELOAD``, three noisy sectors
-     - competing paths that stay apart deep into the exchange rows
+     - competing paths that stay apart deep into the exchange rows. With zones named 3 edges ahead, starts pause
+       before their ``smp_sos`` sample and a cut waits in E0 for its set.
    * - ``det_reset``
      - ``det_reset,reset_live``
      - short
      - ``det_rst_n`` just before an edge with both streams moving and a ``STATUS`` read on the crossing, the
-       ``apb_pslverr`` answers in detector reset, and a first sample with ``smp_sos`` offered at the release
+       ``apb_pslverr`` answers in detector reset, and a first sample with ``smp_sos`` offered at the release and
+       taken at the ninth edge
    * - ``reset_live``
      - ``det_reset,reset_live``
      - stress
      - ``det_rst_n`` inside a 100-sample sector whose source goes on without ``smp_sos``. The 76 samples left are
-       dropped and counted with ``smp_ready`` high throughout, and the next sector (70 samples, another zone)
-       gives exactly its pairs.
+       dropped and counted with ``smp_ready`` high from the eighth edge after the release on, and the next sector
+       (70 samples, another zone) gives exactly its pairs.
    * - ``apb_reset``
      - ``apb_reset,fab_reset``
      - fullscale
@@ -83,7 +97,9 @@ those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 a
    * - ``tables``
      - ``tables``
      - scaling
-     - table write and read-back, loader against a waiting APB access, every ``apb_pslverr`` case
+     - table write and read-back, every ``apb_pslverr`` case, and loads against a waiting APB access. Before each
+       of the last sectors the source names another zone during ``CONTROL.RELOAD`` and names the sector's zone
+       again 2, 4, 6 and more edges into a table or ``STATUS`` read.
    * - ``reset_edges``
      - ``reset_edges``
      - workload
@@ -93,28 +109,77 @@ those of 0354cab). Together they took 2.8 s of simulation in r12, 2.7 s in r14 a
        ``det_rst_n``. Each ``det_rst_n`` meets a ``STATUS`` read one ``pclk`` cycle later in the crossing than the
        one before, and the case restarts after it.
    * - ``zone_gapless``
-     - ``zone_gapless``
+     - ``zone_gapless,gapless``
      - stress
-     - the source offers a sample at every edge across two zone loads and five drain holds, and the sink is always
+     - the source offers a sample at every edge across zone switches and five drain holds, and the sink is always
        ready. Each hold parks one sample in the skid register.
    * - ``gapless``
-     - ``gapless +case=lengths``
+     - ``zone_gapless,gapless``
      - lengths
-     - every sector length from 1 to 17 between two others, with no gap on either stream
+     - every sector length from 1 to 17 between two others, with no gap on either stream. Cuts into another zone
+       right behind one-sample sectors wait in E0, one of them with a start parked behind it whose set the cut
+       switched away, so that start waits in E0 as well.
+   * - ``load_reset``
+     - ``load_reset,load_zone,...``
+     - zones
+     - the first start after ``det_rst_n`` with ``smp_zone`` steady: ``smp_ready`` rises at the eighth edge after
+       the release, the sample is taken at the ninth and the first sector's pairs take 24 cycles. A second reset
+       names another zone until the fourth edge, and the start follows the two loads.
+   * - ``load_zone``
+     - ``load_reset,load_zone,...``
+     - zones
+     - back-to-back sectors that switch zone while the sector before is still in the pipeline, one-sample
+       sectors followed by another zone (the next start pauses until the spare is free and loaded), cuts into
+       another zone. Every pair takes at most 24 cycles.
+   * - ``load_rewrite``
+     - ``load_reset,load_zone,...``
+     - rewrite
+     - the zone in use rewritten between its sectors, and writes to a zone that the spare already holds for the
+       next start. ``STATUS`` is read after each group of writes, and the starts after them switch with no pause.
+   * - ``load_reload``
+     - ``load_reset,load_zone,...``
+     - reload
+     - ``CONTROL.RELOAD`` between sectors of one zone, before another zone and together with ``CLEAR``, each start
+       after it switching with no pause and 24-cycle pairs
+   * - ``zone_late``
+     - ``load_reset,load_zone,...``
+     - late
+     - zones named 5, 4, 3, 2 and 1 edges ahead pause the start by 1 to 5 edges, and sectors of 1, 2 and 3 samples
+       have the next zone named at the edge that offers their own ``smp_sos`` sample. Every start in another zone
+       pauses, and no pair takes more than 24 cycles from the edge that took its sample.
 
 On every run the bench compares each LLR pair with the model, reads ``SECTORS`` and ``ERRORS`` at the end, predicts
 ``smp_ready`` on every detector edge, checks the 32-sample in-flight limit, the 24-cycle latency of every pair with
-no gap or stall, the 5-cycle zone load, that ``llr_valid`` holds its pair until taken, that every fabric beat leaves
-two ``fab_clk`` cycles later, and that no control output is unknown after reset. It also checks, independently of
-the model:
+no gap or stall, that ``llr_valid`` holds its pair until taken, that every fabric beat leaves two ``fab_clk`` cycles
+later, and that no control output is unknown after reset. It also checks, independently of the model:
 
 * ``llr_sos`` and ``llr_eos`` of every pair, and the pair count of every sector, from the samples that it took;
 * the edge counts of each reset as the interface gives them: ``smp_ready`` and ``llr_valid`` low from the fourth
-  ``det_clk`` edge after ``det_rst_n``, low at the third edge after the release and ``smp_ready`` high at the
-  fourth, ``apb_pready`` low from the fourth ``pclk`` edge after ``presetn``, and ``fbus_out_valid`` high exactly for
-  beats taken while ``fab_rst_n`` was high;
+  ``det_clk`` edge after ``det_rst_n``, ``llr_valid`` low at the third edge after the release, ``smp_ready`` high
+  from the eighth when ``smp_zone`` is steady, ``apb_pready`` low from the fourth ``pclk`` edge after ``presetn``,
+  and ``fbus_out_valid`` high exactly for beats taken while ``fab_rst_n`` was high;
 * that ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` change only at a rising edge of their own
   clock.
+
+The ``smp_ready`` prediction keeps the two zone sets, their zones and currency, the loader and E0 as the interface
+and specification give them. A table write or ``CONTROL.RELOAD`` makes the sets of its zone, or all sets, not current,
+and a load under way when it arrives ends not current. The bench does not know at which ``det_clk`` edge a write
+reaches the detector, so it follows every edge of the APB access as a possible one and drops each that ``smp_ready``
+contradicts. At least one must be left when the write is answered. The loader reads the zone of the previous edge,
+four beats from the next one, and between sectors ``smp_ready`` is set only when the zone given at that edge is
+current after it. The documents leave three edges open, and the bench follows the RTL in each:
+
+* A spare that a start has switched to is read again from the edge after the one at which that start's sample leaves
+  E1. In ``load_zone`` a switching start takes its ``smp_sos`` sample at edge 13553 and the next zone is named at edge
+  13554. It is loaded from edge 13556, and ``smp_ready`` rises at edge 13560. Reads from edge 13555 would have raised
+  it at edge 13559.
+* A load that waits for another begins one edge after the earlier load's spare is current. In ``load_reset`` the zone
+  named until the fourth edge after the release is read at edges 4 to 7, the zone named from edge 5 is read at edges
+  9 to 12, and ``smp_ready`` rises at edge 13. Reads from edge 8 would have raised it at edge 12.
+* A start that waits in E0 has its zone loaded before the zone on ``smp_zone``. In ``gapless`` the one-sample cut
+  of edge 10272 in zone 45 waits while ``smp_zone`` already names zone 44 again. It leaves E0 at edge 10279, after a
+  load of zone 45 from edge 10273, and the start of zone 44 parked behind it then waits in E0 for its own set, which
+  the cut had switched away. The loader rule as written would never load zone 45.
 
 These checks were seen to fail on the RTL of c90b2cc, before the reset synchronizers were moved in front of the port
 registers at edf66ba, for example ``fbus_out_valid changed 1.866 ns after a fab_clk edge`` and ``ID read ending at
@@ -122,13 +187,41 @@ edge 1 after presetn: pready 0``. ``reset_live`` fails on a copy of ``sova_input
 (``smp_ready is 0, expected 1``), and ``zone_gapless`` on one that bypasses the skid register (``pair 101 is sos 1
 eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
 
+Each zone test fails on the RTL of b014566, which loads a set after the ``smp_sos`` sample is taken and reads
+``smp_zone`` with that sample. Besides the changed reset edge (``smp_ready is 1 at det_clk edge 4 after det_rst_n was
+released, expected 0``), each fails on its own subject:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Lines on b014566
+   * - ``load_reset``
+     - ``the first sample after det_rst_n was taken at edge 5 after the release, not 9`` and ``the first sector
+       after det_rst_n: switched 1, pairs of up to 29 cycles``
+   * - ``load_zone``
+     - ``sector 1 (zone 21, 40 samples) has a pair of 29 cycles across zone changes, more than 24``, ``sector 7 in
+       zone 20, named with the one-sample sector before it, did not wait``, and four pairs of one-sample sectors
+       detected in the next sector's zone (``pair 187 is sos 1 eos 1 adj -18 main 19, expected sos 1 eos 1 adj 17
+       main 31``)
+   * - ``load_rewrite``
+     - ``sector 2 after a write or RELOAD: switched 1, paused 0, latency 29``, and the same for sector 5, whose zone
+       the spare held when it was written
+   * - ``load_reload``
+     - ``sector 2 after a write or RELOAD: switched 1, paused 0, latency 29``, and the same for sectors 4 and 5
+   * - ``zone_late``
+     - ``sector 5 with its zone named 1 edges ahead waited 0 edges, not 5`` (and sectors 1 to 4), ``sector 8 after a
+       1-sample sector did not wait for its zone``, and two one-sample sectors detected in the zone named at their
+       own ``smp_sos`` edge (``pair 183 is sos 1 eos 1 adj 27 main 15, expected sos 1 eos 1 adj 31 main 31``)
+
 Figures
 -------
 
-The figures below come from the release run r15 (``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on 1116a7d,
-whose RTL, bench and model are those of 0354cab), except the model's error rate, which ``make model-test`` gives on
-the same model. The release runs r12 (a49b484) and r14 (37814a1), on the same RTL, bench and model, gave the same
-bench, coverage, mutant and four-state figures.
+The bench, coverage and mutant figures below come from ``make bench NUM_CORES=4`` on af93ae8, whose RTL is that of
+196f73a. The four-state figure comes from ``make xcheck`` on the same commit, and the model's error rate from
+``make model-test``. The release runs r12, r14 and r15 measured the RTL before the spare zone set, and r25 and r26
+(``make signoff`` on 20372b7) measured its 29-cycle latency at loading starts. No ``make signoff`` has run on the
+present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -138,23 +231,23 @@ bench, coverage, mutant and four-state figures.
      - Source
    * - ``bench_llr_bits_per_kcycle``
      - 2000 (goal at least 2000)
-     - ``make signoff``, run ``workload``
+     - ``make bench``, run ``workload``
    * - ``bench_latency_cycles``
-     - 29 (goal at most 24, missed): the first two pairs of each of the three sector starts that load a zone set.
-       The other 9,210 pairs take 24.
-     - r26 (``make signoff`` on a clean checkout of 20372b7; r25 gave the same), run ``workload``
+     - 24 (goal at most 24): the largest of the 9,216 pairs, including the three starts that switch sets. 9,147
+       pairs have no gap or stall and take exactly 24.
+     - ``make bench``, run ``workload``
    * - line coverage
-     - 100.0%, 423 of 423 lines (bar 90%)
-     - ``make signoff``, check ``coverage``
+     - 100.0%, 458 of 458 lines (bar 90%), every line of ``sova_loader`` and ``sova_zone_regs`` among them
+     - ``make bench``, check ``coverage``
    * - branch coverage
-     - 99.5%, 190 of 191 branches (bar 90%)
-     - ``make signoff``, check ``coverage``
+     - 99.5%, 212 of 213 branches (bar 90%), every branch of ``sova_loader`` and ``sova_zone_regs`` among them
+     - ``make bench``, check ``coverage``
    * - mutants caught, whole draw
      - 30 of 30 (bar 85%)
-     - ``make signoff``, check ``mutants``
+     - ``make bench``, check ``mutants``
    * - mutants caught, control draw
-     - 18 of 20, one more proved equivalent and replaced (bar 70%)
-     - ``make signoff``, check ``mutants``
+     - 20 of 20 (bar 70%)
+     - ``make bench``, check ``mutants``
    * - four-state checks after reset
      - 201, no unknown control output
      - ``make xcheck``
@@ -168,8 +261,38 @@ The one branch that no run reaches is the ``else`` of ``else if (!ack)`` in the 
 Known weaknesses
 ----------------
 
-Two mutants of the control draw survive (numbers 107 and 110 in ``mutants.csv``), and no legal input sequence can
-show them:
+The zone checks leave these open:
+
+* ``STATUS`` bits 0 and 1 during a load are not checked at the edge. The bench reads ``STATUS`` only once the loader
+  has settled (after firmware writes in ``load_rewrite`` and ``load_reload``, in the ``tables`` hooks and at the end of
+  each case), and the reads that meet a load in ``tables`` check only the reserved bits and the zone in use.
+* The edge at which a table write or ``CONTROL.RELOAD`` reaches the detector is inferred from ``smp_ready``, not
+  checked. A write that lands while the zone it hits is not named, and no start follows soon, leaves every edge of
+  the access possible, and the bench cannot tell a write that landed late from one that landed early.
+* A start that waits in E0 is modelled with at most one sample parked behind it. A second one fails the bench
+  as a limit of the bench, not of the design. Samples parked in the skid register during a drain hold or a held
+  start are left out of the 24-cycle check of ``load_zone``, ``zone_late`` and the other zone tests, because
+  ``smp_ready`` falls only after they were taken. Their pairs are still compared with the model, but their latency
+  is held only to the lower bound of the pipeline.
+* The three edges that the documents leave open (above) are taken from the RTL. The tests would not catch an RTL
+  change to one of the other readings if the documents were changed with it.
+* After reset, and whenever the source names a zone before its table words are written (the first sector of every
+  case, and the zones named in the ``tables`` sweep), the loader reads SRAM words that were never written. Verilator
+  fills them with values, so RTL and gate-level runs here see no unknown. A four-state simulation would load unknown
+  levels, weights and taps into the spare until the writes make it reload. No start uses such a set, but the
+  spare's flops would hold unknowns after reset.
+* Starts that wait in E0 are seen only in ``random +zone_lead=3`` (one) and ``gapless`` (seven), with the random gaps
+  of ``random`` and the gap-free source of ``gapless``. No run holds such a start while a write to its zone is on the
+  crossing.
+
+In ``make bench`` on af93ae8 no mutant survives. The same run on fa7c426's bench left number 109 of the control
+draw: ``skid_q.switch_set`` stuck at 1 in the E0 entry of ``sova_input``, so that a start parked in the skid
+register that keeps its set switches to the spare when it enters E0. No case had another zone in the spare at that
+moment. The ``zones`` case now has such a start, waiting behind a drain hold while the next zone is loaded, and
+``load_zone`` fails on the mutant (``pair 299 is sos 0 eos 0 adj -31 main 5, expected sos 0 eos 0 adj -31 main 9``).
+
+In the release run r15 on 0354cab two mutants of the control draw survived (numbers 107 and 110 in its
+``mutants.csv``), and no legal input sequence can show them:
 
 * ``sova_apb.sv``, the read-data capture enable inverted (``done`` in ``done & ~op_write``). The detector side loads
   the read data at the edge that raises the acknowledge and holds it until a new request, so the data is the same
@@ -190,11 +313,11 @@ power.
 
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
 ``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset
-(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab and in r12, r14 and r15. ``make vectors-check``
-confirms that the nine committed cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and
-replays each through the model.
-It passed on 0354cab once the hand-written inputs of the failing tests in the same folder (``*.tcl``, ``*.patch`` and
-``*.mk``) were all left out of the comparison.
+(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab and in r12, r14 and r15. ``make xcheck`` passes
+on af93ae8, and ``make xcheck-fails`` was not run there. ``make vectors-check`` confirms that the thirteen committed
+cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and replays each through the model. It
+passed on 0354cab once the hand-written inputs of the failing tests in the same folder (``*.tcl``, ``*.patch`` and
+``*.mk``) were all left out of the comparison, and passes on af93ae8.
 
 Netlists
 --------
