@@ -130,7 +130,7 @@ parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allow
      - zones
      - back-to-back sectors that switch zone while the sector before is still in the pipeline, one-sample
        sectors followed by another zone (the next start pauses until the spare is free and loaded), cuts into
-       another zone. Every pair takes at most 24 cycles.
+       another zone. Every pair takes at most 24 cycles, except those of samples parked behind a drain hold.
    * - ``load_rewrite``
      - ``load_reset,load_zone,...``
      - rewrite
@@ -146,7 +146,8 @@ parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allow
      - late
      - zones named 5, 4, 3, 2 and 1 edges ahead pause the start by 1 to 5 edges, and sectors of 1, 2 and 3 samples
        have the next zone named at the edge that offers their own ``smp_sos`` sample. Every start in another zone
-       pauses, and no pair takes more than 24 cycles from the edge that took its sample.
+       pauses, and no pair takes more than 24 cycles from the edge that took its sample, except the two of samples
+       parked behind a drain hold (33 cycles).
 
 On every run the bench compares each LLR pair with the model, reads ``SECTORS`` and ``ERRORS`` at the end, predicts
 ``smp_ready`` on every detector edge, checks the 32-sample in-flight limit, the 24-cycle latency of every pair with
