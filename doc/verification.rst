@@ -22,7 +22,7 @@ Runs
 one run, and ``zone_gapless`` and ``gapless`` share another. All twelve runs pass on the RTL of commit 196f73a (the
 spare zone set) under ``make bench NUM_CORES=4`` on af93ae8, which is ``signoff run --only
 lock,design,bench,coverage,mutants``. Together they took 3.6 s of simulation there (signoff's ``rtl_simulation_s``),
-and the whole check took 12 minutes with four cores.
+and the whole check took 4 minutes with four cores.
 
 All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16, on the bench of af93ae8. These were run outside the
 repository, on cases written by ``model/gen_cases.py --predictor-sets`` and a copy of the bench that sets the
