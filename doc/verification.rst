@@ -180,7 +180,8 @@ current after it. The documents leave three edges open, and the bench follows th
 * A start that waits in E0 has its zone loaded before the zone on ``smp_zone``. In ``gapless`` the one-sample cut
   of edge 10272 in zone 45 waits while ``smp_zone`` already names zone 44 again. It leaves E0 at edge 10279, after a
   load of zone 45 from edge 10273, and the start of zone 44 parked behind it then waits in E0 for its own set, which
-  the cut had switched away. The loader rule as written would never load zone 45.
+  the cut had switched away. That start was taken at edge 10273 and its first pair at edge 10310, 37 cycles later,
+  although it is not a cut. The loader rule as written would never load zone 45.
 
 These checks were seen to fail on the RTL of c90b2cc, before the reset synchronizers were moved in front of the port
 registers at edf66ba, for example ``fbus_out_valid changed 1.866 ns after a fab_clk edge`` and ``ID read ending at
