@@ -195,14 +195,17 @@ directly follows it in another zone.
 
 The block holds two zone sets, the set in use and a spare. A set is current when it was loaded after the last table
 write to its zone and the last ``CONTROL.RELOAD``. When the zone that ``smp_zone`` gave at the previous edge is
-current in neither set, the loader reads it into the spare. If ``smp_zone`` first gives the zone at edge ``t``, the
-loader reads its four beats at edges ``t+1`` to ``t+4`` and the spare is current from edge ``t+5``. A load that has
-begun always ends first, and a spare that a start has just switched to is not read again before that start's
-``smp_sos`` sample has left E1.
+current in neither set, the loader reads it into the spare. A cut that waits in E0 for its set (see "Where requests
+meet") is served before ``smp_zone``. If ``smp_zone`` first gives the zone at edge ``t`` and the loader is free, it
+reads the four beats at edges ``t+1`` to ``t+4`` and the spare is current from edge ``t+5``. A load that has begun
+always ends first, and the next load reads its first beat two edges after the last beat of the one before. A spare
+that a start switches to at edge ``T`` is read again from edge ``T+3`` on, once that start's ``smp_sos`` sample has
+left E1.
 
 While no sector is open, ``smp_ready`` is set at an edge only if the zone that ``smp_zone`` gives at that edge is
 current in one of the two sets after it. A source that names the next zone at least 6 edges before it offers the
-``smp_sos`` sample therefore never waits, and after a later change the sample is taken from edge ``t+6`` on. A
+``smp_sos`` sample, and at least 2 edges after the edge that took the previous ``smp_sos`` sample, therefore never
+waits, and after a later change the sample is taken from edge ``t+6`` on. A
 sector start keeps the set in use when it is current for the sector's zone and otherwise switches to the spare. No
 start holds the stream.
 
@@ -212,9 +215,9 @@ LLR stream
 ``llr_valid`` and the pair stay until a transfer. ``llr_valid`` comes straight from a register.
 The latency from the edge that takes a sample to the edge that takes its pair is 24 cycles when neither stream has a
 gap or stall between them, and grows by the length of each gap or stall. It is the same at every sector start, since
-the wait for a zone set comes before the ``smp_sos`` sample is taken, and only a cut whose set is not current is
-later (see "Where requests meet"). Back-to-back sectors of one zone give one pair per cycle with no gap between
-sectors.
+the wait for a zone set comes before the ``smp_sos`` sample is taken. Only a cut whose set is not current, and a
+start taken behind such a cut, are later (see "Where requests meet"). Back-to-back sectors of one zone give one pair
+per cycle with no gap between sectors.
 
 ``llr_main`` is ``+rel`` for a 0 bit and ``-rel`` for a 1 bit, with ``rel`` from 0 to 31. The last two main-track
 bits and the last adjacent-track bit of a sector take ``rel`` from the metric margin between the best final state and
@@ -327,7 +330,8 @@ Where requests meet
    * - ``smp_sos`` inside an open sector
      - Cut: the open sector ends with all its pairs, ``llr_eos`` on its last, and the new sector starts. If its
        zone is current in neither set, the cutting sample waits in E0 until the spare has been loaded, and its
-       pairs come later by that wait.
+       pairs come later by that wait. A start taken behind such a cut, in the zone of the set that the cut
+       replaces, waits in E0 for that set to be loaded again, and its pairs come later too.
    * - Sample outside a sector
      - Dropped and counted.
    * - APB access while ``det_rst_n`` is asserted

@@ -309,7 +309,8 @@ loader fills. A set is current when it was loaded after the last table write to 
 neither set the loader reads it into the spare. In the four edges from the start of a load it reads beat
 ``b = 0..3`` (word ``4 * zone + b`` of all eight SRAMs together, which is patterns ``8b .. 8b+7``), and each beat is
 written into the spare one edge after its read. The spare is therefore current five edges after ``smp_zone`` first
-named the zone. Between sectors ``smp_ready`` stays low while the next zone is current in neither set.
+named the zone. A load that follows another reads its first beat two edges after the other's last. Between sectors
+``smp_ready`` stays low while the next zone is current in neither set.
 
 A start keeps the set in use when it is current for its zone. Otherwise it switches: the spare is copied into the set
 in use in three parts, each at the edge after which the previous sector no longer needs the old part. The taps are
@@ -320,7 +321,8 @@ that switches keeps the 24-cycle latency. The spare is not loaded again until th
 
 A cutting ``smp_sos`` sample is taken while a sector is open, so ``smp_ready`` cannot wait for its set. If its zone
 is current in neither set, it waits in E0 until the loader has filled the spare, and it copies the taps one edge
-before it leaves.
+before it leaves. The loader serves such a cut before ``smp_zone``. A start taken behind the cut in the zone of the
+set that the cut replaces then waits in E0 for that set to be loaded again.
 
 SRAM map
 ~~~~~~~~
@@ -440,10 +442,13 @@ a review or a failing test.
 
 The outline stays fixed. ``DIE_AREA`` and ``CORE_AREA`` are committed in ``flow/die_area.mk``, and
 ``scripts/check_utilization.tcl`` (``make check-utilization``) reports the starting utilization of the present netlist
-on it and fails outside 44% to 48%. The RTL has changed once since the freeze, at commit 0354cab, where each BMU lane
-got its own copy of the start flag (see `Start flag`_) for the setup failure of runs r05 and r07. The sizing counts
-above come from runs r01 and r02 and were not taken again for later RTL. The netlist of 0354cab starts at 45.93% on
-the frozen outline (61,842 cells, 5,937 scan flops, runs r10 and r12).
+on it and fails outside 44% to 48%, as does the floorplan check. The RTL has changed twice since the freeze. At
+commit 0354cab each BMU lane got its own copy of the start flag (see `Start flag`_) for the setup failure of runs r05
+and r07, and that netlist starts at 45.93% on the frozen outline (61,842 cells, 5,937 scan flops, runs r10 and r12).
+At commits 196f73a and 24a6c23 the spare zone set and its loader (see `Zone loading`_) mended the latency of sector
+starts that load a zone set, which the bench measured at 29 cycles, and the scan chains went from 18 to 22 for the
+extra flops. That netlist starts at 47.11% (62,880 cells, 7,108 scan flops, runs r28 and r29). The sizing counts
+above come from runs r01 and r02 and were not taken again for later RTL.
 
 Clocks and resets
 -----------------
@@ -493,12 +498,12 @@ and delay buffers. No gate sits behind another gate.
    * - Clock
      - Root
      - Clock gates
-     - Sinks (r08 and r12)
+     - Sinks (r29)
    * - ``det_clk``
      - port on the south edge (M5) at x = 118.0 um, in the gap between the second and third SRAM pair with the
        sample pins
-     - 111
-     - 5,231 flops, 8 SRAM clock pins
+     - 129
+     - 6,402 flops, 8 SRAM clock pins
    * - ``fab_clk``
      - port on the west edge (M4) at y = 44.1 um, above the bus pins
      - 2
@@ -509,7 +514,7 @@ and delay buffers. No gate sits behind another gate.
      - 126 flops
 
 The gates are counted in the synthesized netlist, one ``ICGx1`` for each ``sova_clock_gate``. Their places are those
-of r08's tree-stage database.
+of r29's tree-stage database.
 
 .. list-table::
    :header-rows: 1
@@ -522,47 +527,48 @@ of r08's tree-stage database.
      - 38
      - 32 FIFO entries, FIFO pointers, output register, drain buffer (186 flops), deferred pair, drain state, drain
        pointer
-     - 61.0 to 207.6, 97.7 to 121.2
+     - 61.8 to 209.7, 99.0 to 120.8
    * - ``u_zone_regs``
-     - 32
-     - one pattern word each
-     - 87.5 to 204.0, 45.9 to 73.7
+     - 49
+     - one spare pattern word each (32), and in each of the 8 lanes the levels and the weights in use, and the taps
+       in use
+     - 73.4 to 200.4, 50.9 to 90.3
    * - ``u_bmu``
      - 18
      - E2 and E3 valid bits, and in each of the 8 lanes the squares (E2) and the metrics (E3)
-     - 110.6 to 192.8, 64.3 to 95.6
+     - 105.5 to 192.9, 66.3 to 97.9
    * - ``u_filter_bank``
      - 9
      - flags, and for each of the 4 predictor sets the tap products and the filter outputs
-     - 82.7 to 107.0, 50.5 to 70.2
+     - 79.9 to 108.9, 50.1 to 75.5
    * - ``u_regs``
      - 6
      - operation, read data, scale, and the sector, cut and drop counters
-     - 54.4 to 125.7, 5.9 to 30.5
+     - 54.9 to 126.7, 5.5 to 30.4
    * - ``u_input``
      - 4
      - scale, skid register, E0 register, filter history
-     - 87.4 to 124.2, 31.1 to 57.0
+     - 87.9 to 124.2, 31.5 to 56.6
    * - ``u_rex``
      - 2
      - reliability rows (1,602 flops), step count
-     - 67.2 to 111.7, 97.2 to 117.5
+     - 64.6 to 115.0, 97.3 to 105.2
    * - ``u_acs``
      - 1
      - the E4 step (246 flops)
-     - 143.8, 105.6
+     - 146.8, 106.8
    * - ``u_loader``
-     - 1
-     - loaded zone
-     - 125.4, 28.9
+     - 2
+     - zone of the spare set, zone of the set in use
+     - 124.8 to 126.8, 33.1 to 39.0
    * - ``u_fabric_bus`` (``fab_clk``)
      - 2
      - first and second bus stage, 288 flops each
-     - 3.6 and 244.6, 22.7
+     - 4.1 and 245.1, 22.8
    * - ``u_apb`` (``pclk``)
      - 3
      - staging, operation, read data
-     - 21.5 to 24.7, 5.7 to 25.1
+     - 23.8 to 26.0, 5.3 to 24.7
 
 The trees are built as follows.
 

@@ -168,20 +168,18 @@ and a load under way when it arrives ends not current. The bench does not know a
 reaches the detector, so it follows every edge of the APB access as a possible one and drops each that ``smp_ready``
 contradicts. At least one must be left when the write is answered. The loader reads the zone of the previous edge,
 four beats from the next one, and between sectors ``smp_ready`` is set only when the zone given at that edge is
-current after it. The documents leave three edges open, and the bench follows the RTL in each:
+current after it. These runs show three of the interface's loader rules at work:
 
-* A spare that a start has switched to is read again from the edge after the one at which that start's sample leaves
-  E1. In ``load_zone`` a switching start takes its ``smp_sos`` sample at edge 13553 and the next zone is named at edge
-  13554. It is loaded from edge 13556, and ``smp_ready`` rises at edge 13560. Reads from edge 13555 would have raised
-  it at edge 13559.
-* A load that waits for another begins one edge after the earlier load's spare is current. In ``load_reset`` the zone
+* A spare that a start switches to at edge ``T`` is read again from edge ``T+3``. In ``load_zone`` a switching start
+  takes its ``smp_sos`` sample at edge 13553 and the next zone is named at edge 13554. It is loaded from edge 13556,
+  and ``smp_ready`` rises at edge 13560, so the sample offered at edge 13560 waits one edge.
+* A load that follows another reads its first beat two edges after the other's last. In ``load_reset`` the zone
   named until the fourth edge after the release is read at edges 4 to 7, the zone named from edge 5 is read at edges
-  9 to 12, and ``smp_ready`` rises at edge 13. Reads from edge 8 would have raised it at edge 12.
-* A start that waits in E0 has its zone loaded before the zone on ``smp_zone``. In ``gapless`` the one-sample cut
-  of edge 10272 in zone 45 waits while ``smp_zone`` already names zone 44 again. It leaves E0 at edge 10279, after a
-  load of zone 45 from edge 10273, and the start of zone 44 parked behind it then waits in E0 for its own set, which
-  the cut had switched away. That start was taken at edge 10273 and its first pair at edge 10310, 37 cycles later,
-  although it is not a cut. The loader rule as written would never load zone 45.
+  9 to 12, and ``smp_ready`` rises at edge 13.
+* A cut that waits in E0 has its zone loaded before the zone on ``smp_zone``. In ``gapless`` the one-sample cut of
+  edge 10272 in zone 45 waits while ``smp_zone`` already names zone 44 again. It leaves E0 at edge 10279, after a
+  load of zone 45 from edge 10273, and the start of zone 44 taken behind it at edge 10273 then waits in E0 for its
+  own set, which the cut had replaced. Its first pair is taken at edge 10310, 37 cycles later.
 
 These checks were seen to fail on the RTL of c90b2cc, before the reset synchronizers were moved in front of the port
 registers at edf66ba, for example ``fbus_out_valid changed 1.866 ns after a fab_clk edge`` and ``ID read ending at
