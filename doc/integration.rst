@@ -3,7 +3,9 @@ Integration notes
 
 ``tdmr_sova`` is a flat hard block on ASAP7 with one supply pair, three asynchronous clocks and registered ports.
 ``make handoff`` writes its views for the chip level into ``build/handoff/`` and reads them back, and ``interface.rst``
-gives its ports and registers.
+gives its ports and registers. Each figure names its run. The present layout is r30's, with the spare zone set and
+22 scan chains. The clock arrivals, port slacks, power and IR tables were not taken again on it and stay r23's or
+r21's.
 
 Block view
 ----------
@@ -14,7 +16,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r23), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r30), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -29,7 +31,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r23.
+check of run r30.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,7 @@ check of run r23.
      - ``fbus_out_*``, bit ``i`` at the same height as ``fbus_in_data[i]``
    * - south
      - M5
-     - 154
+     - 162
      - ``apb_*``, ``pclk``, ``presetn`` at the west end; ``smp_*``, ``det_clk``, ``det_rst_n`` in the centre;
        ``scan_*`` at the east end
    * - north
@@ -288,7 +290,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r23's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r30's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -296,13 +298,13 @@ below are those of r23's final netlist, which ``scripts/scan_shift.py`` shifted 
    * - Chains
      - Clock
      - Flops
-   * - 0 to 14
+   * - 0 to 18
      - ``det_clk``
-     - 348 in chains 3, 7, 11 and 14, 349 in the others
-   * - 15, 16
+     - 337, and 336 in chain 18
+   * - 19, 20
      - ``fab_clk``
      - 291, 289
-   * - 17
+   * - 21
      - ``pclk``
      - 126
 
@@ -568,8 +570,8 @@ own, also break four copies of the views, each of which its check must fail:
 * one whose late FF view is written with both corners loaded (``tests/cases/handoff_two_corners.tcl``), for the
   clock-to-output check
 * one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
-  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r23's final database it fails with 1,147 port
-  slacks that read better than in the block in the ``func`` mode, up to 381 ps at ``fab_rst_n`` and 171 ps at
+  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r30's final database it fails with 1,167 port
+  slacks that read better than in the block in the ``func`` mode, up to 360 ps at ``fab_rst_n`` and 188 ps at
   ``apb_prdata``.
 * one whose ``spares.csv`` has one spare moved by a site and another left out (``tests/cases/break_handoff.tcl``),
   for the spare check
@@ -598,10 +600,10 @@ own, also break four copies of the views, each of which its check must fail:
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except the 114 tied clock pins of the spare flops and,
        in shift mode, the endpoints behind clock gates, which OpenSTA leaves untimed with ``scan_en`` held at 1
-       (10,167 in r23). On r23's final database the ``func`` files gave 29.60 ps of setup slack at SS, and 7.94 ps
-       of hold at SS and 9.16 ps at FF, as ``signoff`` did. The ``shift`` file gave 14.84 ps of hold at FF, where
-       ``signoff`` reads 9.16 ps in shift mode (r20: 14.08 against 7.78, r15: 7.73 against 8.18, r14: 6.21 against
-       5.30). The cause of that difference has not been investigated
+       (12,481 in r30). On r30's final database the ``func`` files gave 23.22 ps of setup slack at SS, and 8.16 ps
+       of hold at SS and 6.30 ps at FF, as ``signoff`` did. The ``shift`` file gave 12.01 ps of hold at FF, where
+       ``signoff`` reads 6.30 ps in shift mode (r23: 14.84 against 9.16, r20: 14.08 against 7.78, r15: 7.73 against
+       8.18, r14: 6.21 against 5.30). The cause of that difference has not been investigated
    * - ``budgets_func_ss`` and the other three
      - both views of a corner in a wrapper of the block's own ports in ``sta``, with the mode's SDC from
        ``constraints/``
@@ -610,8 +612,8 @@ own, also break four copies of the views, each of which its check must fail:
        slack of each port group in both, and the least and the largest pessimism
    * - ``clock_to_output``
      - the ``func`` wrappers
-     - every output's late clock-to-output at FF is at most 90% of that at SS. On r23's final database the views gave
-       at most 64%, and a late FF view written with both corners loaded 100% (``apb_pready`` 246.82 against
+     - every output's late clock-to-output at FF is at most 90% of that at SS. On r30's final database the views gave
+       at most 64%, as on r23's, and a late FF view written with both corners loaded 100% (``apb_pready`` 246.82 against
        246.78 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout

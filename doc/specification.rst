@@ -447,7 +447,7 @@ commit 0354cab each BMU lane got its own copy of the start flag (see `Start flag
 and r07, and that netlist starts at 45.93% on the frozen outline (61,842 cells, 5,937 scan flops, runs r10 and r12).
 At commits 196f73a and 24a6c23 the spare zone set and its loader (see `Zone loading`_) mended the latency of sector
 starts that load a zone set, which the bench measured at 29 cycles, and the scan chains went from 18 to 22 for the
-extra flops. That netlist starts at 47.11% (62,880 cells, 7,108 scan flops, runs r28 and r29). The sizing counts
+extra flops. That netlist starts at 47.11% (62,880 cells, 7,108 scan flops, runs r28 to r30). The sizing counts
 above come from runs r01 and r02 and were not taken again for later RTL.
 
 Clocks and resets
@@ -498,7 +498,7 @@ and delay buffers. No gate sits behind another gate.
    * - Clock
      - Root
      - Clock gates
-     - Sinks (r29)
+     - Sinks (r29, r30)
    * - ``det_clk``
      - port on the south edge (M5) at x = 118.0 um, in the gap between the second and third SRAM pair with the
        sample pins
@@ -514,7 +514,7 @@ and delay buffers. No gate sits behind another gate.
      - 126 flops
 
 The gates are counted in the synthesized netlist, one ``ICGx1`` for each ``sova_clock_gate``. Their places are those
-of r29's tree-stage database.
+of the tree-stage database of r29 and r30.
 
 .. list-table::
    :header-rows: 1

@@ -220,8 +220,10 @@ Figures
 The bench, coverage and mutant figures below come from ``make bench NUM_CORES=4`` on af93ae8, whose RTL is that of
 196f73a. The four-state figure comes from ``make xcheck`` on the same commit, and the model's error rate from
 ``make model-test``. The release runs r12, r14 and r15 measured the RTL before the spare zone set, and r25 and r26
-(``make signoff`` on 20372b7) measured its 29-cycle latency at loading starts. No ``make signoff`` has run on the
-present RTL.
+(``make signoff`` on 20372b7) measured its 29-cycle latency at loading starts. r30 (``make signoff`` on 87a2ff9, the
+present RTL and bench) gave the same bench, coverage and mutant figures: 17 of 17 bench items, 100% of lines, 99.5%
+of branches and every mutant caught, with ``bench_latency_cycles=24``, and ``gatesim`` passed its 24 runs on the
+synthesized and final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -382,6 +384,12 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
      - as r20, from the renumbered flow. ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed.
        ``make scan-shift`` shifted all 18 chains (126 to 349 flops, 91 s) with the 114 spare flops off the
        chains, and its failing test failed.
+   * - r30
+     - 24a6c23
+     - as r23, with the spare zone set and 22 chains restitched before the port registers are balanced.
+       ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed. ``make scan-shift`` shifted all 22
+       chains (126 to 337 flops, 64 s) with the 114 spare flops off the chains, and its failing test failed, and
+       ``check-floorplan-final`` found the 22 chains in one domain each with 6 synchronizers whole.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
@@ -397,43 +405,43 @@ Own checks
 ----------
 
 ``make signoff`` runs ``signoff`` and then the project's own checks, whatever the verdict, and fails when any of them
-fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In the release run r23 ``make
-signoff`` ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable
-(``record`` writes the figures to ``runs/signoff.csv`` under ``--record`` and compares nothing). Every own check passed, every twin failed as it must, and
-``make`` ended without an error, 158.5 minutes after it started. ``make
-handoff`` ran beside it on the same database. ``make hold-buffers`` and ``make analyses`` ran on r21, whose final
-layout, netlist and GDS are r23's.
+fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In r30 ``make signoff`` ended
+``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
+``record`` not applicable (``record`` writes the figures to ``runs/signoff.csv`` under ``--record`` and compares
+nothing). Every own check passed, every twin failed as it must, and ``make`` ended without an error, 33 minutes after
+it started with every stage up to date. ``make handoff`` and ``make hold-buffers`` ran after it on the same database.
+``make analyses`` last ran on r21, whose layout is release 1.4's, so the ``power-split`` row is r21's.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r23 result
+     - r30 result
      - Broken input of the twin
-     - Twin in r23
+     - Twin in r30
    * - ``check-utilization``
-     - 45.93% on the frozen outline (44% to 48%)
+     - 47.11% on the frozen outline (44% to 48%)
      - half the core (``die_area_half.mk``)
-     - 93.53%, failed
+     - 95.94%, failed
    * - ``check-floorplan-final``
      - every rule passed on the final database, the 114 spare flops counted apart
      - ``check-floorplan-fails`` (``break_floorplan.tcl``) runs in CI on the placed database
      - not run
    * - ``check-vt-final``
-     - 591 of 67,078 cells SLVT, 0.88% (cap 32%)
+     - 1,294 of 69,993 cells SLVT, 1.85% (cap 32%)
      - ``check-vt-fails`` (``break_vt.tcl``) runs in CI on the placed database
      - not run
    * - ``scan-shift``
-     - 18 of 18 chains, 91 s
+     - 22 of 22 chains (126 to 337 flops), 64 s
      - one APB flop's scan enable tied low, one bus flop's scan input tied high (``break_scan_shift.tcl``)
-     - 5,649 of 5,937 flops on a chain, failed
+     - 6,820 of 7,108 flops on a chain, failed
    * - ``rc-correlation``
-     - 1,000 paths, mean 0.99%, worst 3.55%
+     - 1,000 paths, mean 0.83%, worst 4.32%
      - layer table at 1.5 times the fit (``layer_rc_scaled.tcl``)
-     - mean 12.06%, worst 23.83%, failed
+     - mean 11.37%, worst 22.45%, failed
    * - ``stage-margins``
-     - every stage less its margins at or below sign-off's +29.600 ps setup and +9.162 ps hold at FF, and
-       sign-off's +7.942 ps hold at SS keeps the 6 ps for the chip
+     - every stage less its margins at or below sign-off's +23.223 ps setup and +6.301 ps hold at FF, which keeps
+       the 6 ps for the chip
      - margins of -100 ps (``stage_margins_negative.tcl``), and stages exactly at their margins
        (``stage_margins_equal.tcl``)
      - failed at every stage, and passed the equal stages
@@ -447,16 +455,16 @@ layout, netlist and GDS are r23's.
      - failed on both cuts
    * - ``check-spares``
      - 57 complete groups at their planned places, locked and ``dont_touch``, 1,767 inputs on their ties, none of 741
-       outputs read, no spare flop among the 5,937 chained flops, 66,223 logic cells with the farthest 16.20 um from a
-       complete group (99th percentile 15.82 um, none over 20 um)
+       outputs read, no spare flop among the 7,108 chained flops, 69,138 logic cells with the farthest 16.31 um from a
+       complete group (99th percentile 15.80 um, none over 20 um)
      - group g05 moved 2 um, ``spare_g10_nand2/A`` on a logic net, group g20 removed (``break_spares.tcl``)
-     - failed on all three, and on 1,523 cells over 20 um
+     - failed on all three, and on 1,467 cells over 20 um
    * - ``spare-plan-check``
      - ``flow/spares.csv`` equal to the generator's plan from the floorplan database
      - the plan with one spare moved by a site
      - failed
    * - ``fingerprint``
-     - 165,445 instances, sha256 ``b09462aa...``, the same in r21, r22 and r24
+     - 168,456 instances, sha256 ``eede4353...``, one build only
      - the instance list with one filler moved by a site
      - 1 instance differs, failed
    * - ``power-split`` (``make analyses``)

@@ -267,3 +267,43 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 67,078
      - 249.48 x 124.74
+   * - `r27 <r30_zone_loading.rst#r27-scan-stitching-stopped-at-placement>`_
+     - 196f73a (spare zone set), 18 scan ports
+     - global placement, stopped in scan stitching (6,402 ``det_clk`` flops in 15 chains of 350)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not placed
+     - 249.48 x 124.74
+   * - `r28 <r30_zone_loading.rst#r28-port-skew-after-restitching>`_
+     - 24a6c23, 22 scan chains; clean checkout
+     - GDS, sign-off without the bench checks, ``clocks`` failed on ``det_clk`` port skew (62.7 ps)
+     - +20.7 (routed, SS)
+     - 0
+     - +10.1 (routed), ECO idle
+     - 0
+     - 0 router markers
+     - not kept
+     - 249.48 x 124.74
+   * - `r29 <r30_zone_loading.rst#r29-clock-slew-of-a-moved-leaf-buffer>`_
+     - 24a6c23; flow of 13a53f1, empty ``build/``
+     - GDS, sign-off with the old bench, ``clocks`` failed on clock slew at TT (60.3 ps)
+     - +35.4 (signoff, SS, extracted)
+     - 0
+     - +10.6 (signoff), ECO added 3 buffers
+     - 0
+     - 0 router markers
+     - 69,759
+     - 249.48 x 124.74
+   * - `r30 <r30_zone_loading.rst#r30-sign-off>`_
+     - 24a6c23; r29's placement, tree stage onward at c104e50, sign-off at 87a2ff9
+     - GDS, ``make signoff``, ``SIGNOFF PASS`` (28 passed)
+     - +23.2 (signoff, SS, extracted)
+     - 0
+     - +6.3 (signoff, FF; +8.2 at SS), ECO idle
+     - 0
+     - 0 router markers
+     - 69,993
+     - 249.48 x 124.74

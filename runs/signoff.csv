@@ -1,16 +1,16 @@
 name,figure,value
-tdmr_sova,bench_latency_cycles,29
+tdmr_sova,bench_latency_cycles,24
 tdmr_sova,bench_llr_bits_per_kcycle,2000
-tdmr_sova,cell_area_um2,8687.36
+tdmr_sova,cell_area_um2,9179.1
 tdmr_sova,core_area_um2,29522.2
 tdmr_sova,die_area_um2,31120.1
 tdmr_sova,excepted_endpoints,468
 tdmr_sova,exceptions,12
-tdmr_sova,hold_slack_ns,0.007942
+tdmr_sova,hold_slack_ns,0.006301
 tdmr_sova,max_delays_ns,13.052
 tdmr_sova,period_ns,1.176
-tdmr_sova,power_mw,53.0917
-tdmr_sova,setup_slack_ns,0.0296
-tdmr_sova,synth_cells,61842
-tdmr_sova,timed_endpoints,25878
-tdmr_sova,wire_length_um,501841
+tdmr_sova,power_mw,52.7332
+tdmr_sova,setup_slack_ns,0.023223
+tdmr_sova,synth_cells,62880
+tdmr_sova,timed_endpoints,30606
+tdmr_sova,wire_length_um,492892

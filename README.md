@@ -7,126 +7,115 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r23](runs/r23_routed.png)
+![routed layout, run r30](runs/r30_routed.png)
 
-**Status: not signed off.** The latency target is missed at every sector start that loads a zone set, whose first
-two pairs take 29 detector cycles against at most 24 (see the first open point). It is the one row of
-`signoff/pending`, and every other target is met.
+**Status: signed off.** Run r30 ended `SIGNOFF PASS tdmr_sova: 28 passed`, with every own check passing, each
+failing test failing its broken input, and `make` ending without an error. `signoff/pending` is empty, and every
+target of the specification is met.
 
-Run r26 rebuilt the design from the RTL to GDS in a clean checkout of 20372b7 with an empty `build/`, with `make
-signoff SIGNOFF_FLAGS=--record NUM_CORES=8`, and the checkout did not move while it ran. Its bench measures the
-latency of every pair. It ended `SIGNOFF OPEN tdmr_sova: 27 passed`, with `goals` failing on
-`bench_max_latency_cycles` (29) alone, every own check passing, each failing test failing its broken input, and `make`
-ending without an error. Its layout, netlist and GDS are r23's byte for byte, and so are its other sign-off figures.
-r25, an earlier build whose checkout moved from ada90ec to 58dfaa4 between the flow and sign-off, gave the same.
-Release 1.4 (run r23, commit b5d4dbc) passed sign-off with a bench that left the pairs behind the block's own
-`smp_ready` stall out of the latency figure. Setup at SS is +29.6 ps and hold +7.9 ps at SS and +9.2 ps at FF,
-extracted, which keeps the 6 ps of hold that the block leaves for the chip.
+The latency target was missed up to run r26: at a sector start that loaded a zone set, the first two pairs took 29
+detector cycles against at most 24, because the `smp_sos` sample waited in E0 while its set was read. From commit
+196f73a the block reads `smp_zone` at every edge as the zone of the next sector, a loader fills a spare zone set ahead
+of the start, and between sectors `smp_ready` waits for that set, so the wait comes before the sample is taken
+(`doc/interface.rst`, "Zone sets"). Every pair of the bench's `workload` now takes 24 cycles, loading starts after
+reset, at a zone change and after a rewrite included, and five directed tests cover each kind of loading start. The
+change adds 1,171 flops and needed 22 scan chains instead of 18 (24a6c23). It was laid out again on the frozen
+outline:
 
-Release 1.4 changes the flow only; the RTL, outline, pins, power grid, clock plan and spare cells are those of release
-1.3 (run r20, commit aaf188c). Against it:
+- r27 stopped in global placement, where 15 `det_clk` chains of 350 could not hold the new flops.
+- r28 (clean checkout of 24a6c23) failed `clocks` on port skew. The tree stage now restitches the scan chains before
+  it pulls the port registers to the mean, since a chain's first flop is a port register in functional timing.
+- r29 (empty `build/` on a new machine) failed `clocks` on clock slew (60.3 ps at TT). A leaf buffer that the tree
+  stage moves now goes halfway between its new driver and its registers.
+- r30 rebuilt the tree stage onward from r29's placement at c104e50. The checkout then moved to 87a2ff9 (bench,
+  documents, empty pending list), and `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` rebuilt no stage.
 
-- Two rebuilds of the same commit give the same final layout. The tree stage created its buffers and nets in an
-  order that changed from run to run, and the routers follow database order. The flow now renumbers the tree-stage
-  database by name (`flow/canonical_order.tcl`), and global and detailed routing repeat from it. r21 and r22, two
-  rebuilds of ea1ec0a, gave the same final DEF, GDS and netlist and the same sign-off figures. r23, the release run of b5d4dbc, and r24, a second clean build of that commit started
-  four minutes after it, gave the same files again, and all four builds have the same base-layer fingerprint.
-- Setup at SS rose from +5.5 to +29.6 ps. Global route now repairs setup to 40 ps, since detailed routing took up to
-  21 ps from paths across the ACS to REX interface, where bus wires couple more than the layer table allows.
-- The ECO stage is idle. The two faults that it repaired in r20 are now repaired before routing: slew is repaired 40%
-  under the limit at global route, and the second hold pass times late clock wires 10% slower.
-- The ECO stage and the stage-margin check time each corner in a session of its own, as sign-off does, and read
-  sign-off's figures to 1 fs.
+r30 reads +23.2 ps of setup at SS, and hold of +8.2 ps at SS and +6.3 ps at FF, extracted, which keeps the 6 ps of
+hold that the block leaves for the chip by 0.3 ps. The run is recorded in `runs/r30_zone_loading.rst`. What was not
+run or stays weak is listed under "Open points" below.
 
-What was not run or stays weak is listed under "Open points" below.
-
-**RTL freeze.** The RTL is frozen as of commit edf66ba, with `PREDICTOR_SETS = 4` and 18 scan chains. The outline at
-46% starting utilization on the frozen netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42
-um). The first freeze (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan
-(see `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There
-has been one, at commit 0354cab: each BMU lane has its own copy of the start flag, for the setup failure of runs r05
-and r07 on the single flag's fanout. Its netlist starts at 45.93% on the frozen outline (61,842 cells, runs r10 to
-r23).
+**RTL freeze.** The RTL was frozen at commit edf66ba with `PREDICTOR_SETS = 4`. The outline at 46% starting
+utilization on that netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42 um). The first freeze
+(c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan (see
+`doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There have been
+two. At 0354cab each BMU lane got its own copy of the start flag, for the setup failure of runs r05 and r07. At
+196f73a and 24a6c23 the spare zone set and its loader mended the latency miss, and `SCAN_CHAINS` went from 18 to 22.
+That netlist starts at 47.11% on the frozen outline (62,880 cells, 7,108 scan flops), inside the 44% to 48% band that
+the utilization checks hold later netlists to.
 
 ## Targets and results
 
-Every figure below is from run r23, release 1.4 on commit b5d4dbc: its `make signoff` from the clean checkout's build
-and `make handoff`. The latency is r26's, from the clean checkout of 20372b7 with the present bench and the same RTL. The
-`Where` column names the run and commit. r21, r22, r25 and r26 gave r23's sign-off figures.
+Every figure below is from run r30 on the RTL of 24a6c23: its `make signoff` at 87a2ff9, its own checks, `make
+handoff` and `make hold-buffers`. The `Where` column names the check.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +29.6 ps setup at SS, +7.9 ps hold (at SS; +9.2 ps at FF), extracted | r23 (b5d4dbc), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r23 (b5d4dbc), bench `workload` |
-| Latency | at most 24 detector cycles | **missed**: 29 for the first two pairs of a sector start that loads a zone set, 24 for every other pair | r26 (20372b7), bench `workload`; `signoff/pending` |
-| Size | about 50,000 placed cells | 67,078 placed (3,157 hold buffers, 855 spare cells); 61,842 synthesized | r23 (b5d4dbc), signoff; `runs/r23_release.rst` |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2), 45.93% | r23 (b5d4dbc), `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 0.88% (591 cells) | r23 (b5d4dbc), `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r23 (b5d4dbc), signoff |
-| Scan | chains of at most 350 flops, one domain each | 18 chains of 126 to 349 flops, 5,937 flops, each flushed in simulation; the 114 spare flops on no chain | r23 (b5d4dbc), `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r23 (b5d4dbc), `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r23 (b5d4dbc), signoff `electrical` |
-| Static IR drop | at most 3% per rail | 0.87% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r23 (b5d4dbc), signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 52.5 ps `det_clk` port skew at SS, 28.6 ps clock slew at TT | r23 (b5d4dbc), signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r23 (b5d4dbc), signoff |
-| Power | | 53.1 mW at signoff, with the placeholder Liberty power of the SRAMs | r23 (b5d4dbc), signoff; `doc/integration.rst` |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.99% mean, 3.55% worst | r23 (b5d4dbc), `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r23 (b5d4dbc), `scripts/stage_margins.tcl` |
-| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +7.9 ps | r23 (b5d4dbc), `scripts/stage_margins.tcl` |
-| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.20 um, 99th percentile 15.82 um, none over 20 um | r23 (b5d4dbc), `scripts/check_spares.tcl` |
-| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | same GDS, DEF, netlist and fingerprint | r21, r22 (ea1ec0a), r23, r24 (b5d4dbc), r25 (ada90ec), r26 (20372b7), both on another machine; `runs/r23_release.rst`, `runs/r25_latency.rst` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +23.2 ps setup at SS, +6.3 ps hold (at FF; +8.2 ps at SS), extracted | signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | bench `workload` |
+| Latency | at most 24 detector cycles | 24 for every pair of `workload`, loading starts included | bench `workload`, signoff goal `bench_max_latency_cycles` |
+| Size | about 50,000 placed cells | 69,993 placed (4,670 hold buffers, 855 spare cells); 62,880 synthesized | signoff, `make hold-buffers` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2); the present netlist starts at 47.11% on it | `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 1.85% (1,294 cells) | `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | signoff |
+| Scan | chains of at most 350 flops, one domain each | 22 chains of 126 to 337 flops, 7,108 flops, each flushed in simulation; the 114 spare flops on no chain | `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | signoff `electrical` |
+| Static IR drop | at most 3% per rail | 1.29% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 41.9 ps `det_clk` port skew at SS, 37.6 ps clock slew at TT | signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | signoff |
+| Power | | 52.7 mW at signoff, with the placeholder Liberty power of the SRAMs | signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.83% mean, 4.32% worst | `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | `scripts/stage_margins.tcl` |
+| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +6.3 ps | `scripts/stage_margins.tcl` |
+| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.31 um, 99th percentile 15.80 um, none over 20 um | `scripts/check_spares.tcl` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); not shown for r30 | `runs/r23_release.rst`, `runs/r25_latency.rst` |
 
-The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 61,842 cells with
+The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 62,880 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
-repair and hold buffers and the spares bring the placed count to 67,078.
+repair and hold buffers and the spares bring the placed count to 69,993.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Closed
 
-Every target of the specification in the table above but the latency is met in r23, r25 and r26, and `signoff` passes every
-check but that goal. Both flow figures are met: the layer RC correlation and the stage margins. Rebuilds give the same
-base layers and the same GDS, also on another machine (r25, r26), so a metal-only change can start from a rebuilt release.
-The cause of r20's setup loss is found and repaired before routing, and the ECO stage has nothing to repair. The spare
-cells meet the 20 um rule, and the clock plan, scan chains, hand-off views with their read-back checks, the block's
-power for the chip and the records of every deciding run are in place.
+Every target of the specification in the table above is met in r30, and `signoff` passes every check. Both flow
+figures are met: the layer RC correlation and the stage margins. The spare cells meet the 20 um rule, and the clock
+plan, scan chains, hand-off views with their read-back checks and the records of every deciding run are in place.
 
 ## Open points
 
-The first point misses a target of the specification. The others were not run, are estimates, or miss a target of
-the plan:
+None of these misses a target of the specification. They were not run, are estimates, or miss a target of the plan:
 
-- Latency at a sector start that loads a zone set (the first after `det_rst_n`, a zone change, the first after a table
-  write to the loaded zone or `CONTROL.RELOAD`) is 29 cycles for the sector's first two pairs. The `smp_sos` sample
-  waits 5 cycles in E0 while the set is read, and E0 to pair is already 24 cycles. That sample's E2 needs the levels of
-  all 32 words of the set, and the eight SRAMs, read from the edge that takes it, give 16 words by then, so the wait
-  can only go if the zone is known before the sector's first sample is taken.
-- The database files of two rebuilds are not byte-identical. Pin access works on several threads and stores the
-  access points of a few masters in the order its threads finish (one master after global route, five in the final
-  database), always the same sets. Detailed routing gives the same routes from them, so the DEF, GDS, netlist and
-  fingerprint repeat while `routed.odb` and `final.odb` differ in those points. Should the router come to follow that
-  order, the routes could part again.
-- The ECO stage, where it acts, was not shown to repeat. On a copy of r20's routed database it gave the same 17 cells
-  at a different thread count, but in release 1.4 it has not acted.
-- The clock tree's share of r20's setup loss (REX capturing 7.3 ps earlier, ACS launching 2.7 ps later) is not repaired
-  where it arises; the repair to 40 ps at global route covers it. The share of the spares was not separated.
-- Hold at sign-off is worst at SS (+7.9 ps, a scan input), not at FF. The flow's hold repair before routing works on
-  both corners, and the ECO now reads both.
-- 3,157 hold buffers, 800 more than r20: 864 at global route's first repair and 495 in its second pass with the clock
-  derate. 1,888 of them sit on the 288 fabric bus data inputs (r20: 1,152), 6.6 a bit on average. Their minimum input delay of 0,
-  counted from a register near the clock's mean, needs about 45 ps of data delay at FF once OCV, uncertainty, hold time
-  and the 10 ps margin are counted, and the derate of the late clock wires asks more of them.
-- The trial change passes `frozen` only with the clone and the 24 registers that read its loads under `except`, since
-  `frozen`'s `logic` item takes a cloned register as a change. `equiv` and `rtl` prove the changed netlist equal.
+- r30 is one build. No second build of its flow was made, so its layout is not shown to repeat; the renumbered tree
+  stage that made release 1.4 repeat is unchanged.
+- Hold at FF is +6.3 ps on a shift hop into `u_regs.data[27]`, 0.3 ps above the 6 ps kept for the chip.
+- 4,670 hold buffers, 1,513 more than r23. 1,811 sit on the copy from the spare zone set to the set in use, a
+  register-to-register path between the spare's word gates and the lanes' gates, whose subtrees arrive apart. 1,738 sit
+  on the 288 fabric bus data inputs, whose minimum input delay of 0, counted from a register near the clock's mean,
+  needs about 45 ps of data delay at FF. Balancing the two gated subtrees of the copy was not tried.
+- A start taken right behind a cut whose zone set is not current, in the zone of the set that the cut replaces, waits
+  in E0 for that set, and its first pair came 37 cycles after its sample in the bench's `gapless` run. A cut is a
+  framing error; the interface states the wait.
+- The bench's weaknesses on the loader are listed in `doc/verification.rst`: `STATUS` during a load, the edge at which
+  a write lands (inferred from `smp_ready`), at most one sample parked behind a waiting start, and unknowns that a
+  four-state simulation would leave in the spare after the loader reads unwritten SRAM words.
+- The database files of two rebuilds were not byte-identical in release 1.4: pin access stores the access points of a
+  few masters in the order its threads finish. DEF, GDS, netlist and fingerprint repeated.
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates. signoff's IR drop sees each SRAM at 4.92 mW; the drop at 2.5 mW per SRAM was not computed.
+- `make analyses` and the spare trial were not run on r30. The power table by domain in `doc/integration.rst` is
+  r21's, and the clock arrivals and port-slack tables there are r23's. The trial metal-only change
+  (`eco/spare_trial.tcl`, `make spare-trial`) ran last on r23's final database at commit b5d4dbc; it stays outside the
+  build and CI.
+- The trial change passes `frozen` only with the clone and the 24 registers that read its loads under `except`, since
+  `frozen`'s `logic` item takes a cloned register as a change. `equiv` and `rtl` prove the changed netlist equal.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
-- Through the hand-off views, ports in the `shift` mode read up to 111.1 ps worse than the block's own shift timing,
-  because OpenSTA clocks no register behind a clock gate with `scan_en` held, and the views keep those paths. The
-  views match the block at the SDC's loads and input slew only (`doc/integration.rst`).
-- The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target, with setup met.
-- The layer RC table in use was fitted on r03's routed database; r23 correlates with it to 0.99% on average.
-- Two mutants of the control draw survive, and no legal input sequence shows them (`doc/verification.rst`).
+- Through the hand-off views, ports in the `shift` mode read up to 106.3 ps worse than the block's own shift timing at
+  SS (r30), because OpenSTA clocks no register behind a clock gate with `scan_en` held, and the views keep those
+  paths. The views match the block at the SDC's loads and input slew only (`doc/integration.rst`).
+- The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target (ACS launches 27.1 ps
+  after REX captures at SS in r30), with setup met.
+- The layer RC table in use was fitted on r03's routed database; r30 correlates with it to 0.83% on average.
 - The FF corner is not the leakage corner of the kit's libraries (0.77 V, 0 C).
 - The DRC deck runs on 65 of the die's 325 windows in every sign-off run; the other windows are not checked by it.
 
@@ -192,7 +181,8 @@ CI time in seconds, measured on the shared machine (an 8-thread flow run beside 
 
 The same change on three earlier bases took 902 to 935 s in `.ci/run` with the same split. On the CI machine, with the
 flow on 6 cores and the bench on 9, CI passed commit 562f653 in 665 s (11.1 minutes, `.ci/run` with its
-installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of fc5b68f, whose CI
+installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of 87a2ff9, the
+commit that r30 signed off, passed with an empty HOME in 599 s. One of fc5b68f, whose CI
 inputs release 1.4 keeps, passed with an empty HOME in 767 s while two flow runs shared the machine, and one of
 ae0d3bd, with the bench that measures every pair's latency, in 644 s on an otherwise idle machine. One of aaf188c (release
 1.3) passed in 611 s: the bench side took 318 s, the flow to placement 552 s and the placement
@@ -231,7 +221,8 @@ falls below the ECO margin in `flow/stage_margins.tcl`, hold below the 6 ps kept
 Liberty limit. It then repairs slews 10% under the limit, resizes cells for setup and adds hold buffers up to 8 ps,
 and places and routes only what changed. Otherwise the routed database is copied. `eco.rpt` in the flow's reports
 gives the figures before and after, the cells added, the nets re-routed, and the router markers and time of each
-route. In r23 it found +29.6 ps of setup, +7.9 ps of hold and no slew over the limit, and copied the database.
+route. In r30 it found +23.2 ps of setup, +6.3 ps of hold and no slew over the limit, and copied the database. In
+r29 it added 3 hold buffers where routing had left +4.3 ps.
 
 The tree stage renumbers its database by name (`flow/canonical_order.tcl`, with `flow/canonical_def.py`), so that the
 stages after it repeat from one rebuild to the next (specification, "Repeatable builds").
