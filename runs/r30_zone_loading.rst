@@ -79,8 +79,16 @@ routing and copied the database. The worst paths at sign-off::
     slew/func/TT 37.584 ps (at most 60), u_input.next_zone[3]$_DFF_P_/CLK
 
 The files of r30: ``final.gds`` sha256 ``e87406f58b995797...``, ``final.v`` ``ec21715d99fcf7ba...``, ``6_final.def``
-``6ec09229ebcf9759...``, base-layer fingerprint ``eede4353ec10d286...`` over 168,456 instances. No second build of
-c104e50 was made, so r30 is not shown to repeat.
+``6ec09229ebcf9759...``, base-layer fingerprint ``eede4353ec10d286...`` over 168,456 instances.
+
+r31: a second build
+-------------------
+
+r31 is a clean clone of cb0dc7b with an empty ``build/``, ``make final NUM_CORES=8`` from 19:47. Its ``synth.v``,
+``placed.odb`` and renumbered ``cts.odb`` equal r30's byte for byte (``cts.odb`` ``387d69748c13...``). Global routing
+gave r30's figures (573,533 vias, 1,135 and 579 hold buffers, setup +27.879 ps, hold +14.825 ps), while its database
+differs in the stored pin access points, as in every rebuild since release 1.4. The run was stopped in detailed
+routing after 54 minutes, so the final files were not compared.
 
 Before and after
 ----------------

@@ -307,3 +307,13 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - 0 router markers
      - 69,993
      - 249.48 x 124.74
+   * - `r31 <r30_zone_loading.rst#r31-a-second-build>`_
+     - 24a6c23; clean checkout of cb0dc7b
+     - detailed routing, stopped; synthesis, placement and tree stage equal to r30's
+     - +27.9 (global route, as r30)
+     - 0
+     - +14.8 (global route, as r30)
+     - 0
+     - not finished
+     - not finished
+     - 249.48 x 124.74

@@ -68,7 +68,7 @@ handoff` and `make hold-buffers`. The `Where` column names the check.
 | Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | `scripts/stage_margins.tcl` |
 | Hold kept for the chip (own target) | 6 ps at every corner on the final database | +6.3 ps | `scripts/stage_margins.tcl` |
 | Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.31 um, 99th percentile 15.80 um, none over 20 um | `scripts/check_spares.tcl` |
-| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); not shown for r30 | `runs/r23_release.rst`, `runs/r25_latency.rst` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); r31 repeats r30 up to global route, final not compared | `runs/r23_release.rst`, `runs/r25_latency.rst` |
 
 The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 62,880 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
@@ -86,8 +86,8 @@ plan, scan chains, hand-off views with their read-back checks and the records of
 
 None of these misses a target of the specification. They were not run, are estimates, or miss a target of the plan:
 
-- r30 is one build. No second build of its flow was made, so its layout is not shown to repeat; the renumbered tree
-  stage that made release 1.4 repeat is unchanged.
+- r30's final layout is not shown to repeat. r31, a clean build of cb0dc7b, gave r30's synthesized netlist, placed
+  and tree-stage databases byte for byte and r30's global-route figures, and was stopped in detailed routing.
 - Hold at FF is +6.3 ps on a shift hop into `u_regs.data[27]`, 0.3 ps above the 6 ps kept for the chip.
 - 4,670 hold buffers, 1,513 more than r23. 1,811 sit on the copy from the spare zone set to the set in use, a
   register-to-register path between the spare's word gates and the lanes' gates, whose subtrees arrive apart. 1,738 sit
