@@ -34,8 +34,9 @@ the tree stage. Its build folder was lost with the machine, so its other figures
 r29: clock slew of a moved leaf buffer
 --------------------------------------
 
-r29 ran on a new machine with an empty ``build/``. ``make place NUM_CORES=8`` ran at f1ae9d7 and ``make final
-NUM_CORES=8`` at 13a53f1, whose stage inputs are committed. CI's placement checks, run on r29's placed database,
+r29 ran on a new machine with an empty ``build/`` in the working checkout, not a clean clone. ``make place
+NUM_CORES=8`` ran at f1ae9d7 and ``make final NUM_CORES=8`` at 13a53f1, with edits to the two utilization checks not
+yet committed. Those files are not stage inputs, and every stage input was committed. CI's placement checks, run on r29's placed database,
 failed ``utilization`` (47.11% at the floorplan against 46.0% +/- 0.5), which e6d3d3e replaced by the 44% to 48%
 band that ``check_utilization`` already applied to the frozen outline. The port registers now sat within 38.5 ps of
 the mean, but ``clocks`` failed again::
@@ -67,7 +68,9 @@ r29's placement. The checkout then moved to 87a2ff9 (the bench with the zone tes
       max_delays_ns=13.052
     SIGNOFF PASS tdmr_sova: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every own check passed and every twin failed, and ``make`` ended without an error. Global routing had no overflow
+Every own check passed and every twin failed, and ``make`` ended without an error. Since the checkout moved between
+the stages and the sign-off, these are not the figures of a clean checkout; r31 below is the start of that check.
+Global routing had no overflow
 (21.33% of M2 to M7 in use, M2 the fullest at 36.04%). The ECO found +23.2 ps of setup and +6.3 ps of hold after
 routing and copied the database. The worst paths at sign-off::
 

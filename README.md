@@ -9,9 +9,13 @@ OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
 ![routed layout, run r30](runs/r30_routed.png)
 
-**Status: signed off.** Run r30 ended `SIGNOFF PASS tdmr_sova: 28 passed`, with every own check passing, each
-failing test failing its broken input, and `make` ending without an error. `signoff/pending` is empty, and every
-target of the specification is met.
+**Status: sign-off passes, not yet confirmed on a clean checkout.** Run r30 ended `SIGNOFF PASS tdmr_sova: 28
+passed`, with every own check passing, each failing test failing its broken input, and `make` ending without an
+error. `signoff/pending` is empty, and every target of the specification is met in r30. r30 was not a clean
+checkout: its build folder started empty, but the checkout moved while it ran (below), so the sign-off figures
+stand until a `make signoff` from a clean checkout repeats them. r31, a clean build of cb0dc7b, gave r30's synthesized
+netlist and placed and tree-stage databases byte for byte and r30's global-route figures, and was stopped in
+detailed routing. It was not signed off.
 
 The latency target was missed up to run r26: at a sector start that loaded a zone set, the first two pairs took 29
 detector cycles against at most 24, because the `smp_sos` sample waited in E0 while its set was read. From commit
@@ -27,8 +31,10 @@ outline:
   it pulls the port registers to the mean, since a chain's first flop is a port register in functional timing.
 - r29 (empty `build/` on a new machine) failed `clocks` on clock slew (60.3 ps at TT). A leaf buffer that the tree
   stage moves now goes halfway between its new driver and its registers.
-- r30 rebuilt the tree stage onward from r29's placement at c104e50. The checkout then moved to 87a2ff9 (bench,
-  documents, empty pending list), and `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` rebuilt no stage.
+- r30 is r29's build folder. r29 built synthesis to placement in a checkout of f1ae9d7 with edits to two checks
+  (not stage inputs) not yet committed. r30 rebuilt the tree stage onward at c104e50. The checkout then moved to
+  87a2ff9 (bench, documents, empty pending list), and `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` rebuilt no
+  stage.
 
 r30 reads +23.2 ps of setup at SS, and hold of +8.2 ps at SS and +6.3 ps at FF, extracted, which keeps the 6 ps of
 hold that the block leaves for the chip by 0.3 ps. The run is recorded in `runs/r30_zone_loading.rst`. What was not
@@ -46,29 +52,30 @@ the utilization checks hold later netlists to.
 ## Targets and results
 
 Every figure below is from run r30 on the RTL of 24a6c23: its `make signoff` at 87a2ff9, its own checks, `make
-handoff` and `make hold-buffers`. The `Where` column names the check.
+handoff` and `make hold-buffers`, not from a clean checkout (see the status). The `Where` column names the run,
+commit and check.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +23.2 ps setup at SS, +6.3 ps hold (at FF; +8.2 ps at SS), extracted | signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | bench `workload` |
-| Latency | at most 24 detector cycles | 24 for every pair of `workload`, loading starts included | bench `workload`, signoff goal `bench_max_latency_cycles` |
-| Size | about 50,000 placed cells | 69,993 placed (4,670 hold buffers, 855 spare cells); 62,880 synthesized | signoff, `make hold-buffers` |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2); the present netlist starts at 47.11% on it | `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 1.85% (1,294 cells) | `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | signoff |
-| Scan | chains of at most 350 flops, one domain each | 22 chains of 126 to 337 flops, 7,108 flops, each flushed in simulation; the 114 spare flops on no chain | `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | signoff `electrical` |
-| Static IR drop | at most 3% per rail | 1.29% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 41.9 ps `det_clk` port skew at SS, 37.6 ps clock slew at TT | signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | signoff |
-| Power | | 52.7 mW at signoff, with the placeholder Liberty power of the SRAMs | signoff |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.83% mean, 4.32% worst | `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | `scripts/stage_margins.tcl` |
-| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +6.3 ps | `scripts/stage_margins.tcl` |
-| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.31 um, 99th percentile 15.80 um, none over 20 um | `scripts/check_spares.tcl` |
-| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); r31 repeats r30 up to global route, final not compared | `runs/r23_release.rst`, `runs/r25_latency.rst` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +23.2 ps setup at SS, +6.3 ps hold (at FF; +8.2 ps at SS), extracted | r30 (87a2ff9), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r30 (87a2ff9), bench `workload` |
+| Latency | at most 24 detector cycles | 24 for every pair of `workload`, loading starts included | r30 (87a2ff9), bench `workload`, signoff goal `bench_max_latency_cycles` |
+| Size | about 50,000 placed cells | 69,993 placed (4,670 hold buffers, 855 spare cells); 62,880 synthesized | r30 (87a2ff9), signoff, `make hold-buffers` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2); the present netlist starts at 47.11% on it | r30 (87a2ff9), `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 1.85% (1,294 cells) | r30 (87a2ff9), `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r30 (87a2ff9), signoff |
+| Scan | chains of at most 350 flops, one domain each | 22 chains of 126 to 337 flops, 7,108 flops, each flushed in simulation; the 114 spare flops on no chain | r30 (87a2ff9), `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r30 (87a2ff9), `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r30 (87a2ff9), signoff `electrical` |
+| Static IR drop | at most 3% per rail | 1.29% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r30 (87a2ff9), signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 41.9 ps `det_clk` port skew at SS, 37.6 ps clock slew at TT | r30 (87a2ff9), signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r30 (87a2ff9), signoff |
+| Power | | 52.7 mW at signoff, with the placeholder Liberty power of the SRAMs | r30 (87a2ff9), signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.83% mean, 4.32% worst | r30 (87a2ff9), `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r30 (87a2ff9), `scripts/stage_margins.tcl` |
+| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +6.3 ps | r30 (87a2ff9), `scripts/stage_margins.tcl` |
+| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.31 um, 99th percentile 15.80 um, none over 20 um | r30 (87a2ff9), `scripts/check_spares.tcl` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); r31 repeats r30 up to global route, final not compared | r21 to r26 (release 1.4 flow), r31 (cb0dc7b); `runs/r23_release.rst`, `runs/r30_zone_loading.rst` |
 
 The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 62,880 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
@@ -84,8 +91,10 @@ plan, scan chains, hand-off views with their read-back checks and the records of
 
 ## Open points
 
-None of these misses a target of the specification. They were not run, are estimates, or miss a target of the plan:
+None of these misses a target of the specification in r30. They were not run, are estimates, or miss a target of the plan:
 
+- The sign-off of the present design has not run from a clean checkout. r30's checkout moved between its stages and
+  its sign-off, as the status says.
 - r30's final layout is not shown to repeat. r31, a clean build of cb0dc7b, gave r30's synthesized netlist, placed
   and tree-stage databases byte for byte and r30's global-route figures, and was stopped in detailed routing.
 - Hold at FF is +6.3 ps on a shift hop into `u_regs.data[27]`, 0.3 ps above the 6 ps kept for the chip.
