@@ -1,4 +1,4 @@
-// Sample port with skid slot, sector framing and the stage E0 sample register.
+// Sample port, sector framing and the stage E0 sample register.
 `default_nettype none
 
 module sova_input #(
@@ -27,9 +27,6 @@ module sova_input #(
   input  logic            wait_copy,
   output logic [5:0]      next_zone,
   output logic            take_switch,
-  output logic            skid_switch,
-  output logic            skid_wait,
-  output logic [5:0]      skid_zone,
   output logic            e0_switch,
   output logic            e0_wait,
   output logic            copy_taps,
@@ -139,49 +136,35 @@ module sova_input #(
     end
   end
 
-  // SKID SLOT AND E0
-  // E0 and the filter products behind e0_load load at every edge where E0 is free, whether or not
-  // a sample comes in, to keep the late smp_valid away from their clock gates.
+  // E0
+  // Every kept sample enters E0 at the edge that takes it. smp_ready is set only for an edge at which E0 loads,
+  // so it is cleared for every edge at which E0 will still hold its sample for drain spacing or for a zone set.
+  // E0 and the filter products behind e0_load load at every edge where E0 is free, whether or not a sample
+  // comes in, to keep the late smp_valid away from their clock gates.
   logic    e0_valid;
   logic    hold;
   logic    drain_hold;
-  logic    skid_valid_q;
-  logic    skid_next;
+  logic    stay_hold;
+  logic    enter_hold;
+  logic    hold_next;
   logic    open_next;
-  logic    skid_load;
-  logic    skid_clk;
   logic    e0_clk;
-  sample_t skid_q;
   sample_t e0_q;
 
   assign hold = load_hold | drain_hold;
   assign e0_advance = e0_valid & ~hold;
   assign e0_load = ~(e0_valid & hold);
-  assign skid_next = (skid_valid_q | keep) & ~e0_load;
-  assign skid_load = ~skid_valid_q & ~e0_load;
   assign open_next = keep ? ~smp_eos : sector_open;
+  assign hold_next = e0_load ? (keep & enter_hold) : stay_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e0_valid <= 1'b0;
-      skid_valid_q <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      e0_valid <= ~e0_load | skid_valid_q | keep;
-      skid_valid_q <= skid_next;
-      ready_q <= ~skid_next & ~flight_next[5] & port_rst_n & (open_next | set_ready);
+      e0_valid <= ~e0_load | keep;
+      ready_q <= ~hold_next & ~flight_next[5] & port_rst_n & (open_next | set_ready);
     end
-  end
-
-  sova_clock_gate u_gate_skid (
-    .clk     (clk),
-    .enable  (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_q <= port_sample;
   end
 
   sova_clock_gate u_gate_e0 (
@@ -192,7 +175,7 @@ module sova_input #(
   );
 
   always_ff @(posedge e0_clk) begin
-    e0_q <= skid_valid_q ? skid_q : port_sample;
+    e0_q <= port_sample;
   end
 
   assign e0_data = e0_q.data;
@@ -203,16 +186,12 @@ module sova_input #(
   assign e0_zone = e0_q.zone;
   assign e0_switch = e0_valid & e0_q.switch_set;
   assign e0_wait = e0_q.load_wait;
-  assign skid_switch = skid_valid_q & skid_q.switch_set;
-  assign skid_wait = skid_q.load_wait;
-  assign skid_zone = skid_q.zone;
 
   // A start that switches sets copies the spare taps as it enters E0, so that the products of its second sample
   // use them. Its own products, formed at the same edge, still use the taps of the set before.
   logic entry_switch;
 
-  assign entry_switch = skid_valid_q ? (skid_q.switch_set & ~skid_q.load_wait)
-                                     : (keep & port_sample.switch_set & ~port_sample.load_wait);
+  assign entry_switch = keep & port_sample.switch_set & ~port_sample.load_wait;
   assign copy_taps = (e0_load & entry_switch) | wait_copy;
 
   // DRAIN SPACING
@@ -235,15 +214,27 @@ module sova_input #(
   // sector's tail, one edge after that tail's last pair.
   assign next_wait = e0_cut ? (e0_eos ? cut_wait + 5'd1 : cut_wait) : eos_wait;
 
+  logic [4:0] wait_next;
+
+  assign wait_next = (e0_advance & (e0_eos | e0_cut)) ? next_wait
+                   : ((drain_wait_q != '0) ? drain_wait_q - 5'd1 : 5'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_wait_q <= '0;
-    end else if (e0_advance & (e0_eos | e0_cut)) begin
-      drain_wait_q <= next_wait;
-    end else if (drain_wait_q != '0) begin
-      drain_wait_q <= drain_wait_q - 5'd1;
+    end else begin
+      drain_wait_q <= wait_next;
     end
   end
+
+  // HOLD AFTER THIS EDGE
+  // A sample that stays in E0 is held again while its drain spacing or its zone set is not yet met: drain_hold
+  // with the count one lower, and load_hold unless the spare taps are copied at this edge. A sample that enters
+  // is held for drain spacing by the count after this edge, and for its set when it waits for a load, which
+  // takes at least one edge since its set is current in neither set at the take.
+  assign stay_hold = (e0_cut ? (drain_wait_q > 5'd5) : (e0_eos & (drain_wait_q > 5'd6))) | (load_hold & ~wait_copy);
+  assign enter_hold = port_sample.load_wait
+                    | (port_sample.cut ? (wait_next > 5'd4) : (smp_eos & (wait_next > 5'd5)));
 
   // FILTER HISTORY
   // The two samples that left E0 last are kept, and the history of a sample entering E0 is taken

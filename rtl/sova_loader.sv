@@ -8,9 +8,6 @@ module sova_loader (
   input  logic [5:0] smp_zone,
   input  logic [5:0] next_zone,         // smp_zone at the previous edge
   input  logic       take_switch,       // a smp_sos sample that switches sets is taken
-  input  logic       skid_switch,
-  input  logic       skid_wait,
-  input  logic [5:0] skid_zone,
   input  logic       e0_switch,
   input  logic       e0_wait,
   input  logic [5:0] e0_zone,
@@ -58,10 +55,11 @@ module sova_loader (
   // spare serves one switching start at a time, so a second one behind it waits for a load of its own.
   assign in_use_current = in_use_valid_q & (loaded_zone == next_zone);
   assign spare_current = spare_full_q & spare_fresh_q & (spare_zone == next_zone);
-  assign switch_pending = skid_switch | e0_switch;
+  assign switch_pending = e0_switch;
 
   // TARGET
-  // A switching sample that waits (only after a cut) names the zone to load, and otherwise smp_zone does.
+  // A switching sample that waits in E0 for its set (only after a cut) names the zone to load, and otherwise
+  // smp_zone does.
   logic       sample_target;
   logic [5:0] target_zone;
   logic       target_spare;
@@ -69,14 +67,17 @@ module sova_loader (
   logic       need;
   logic       lock;
 
-  assign sample_target = e0_switch | skid_switch;
-  assign target_zone = e0_switch ? e0_zone : (skid_switch ? skid_zone : next_zone);
+  assign sample_target = load_hold;
+  assign target_zone = sample_target ? e0_zone : next_zone;
   assign target_spare = spare_full_q & spare_fresh_q & (spare_zone == target_zone);
   assign target_in_use = in_use_valid_q & (loaded_zone == target_zone);
   assign need = ~target_spare & (sample_target | ~target_in_use);
 
-  // The spare stays as it is from the take of a switching sample until its weights are copied at E1 to E2.
-  assign lock = (skid_switch & ~skid_wait) | (e0_switch & (~e0_wait | wait_done_q | target_spare)) | copy_weights;
+  // The spare stays as it is while a switching sample that owns it is held in E0. The copies read the spare as it
+  // stands before their edges: the taps as the sample enters E0 (or while it waits), the levels as it leaves E0
+  // and the weights one edge later. A load that starts in the cycle in which the sample leaves E0 reads its first
+  // beat at that edge and writes it one edge later, with the weights copy, so every copy reads the old set.
+  assign lock = e0_switch & ~e0_advance & (~e0_wait | wait_done_q | target_spare);
   assign start = rst_n & (step_q == 3'd0) & ~lock & need;
 
   // BEATS

@@ -90,9 +90,6 @@ module tdmr_sova #(
   logic                      wait_copy;
   logic [5:0]                next_zone;
   logic                      take_switch;
-  logic                      skid_switch;
-  logic                      skid_wait;
-  logic [5:0]                skid_zone;
   logic                      e0_switch;
   logic                      e0_wait;
   logic                      copy_taps;
@@ -135,9 +132,6 @@ module tdmr_sova #(
     .wait_copy      (wait_copy),
     .next_zone      (next_zone),
     .take_switch    (take_switch),
-    .skid_switch    (skid_switch),
-    .skid_wait      (skid_wait),
-    .skid_zone      (skid_zone),
     .e0_switch      (e0_switch),
     .e0_wait        (e0_wait),
     .copy_taps      (copy_taps),
@@ -345,9 +339,6 @@ module tdmr_sova #(
     .smp_zone         (smp_zone),
     .next_zone        (next_zone),
     .take_switch      (take_switch),
-    .skid_switch      (skid_switch),
-    .skid_wait        (skid_wait),
-    .skid_zone        (skid_zone),
     .e0_switch        (e0_switch),
     .e0_wait          (e0_wait),
     .e0_zone          (e0_zone),
