@@ -12,6 +12,7 @@ module sova_loader (
   input  logic       e0_wait,
   input  logic [5:0] e0_zone,
   input  logic       e0_advance,
+  input  logic       copy_taps,         // the spare taps are copied at this edge
   input  logic       table_write,
   input  logic [5:0] table_write_zone,
   input  logic       reload_request,
@@ -65,7 +66,6 @@ module sova_loader (
   logic       target_spare;
   logic       target_in_use;
   logic       need;
-  logic       lock;
 
   assign sample_target = load_hold;
   assign target_zone = sample_target ? e0_zone : next_zone;
@@ -73,12 +73,9 @@ module sova_loader (
   assign target_in_use = in_use_valid_q & (loaded_zone == target_zone);
   assign need = ~target_spare & (sample_target | ~target_in_use);
 
-  // The spare stays as it is while a switching sample that owns it is held in E0. The copies read the spare as it
-  // stands before their edges: the taps as the sample enters E0 (or while it waits), the levels as it leaves E0
-  // and the weights one edge later. A load that starts in the cycle in which the sample leaves E0 reads its first
-  // beat at that edge and writes it one edge later, with the weights copy, so every copy reads the old set.
-  assign lock = e0_switch & ~e0_advance & (~e0_wait | wait_done_q | target_spare);
-  assign start = rst_n & (step_q == 3'd0) & ~lock & need;
+  // A switching start copies the spare one part per edge from its taps on, so a load that it lets begin writes its
+  // first beat no earlier than the weights copy, which still reads the old word.
+  assign start = rst_n & (step_q == 3'd0) & need;
 
   // BEATS
   // Beat b is read at edge b after the start and written into the spare set one edge later.
@@ -135,19 +132,21 @@ module sova_loader (
   end
 
   // COPIES
-  // Taps are copied as the switching sample enters E0 (in sova_input), levels as it moves to E1 and weights as it
-  // moves to E2, each just after the last sample of the previous set has used them. A sample that waits copies its
-  // taps while still held, one edge before the next sample can enter E0.
+  // The taps are copied as the switching sample enters E0 (in sova_input), or while it waits, the levels one edge
+  // later and the weights one edge after that. The sample ahead of it uses the old levels at its E2 and the old
+  // weights at its E3, which are no later than these edges. A sample that waits copies its taps while still held,
+  // one edge before the next sample can enter E0.
   assign load_hold = e0_switch & e0_wait & ~wait_done_q;
   assign wait_copy = load_hold & target_spare;
-  assign copy_levels = e0_advance & e0_switch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_done_q <= 1'b0;
+      copy_levels <= 1'b0;
       copy_weights <= 1'b0;
     end else begin
       wait_done_q <= wait_copy | (wait_done_q & ~e0_advance);
+      copy_levels <= copy_taps;
       copy_weights <= copy_levels;
     end
   end

@@ -343,6 +343,7 @@ module tdmr_sova #(
     .e0_wait          (e0_wait),
     .e0_zone          (e0_zone),
     .e0_advance       (e0_advance),
+    .copy_taps        (copy_taps),
     .table_write      (table_write),
     .table_write_zone (table_write_zone),
     .reload_request   (reload_request),
