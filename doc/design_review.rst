@@ -133,19 +133,28 @@ have a directed test; two were faults and were fixed.
      - Resets assert and release through their synchronizers. The port handshake registers clear one edge before
        the logic behind them, and the raw gates are gone (commit edf66ba).
      - ``reset_edges`` (every handshake output changes only at its own clock edge, edge counts of each reset)
-   * - An E0 hold (drain spacing, or a cut that waits for its zone set) is known only after the held sample entered,
-       so the sample taken at the next edge needs a place to wait.
+   * - An E0 hold (drain spacing, or a cut that waits for its zone set) was known only after the held sample entered,
+       so the sample taken at the next edge waited in a skid register. Behind a drain hold after a short sector that
+       sample's pair came up to 40 cycles after it, against the bound of 24.
      - serious
-     - The E0 skid register takes it, and ``smp_ready`` falls from the skid occupancy (so built from the first RTL).
-     - ``zone_gapless`` (a sample offered at every edge across zone loads and drain holds)
+     - ``smp_ready`` is set from the hold that E0 will have after the edge, worked out from the entering sample and
+       the drain count, so it is low for every held edge and each taken sample enters E0 at once. The skid register
+       is gone (commit e8dd2de).
+     - ``drain_short`` (sectors of 1 to 16 samples between two of 40, every pair within 24), ``zone_gapless``
    * - A start that switches to the spare set while the previous sector's last samples are still in E0 to E2: one
        copy of the whole set at the start would give those samples the new levels and weights, and one copy after
        them would give the new sector's second sample the old taps.
      - serious
-     - The spare is copied in three parts, each at the edge after the sample ahead last uses it: taps as the
-       ``smp_sos`` sample enters E0, levels as it moves to E1, weights as it moves to E2. The spare is not loaded
-       again until then, and a second switching start behind it waits.
+     - The spare is copied in three parts, each no earlier than the edge at which the sample ahead last uses it:
+       taps as the ``smp_sos`` sample enters E0, levels one edge later and weights one edge after that, whether or
+       not E0 holds the start. A second switching start behind it waits.
      - every case's expected values across zone changes, ``load_zone``
+   * - With the spare locked until a switching start had left E1, a start in another zone right after a one-sample
+       sector waited 7 edges for its set, 2 more than a load without a spare set.
+     - minor
+     - The spare has no lock. The next load begins one edge after the take of the switching start and writes its
+       first beat with the weights copy, so a zone named at that take is current 5 edges later (commit 6381b38).
+     - ``zone_short`` (sectors of 1 to 8 samples in alternating zones, at most 5 idle edges before each start)
    * - The source changes ``smp_zone`` at the edge where it offers the ``smp_sos`` sample, or a table write lands
        between the load of the spare and the start.
      - serious

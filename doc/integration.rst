@@ -269,7 +269,9 @@ Sample source
 
 * Drive ``smp_zone`` with the zone of the next sector, at least 6 ``det_clk`` edges before its ``smp_sos`` sample is
   offered, and keep it until the edge before the one that takes that sample. A zone named later costs a pause of
-  ``smp_ready`` before the sample, not latency.
+  ``smp_ready`` before the sample, not latency, except for a cut, which waits in E0 for its set.
+* A sector of fewer than 17 samples can be followed by a pause of ``smp_ready`` for drain spacing (see the interface,
+  "Sample stream"). It comes before the next sample is taken and adds no latency.
 * After ``det_rst_n``, ``smp_ready`` rises once the set of ``smp_zone`` is loaded, at the eighth edge after release.
 
 Firmware

@@ -169,8 +169,9 @@ A pair is taken at an edge where ``smp_valid`` and ``smp_ready`` are high. The s
 the data at any time. The block looks only at taken pairs, except for ``smp_zone``, which it reads at every edge.
 ``smp_ready`` comes straight from a register. It is low while the block is in reset, while 32 taken samples of open
 sectors have not yet left as LLR pairs, while no sector is open and the next zone's set is not ready (see below), and
-after a short sector (see below). Dropped samples never hold it low. A dropped sample never enters the skid register,
-so during an E0 hold ``smp_ready`` stays high until a sample of a sector waits there.
+at every edge at which the detector's input stage E0 still holds the sample taken before (see below). Every taken
+sample therefore enters E0 at the edge that takes it. Dropped samples never enter E0 and never hold ``smp_ready``
+low.
 
 Samples form sectors:
 
@@ -183,7 +184,12 @@ Samples form sectors:
 * A sector that is never closed keeps its last 17 pairs until a later ``smp_sos`` or ``det_rst_n``.
 
 A sector end whose drain would overlap the previous sector's drain waits in E0 until its first pair can follow that
-drain's last pair in the next cycle.
+drain's last pair in the next cycle, and ``smp_ready`` is low while it waits. If the previous sector had ``M``
+samples and its last one left E0 at edge ``e``, the end of the next sector leaves E0 no earlier than edge
+``e + min(M, 17)``, and the next sample is taken from that edge on. A sector of ``N`` samples that directly follows
+therefore holds ``smp_ready`` low for ``min(M, 17) - N`` edges after its last sample is taken, where that is more
+than zero. Gaps in the stream shorten the pause, and a sector of 17 samples or more causes none. A cutting sample
+waits one edge longer than a sector end.
 
 Zone sets
 ~~~~~~~~~
@@ -199,25 +205,27 @@ current in neither set, the loader reads it into the spare. A cut that waits in 
 meet") is served before ``smp_zone``. If ``smp_zone`` first gives the zone at edge ``t`` and the loader is free, it
 reads the four beats at edges ``t+1`` to ``t+4`` and the spare is current from edge ``t+5``. A load that has begun
 always ends first, and the next load reads its first beat two edges after the last beat of the one before. A spare
-that a start switches to at edge ``T`` is read again from edge ``T+3`` on, once that start's ``smp_sos`` sample has
-left E1.
+that a start switches to at edge ``T`` is read again from edge ``T+1`` on, also while E0 holds that start. A cut
+that waits for its set releases the spare one edge after it has copied it.
 
 While no sector is open, ``smp_ready`` is set at an edge only if the zone that ``smp_zone`` gives at that edge is
 current in one of the two sets after it. A source that names the next zone at least 6 edges before it offers the
-``smp_sos`` sample, and at least 2 edges after the edge that took the previous ``smp_sos`` sample, therefore never
-waits, and after a later change the sample is taken from edge ``t+6`` on. A
-sector start keeps the set in use when it is current for the sector's zone and otherwise switches to the spare. No
-start holds the stream.
+``smp_sos`` sample therefore never waits, and after a later change the sample is taken from edge ``t+6`` on. A zone
+named at the edge that takes the previous ``smp_sos`` sample is current 5 edges later, so a start in another zone
+directly after a sector of ``N`` samples waits ``6 - N`` edges, at most 5, and none from 6 samples on. A drain
+pause that is longer takes the place of that wait. A sector start keeps the set in use when it is current for the
+sector's zone and otherwise switches to the spare. No start holds the stream.
 
 LLR stream
 ----------
 
 ``llr_valid`` and the pair stay until a transfer. ``llr_valid`` comes straight from a register.
 The latency from the edge that takes a sample to the edge that takes its pair is 24 cycles when neither stream has a
-gap or stall between them, and grows by the length of each gap or stall. It is the same at every sector start, since
-the wait for a zone set comes before the ``smp_sos`` sample is taken. Only a cut whose set is not current, and a
-start taken behind such a cut, are later (see "Where requests meet"). Back-to-back sectors of one zone give one pair
-per cycle with no gap between sectors.
+gap or stall between them, and grows by the length of each gap or stall. The waits for a zone set and for drain
+spacing come before a sample is taken, so they add none. The bound holds for every sample of a sector that is opened
+while no sector is open and closed by ``smp_eos``. A cutting sample, and the tail of the sector that it cuts, can be
+later (see "Where requests meet"). Back-to-back sectors of one zone give one pair per cycle with no gap between
+sectors.
 
 ``llr_main`` is ``+rel`` for a 0 bit and ``-rel`` for a 1 bit, with ``rel`` from 0 to 31. The last two main-track
 bits and the last adjacent-track bit of a sector take ``rel`` from the metric margin between the best final state and
@@ -330,8 +338,8 @@ Where requests meet
    * - ``smp_sos`` inside an open sector
      - Cut: the open sector ends with all its pairs, ``llr_eos`` on its last, and the new sector starts. If its
        zone is current in neither set, the cutting sample waits in E0 until the spare has been loaded, and its
-       pairs come later by that wait. A start taken behind such a cut, in the zone of the set that the cut
-       replaces, waits in E0 for that set to be loaded again, and its pairs come later too.
+       pairs and the cut sector's tail come later by that wait. ``smp_ready`` is low while it waits, and a start
+       after it waits for its own set before it is taken.
    * - Sample outside a sector
      - Dropped and counted.
    * - APB access while ``det_rst_n`` is asserted

@@ -247,9 +247,9 @@ The sector's last step copies the tail of the best row into a drain buffer at E6
 cycle from E7 on. For a sector of 17 samples or more, the next sector's first pair leaves at its own step 17, which is
 one cycle after the drain ends, so back-to-back sectors of one zone run with no gap. A cut copies the tail at the E5
 of the cutting sample, before its step overwrites the rows. Two drains must not overlap: when a sector shorter than 17
-samples follows, ``sova_input`` holds its sector-ending sample in E0 until the earlier drain will have finished. A
-cutting sample that also carries ``smp_eos`` ends two sectors one edge apart; its one pair waits in the drain stage
-and follows the cut sector's tail.
+samples follows, ``sova_input`` holds its sector-ending sample in E0 until the earlier drain will have finished, and
+no sample is taken while it is held. A cutting sample that also carries ``smp_eos`` ends two sectors one edge apart;
+its one pair waits in the drain stage and follows the cut sector's tail.
 
 Start flag
 ~~~~~~~~~~
@@ -281,10 +281,12 @@ whose worst path starts at a copy (``u_bmu.g_lane[0].restart_q`` to ``u_acs.e4_r
 Flow control
 ~~~~~~~~~~~~
 
-* E0 has a second, skid register, so ``smp_ready`` is a register output and the stream runs at one sample per cycle.
-  A hold of E0 (drain spacing, or a cut that waits for its zone set) is known only once the sample is in E0, and the
-  sample taken at the next edge then waits in the skid register while ``smp_ready`` falls. Without a hold the skid register is bypassed and
-  adds no latency.
+* ``smp_ready`` is a register output, set for an edge only if E0 loads at that edge. A hold of E0 (drain spacing,
+  or a cut that waits for its zone set) is worked out one edge ahead: for a sample that stays in E0 from the drain
+  count and the loader's hold, and for a sample that enters from its flags, its zone and the drain count after the
+  edge. ``smp_ready`` is low for every edge at which E0 will still hold its sample, so each taken sample enters E0 at
+  the edge that takes it, and no sample of a sector waits behind a hold. Without a hold the stream runs at one
+  sample per cycle.
 * E1 to E3 carry a valid bit and may hold bubbles. The ACS and REX step, and their clock gates open, only on a valid
   step.
 * Between sectors ``smp_ready`` also waits for the next zone's set (see "Zone loading"), so that a sector's first
@@ -313,16 +315,23 @@ named the zone. A load that follows another reads its first beat two edges after
 ``smp_ready`` stays low while the next zone is current in neither set.
 
 A start keeps the set in use when it is current for its zone. Otherwise it switches: the spare is copied into the set
-in use in three parts, each at the edge after which the previous sector no longer needs the old part. The taps are
-copied as the ``smp_sos`` sample enters E0, since the products of its second sample are formed at the next entry
-(its own products still use the old taps, which matters only after a cut). The levels are copied as it moves to E1
-and the weights as it moves to E2, since the sample ahead of it uses them at E2 and E3. No sample waits, so a start
-that switches keeps the 24-cycle latency. The spare is not loaded again until the weights have been copied.
+in use in three parts, each no earlier than the edge after which the previous sector no longer needs the old part.
+The taps are copied as the ``smp_sos`` sample enters E0, since the products of its second sample are formed at the
+next entry (its own products still use the old taps, which matters only after a cut). The levels are copied one edge
+later and the weights one edge after that, since the sample ahead of it uses them at its E2 and E3, which are no
+later. The copies run on these edges whether or not E0 holds the start. No sample waits, so a start that switches
+keeps the 24-cycle latency.
+
+Each copy reads the spare as it stands before its edge, so the spare needs no lock. The next load may begin in the
+cycle after the take: its first beat is read one edge after the take and written with the weights copy. A zone that
+``smp_zone`` names at the edge that takes a switching start is therefore current five edges later, and the next start
+can be taken at the sixth edge.
 
 A cutting ``smp_sos`` sample is taken while a sector is open, so ``smp_ready`` cannot wait for its set. If its zone
 is current in neither set, it waits in E0 until the loader has filled the spare, and it copies the taps one edge
-before it leaves. The loader serves such a cut before ``smp_zone``. A start taken behind the cut in the zone of the
-set that the cut replaces then waits in E0 for that set to be loaded again.
+before it leaves, the levels and weights on the next two edges. The loader serves such a cut before ``smp_zone``.
+``smp_ready`` is low while the cut waits, so a start after it waits for its own set before it is taken, like any
+other start.
 
 SRAM map
 ~~~~~~~~
@@ -343,8 +352,8 @@ One module per file in ``rtl/``. All detector units run on ``det_clk``.
    * - ``tdmr_sova``
      - top: ports, reset synchronizers, units
    * - ``sova_input``
-     - port register with skid, sector framing, drop and cut, in-flight count and ``smp_ready``, E0 sample register,
-       filter history, E0 holds for loading and drains, status counters
+     - sector framing, drop and cut, in-flight count and ``smp_ready``, E0 sample register, filter history, E0 holds
+       for loading and drains, status counters
    * - ``sova_filter_bank``
      - E0 tap products and E1 filter outputs, ``2 * P`` filters
    * - ``sova_bmu``
@@ -442,13 +451,17 @@ a review or a failing test.
 
 The outline stays fixed. ``DIE_AREA`` and ``CORE_AREA`` are committed in ``flow/die_area.mk``, and
 ``scripts/check_utilization.tcl`` (``make check-utilization``) reports the starting utilization of the present netlist
-on it and fails outside 44% to 48%, as does the floorplan check. The RTL has changed twice since the freeze. At
+on it and fails outside 44% to 48%, as does the floorplan check. The RTL has changed three times since the freeze. At
 commit 0354cab each BMU lane got its own copy of the start flag (see `Start flag`_) for the setup failure of runs r05
 and r07, and that netlist starts at 45.93% on the frozen outline (61,842 cells, 5,937 scan flops, runs r10 and r12).
 At commits 196f73a and 24a6c23 the spare zone set and its loader (see `Zone loading`_) mended the latency of sector
 starts that load a zone set, which the bench measured at 29 cycles, and the scan chains went from 18 to 22 for the
-extra flops. That netlist starts at 47.11% (62,880 cells, 7,108 scan flops, runs r28 to r30). The sizing counts
-above come from runs r01 and r02 and were not taken again for later RTL.
+extra flops. That netlist started at 47.11% (62,880 cells, 7,108 scan flops, runs r28 to r30). At commits e8dd2de
+and 6381b38 ``smp_ready`` was made to fall for every edge at which E0 will hold its sample, and the zone-set copies
+no longer lock the spare. Before, a sample taken behind a drain hold could take 40 cycles to its pair, and a start
+in another zone after a one-sample sector waited 7 edges for its set (see ``design_review.rst``). The skid register
+went with the first change. That netlist starts at 47.22% (63,348 cells, 7,082 scan flops, run r32). The sizing
+counts above come from runs r01 and r02 and were not taken again for later RTL.
 
 Clocks and resets
 -----------------
@@ -498,12 +511,12 @@ and delay buffers. No gate sits behind another gate.
    * - Clock
      - Root
      - Clock gates
-     - Sinks (r29, r30)
+     - Sinks (r32)
    * - ``det_clk``
      - port on the south edge (M5) at x = 118.0 um, in the gap between the second and third SRAM pair with the
        sample pins
-     - 129
-     - 6,402 flops, 8 SRAM clock pins
+     - 128
+     - 6,376 flops, 8 SRAM clock pins
    * - ``fab_clk``
      - port on the west edge (M4) at y = 44.1 um, above the bus pins
      - 2
@@ -514,7 +527,7 @@ and delay buffers. No gate sits behind another gate.
      - 126 flops
 
 The gates are counted in the synthesized netlist, one ``ICGx1`` for each ``sova_clock_gate``. Their places are those
-of the tree-stage database of r29 and r30.
+of the tree-stage database of r32.
 
 .. list-table::
    :header-rows: 1
@@ -527,40 +540,40 @@ of the tree-stage database of r29 and r30.
      - 38
      - 32 FIFO entries, FIFO pointers, output register, drain buffer (186 flops), deferred pair, drain state, drain
        pointer
-     - 61.8 to 209.7, 99.0 to 120.8
+     - 65.0 to 206.2, 98.7 to 118.9
    * - ``u_zone_regs``
      - 49
      - one spare pattern word each (32), and in each of the 8 lanes the levels and the weights in use, and the taps
        in use
-     - 73.4 to 200.4, 50.9 to 90.3
+     - 67.2 to 209.3, 52.0 to 85.2
    * - ``u_bmu``
      - 18
      - E2 and E3 valid bits, and in each of the 8 lanes the squares (E2) and the metrics (E3)
-     - 105.5 to 192.9, 66.3 to 97.9
+     - 108.1 to 196.0, 64.7 to 90.9
    * - ``u_filter_bank``
      - 9
      - flags, and for each of the 4 predictor sets the tap products and the filter outputs
-     - 79.9 to 108.9, 50.1 to 75.5
+     - 74.6 to 119.9, 46.6 to 72.0
    * - ``u_regs``
      - 6
      - operation, read data, scale, and the sector, cut and drop counters
-     - 54.9 to 126.7, 5.5 to 30.4
+     - 27.0 to 126.5, 11.2 to 31.5
    * - ``u_input``
-     - 4
-     - scale, skid register, E0 register, filter history
-     - 87.9 to 124.2, 31.5 to 56.6
+     - 3
+     - scale, E0 register, filter history
+     - 93.2 to 123.2, 31.2 to 52.5
    * - ``u_rex``
      - 2
      - reliability rows (1,602 flops), step count
-     - 64.6 to 115.0, 97.3 to 105.2
+     - 66.9 to 120.5, 97.1 to 109.5
    * - ``u_acs``
      - 1
      - the E4 step (246 flops)
-     - 146.8, 106.8
+     - 143.8, 106.2
    * - ``u_loader``
      - 2
      - zone of the spare set, zone of the set in use
-     - 124.8 to 126.8, 33.1 to 39.0
+     - 126.1 to 127.2, 26.9 to 35.0
    * - ``u_fabric_bus`` (``fab_clk``)
      - 2
      - first and second bus stage, 288 flops each
@@ -568,7 +581,7 @@ of the tree-stage database of r29 and r30.
    * - ``u_apb`` (``pclk``)
      - 3
      - staging, operation, read data
-     - 23.8 to 26.0, 5.3 to 24.7
+     - 22.7 to 24.6, 8.0 to 23.9
 
 The trees are built as follows.
 
