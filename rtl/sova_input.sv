@@ -21,7 +21,6 @@ module sova_input #(
   input  logic [2:0]      llr_scale,
   input  logic            in_use_current,
   input  logic            spare_current,
-  input  logic            switch_pending,
   input  logic            set_ready,
   input  logic            load_hold,
   input  logic            wait_copy,
@@ -80,7 +79,7 @@ module sova_input #(
   assign port_sample.scale = smp_sos ? llr_scale : sector_scale_q;
   assign port_sample.zone = next_zone;
   assign port_sample.switch_set = smp_sos & ~in_use_current;
-  assign port_sample.load_wait = smp_sos & ~in_use_current & (~spare_current | switch_pending);
+  assign port_sample.load_wait = smp_sos & ~in_use_current & ~spare_current;
   assign take_switch = take & port_sample.switch_set;
 
   // NEXT ZONE

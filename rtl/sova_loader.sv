@@ -18,7 +18,6 @@ module sova_loader (
   input  logic       reload_request,
   output logic       in_use_current,    // for next_zone
   output logic       spare_current,     // for next_zone
-  output logic       switch_pending,
   output logic       set_ready,         // for smp_zone, after this edge
   output logic       load_hold,
   output logic       wait_copy,
@@ -52,11 +51,11 @@ module sova_loader (
   assign mark_next = reload_request | (table_write & (table_write_zone == next_zone));
 
   // SECTOR START DECISION
-  // A start keeps the set in use when it is current for the zone, and otherwise switches to the spare. The
-  // spare serves one switching start at a time, so a second one behind it waits for a load of its own.
+  // A start keeps the set in use when it is current for the zone, and otherwise switches to the spare. A second start
+  // that switches while the copies of the first still run finds the spare holding the same load, so it copies the
+  // same words.
   assign in_use_current = in_use_valid_q & (loaded_zone == next_zone);
   assign spare_current = spare_full_q & spare_fresh_q & (spare_zone == next_zone);
-  assign switch_pending = e0_switch;
 
   // TARGET
   // A switching sample that waits in E0 for its set (only after a cut) names the zone to load, and otherwise

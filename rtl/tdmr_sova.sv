@@ -84,7 +84,6 @@ module tdmr_sova #(
   logic [2:0]                llr_scale;
   logic                      in_use_current;
   logic                      spare_current;
-  logic                      switch_pending;
   logic                      set_ready;
   logic                      load_hold;
   logic                      wait_copy;
@@ -126,7 +125,6 @@ module tdmr_sova #(
     .llr_scale      (llr_scale),
     .in_use_current (in_use_current),
     .spare_current  (spare_current),
-    .switch_pending (switch_pending),
     .set_ready      (set_ready),
     .load_hold      (load_hold),
     .wait_copy      (wait_copy),
@@ -349,7 +347,6 @@ module tdmr_sova #(
     .reload_request   (reload_request),
     .in_use_current   (in_use_current),
     .spare_current    (spare_current),
-    .switch_pending   (switch_pending),
     .set_ready        (set_ready),
     .load_hold        (load_hold),
     .wait_copy        (wait_copy),
