@@ -335,7 +335,6 @@ module tdmr_sova_tb;
   int last_clear_edge;
   int window_pairs;
   int drops_seen;
-  int skid_takes;
   int source_gaps;
   int open_gaps;
   int sink_stalls;
@@ -346,8 +345,6 @@ module tdmr_sova_tb;
   int pairs_taken;
   int smp_edge [0:PAIR_DEPTH-1];
   int smp_sector [0:PAIR_DEPTH-1];
-  bit smp_parked [0:PAIR_DEPTH-1];
-  bit sample_parked;
   int sector_total;
   bit sector_open;
   int sec_zone [0:SECTOR_DEPTH-1];
@@ -361,8 +358,9 @@ module tdmr_sova_tb;
   int sec_last_pair_edge [0:SECTOR_DEPTH-1];
   int sec_pairs [0:SECTOR_DEPTH-1];
 
-  // largest latency of a sector's pairs, parked samples left out
+  // largest latency of a sector's pairs, and the edges that its eos sample was held in E0 for a drain
   int sec_latency [0:SECTOR_DEPTH-1];
+  int sec_hold [0:SECTOR_DEPTH-1];
   bit sec_switch [0:SECTOR_DEPTH-1];
   int sec_pause [0:SECTOR_DEPTH-1];
   int sec_wait [0:SECTOR_DEPTH-1];
@@ -398,8 +396,7 @@ module tdmr_sova_tb;
   int start_waits;
 
   // ZONE SETS AND LOADER
-  // Edges are det_clk edge numbers. A start that waits in E0 for its set keeps its step in wait_*, and
-  // the sample taken behind it in skid_*.
+  // Edges are det_clk edge numbers. A cut that waits in E0 for its set keeps its step in wait_*.
   typedef struct packed {
     bit use_valid;
     bit use_current;
@@ -422,15 +419,6 @@ module tdmr_sova_tb;
     int wait_cut_length;
     bit wait_close;
     int wait_length;
-    bit skid_on;
-    int skid_take;
-    bit skid_sos;
-    bit skid_cut;
-    int skid_sector;
-    int skid_zone;
-    int skid_cut_length;
-    bit skid_close;
-    int skid_length;
     bit write_done;
   } timing_t;
 
@@ -459,7 +447,6 @@ module tdmr_sova_tb;
     start_pauses = 0;
     start_waits = 0;
     drops_seen = 0;
-    skid_takes = 0;
     source_gaps = 0;
     open_gaps = 0;
     sink_stalls = 0;
@@ -483,24 +470,21 @@ module tdmr_sova_tb;
            || (t.spare_valid && t.spare_current && t.spare_zone == zone);
   endfunction
 
+  // smp_ready is set for an edge only if E0 loads at it, so never while E0 will still hold its sample
   function automatic bit expected_ready(input timing_t t, input int now);
-    return t.e0_entry_last < now && samples_kept - pairs_taken < IN_FLIGHT_LIMIT
+    return t.e0_exit_last <= now && samples_kept - pairs_taken < IN_FLIGHT_LIMIT
            && (sector_open || zone_current(t, zone_seen));
   endfunction
 
-  // A kept sample enters E0 when the one before it leaves, and leaves one edge later unless a drain or
-  // its zone set holds it. A drain gives one pair per edge, from the E7 of a sector-ending sample or the
-  // E6 of a cutting one, and never overlaps the drain before it. drain_last is the edge at which a sink
+  // A kept sample enters E0 at the edge that takes it and leaves one edge later unless a drain or its
+  // zone set holds it. A drain gives one pair per edge, from the E7 of a sector-ending sample or the E6
+  // of a cutting one, and never overlaps the drain before it. drain_last is the edge at which a sink
   // that is always ready takes the last pair of the latest drain.
-  function automatic int e0_place(inout timing_t t, input int now, input int entry, input int floor,
-                                  input bit cut, input int cut_length, input bit close, input int length,
+  function automatic int e0_place(inout timing_t t, input int entry, input int floor, input bit cut,
+                                  input int cut_length, input bit close, input int length, input int sector,
                                   input bit primary);
     int leave;
     int held;
-    if (entry > now && primary) begin
-      skid_takes++;
-      sample_parked = 1'b1;
-    end
     leave = entry + 1 > floor ? entry + 1 : floor;
     held = leave;
     if (cut && leave < t.drain_last - 5)
@@ -509,6 +493,8 @@ module tdmr_sova_tb;
       leave = t.drain_last - 6;
     if (leave > held && primary)
       drain_holds++;
+    if (close && primary)
+      sec_hold[sector] = leave - held;
     if (cut)
       t.drain_last = leave + 5 + (cut_length < WINDOW ? cut_length : WINDOW) + (close ? 1 : 0);
     else if (close)
@@ -518,24 +504,32 @@ module tdmr_sova_tb;
     return leave;
   endfunction
 
+  // A start that switches copies the spare levels as it leaves E0 and the weights one edge later. The spare
+  // is read again from the edge at which it leaves, since the first beat of that load is written with the
+  // weights copy.
   function automatic void switch_sets(inout timing_t t, input int leave);
     t.use_valid = 1'b1;
     t.use_zone = t.spare_zone;
     t.use_current = t.spare_current;
-    t.spare_free = leave + 2;
+    t.spare_free = leave;
   endfunction
 
-  // A sector start keeps the set in use when it is current and otherwise switches to the spare. The spare
-  // is read again from the edge after the one at which the start's sample leaves E1. A start whose set is
-  // in neither waits in E0. That is a cut, or a start taken into the skid register behind a waiting cut
-  // that then switched its set away.
+  // A sector start keeps the set in use when it is current and otherwise switches to the spare. A start
+  // whose set is in neither waits in E0, which only a cut can do, since between sectors smp_ready waits
+  // for the set.
   function automatic void e0_enter(inout timing_t t, input int now, input bit sos, input bit cut, input int sector,
                                    input int zone, input int cut_length, input bit close, input int length,
                                    input bit primary);
     int entry;
     int leave;
     bit switching;
-    entry = now > t.e0_exit_last ? now : t.e0_exit_last;
+    entry = now;
+    if (t.e0_exit_last > now) begin
+      if (primary)
+        fail($sformatf("case %s: a sample was taken at edge %0d while E0 holds its sample until edge %0d", case_name,
+                       now, t.e0_exit_last));
+      entry = t.e0_exit_last;
+    end
     switching = 1'b0;
     if (sos && !(t.use_valid && t.use_current && t.use_zone == zone)) begin
       if (t.spare_valid && t.spare_current && t.spare_zone == zone)
@@ -550,14 +544,10 @@ module tdmr_sova_tb;
         t.wait_length = length;
         t.e0_entry_last = entry;
         t.e0_exit_last = NEVER;
-        if (entry > now && primary) begin
-          skid_takes++;
-          sample_parked = 1'b1;
-        end
         return;
       end
     end
-    leave = e0_place(t, now, entry, 0, cut, cut_length, close, length, primary);
+    leave = e0_place(t, entry, 0, cut, cut_length, close, length, sector, primary);
     if (switching) begin
       switch_sets(t, leave);
       if (primary)
@@ -568,32 +558,18 @@ module tdmr_sova_tb;
   function automatic void sample_timing(inout timing_t t, input int now, input bit sos, input bit cut,
                                         input int sector, input int zone, input int cut_length, input bit close,
                                         input int length, input bit primary);
-    if (!t.wait_on) begin
-      e0_enter(t, now, sos, cut, sector, zone, cut_length, close, length, primary);
-      return;
-    end
-    if (t.skid_on) begin
+    if (t.wait_on) begin
       if (primary)
-        fail("a second sample was taken behind a cut that waits for its zone set");
+        fail($sformatf("case %s: a sample was taken at edge %0d while a cut waits in E0 for zone %0d", case_name, now,
+                       t.wait_zone));
       return;
     end
-    if (primary)
-      sample_parked = 1'b1;
-    t.skid_on = 1'b1;
-    t.skid_take = now;
-    t.skid_sos = sos;
-    t.skid_cut = cut;
-    t.skid_sector = sector;
-    t.skid_zone = zone;
-    t.skid_cut_length = cut_length;
-    t.skid_close = close;
-    t.skid_length = length;
-    t.e0_entry_last = NEVER;
+    e0_enter(t, now, sos, cut, sector, zone, cut_length, close, length, primary);
   endfunction
 
   // The loader reads the zone of the previous edge when it is current in neither set, four beats from
   // that edge on, and the spare is current after the fifth. A load that had to wait for another begins
-  // one edge after that. The zone of a start that waits in E0 goes before smp_zone, and the start copies
+  // one edge after that. The zone of a cut that waits in E0 goes before smp_zone, and the cut copies
   // the taps one edge after the spare is current and leaves E0 at the next.
   function automatic void loader_step(inout timing_t t, input int now, input bit primary);
     int leave;
@@ -620,18 +596,13 @@ module tdmr_sova_tb;
     end
     if (t.wait_on && t.spare_valid && t.spare_current && t.spare_zone == t.wait_zone) begin
       t.wait_on = 1'b0;
-      leave = e0_place(t, t.wait_entry, t.wait_entry, now + 2, 1'b1, t.wait_cut_length, t.wait_close,
-                       t.wait_length, primary);
+      leave = e0_place(t, t.wait_entry, now + 2, 1'b1, t.wait_cut_length, t.wait_close, t.wait_length,
+                       t.wait_sector, primary);
       switch_sets(t, leave);
       if (primary) begin
         sec_switch[t.wait_sector] = 1'b1;
         sec_wait[t.wait_sector] = leave - t.wait_entry - 1;
         start_waits++;
-      end
-      if (t.skid_on) begin
-        t.skid_on = 1'b0;
-        e0_enter(t, t.skid_take, t.skid_sos, t.skid_cut, t.skid_sector, t.skid_zone, t.skid_cut_length,
-                 t.skid_close, t.skid_length, primary);
       end
     end
   endfunction
@@ -787,6 +758,7 @@ module tdmr_sova_tb;
       sec_switch[sector] = 1'b0;
       sec_pause[sector] = now - sos_offer_edge;
       sec_wait[sector] = 0;
+      sec_hold[sector] = 0;
       if (sec_pause[sector] > 0)
         start_pauses++;
       sector_open = 1'b1;
@@ -807,13 +779,11 @@ module tdmr_sova_tb;
       close_sector(sector, CLOSED_EOS, now);
       sec_eos_cmd[sector] = sample_cmd;
     end
-    sample_parked = 1'b0;
     for (int h = 0; h < hyp_count; h++) begin
       timing = hyp[h];
       sample_timing(timing, now, smp_sos, cut, sector, zone_seen, cut_length, smp_eos, sec_length[sector], h == 0);
       hyp[h] = timing;
     end
-    smp_parked[samples_kept - 1] = sample_parked;
     return 1'b1;
   endfunction
 
@@ -856,7 +826,7 @@ module tdmr_sova_tb;
     latency = now - smp_edge[ordinal];
     if (latency > latency_max)
       latency_max = latency;
-    if (!smp_parked[ordinal] && latency > sec_latency[sector])
+    if (latency > sec_latency[sector])
       sec_latency[sector] = latency;
     if (sec_first_pair_edge[sector] < 0)
       sec_first_pair_edge[sector] = now;
@@ -2803,10 +2773,10 @@ module tdmr_sova_tb;
           && sec_sos_cmd[sector + 1] == sec_eos_cmd[sector] + 1)
         back_to_back[sec_length[sector]]++;
     end
-    $display("case %s played gap-free: %0d zone switches, %0d drain holds, %0d samples taken into the skid register",
-             case_name, zone_loads, drain_holds, skid_takes);
+    $display("case %s played gap-free: %0d zone switches, %0d drain holds, smp_ready low at %0d edges with a sample",
+             case_name, zone_loads, drain_holds, ready_stalls);
     if (zone_changes) begin
-      if (zone_loads == 0 || drain_holds == 0 || skid_takes == 0)
+      if (zone_loads == 0 || drain_holds == 0)
         fail($sformatf("case %s gives too few zone loads or drain holds for this test", case_name));
     end else
       for (int length = 1; length <= WINDOW; length++)
