@@ -76,8 +76,8 @@
       "+test=tables",
       "+test=stalls +seed=2 +case=random",
       "+test=reset_edges",
-      "+test=zone_gapless,gapless",
-      "+test=load_reset,load_zone,load_rewrite,load_reload,zone_late"
+      "+test=zone_gapless,gapless,drain_short",
+      "+test=load_reset,load_zone,load_rewrite,load_reload,zone_late,zone_short"
     ]
   },
   "spec": "doc/specification.rst",

@@ -587,8 +587,8 @@ def case_zones(predictor_sets):
     plan += [(1, zone_c), (20, zone_a), (1, zone_b), (1, zone_a), (18, zone_c), (2, zone_b), (17, zone_a),
              (1, zone_a), (1, zone_c), (33, zone_b)]
 
-    # A start that keeps its set waits in the skid register behind a drain hold while the spare is loaded
-    # with the zone after it.
+    # A start that keeps its set pauses behind a drain hold while the spare is loaded with the zone after
+    # it.
     plan += [(33, zone_c), (2, zone_c), (6, zone_c), (20, zone_a)]
     for length, zone in plan:
         case.channel_sector(channels[zone], length, zone)
@@ -655,6 +655,41 @@ def case_reload(predictor_sets):
     return case
 
 
+# A sector of 1 to 16 samples right behind a long one is held in E0 until the long one's tail has
+# drained, and the next sector's first sample waits for smp_ready. Then sectors rising from 1 sample,
+# so that a short sector also follows ones of 8 and 13.
+def case_drain_short(predictor_sets):
+    case = Case("drain_short")
+    zone = 5
+    channel = Channel(1501)
+    case.table_zone(zone, channel.zone_set(predictor_sets))
+    case.channel_sector(channel, 40, zone)
+    for length in range(1, 17):
+        case.channel_sector(channel, length, zone)
+        case.channel_sector(channel, 40, zone)
+    for rising, length in ((8, 3), (13, 6)):
+        for step in range(1, rising + 1):
+            case.channel_sector(channel, step, zone)
+        case.channel_sector(channel, length, zone)
+        case.channel_sector(channel, 40, zone)
+    return case
+
+
+# Sectors of 1 to 8 samples, six of each length, alternating between two zones, so that every start
+# loads a set
+def case_zone_short(predictor_sets):
+    case = Case("zone_short")
+    zones = (1, 2)
+    channels = zone_channels(case, predictor_sets, 1601, zones)
+    index = 0
+    for length in range(1, 9):
+        for _ in range(6):
+            zone = zones[index % 2]
+            case.channel_sector(channels[zone], length, zone)
+            index += 1
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "short": case_short,
@@ -669,6 +704,8 @@ CASES = {
     "late": case_late,
     "rewrite": case_rewrite,
     "reload": case_reload,
+    "drain_short": case_drain_short,
+    "zone_short": case_zone_short,
 }
 
 

@@ -14,6 +14,7 @@ module tdmr_sova_tb;
   localparam int ZONE_LEAD = 6;
   localparam int READY_EDGE = 8;
   localparam int LOAD_TIME = 5;
+  localparam int START_IDLE = 5;
   localparam int HYPOTHESES = 96;
   localparam int NEVER = 1 << 30;
 
@@ -2784,6 +2785,109 @@ module tdmr_sova_tb;
           fail($sformatf("case %s has no %0d-sample sector between two others without a gap", case_name, length));
   endtask
 
+  // SHORT SECTORS, GAP-FREE
+  // largest latency of each sector's pairs, from the edge that took the sample
+  function automatic void check_latency();
+    for (int sector = 0; sector < sector_total; sector++)
+      if (sec_latency[sector] > LATENCY)
+        fail($sformatf("case %s: sector %0d (%0d samples) has a pair of %0d cycles from the edge that took its sample, more than %0d",
+                       case_name, sector, sec_length[sector], sec_latency[sector], LATENCY));
+    if (source_gaps != 0 || open_gaps != 0 || sink_stalls != 0)
+      fail($sformatf("case %s: smp_valid fell %0d times in a run of samples, and llr_ready was low at %0d edges with a pair",
+                     case_name, source_gaps, sink_stalls));
+  endfunction
+
+  // A sector of N samples behind one of A holds its eos sample in E0 until the tail of the one before
+  // has drained, which is min(A, 17) - N edges, and the next start waits as long for smp_ready. No pair
+  // of any sector takes more than 24 cycles.
+  task automatic test_drain_short();
+    int ahead;
+    int behind;
+    int expected;
+    int covered [1:WINDOW - 1];
+    run_case(case_name);
+    check_latency();
+    for (int length = 1; length < WINDOW; length++)
+      covered[length] = 0;
+    for (int sector = 1; sector + 1 < sector_total; sector++) begin
+      ahead = sector - 1;
+      behind = sector + 1;
+      if (sec_state[ahead] != CLOSED_EOS || sec_state[sector] != CLOSED_EOS || sec_length[sector] >= WINDOW
+          || sec_sos_cmd[sector] != sec_eos_cmd[ahead] + 1 || sec_sos_cmd[behind] != sec_eos_cmd[sector] + 1
+          || sec_hold[ahead] != 0)
+        continue;
+      expected = (sec_length[ahead] < WINDOW ? sec_length[ahead] : WINDOW) - sec_length[sector];
+      if (expected < 0)
+        expected = 0;
+      if (sec_hold[sector] != expected || sec_pause[behind] != expected)
+        fail($sformatf("case %s: sector %0d of %0d samples behind one of %0d was held %0d edges in E0 and the next start waited %0d, not %0d",
+                       case_name, sector, sec_length[sector], sec_length[ahead], sec_hold[sector], sec_pause[behind],
+                       expected));
+      if (sec_length[ahead] >= WINDOW)
+        covered[sec_length[sector]]++;
+      if (expected > 0)
+        $display("sector of %0d samples behind one of %0d: held %0d edges, next start waited %0d, pairs of up to %0d cycles",
+                 sec_length[sector], sec_length[ahead], sec_hold[sector], sec_pause[behind],
+                 sec_latency[sector] > sec_latency[behind] ? sec_latency[sector] : sec_latency[behind]);
+    end
+    for (int length = 1; length < WINDOW; length++)
+      if (covered[length] == 0)
+        fail($sformatf("case %s has no %0d-sample sector between two sectors of %0d or more", case_name, length, WINDOW));
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // Sectors of 1 to 8 samples alternate between two zones, and the source names each zone at the edge
+  // that takes the smp_sos sample ahead it. The loader reads the set from the edge at which that sample
+  // leaves E0, so a start behind a sector of N samples waits 6 - N edges, and never more than 5.
+  task automatic test_zone_short();
+    int idle_max;
+    int expected;
+    int previous;
+    int covered [1:8];
+    int longest [1:8];
+    load_case(case_name);
+    for (int sector = 0; sector < case_sector_total; sector++)
+      cs_lead[sector] = NEVER;
+    run_loaded_case();
+    check_latency();
+    for (int length = 1; length <= 8; length++) begin
+      covered[length] = 0;
+      longest[length] = 0;
+    end
+    idle_max = sector_total > 0 ? sec_pause[0] : 0;
+    for (int sector = 1; sector < sector_total; sector++) begin
+      previous = sec_length[sector - 1];
+      if (sec_sos_cmd[sector] != sec_eos_cmd[sector - 1] + 1 || sec_state[sector - 1] != CLOSED_EOS || previous > 8
+          || sec_zone[sector] == sec_zone[sector - 1] || !sec_switch[sector]) begin
+        fail($sformatf("case %s: sector %0d in zone %0d is not a switching start right behind a closed sector of 1 to 8 samples in another zone",
+                       case_name, sector, sec_zone[sector]));
+        continue;
+      end
+      covered[previous]++;
+      if (sec_pause[sector] > longest[previous])
+        longest[previous] = sec_pause[sector];
+      if (sec_pause[sector] > idle_max)
+        idle_max = sec_pause[sector];
+      if (sec_pause[sector] > START_IDLE)
+        fail($sformatf("case %s: sector %0d in zone %0d after a %0d-sample sector waited %0d edges, more than %0d",
+                       case_name, sector, sec_zone[sector], previous, sec_pause[sector], START_IDLE));
+      expected = LOAD_TIME + 1 - previous;
+      if (expected < 0)
+        expected = 0;
+      if (sec_hold[sector - 1] == 0 && sec_pause[sector] != expected)
+        fail($sformatf("case %s: sector %0d after a %0d-sample sector waited %0d edges, not %0d", case_name, sector,
+                       previous, sec_pause[sector], expected));
+    end
+    for (int length = 1; length <= 8; length++) begin
+      $display("after %0d-sample sectors: %0d starts in the other zone, waiting up to %0d edges", length,
+               covered[length], longest[length]);
+      if (covered[length] < 2)
+        fail($sformatf("case %s has fewer than two starts after a %0d-sample sector", case_name, length));
+    end
+    $display("FIGURE start_idle_edges %0d", idle_max);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
   // WATCHDOG
   initial begin
     #1;
@@ -2877,6 +2981,10 @@ module tdmr_sova_tb;
       end
       "zone_gapless", "gapless": begin
         case_name = name == "gapless" ? "lengths" : "stress";
+        src_gap_permille = 0;
+        sink_stall_permille = 0;
+      end
+      "drain_short", "zone_short": begin
         src_gap_permille = 0;
         sink_stall_permille = 0;
       end
@@ -3018,6 +3126,8 @@ module tdmr_sova_tb;
         "load_rewrite": test_load_rewrite();
         "load_reload": test_load_reload();
         "zone_late": test_zone_late();
+        "drain_short": test_drain_short();
+        "zone_short": test_zone_short();
         default: run_case(case_name);
       endcase
 
