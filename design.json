@@ -77,7 +77,7 @@
       "+test=stalls +seed=2 +case=random",
       "+test=reset_edges",
       "+test=zone_gapless,gapless,drain_short",
-      "+test=load_reset,load_zone,load_rewrite,load_reload,zone_late,zone_short"
+      "+test=load_reset,load_zone,load_rewrite,load_reload,zone_late,zone_short,cut_late"
     ]
   },
   "spec": "doc/specification.rst",

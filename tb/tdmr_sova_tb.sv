@@ -198,6 +198,7 @@ module tdmr_sova_tb;
   bit cs_clean_start [0:SECTOR_DEPTH-1];
   int cs_table_cmd [0:SECTOR_DEPTH-1];
   int cs_lead [0:SECTOR_DEPTH-1];
+  int cs_decoy [0:SECTOR_DEPTH-1];
   bit case_zone_used [0:63];
   int case_zone_written [0:63];
 
@@ -275,6 +276,7 @@ module tdmr_sova_tb;
         cs_clean_start[sector] = clean && !open;
         cs_table_cmd[sector] = case_zone_written[command[17:12]];
         cs_lead[sector] = zone_lead;
+        cs_decoy[sector] = -1;
         cmd_sector[index] = sector;
         open = 1'b1;
       end
@@ -1396,14 +1398,19 @@ module tdmr_sova_tb;
   endfunction
 
   // The source names the next sector's zone once its smp_sos sample is at most the sector's lead away
-  // in samples and idle cycles, and never before the current sector's smp_sos sample is taken. leaving
-  // tells that the sample offered at this edge is such a sample and will be taken.
+  // in samples and idle cycles, and never before the current sector's smp_sos sample is taken. A sector
+  // with a decoy has that zone named one step before its own. leaving tells that the sample offered at
+  // this edge is such a sample and will be taken.
   function automatic void name_zone(input int index, input int position, input bit leaving);
     int upcoming;
     upcoming = sos_from[index];
     if (leaving && upcoming == index)
       upcoming = sos_from[index + 1];
-    if (upcoming >= 0 && (!zone_named || cmd_pos[upcoming] - position <= cs_lead[cmd_sector[upcoming]])) begin
+    if (upcoming >= 0 && cs_decoy[cmd_sector[upcoming]] >= 0
+        && cmd_pos[upcoming] - position == cs_lead[cmd_sector[upcoming]] + 1) begin
+      named_zone = cs_decoy[cmd_sector[upcoming]];
+      zone_named = 1'b1;
+    end else if (upcoming >= 0 && (!zone_named || cmd_pos[upcoming] - position <= cs_lead[cmd_sector[upcoming]])) begin
       named_zone = int'(cmd_mem[upcoming][17:12]);
       zone_named = 1'b1;
     end
@@ -2785,6 +2792,41 @@ module tdmr_sova_tb;
           fail($sformatf("case %s has no %0d-sample sector between two others without a gap", case_name, length));
   endtask
 
+  // A cut into another zone whose zone is named only at the edge before it, after a zone that neither
+  // set holds. The loader is still reading that zone when the cut is taken, so the cut waits in E0 and
+  // its own load begins once the loader is free.
+  task automatic test_cut_late();
+    int cuts;
+    int decoy;
+    load_case(case_name);
+    cuts = 0;
+    for (int sector = 1; sector < case_sector_total; sector++) begin
+      if (cs_close[sector - 1] != CLOSED_CUT || cs_zone[sector] == cs_zone[sector - 1])
+        continue;
+      decoy = -1;
+      for (int zone = 63; zone >= 0; zone--)
+        if (case_zone_used[zone] && zone != cs_zone[sector] && zone != cs_zone[sector - 1])
+          decoy = zone;
+      if (decoy < 0)
+        continue;
+      cs_lead[sector] = 1;
+      cs_decoy[sector] = decoy;
+      cuts++;
+    end
+    run_loaded_case();
+    if (cuts < 2 || start_waits != cuts)
+      fail($sformatf("case %s: %0d cuts into another zone with a decoy, %0d waited in E0", case_name, cuts, start_waits));
+    for (int sector = 0; sector < sector_total; sector++) begin
+      if (sector > 0 && sec_state[sector - 1] == CLOSED_CUT) begin
+        $display("cut of sector %0d into zone %0d: waited %0d edges in E0", sector, sec_zone[sector], sec_wait[sector]);
+        if (sec_wait[sector] == 0)
+          fail($sformatf("case %s: the cut of sector %0d did not wait for its set", case_name, sector));
+      end else if (sec_state[sector] == CLOSED_EOS && sec_latency[sector] > LATENCY)
+        fail($sformatf("case %s: sector %0d (%0d samples) has a pair of %0d cycles, more than %0d", case_name, sector,
+                       sec_length[sector], sec_latency[sector], LATENCY));
+    end
+  endtask
+
   // SHORT SECTORS, GAP-FREE
   // largest latency of each sector's pairs, from the edge that took the sample
   function automatic void check_latency();
@@ -2988,6 +3030,11 @@ module tdmr_sova_tb;
         src_gap_permille = 0;
         sink_stall_permille = 0;
       end
+      "cut_late": begin
+        case_name = "zones";
+        src_gap_permille = 0;
+        sink_stall_permille = 0;
+      end
       "load_reset", "load_zone", "load_rewrite", "load_reload", "zone_late": begin
         case (name)
           "load_reset", "load_zone": case_name = "zones";
@@ -3128,6 +3175,7 @@ module tdmr_sova_tb;
         "zone_late": test_zone_late();
         "drain_short": test_drain_short();
         "zone_short": test_zone_short();
+        "cut_late": test_cut_late();
         default: run_case(case_name);
       endcase
 
