@@ -12,21 +12,24 @@ sample is at most ``+zone_lead=N`` samples and idle cycles away (6 by default, t
 never waits), and never before the current sector's ``smp_sos`` sample is taken. A sector shorter than the lead
 therefore has the next zone named at the edge that offers its own ``smp_sos`` sample, which the interface allows. The
 zone field of the case's ``smp_sos`` command says which zone the sector must take, and the bench checks that it was
-given at the edge before the one that took the sample.
+given at the edge before the one that took the sample. A test can also set a sector's lead, or have another zone named
+one edge before the sector's own (``cut_late``).
 
 Runs
 ----
 
 ``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
 (``+test=short,framing,drops``). Every domain is reset between two tests of a run. The five zone-loading tests share
-one run, and ``zone_gapless`` and ``gapless`` share another. All twelve runs pass on the RTL of commit 196f73a (the
-spare zone set) under ``make bench NUM_CORES=4`` on af93ae8, which is ``signoff run --only
-lock,design,bench,coverage,mutants``. Together they took 3.6 s of simulation there (signoff's ``rtl_simulation_s``),
-and the whole check took 4 minutes with four cores.
+one run with ``zone_short`` and ``cut_late``, and ``zone_gapless``, ``gapless`` and ``drain_short`` share another. All
+twelve runs pass on the RTL of e8dd2de, which has no skid register, in ``signoff run signoff/tdmr_sova.toml -j 6
+--only lock,design,bench,coverage,mutants`` on 00ad6a4 (``make bench`` with six cores). Together they took 5.2 s of
+simulation there (signoff's ``rtl_simulation_s``), the zone-loading run 1.5 s of it. The checks took 94 s (bench),
+98 s (coverage) and 206 s (mutants).
 
-All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16, on the bench of af93ae8. These were run outside the
-repository, on cases written by ``model/gen_cases.py --predictor-sets`` and a copy of the bench that sets the
-parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allows no parameter override.
+All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16, on the bench of 00ad6a4 (``signoff run --only
+lock,design,bench -j 6``, 17 of 17 bench items each). These were run outside the repository, on copies whose top-level
+default of ``PREDICTOR_SETS`` was changed, with cases written by ``model/gen_cases.py --predictor-sets`` and the
+bench's ``ID`` value to match, since sign-off allows no parameter override.
 
 .. list-table::
    :header-rows: 1
@@ -109,16 +112,23 @@ parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allow
        ``det_rst_n``. Each ``det_rst_n`` meets a ``STATUS`` read one ``pclk`` cycle later in the crossing than the
        one before, and the case restarts after it.
    * - ``zone_gapless``
-     - ``zone_gapless,gapless``
+     - ``zone_gapless,gapless,...``
      - stress
      - the source offers a sample at every edge across zone switches and five drain holds, and the sink is always
-       ready. Each hold parks one sample in the skid register.
+       ready. Each hold keeps ``smp_ready`` low until E0 is free.
    * - ``gapless``
-     - ``zone_gapless,gapless``
+     - ``zone_gapless,gapless,...``
      - lengths
-     - every sector length from 1 to 17 between two others, with no gap on either stream. Cuts into another zone
-       right behind one-sample sectors wait in E0, one of them with a start parked behind it whose set the cut
-       switched away, so that start waits in E0 as well.
+     - every sector length from 1 to 17 between two others, with no gap on either stream. Five cuts into another
+       zone right behind short sectors wait in E0, and a start behind a one-sample cut pauses until the set that
+       the cut replaced is loaded again.
+   * - ``drain_short``
+     - ``zone_gapless,gapless,...``
+     - drain_short
+     - sectors of 1 to 16 samples, each between two sectors of 40 in one zone, and short sectors behind ones of 8
+       and 13, with no gap on either stream. A sector of ``N`` samples behind one of ``A`` must hold its last sample
+       in E0 for ``min(A, 17) - N`` edges and pause the next start as long, and every pair must be taken at most 24
+       cycles after the edge that took its sample. It prints ``FIGURE latency_cycles``.
    * - ``load_reset``
      - ``load_reset,load_zone,...``
      - zones
@@ -130,7 +140,7 @@ parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allow
      - zones
      - back-to-back sectors that switch zone while the sector before is still in the pipeline, one-sample
        sectors followed by another zone (the next start pauses until the spare is free and loaded), cuts into
-       another zone. Every pair takes at most 24 cycles, except those of samples parked behind a drain hold.
+       another zone. Every pair takes at most 24 cycles.
    * - ``load_rewrite``
      - ``load_reset,load_zone,...``
      - rewrite
@@ -146,8 +156,19 @@ parameter on ``dut`` and expects the matching ``ID`` value, since sign-off allow
      - late
      - zones named 5, 4, 3, 2 and 1 edges ahead pause the start by 1 to 5 edges, and sectors of 1, 2 and 3 samples
        have the next zone named at the edge that offers their own ``smp_sos`` sample. Every start in another zone
-       pauses, and no pair takes more than 24 cycles from the edge that took its sample, except the two of samples
-       parked behind a drain hold (33 cycles).
+       pauses, and no pair takes more than 24 cycles from the edge that took its sample.
+   * - ``zone_short``
+     - ``load_reset,load_zone,...``
+     - zone_short
+     - six sectors of each length from 1 to 8 samples, rising, alternating between zones 1 and 2, each zone named at
+       the edge that takes the ``smp_sos`` sample before it. Every start switches sets and must wait exactly
+       ``6 - N`` edges after a sector of ``N`` samples (none from 6 on), never more than 5, with every pair within
+       24 cycles. It prints ``FIGURE start_idle_edges`` and ``FIGURE latency_cycles``.
+   * - ``cut_late``
+     - ``load_reset,load_zone,...``
+     - zones
+     - the two cuts into another zone have their zone named only at the edge before them, after a zone that
+       neither set holds. Each is taken while the loader reads that zone, and must wait in E0 for its own load.
 
 On every run the bench compares each LLR pair with the model, reads ``SECTORS`` and ``ERRORS`` at the end, predicts
 ``smp_ready`` on every detector edge, checks the 32-sample in-flight limit, the 24-cycle latency of every pair with
@@ -162,34 +183,58 @@ later, and that no control output is unknown after reset. It also checks, indepe
 * that ``smp_ready``, ``llr_valid``, ``apb_pready`` and ``fbus_out_valid`` change only at a rising edge of their own
   clock.
 
-The ``smp_ready`` prediction keeps the two zone sets, their zones and currency, the loader and E0 as the interface
-and specification give them. A table write or ``CONTROL.RELOAD`` makes the sets of its zone, or all sets, not current,
-and a load under way when it arrives ends not current. The bench does not know at which ``det_clk`` edge a write
-reaches the detector, so it follows every edge of the APB access as a possible one and drops each that ``smp_ready``
-contradicts. At least one must be left when the write is answered. The loader reads the zone of the previous edge,
-four beats from the next one, and between sectors ``smp_ready`` is set only when the zone given at that edge is
-current after it. These runs show three of the interface's loader rules at work:
+The ``smp_ready`` prediction keeps the two zone sets, their zones and currency, the loader and E0. Every kept sample
+enters E0 at the edge that takes it, and ``smp_ready`` is expected high for an edge only if E0 loads at it, so it is low
+for every edge at which E0 still holds a sample for drain spacing or a cut that waits for its set. A sample taken while
+E0 holds one fails the bench. A table write or ``CONTROL.RELOAD`` makes the sets of its zone, or all sets, not current,
+and a load under way when it arrives ends not current. The bench does not know at which ``det_clk`` edge a write reaches
+the detector, so it follows every edge of the APB access as a possible one and drops each that ``smp_ready``
+contradicts. At least one must be left when the write is answered. The loader reads the zone of the previous edge, four
+beats from the next one, and between sectors ``smp_ready`` is set only when the zone given at that edge is current after
+it. These runs show three of the loader's rules at work:
 
-* A spare that a start switches to at edge ``T`` is read again from edge ``T+3``. In ``load_zone`` a switching start
-  takes its ``smp_sos`` sample at edge 13553 and the next zone is named at edge 13554. It is loaded from edge 13556,
-  and ``smp_ready`` rises at edge 13560, so the sample offered at edge 13560 waits one edge.
+* A spare that a start switches to is read again from the edge at which that start leaves E0. In ``zone_short`` the
+  one-sample sector of zone 2 is taken at edge 73210 with zone 1 already named. It leaves E0 at edge 73211, zone 1 is
+  read at edges 73211 to 73214, and the one-sample sector of zone 1 is taken at edge 73216, after 5 idle edges.
 * A load that follows another reads its first beat two edges after the other's last. In ``load_reset`` the zone
   named until the fourth edge after the release is read at edges 4 to 7, the zone named from edge 5 is read at edges
   9 to 12, and ``smp_ready`` rises at edge 13.
-* A cut that waits in E0 has its zone loaded before the zone on ``smp_zone``. In ``gapless`` the one-sample cut of
-  edge 10272 in zone 45 waits while ``smp_zone`` already names zone 44 again. It leaves E0 at edge 10279, after a
-  load of zone 45 from edge 10273, and the start of zone 44 taken behind it at edge 10273 then waits in E0 for its
-  own set, which the cut had replaced. Its first pair is taken at edge 10310, 37 cycles later.
+* A cut that waits in E0 has its own load begin once the loader is free. In ``cut_late`` zone 21, which neither set
+  holds, is named at edge 88500 and the cut's zone 22 at edge 88501. The cut is taken at edge 88502 while zone 21 is
+  read (edges 88501 to 88504), zone 22 is read from edge 88506, and the cut leaves E0 at edge 88512. In ``gapless``
+  the one-sample cut of edge 20230 in zone 45 finds its zone loading from edge 20229 and leaves E0 at edge 20235.
+  The start of zone 44 offered behind it at edge 20231 pauses while the set that the cut replaced is read again from
+  edge 20235, and is taken at edge 20240.
 
 These checks were seen to fail on the RTL of c90b2cc, before the reset synchronizers were moved in front of the port
 registers at edf66ba, for example ``fbus_out_valid changed 1.866 ns after a fab_clk edge`` and ``ID read ending at
 edge 1 after presetn: pready 0``. ``reset_live`` fails on a copy of ``sova_input`` that counts dropped samples in flight
-(``smp_ready is 0, expected 1``), and ``zone_gapless`` on one that bypasses the skid register (``pair 101 is sos 1
-eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
+(``smp_ready is 0, expected 1``), and ``zone_gapless`` on one that bypassed the skid register that the RTL had until
+e8dd2de (``pair 101 is sos 1 eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
 
-Each zone test fails on the RTL of b014566, which loads a set after the ``smp_sos`` sample is taken and reads
-``smp_zone`` with that sample. Besides the changed reset edge (``smp_ready is 1 at det_clk edge 4 after det_rst_n was
-released, expected 0``), each fails on its own subject:
+The bench of 00ad6a4 fails 8 of its 12 runs on the RTL of 72dae26, the last with a skid register, which takes a sample
+while E0 is held. Each new test fails there on its own subject as well, shown with ``+verilator+error+limit`` raised
+so that the run goes on after its first line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Lines on 72dae26
+   * - ``drain_short``
+     - first ``smp_ready is 1, expected 0 (24 samples in flight, sector closed, zone 5 current, last sample in E0
+       from edge 4741 to 4758, drain until edge 4765)`` and ``a sample was taken at edge 4742 while E0 holds its
+       sample until edge 4758``, then ``sector 2 (40 samples) has a pair of 40 cycles from the edge that took its
+       sample, more than 24`` and the same for the sectors of 40 behind the others, down to 25 cycles behind the
+       sector of 16 (``FIGURE latency_cycles 40``)
+   * - ``zone_short``
+     - first ``smp_ready is 0, expected 1 (1 samples in flight, sector closed, zone 2 current, last sample in E0 from
+       edge 8969 to 8970, drain until edge 8977)``, then ``sector 1 in zone 2 after a 1-sample sector waited 7 edges,
+       more than 5`` and ``waited 6 edges`` after the sectors of 2 samples (``FIGURE start_idle_edges 7``)
+
+On the bench of af93ae8 each zone test fails on the RTL of b014566, which loads a set after the ``smp_sos`` sample is
+taken and reads ``smp_zone`` with that sample. Besides the changed reset edge (``smp_ready is 1 at det_clk edge 4 after
+det_rst_n was released, expected 0``), each fails on its own subject:
 
 .. list-table::
    :header-rows: 1
@@ -217,13 +262,13 @@ released, expected 0``), each fails on its own subject:
 Figures
 -------
 
-The bench, coverage and mutant figures below come from ``make bench NUM_CORES=4`` on af93ae8, whose RTL is that of
-196f73a. The four-state figure comes from ``make xcheck`` on the same commit, and the model's error rate from
-``make model-test``. The release runs r12, r14 and r15 measured the RTL before the spare zone set, and r25 and r26
-(``make signoff`` on 20372b7) measured its 29-cycle latency at loading starts. r30 (``make signoff`` on 87a2ff9, the
-present RTL and bench) gave the same bench, coverage and mutant figures: 17 of 17 bench items, 100% of lines, 99.5%
-of branches and every mutant caught, with ``bench_latency_cycles=24``, and ``gatesim`` passed its 24 runs on the
-synthesized and final netlists.
+The bench, coverage and mutant figures below come from ``signoff run signoff/tdmr_sova.toml -j 6 --only
+lock,design,bench,coverage,mutants`` on 00ad6a4, whose RTL is that of e8dd2de. ``make xcheck`` and ``make
+xcheck-fails``, ``make vectors-check`` and ``make model-test`` were run on the same RTL and cases. The release runs r12,
+r14 and r15 measured the RTL before the spare zone set, and r25 and r26 (``make signoff`` on 20372b7) measured its
+29-cycle latency at loading starts. r30 (``make signoff`` on 87a2ff9, the RTL and bench before e8dd2de) gave 17 of 17
+bench items, 100% of lines, 99.5% of branches and every mutant caught, with ``bench_latency_cycles=24``, and
+``gatesim`` passed its 24 runs on the synthesized and final netlists. No netlist of e8dd2de has been simulated.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +283,20 @@ synthesized and final netlists.
      - 24 (goal at most 24): the largest of the 9,216 pairs, including the three starts that switch sets. 9,147
        pairs have no gap or stall and take exactly 24.
      - ``make bench``, run ``workload``
+   * - ``bench_max_latency_cycles``
+     - 24 (goal at most 24), over ``workload`` (24), ``drain_short`` (24) and ``zone_short`` (15). In
+       ``drain_short`` the start behind a sector of ``N`` samples pauses ``17 - N`` edges and its pairs still take
+       24 cycles.
+     - ``make bench``, three runs
+   * - ``bench_start_idle_edges``
+     - 5, after the one-sample sectors. The starts behind sectors of 2 to 5 samples wait 4 to 1 edges, and none
+       waits from 6 samples on.
+     - ``make bench``, run ``load_reset,...``, test ``zone_short``
    * - line coverage
-     - 100.0%, 458 of 458 lines (bar 90%), every line of ``sova_loader`` and ``sova_zone_regs`` among them
+     - 100.0%, 453 of 453 lines (bar 90%), every line of ``sova_loader`` and ``sova_zone_regs`` among them
      - ``make bench``, check ``coverage``
    * - branch coverage
-     - 99.5%, 212 of 213 branches (bar 90%), every branch of ``sova_loader`` and ``sova_zone_regs`` among them
+     - 99.5%, 210 of 211 branches (bar 90%), every branch of ``sova_loader`` and ``sova_zone_regs`` among them
      - ``make bench``, check ``coverage``
    * - mutants caught, whole draw
      - 30 of 30 (bar 85%)
@@ -251,8 +305,8 @@ synthesized and final netlists.
      - 20 of 20 (bar 70%)
      - ``make bench``, check ``mutants``
    * - four-state checks after reset
-     - 201, no unknown control output
-     - ``make xcheck``
+     - 201, no unknown control output, and the broken copy failed
+     - ``make xcheck``, ``make xcheck-fails``
    * - hard-decision error rate of the model on the workload
      - 2.06e-3 main (19 of 9,216 bits), 1.74e-3 adjacent (16 of 9,216)
      - ``make model-test``
@@ -271,11 +325,17 @@ The zone checks leave these open:
 * The edge at which a table write or ``CONTROL.RELOAD`` reaches the detector is inferred from ``smp_ready``, not
   checked. A write that lands while the zone it hits is not named, and no start follows soon, leaves every edge of
   the access possible, and the bench cannot tell a write that landed late from one that landed early.
-* A start that waits in E0 is modelled with at most one sample parked behind it. A second one fails the bench
-  as a limit of the bench, not of the design. Samples parked in the skid register during a drain hold or a held
-  start are left out of the 24-cycle check of ``load_zone``, ``zone_late`` and the other zone tests, because
-  ``smp_ready`` falls only after they were taken. Their pairs are still compared with the model, but their latency
-  is held only to the lower bound of the pipeline.
+* A pair is held to 24 cycles from the edge that took its sample, pauses of ``smp_ready`` included, only in
+  ``workload``, ``drain_short``, ``zone_short``, the five zone-loading tests and the closed sectors of ``cut_late``.
+  Elsewhere it is held to 24 cycles only when neither stream had a gap or stall between its sample and itself.
+* ``zone_short`` bounds the pause of a start only behind a sector that left E0 at the edge after its last sample.
+  A switching start that a drain hold keeps in E0 locks the spare until it leaves, so a start in another zone
+  behind it waits for the hold and then for its own load. In ``load_reset`` the one-sample sector of zone 22 taken
+  at edge 8548 is held until edge 8565, and the start of zone 20, named with it and offered at edge 8549, is taken at
+  edge 8570. Of its 21 idle edges, 5 wait for the set after the hold. The ``smp_ready`` prediction follows this
+  exactly, but no check bounds it.
+* The pause ``min(A, 17) - N`` of ``drain_short`` is checked where the sector ahead left E0 at the edge after its
+  last sample, with ``A`` of 40, 8 and 13. Other lengths and holds rest on the ``smp_ready`` prediction alone.
 * The three edges that the documents leave open (above) are taken from the RTL. The tests would not catch an RTL
   change to one of the other readings if the documents were changed with it.
 * After reset, and whenever the source names a zone before its table words are written (the first sector of every
@@ -283,15 +343,20 @@ The zone checks leave these open:
   fills them with values, so RTL and gate-level runs here see no unknown. A four-state simulation would load unknown
   levels, weights and taps into the spare until the writes make it reload. No start uses such a set, but the
   spare's flops would hold unknowns after reset.
-* Starts that wait in E0 are seen only in ``random +zone_lead=3`` (one) and ``gapless`` (seven), with the random gaps
-  of ``random`` and the gap-free source of ``gapless``. No run holds such a start while a write to its zone is on the
-  crossing.
+* Only a cut can wait in E0. Cuts that wait are seen in ``random +zone_lead=3`` (one), ``gapless`` (five) and
+  ``cut_late`` (two), with the random gaps of ``random`` and the gap-free source of the others. No run holds such a
+  cut while a write to its zone is on the crossing.
 
-In ``make bench`` on af93ae8 no mutant survives. The same run on fa7c426's bench left number 109 of the control
-draw: ``skid_q.switch_set`` stuck at 1 in the E0 entry of ``sova_input``, so that a start parked in the skid
-register that keeps its set switches to the spare when it enters E0. No case had another zone in the spare at that
-moment. The ``zones`` case now has such a start, waiting behind a drain hold while the next zone is loaded, and
-``load_zone`` fails on the mutant (``pair 299 is sos 0 eos 0 adj -31 main 5, expected sos 0 eos 0 adj -31 main 9``).
+In the bench check on 00ad6a4 no mutant survives. On 40865a3, before ``cut_late``, number 91 of the control draw
+survived: ``~e0_wait | wait_done_q | target_spare`` stuck at 1 in the spare lock of ``sova_loader``, which keeps the
+spare locked while a cut waits in E0 for a set whose load has not begun. In every run the cut's zone had been named
+early enough for its load to begin by the edge that took it. In ``cut_late`` the loader is still reading the decoy
+zone then, and on the mutant the cut never leaves E0 (``smp_ready is 0, expected 1 (18 samples in flight, sector
+open, zone 22 current, last sample in E0 from edge 13884 to 13894, drain until edge 13916)``).
+
+Up to 72dae26 the skid register's switch flag was number 109 of the control draw (``skid_q.switch_set`` stuck at 1),
+which survived on fa7c426's bench until the ``zones`` case held a start behind a drain hold while the next zone was
+loaded. That register is gone, and the same start now pauses before it is taken.
 
 In the release run r15 on 0354cab two mutants of the control draw survived (numbers 107 and 110 in its
 ``mutants.csv``), and no legal input sequence can show them:
@@ -315,11 +380,11 @@ power.
 
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
 ``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset
-(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab and in r12, r14 and r15. ``make xcheck`` passes
-on af93ae8, and ``make xcheck-fails`` was not run there. ``make vectors-check`` confirms that the thirteen committed
-cases in ``tests/cases/`` are exactly what ``model/gen_cases.py`` writes, and replays each through the model. It
-passed on 0354cab once the hand-written inputs of the failing tests in the same folder (``*.tcl``, ``*.patch`` and
-``*.mk``) were all left out of the comparison, and passes on af93ae8.
+(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab, in r12, r14 and r15, and on the RTL of
+e8dd2de. ``make vectors-check`` confirms that the fifteen committed cases in ``tests/cases/`` are exactly what
+``model/gen_cases.py`` writes, and replays each through the model. It passed on 0354cab once the hand-written inputs
+of the failing tests in the same folder (``*.tcl``, ``*.patch`` and ``*.mk``) were all left out of the comparison,
+and passes on 40865a3 with ``drain_short`` and ``zone_short``.
 
 Netlists
 --------
