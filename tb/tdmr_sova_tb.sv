@@ -2815,7 +2815,8 @@ module tdmr_sova_tb;
     end
     run_loaded_case();
     if (cuts < 2 || start_waits != cuts)
-      fail($sformatf("case %s: %0d cuts into another zone with a decoy, %0d waited in E0", case_name, cuts, start_waits));
+      fail($sformatf("case %s: %0d cuts into another zone with a decoy, %0d waited in E0", case_name, cuts,
+                     start_waits));
     for (int sector = 0; sector < sector_total; sector++) begin
       if (sector > 0 && sec_state[sector - 1] == CLOSED_CUT) begin
         $display("cut of sector %0d into zone %0d: waited %0d edges in E0", sector, sec_zone[sector], sec_wait[sector]);
@@ -2832,11 +2833,12 @@ module tdmr_sova_tb;
   function automatic void check_latency();
     for (int sector = 0; sector < sector_total; sector++)
       if (sec_latency[sector] > LATENCY)
-        fail($sformatf("case %s: sector %0d (%0d samples) has a pair of %0d cycles from the edge that took its sample, more than %0d",
-                       case_name, sector, sec_length[sector], sec_latency[sector], LATENCY));
+        fail({$sformatf("case %s: sector %0d (%0d samples) has a pair of %0d cycles ", case_name, sector,
+                        sec_length[sector], sec_latency[sector]),
+              $sformatf("from the edge that took its sample, more than %0d", LATENCY)});
     if (source_gaps != 0 || open_gaps != 0 || sink_stalls != 0)
-      fail($sformatf("case %s: smp_valid fell %0d times in a run of samples, and llr_ready was low at %0d edges with a pair",
-                     case_name, source_gaps, sink_stalls));
+      fail($sformatf("case %s: smp_valid fell %0d times in a run of samples and %0d times in a sector, %s %0d edges",
+                     case_name, source_gaps, open_gaps, "llr_ready low with a pair at", sink_stalls));
   endfunction
 
   // A sector of N samples behind one of A holds its eos sample in E0 until the tail of the one before
@@ -2862,19 +2864,20 @@ module tdmr_sova_tb;
       if (expected < 0)
         expected = 0;
       if (sec_hold[sector] != expected || sec_pause[behind] != expected)
-        fail($sformatf("case %s: sector %0d of %0d samples behind one of %0d was held %0d edges in E0 and the next start waited %0d, not %0d",
-                       case_name, sector, sec_length[sector], sec_length[ahead], sec_hold[sector], sec_pause[behind],
-                       expected));
+        fail({$sformatf("case %s: sector %0d of %0d samples behind one of %0d was held %0d edges in E0 ", case_name,
+                        sector, sec_length[sector], sec_length[ahead], sec_hold[sector]),
+              $sformatf("and the next start waited %0d, not %0d", sec_pause[behind], expected)});
       if (sec_length[ahead] >= WINDOW)
         covered[sec_length[sector]]++;
       if (expected > 0)
-        $display("sector of %0d samples behind one of %0d: held %0d edges, next start waited %0d, pairs of up to %0d cycles",
-                 sec_length[sector], sec_length[ahead], sec_hold[sector], sec_pause[behind],
+        $display("sector of %0d samples behind one of %0d: held %0d edges, next start waited %0d, %s %0d cycles",
+                 sec_length[sector], sec_length[ahead], sec_hold[sector], sec_pause[behind], "pairs of up to",
                  sec_latency[sector] > sec_latency[behind] ? sec_latency[sector] : sec_latency[behind]);
     end
     for (int length = 1; length < WINDOW; length++)
       if (covered[length] == 0)
-        fail($sformatf("case %s has no %0d-sample sector between two sectors of %0d or more", case_name, length, WINDOW));
+        fail($sformatf("case %s has no %0d-sample sector between two sectors of %0d or more", case_name, length,
+                       WINDOW));
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
@@ -2901,8 +2904,9 @@ module tdmr_sova_tb;
       previous = sec_length[sector - 1];
       if (sec_sos_cmd[sector] != sec_eos_cmd[sector - 1] + 1 || sec_state[sector - 1] != CLOSED_EOS || previous > 8
           || sec_zone[sector] == sec_zone[sector - 1] || !sec_switch[sector]) begin
-        fail($sformatf("case %s: sector %0d in zone %0d is not a switching start right behind a closed sector of 1 to 8 samples in another zone",
-                       case_name, sector, sec_zone[sector]));
+        fail({$sformatf("case %s: sector %0d in zone %0d is not a switching start right behind ", case_name, sector,
+                        sec_zone[sector]),
+              "a closed sector of 1 to 8 samples in another zone"});
         continue;
       end
       covered[previous]++;
