@@ -22,9 +22,9 @@ Runs
 (``+test=short,framing,drops``). Every domain is reset between two tests of a run. The five zone-loading tests share
 one run with ``zone_short`` and ``cut_late``, and ``zone_gapless``, ``gapless`` and ``drain_short`` share another. All
 twelve runs pass on the RTL of e8dd2de, which has no skid register, in ``signoff run signoff/tdmr_sova.toml -j 6
---only lock,design,bench,coverage,mutants`` on 00ad6a4 (``make bench`` with six cores). Together they took 5.2 s of
-simulation there (signoff's ``rtl_simulation_s``), the zone-loading run 1.5 s of it. The checks took 94 s (bench),
-98 s (coverage) and 206 s (mutants).
+--only lock,design,bench,coverage,mutants`` on 5f11173 (``make bench`` with six cores). Together they took 5.6 s of
+simulation there (signoff's ``rtl_simulation_s``), the longest run, the zone-loading one, 0.9 s. The whole check took
+under 4 minutes with six cores.
 
 All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16, on the bench of 00ad6a4 (``signoff run --only
 lock,design,bench -j 6``, 17 of 17 bench items each). These were run outside the repository, on copies whose top-level
@@ -263,12 +263,13 @@ Figures
 -------
 
 The bench, coverage and mutant figures below come from ``signoff run signoff/tdmr_sova.toml -j 6 --only
-lock,design,bench,coverage,mutants`` on 00ad6a4, whose RTL is that of e8dd2de. ``make xcheck`` and ``make
-xcheck-fails``, ``make vectors-check`` and ``make model-test`` were run on the same RTL and cases. The release runs r12,
-r14 and r15 measured the RTL before the spare zone set, and r25 and r26 (``make signoff`` on 20372b7) measured its
-29-cycle latency at loading starts. r30 (``make signoff`` on 87a2ff9, the RTL and bench before e8dd2de) gave 17 of 17
-bench items, 100% of lines, 99.5% of branches and every mutant caught, with ``bench_latency_cycles=24``, and
-``gatesim`` passed its 24 runs on the synthesized and final netlists. No netlist of e8dd2de has been simulated.
+lock,design,bench,coverage,mutants`` on 5f11173, whose RTL is that of e8dd2de. The same check on 00ad6a4, whose bench
+differs only in messages, gave the same figures. ``make xcheck`` and ``make xcheck-fails``, ``make vectors-check`` and
+``make model-test`` were run on the same RTL and cases. The release runs r12, r14 and r15 measured the RTL before the
+spare zone set, and r25 and r26 (``make signoff`` on 20372b7) measured its 29-cycle latency at loading starts. r30
+(``make signoff`` on 87a2ff9, the RTL and bench before e8dd2de) gave 17 of 17 bench items, 100% of lines, 99.5% of
+branches and every mutant caught, with ``bench_latency_cycles=24``, and ``gatesim`` passed its 24 runs on the
+synthesized and final netlists. No netlist of e8dd2de has been simulated.
 
 .. list-table::
    :header-rows: 1
@@ -347,12 +348,12 @@ The zone checks leave these open:
   ``cut_late`` (two), with the random gaps of ``random`` and the gap-free source of the others. No run holds such a
   cut while a write to its zone is on the crossing.
 
-In the bench check on 00ad6a4 no mutant survives. On 40865a3, before ``cut_late``, number 91 of the control draw
-survived: ``~e0_wait | wait_done_q | target_spare`` stuck at 1 in the spare lock of ``sova_loader``, which keeps the
-spare locked while a cut waits in E0 for a set whose load has not begun. In every run the cut's zone had been named
-early enough for its load to begin by the edge that took it. In ``cut_late`` the loader is still reading the decoy
-zone then, and on the mutant the cut never leaves E0 (``smp_ready is 0, expected 1 (18 samples in flight, sector
-open, zone 22 current, last sample in E0 from edge 13884 to 13894, drain until edge 13916)``).
+In the bench checks on 00ad6a4 and 5f11173 no mutant survives. On 40865a3, before ``cut_late``, number 91 of the control
+draw survived: ``~e0_wait | wait_done_q | target_spare`` stuck at 1 in the spare lock of ``sova_loader``, which keeps
+the spare locked while a cut waits in E0 for a set whose load has not begun. In every run the cut's zone had been named
+early enough for its load to begin by the edge that took it. In ``cut_late`` the loader is still reading the decoy zone
+then, and on the mutant the cut never leaves E0 (``smp_ready is 0, expected 1 (18 samples in flight, sector open, zone
+22 current, last sample in E0 from edge 13884 to 13894, drain until edge 13916)``).
 
 Up to 72dae26 the skid register's switch flag was number 109 of the control draw (``skid_q.switch_set`` stuck at 1),
 which survived on fa7c426's bench until the ``zones`` case held a start behind a drain hold while the next zone was
