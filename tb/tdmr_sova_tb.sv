@@ -507,14 +507,14 @@ module tdmr_sova_tb;
     return leave;
   endfunction
 
-  // A start that switches copies the spare levels as it leaves E0 and the weights one edge later. The spare
-  // is read again from the edge at which it leaves, since the first beat of that load is written with the
-  // weights copy.
-  function automatic void switch_sets(inout timing_t t, input int leave);
+  // A start that switches copies the spare taps at one edge, the levels one edge later and the weights
+  // one edge after that, whether or not E0 holds it. The spare is read again from the edge after the taps
+  // copy, since the first beat of that load is written with the weights copy.
+  function automatic void switch_sets(inout timing_t t, input int free);
     t.use_valid = 1'b1;
     t.use_zone = t.spare_zone;
     t.use_current = t.spare_current;
-    t.spare_free = leave;
+    t.spare_free = free;
   endfunction
 
   // A sector start keeps the set in use when it is current and otherwise switches to the spare. A start
@@ -524,7 +524,6 @@ module tdmr_sova_tb;
                                    input int zone, input int cut_length, input bit close, input int length,
                                    input bit primary);
     int entry;
-    int leave;
     bit switching;
     entry = now;
     if (t.e0_exit_last > now) begin
@@ -550,9 +549,9 @@ module tdmr_sova_tb;
         return;
       end
     end
-    leave = e0_place(t, entry, 0, cut, cut_length, close, length, sector, primary);
+    void'(e0_place(t, entry, 0, cut, cut_length, close, length, sector, primary));
     if (switching) begin
-      switch_sets(t, leave);
+      switch_sets(t, entry + 1);
       if (primary)
         sec_switch[sector] = 1'b1;
     end
@@ -572,8 +571,9 @@ module tdmr_sova_tb;
 
   // The loader reads the zone of the previous edge when it is current in neither set, four beats from
   // that edge on, and the spare is current after the fifth. A load that had to wait for another begins
-  // one edge after that. The zone of a cut that waits in E0 goes before smp_zone, and the cut copies
-  // the taps one edge after the spare is current and leaves E0 at the next.
+  // one edge after that. The zone of a cut that waits in E0 goes before smp_zone. The cut copies the
+  // taps one edge after the spare is current and leaves E0 at the next, unless a drain holds it longer,
+  // and the spare is read again from that next edge.
   function automatic void loader_step(inout timing_t t, input int now, input bit primary);
     int leave;
     int zone;
@@ -601,7 +601,7 @@ module tdmr_sova_tb;
       t.wait_on = 1'b0;
       leave = e0_place(t, t.wait_entry, now + 2, 1'b1, t.wait_cut_length, t.wait_close, t.wait_length,
                        t.wait_sector, primary);
-      switch_sets(t, leave);
+      switch_sets(t, now + 2);
       if (primary) begin
         sec_switch[t.wait_sector] = 1'b1;
         sec_wait[t.wait_sector] = leave - t.wait_entry - 1;
