@@ -676,17 +676,16 @@ def case_drain_short(predictor_sets):
 
 
 # Sectors of 1 to 8 samples, six of each length, alternating between two zones, so that every start
-# loads a set
+# loads a set. Then one-sample sectors held in E0 for 4 and 16 edges by the drain ahead of them.
 def case_zone_short(predictor_sets):
     case = Case("zone_short")
     zones = (1, 2)
     channels = zone_channels(case, predictor_sets, 1601, zones)
-    index = 0
-    for length in range(1, 9):
-        for _ in range(6):
-            zone = zones[index % 2]
-            case.channel_sector(channels[zone], length, zone)
-            index += 1
+    lengths = [length for length in range(1, 9) for _ in range(6)]
+    lengths += [5, 1, 8, 40, 1, 8]
+    for index, length in enumerate(lengths):
+        zone = zones[index % 2]
+        case.channel_sector(channels[zone], length, zone)
     return case
 
 

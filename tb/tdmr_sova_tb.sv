@@ -2882,12 +2882,16 @@ module tdmr_sova_tb;
   endtask
 
   // Sectors of 1 to 8 samples alternate between two zones, and the source names each zone at the edge
-  // that takes the smp_sos sample ahead it. The loader reads the set from the edge at which that sample
-  // leaves E0, so a start behind a sector of N samples waits 6 - N edges, and never more than 5.
+  // that takes the smp_sos sample ahead of it. The loader reads the set from the edge after that take, so a
+  // start behind a sector of N samples waits 6 - N edges, never more than 5. Behind a sector held h edges
+  // in E0 for a drain it waits the larger of h and 6 - N, since the held start does not lock the spare.
   task automatic test_zone_short();
     int idle_max;
     int expected;
     int previous;
+    int hold;
+    int held_short;
+    int held_long;
     int covered [1:8];
     int longest [1:8];
     load_case(case_name);
@@ -2899,30 +2903,48 @@ module tdmr_sova_tb;
       covered[length] = 0;
       longest[length] = 0;
     end
+    held_short = 0;
+    held_long = 0;
     idle_max = sector_total > 0 ? sec_pause[0] : 0;
     for (int sector = 1; sector < sector_total; sector++) begin
       previous = sec_length[sector - 1];
-      if (sec_sos_cmd[sector] != sec_eos_cmd[sector - 1] + 1 || sec_state[sector - 1] != CLOSED_EOS || previous > 8
+      hold = sec_hold[sector - 1];
+      if (sec_sos_cmd[sector] != sec_eos_cmd[sector - 1] + 1 || sec_state[sector - 1] != CLOSED_EOS
           || sec_zone[sector] == sec_zone[sector - 1] || !sec_switch[sector]) begin
         fail({$sformatf("case %s: sector %0d in zone %0d is not a switching start right behind ", case_name, sector,
                         sec_zone[sector]),
-              "a closed sector of 1 to 8 samples in another zone"});
+              "a closed sector in another zone"});
         continue;
       end
-      covered[previous]++;
-      if (sec_pause[sector] > longest[previous])
-        longest[previous] = sec_pause[sector];
-      if (sec_pause[sector] > idle_max)
-        idle_max = sec_pause[sector];
-      if (sec_pause[sector] > START_IDLE)
-        fail($sformatf("case %s: sector %0d in zone %0d after a %0d-sample sector waited %0d edges, more than %0d",
-                       case_name, sector, sec_zone[sector], previous, sec_pause[sector], START_IDLE));
+
+      // wait for the set, or for the drain hold of the sector ahead
       expected = LOAD_TIME + 1 - previous;
+      if (expected < hold)
+        expected = hold;
       if (expected < 0)
         expected = 0;
-      if (sec_hold[sector - 1] == 0 && sec_pause[sector] != expected)
-        fail($sformatf("case %s: sector %0d after a %0d-sample sector waited %0d edges, not %0d", case_name, sector,
-                       previous, sec_pause[sector], expected));
+      if (sec_pause[sector] != expected)
+        fail($sformatf("case %s: sector %0d after a %0d-sample sector held %0d edges waited %0d edges, not %0d",
+                       case_name, sector, previous, hold, sec_pause[sector], expected));
+      if (sec_pause[sector] > (hold > START_IDLE ? hold : START_IDLE))
+        fail($sformatf("case %s: sector %0d in zone %0d after a %0d-sample sector held %0d edges waited %0d, %s",
+                       case_name, sector, sec_zone[sector], previous, hold, sec_pause[sector],
+                       $sformatf("more than %0d", hold > START_IDLE ? hold : START_IDLE)));
+      if (sec_pause[sector] > hold && sec_pause[sector] > idle_max)
+        idle_max = sec_pause[sector];
+
+      if (hold > 0) begin
+        if (previous == 1 && sec_switch[sector - 1] && hold < START_IDLE)
+          held_short++;
+        if (previous == 1 && sec_switch[sector - 1] && hold >= START_IDLE)
+          held_long++;
+        $display("start after a %0d-sample sector held %0d edges in E0: waited %0d edges, pairs of up to %0d cycles",
+                 previous, hold, sec_pause[sector], sec_latency[sector]);
+      end else if (previous <= 8) begin
+        covered[previous]++;
+        if (sec_pause[sector] > longest[previous])
+          longest[previous] = sec_pause[sector];
+      end
     end
     for (int length = 1; length <= 8; length++) begin
       $display("after %0d-sample sectors: %0d starts in the other zone, waiting up to %0d edges", length,
@@ -2930,6 +2952,9 @@ module tdmr_sova_tb;
       if (covered[length] < 2)
         fail($sformatf("case %s has fewer than two starts after a %0d-sample sector", case_name, length));
     end
+    if (held_short == 0 || held_long == 0)
+      fail($sformatf("case %s: %0d starts behind a switching one-sample sector held under %0d edges, %0d held longer",
+                     case_name, held_short, START_IDLE, held_long));
     $display("FIGURE start_idle_edges %0d", idle_max);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
