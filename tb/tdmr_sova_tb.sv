@@ -2953,8 +2953,8 @@ module tdmr_sova_tb;
         fail($sformatf("case %s has fewer than two starts after a %0d-sample sector", case_name, length));
     end
     if (held_short == 0 || held_long == 0)
-      fail($sformatf("case %s: %0d starts behind a switching one-sample sector held under %0d edges, %0d held longer",
-                     case_name, held_short, START_IDLE, held_long));
+      fail($sformatf("case %s: %0d starts behind a switching one-sample sector held under %0d edges, %0d %s",
+                     case_name, held_short, START_IDLE, held_long, "held longer"));
     $display("FIGURE start_idle_edges %0d", idle_max);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
