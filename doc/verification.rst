@@ -21,15 +21,17 @@ Runs
 ``design.json`` lists twelve runs, the most that sign-off accepts, so a run may play several tests one after the other
 (``+test=short,framing,drops``). Every domain is reset between two tests of a run. The five zone-loading tests share
 one run with ``zone_short`` and ``cut_late``, and ``zone_gapless``, ``gapless`` and ``drain_short`` share another. All
-twelve runs pass on the RTL of e8dd2de, which has no skid register, in ``signoff run signoff/tdmr_sova.toml -j 6
---only lock,design,bench,coverage,mutants`` on 5f11173 (``make bench`` with six cores). Together they took 5.6 s of
-simulation there (signoff's ``rtl_simulation_s``), the longest run, the zone-loading one, 0.9 s. The whole check took
-under 4 minutes with six cores.
+twelve runs pass on the RTL of 3d95c36 in the bench run on 0a9daf1 (``signoff run signoff/tdmr_sova.toml -j 6 --only
+lock,design,bench,coverage,mutants``, as ``make bench`` with six cores). Together they took 3.9 s of simulation there
+(signoff's ``rtl_simulation_s``). The checks took 102 s (bench), 104 s (coverage) and 211 s (mutants), 3.5 minutes
+in all. The bench of 44520c6 differs only in one message, and its twelve runs pass as well (bench run on 44520c6,
+``--only lock,design,bench``).
 
-All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16, on the bench of 00ad6a4 (``signoff run --only
-lock,design,bench -j 6``, 17 of 17 bench items each). These were run outside the repository, on copies whose top-level
-default of ``PREDICTOR_SETS`` was changed, with cases written by ``model/gen_cases.py --predictor-sets`` and the
-bench's ``ID`` value to match, since sign-off allows no parameter override.
+All twelve runs also pass with ``PREDICTOR_SETS`` at 8 and at 16 in the bench run on 0a9daf1 (``signoff run --only
+lock,design,bench -j 6``, 17 of 17 bench items each, with ``bench_latency_cycles=24`` and ``bench_start_idle_edges=5``).
+These were run outside the repository, on copies whose top-level default of ``PREDICTOR_SETS`` was changed, with cases
+written by ``model/gen_cases.py --predictor-sets`` and the bench's ``ID`` value to match, since sign-off allows no
+parameter override.
 
 .. list-table::
    :header-rows: 1
@@ -161,9 +163,11 @@ bench's ``ID`` value to match, since sign-off allows no parameter override.
      - ``load_reset,load_zone,...``
      - zone_short
      - six sectors of each length from 1 to 8 samples, rising, alternating between zones 1 and 2, each zone named at
-       the edge that takes the ``smp_sos`` sample before it. Every start switches sets and must wait exactly
-       ``6 - N`` edges after a sector of ``N`` samples (none from 6 on), never more than 5, with every pair within
-       24 cycles. It prints ``FIGURE start_idle_edges`` and ``FIGURE latency_cycles``.
+       the edge that takes the ``smp_sos`` sample before it, then sectors of 5, 1, 8, 40, 1 and 8 samples, so that
+       two switching one-sample sectors are held in E0 for a drain, 4 and 16 edges. Every start switches sets and
+       must wait exactly the larger of ``6 - N`` edges after a sector of ``N`` samples and that sector's hold, never
+       more than the larger of 5 and the hold, with every pair within 24 cycles. It prints ``FIGURE
+       start_idle_edges`` (drain holds left out) and ``FIGURE latency_cycles``.
    * - ``cut_late``
      - ``load_reset,load_zone,...``
      - zones
@@ -193,15 +197,18 @@ contradicts. At least one must be left when the write is answered. The loader re
 beats from the next one, and between sectors ``smp_ready`` is set only when the zone given at that edge is current after
 it. These runs show three of the loader's rules at work:
 
-* A spare that a start switches to is read again from the edge at which that start leaves E0. In ``zone_short`` the
-  one-sample sector of zone 2 is taken at edge 73210 with zone 1 already named. It leaves E0 at edge 73211, zone 1 is
-  read at edges 73211 to 73214, and the one-sample sector of zone 1 is taken at edge 73216, after 5 idle edges.
+* A spare that a start switches to at edge ``T`` is read again from edge ``T+1``, also while E0 holds that start. In
+  ``zone_short`` the one-sample sector of zone 2 is taken at edge 73083 with zone 1 already named. Zone 1 is read at
+  edges 73084 to 73087, and the one-sample sector of zone 1 is taken at edge 73089, after 5 idle edges. In
+  ``load_reset`` the one-sample sector of zone 22 taken at edge 8548 is held in E0 until edge 8565 for the drain
+  ahead of it. Zone 20, named with it, is read at edges 8549 to 8552, and the start of zone 20 offered at edge 8549
+  is taken at edge 8565, as soon as E0 is free.
 * A load that follows another reads its first beat two edges after the other's last. In ``load_reset`` the zone
   named until the fourth edge after the release is read at edges 4 to 7, the zone named from edge 5 is read at edges
   9 to 12, and ``smp_ready`` rises at edge 13.
 * A cut that waits in E0 has its own load begin once the loader is free. In ``cut_late`` zone 21, which neither set
-  holds, is named at edge 88500 and the cut's zone 22 at edge 88501. The cut is taken at edge 88502 while zone 21 is
-  read (edges 88501 to 88504), zone 22 is read from edge 88506, and the cut leaves E0 at edge 88512. In ``gapless``
+  holds, is named at edge 87520 and the cut's zone 22 at edge 87521. The cut is taken at edge 87522 while zone 21 is
+  read (edges 87521 to 87524), zone 22 is read from edge 87526, and the cut leaves E0 at edge 87532. In ``gapless``
   the one-sample cut of edge 20230 in zone 45 finds its zone loading from edge 20229 and leaves E0 at edge 20235.
   The start of zone 44 offered behind it at edge 20231 pauses while the set that the cut replaced is read again from
   edge 20235, and is taken at edge 20240.
@@ -212,25 +219,49 @@ edge 1 after presetn: pready 0``. ``reset_live`` fails on a copy of ``sova_input
 (``smp_ready is 0, expected 1``), and ``zone_gapless`` on one that bypassed the skid register that the RTL had until
 e8dd2de (``pair 101 is sos 1 eos 0 adj 31 main 31, expected sos 1 eos 0 adj 31 main -31``).
 
-The bench of 00ad6a4 fails 8 of its 12 runs on the RTL of 72dae26, the last with a skid register, which takes a sample
-while E0 is held. Each new test fails there on its own subject as well, shown with ``+verilator+error+limit`` raised
-so that the run goes on after its first line:
+The bench run on 0a9daf1 fails on three earlier RTL versions, each copied in for the run and shown again with
+``+verilator+error+limit`` raised so that a test goes on after its first line:
+
+* 72dae26, the last with a skid register, which takes a sample while E0 is held and locks the spare until its start
+  has left E1: 8 of the 12 runs fail.
+* e8dd2de, without the skid register, whose spare stays locked while a switching start is held in E0: 2 runs fail,
+  first in ``gapless`` and ``load_reset``, where ``smp_ready`` stays low longer than predicted behind a held sector.
+* 6381b38, without the lock, where a start taken at the edge at which a held switching start leaves E0 still waits
+  one edge in E0: the same 2 runs fail.
 
 .. list-table::
    :header-rows: 1
 
-   * - Test
-     - Lines on 72dae26
-   * - ``drain_short``
+   * - RTL
+     - Test
+     - Lines
+   * - 72dae26
+     - ``drain_short``
      - first ``smp_ready is 1, expected 0 (24 samples in flight, sector closed, zone 5 current, last sample in E0
        from edge 4741 to 4758, drain until edge 4765)`` and ``a sample was taken at edge 4742 while E0 holds its
        sample until edge 4758``, then ``sector 2 (40 samples) has a pair of 40 cycles from the edge that took its
        sample, more than 24`` and the same for the sectors of 40 behind the others, down to 25 cycles behind the
        sector of 16 (``FIGURE latency_cycles 40``)
-   * - ``zone_short``
+   * - 72dae26
+     - ``zone_short``
      - first ``smp_ready is 0, expected 1 (1 samples in flight, sector closed, zone 2 current, last sample in E0 from
-       edge 8969 to 8970, drain until edge 8977)``, then ``sector 1 in zone 2 after a 1-sample sector waited 7 edges,
-       more than 5`` and ``waited 6 edges`` after the sectors of 2 samples (``FIGURE start_idle_edges 7``)
+       edge 8969 to 8970, drain until edge 8977)``, then ``sector 1 after a 1-sample sector held 0 edges waited 7
+       edges, not 5``, 2 edges too many after the sectors of 2 to 6 samples and 1 after those of 7, and ``sector 53
+       after a 1-sample sector held 16 edges waited 23 edges, not 16`` (``FIGURE start_idle_edges 23``)
+   * - e8dd2de
+     - ``zone_short``
+     - first ``smp_ready is 0, expected 1 (7 samples in flight, sector closed, zone 1 current, last sample in E0 from
+       edge 9283 to 9288, drain until edge 9295)``, then ``sector 50 after a 1-sample sector held 4 edges waited 9
+       edges, not 5`` and ``sector 53 after a 1-sample sector held 16 edges waited 21 edges, not 16`` (``FIGURE
+       start_idle_edges 21``). ``drain_short`` passes.
+   * - 6381b38
+     - ``zone_short``
+     - ``smp_ready is 0, expected 1 (8 samples in flight, sector open, zone 2 current, last sample in E0 from edge
+       9354 to 9355, drain until edge 9361)``, the start behind the sector held 16 edges, whose first pair then takes
+       16 cycles instead of 15
+
+``zone_short`` played on the ``workload`` case fails on 44520c6 as it must, with ``case workload: 0 starts behind a
+switching one-sample sector held under 5 edges, 0 held longer`` among its lines.
 
 On the bench of af93ae8 each zone test fails on the RTL of b014566, which loads a set after the ``smp_sos`` sample is
 taken and reads ``smp_zone`` with that sample. Besides the changed reset edge (``smp_ready is 1 at det_clk edge 4 after
@@ -262,14 +293,14 @@ det_rst_n was released, expected 0``), each fails on its own subject:
 Figures
 -------
 
-The bench, coverage and mutant figures below come from ``signoff run signoff/tdmr_sova.toml -j 6 --only
-lock,design,bench,coverage,mutants`` on 5f11173, whose RTL is that of e8dd2de. The same check on 00ad6a4, whose bench
-differs only in messages, gave the same figures. ``make xcheck`` and ``make xcheck-fails``, ``make vectors-check`` and
-``make model-test`` were run on the same RTL and cases. The release runs r12, r14 and r15 measured the RTL before the
-spare zone set, and r25 and r26 (``make signoff`` on 20372b7) measured its 29-cycle latency at loading starts. r30
-(``make signoff`` on 87a2ff9, the RTL and bench before e8dd2de) gave 17 of 17 bench items, 100% of lines, 99.5% of
-branches and every mutant caught, with ``bench_latency_cycles=24``, and ``gatesim`` passed its 24 runs on the
-synthesized and final netlists. No netlist of e8dd2de has been simulated.
+The bench, coverage and mutant figures below come from the bench run on 0a9daf1 (``signoff run
+signoff/tdmr_sova.toml -j 6 --only lock,design,bench,coverage,mutants``), whose RTL is that of 3d95c36. ``make
+vectors-check``, ``make model-test``, ``make xcheck`` and ``make xcheck-fails`` were run on the same commit. The release
+runs r12, r14 and r15 measured the RTL before the spare zone set, and r25 and r26 (``make signoff`` on 20372b7)
+measured its 29-cycle latency at loading starts. r30 (``make signoff`` on 87a2ff9, the RTL and bench before e8dd2de)
+gave 17 of 17 bench items, 100% of lines, 99.5% of branches and every mutant caught, with ``bench_latency_cycles=24``,
+and ``gatesim`` passed its 24 runs on the synthesized and final netlists. No netlist of e8dd2de or later RTL has been
+simulated.
 
 .. list-table::
    :header-rows: 1
@@ -279,32 +310,33 @@ synthesized and final netlists. No netlist of e8dd2de has been simulated.
      - Source
    * - ``bench_llr_bits_per_kcycle``
      - 2000 (goal at least 2000)
-     - ``make bench``, run ``workload``
+     - bench run on 0a9daf1, run ``workload``
    * - ``bench_latency_cycles``
      - 24 (goal at most 24): the largest of the 9,216 pairs, including the three starts that switch sets. 9,147
        pairs have no gap or stall and take exactly 24.
-     - ``make bench``, run ``workload``
+     - bench run on 0a9daf1, run ``workload``
    * - ``bench_max_latency_cycles``
-     - 24 (goal at most 24), over ``workload`` (24), ``drain_short`` (24) and ``zone_short`` (15). In
+     - 24 (goal at most 24), over ``workload`` (24), ``drain_short`` (24) and ``zone_short`` (24). In
        ``drain_short`` the start behind a sector of ``N`` samples pauses ``17 - N`` edges and its pairs still take
        24 cycles.
-     - ``make bench``, three runs
+     - bench run on 0a9daf1, three runs
    * - ``bench_start_idle_edges``
      - 5, after the one-sample sectors. The starts behind sectors of 2 to 5 samples wait 4 to 1 edges, and none
-       waits from 6 samples on.
-     - ``make bench``, run ``load_reset,...``, test ``zone_short``
+       waits from 6 samples on. Behind the one-sample sectors held 4 and 16 edges for a drain the starts wait 5 and
+       16 edges, of which the 16 are the drain pause and not counted.
+     - bench run on 0a9daf1, run ``load_reset,...``, test ``zone_short``
    * - line coverage
-     - 100.0%, 453 of 453 lines (bar 90%), every line of ``sova_loader`` and ``sova_zone_regs`` among them
-     - ``make bench``, check ``coverage``
+     - 100.0%, 455 of 455 lines (bar 90%), every line of ``sova_loader`` and ``sova_zone_regs`` among them
+     - bench run on 0a9daf1, check ``coverage``
    * - branch coverage
      - 99.5%, 210 of 211 branches (bar 90%), every branch of ``sova_loader`` and ``sova_zone_regs`` among them
-     - ``make bench``, check ``coverage``
+     - bench run on 0a9daf1, check ``coverage``
    * - mutants caught, whole draw
      - 30 of 30 (bar 85%)
-     - ``make bench``, check ``mutants``
+     - bench run on 0a9daf1, check ``mutants``
    * - mutants caught, control draw
-     - 20 of 20 (bar 70%)
-     - ``make bench``, check ``mutants``
+     - 19 of 20 (bar 70%). Number 109 survives, and no legal input can show it (see below).
+     - bench run on 0a9daf1, check ``mutants``
    * - four-state checks after reset
      - 201, no unknown control output, and the broken copy failed
      - ``make xcheck``, ``make xcheck-fails``
@@ -329,16 +361,11 @@ The zone checks leave these open:
 * A pair is held to 24 cycles from the edge that took its sample, pauses of ``smp_ready`` included, only in
   ``workload``, ``drain_short``, ``zone_short``, the five zone-loading tests and the closed sectors of ``cut_late``.
   Elsewhere it is held to 24 cycles only when neither stream had a gap or stall between its sample and itself.
-* ``zone_short`` bounds the pause of a start only behind a sector that left E0 at the edge after its last sample.
-  A switching start that a drain hold keeps in E0 locks the spare until it leaves, so a start in another zone
-  behind it waits for the hold and then for its own load. In ``load_reset`` the one-sample sector of zone 22 taken
-  at edge 8548 is held until edge 8565, and the start of zone 20, named with it and offered at edge 8549, is taken at
-  edge 8570. Of its 21 idle edges, 5 wait for the set after the hold. The ``smp_ready`` prediction follows this
-  exactly, but no check bounds it.
+* ``zone_short`` bounds the wait of a start behind a switching one-sample sector held for a drain only for holds of
+  4 and 16 edges. Other held switching starts (in ``load_reset``, ``gapless`` and ``random``) rest on the
+  ``smp_ready`` prediction alone.
 * The pause ``min(A, 17) - N`` of ``drain_short`` is checked where the sector ahead left E0 at the edge after its
   last sample, with ``A`` of 40, 8 and 13. Other lengths and holds rest on the ``smp_ready`` prediction alone.
-* The three edges that the documents leave open (above) are taken from the RTL. The tests would not catch an RTL
-  change to one of the other readings if the documents were changed with it.
 * After reset, and whenever the source names a zone before its table words are written (the first sector of every
   case, and the zones named in the ``tables`` sweep), the loader reads SRAM words that were never written. Verilator
   fills them with values, so RTL and gate-level runs here see no unknown. A four-state simulation would load unknown
@@ -348,12 +375,12 @@ The zone checks leave these open:
   ``cut_late`` (two), with the random gaps of ``random`` and the gap-free source of the others. No run holds such a
   cut while a write to its zone is on the crossing.
 
-In the bench checks on 00ad6a4 and 5f11173 no mutant survives. On 40865a3, before ``cut_late``, number 91 of the control
-draw survived: ``~e0_wait | wait_done_q | target_spare`` stuck at 1 in the spare lock of ``sova_loader``, which keeps
-the spare locked while a cut waits in E0 for a set whose load has not begun. In every run the cut's zone had been named
-early enough for its load to begin by the edge that took it. In ``cut_late`` the loader is still reading the decoy zone
-then, and on the mutant the cut never leaves E0 (``smp_ready is 0, expected 1 (18 samples in flight, sector open, zone
-22 current, last sample in E0 from edge 13884 to 13894, drain until edge 13916)``).
+In the bench run on 0a9daf1 one mutant survives, number 109 of the control draw: ``done`` inverted in the read-data
+capture enable of ``sova_apb`` (``done & ~op_write``). It is the first of the two that no legal input can show
+(below). The draw moved onto it because the spare lock of ``sova_loader``, whose mutant was number 91 until 6381b38,
+is gone. The other 19 of the control draw are caught, among them the stuck ``~wait_copy`` in the E0 hold of
+``sova_input`` (by ``gapless``). That lock mutant had survived on 40865a3, before ``cut_late``, whose cuts are taken
+while the loader still reads a decoy zone, and the test stays for those cuts.
 
 Up to 72dae26 the skid register's switch flag was number 109 of the control draw (``skid_q.switch_set`` stuck at 1),
 which survived on fa7c426's bench until the ``zones`` case held a start behind a drain hold while the next zone was
@@ -381,11 +408,11 @@ power.
 
 Four-state behaviour after reset is checked separately by ``make xcheck`` (Icarus, from X at power-up), which
 ``make xcheck-fails`` shows failing on a copy of the RTL whose output valid bit has no reset
-(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab, in r12, r14 and r15, and on the RTL of
-e8dd2de. ``make vectors-check`` confirms that the fifteen committed cases in ``tests/cases/`` are exactly what
+(``tests/cases/xcheck_unreset_valid.patch``). Both passed on 0354cab, in r12, r14 and r15, and on 0a9daf1 (RTL of
+3d95c36). ``make vectors-check`` confirms that the fifteen committed cases in ``tests/cases/`` are exactly what
 ``model/gen_cases.py`` writes, and replays each through the model. It passed on 0354cab once the hand-written inputs
 of the failing tests in the same folder (``*.tcl``, ``*.patch`` and ``*.mk``) were all left out of the comparison,
-and passes on 40865a3 with ``drain_short`` and ``zone_short``.
+and passes on 0a9daf1 with ``drain_short`` and the longer ``zone_short``.
 
 Netlists
 --------
