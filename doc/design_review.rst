@@ -153,7 +153,8 @@ have a directed test; two were faults and were fixed.
        sector waited 7 edges for its set, 2 more than a load without a spare set.
      - minor
      - The spare has no lock. The next load begins one edge after the take of the switching start and writes its
-       first beat with the weights copy, so a zone named at that take is current 5 edges later (commit 6381b38).
+       first beat with the weights copy, so a zone named at that take is current 5 edges later (commits 6381b38 and
+       3d95c36).
      - ``zone_short`` (sectors of 1 to 8 samples in alternating zones, at most 5 idle edges before each start)
    * - The source changes ``smp_zone`` at the edge where it offers the ``smp_sos`` sample, or a table write lands
        between the load of the spare and the start.

@@ -3,9 +3,9 @@ Integration notes
 
 ``tdmr_sova`` is a flat hard block on ASAP7 with one supply pair, three asynchronous clocks and registered ports.
 ``make handoff`` writes its views for the chip level into ``build/handoff/`` and reads them back, and ``interface.rst``
-gives its ports and registers. Each figure names its run. The present layout is r30's, with the spare zone set and
-22 scan chains. The clock arrivals, port slacks, power and IR tables were not taken again on it and stay r23's or
-r21's.
+gives its ports and registers. Each figure names its run. The present layout is r33's, with the spare zone set, 22
+scan chains and no skid register. The clock arrivals, port slacks, power and IR tables were not taken again on it and
+stay r23's or r21's.
 
 Block view
 ----------
@@ -16,7 +16,7 @@ Block view
    * - Item
      - Value
    * - outline
-     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r30), to be
+     - 249.48 x 124.74 um, fixed at RTL freeze; the LEF macro is a ``CLASS BLOCK`` of that size (run r33), to be
        placed R0
    * - supplies
      - ``VDD`` and ``VSS``, pins on M9 straps at a 21.6 um pitch over the whole core
@@ -31,7 +31,7 @@ Pins and edges
 ~~~~~~~~~~~~~~
 
 Every signal pin is 0.024 um wide on a routing track and reaches 0.3 um in from its edge. Counts are from the LEF
-check of run r30.
+check of run r33.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,9 @@ and then repairs hold to 8 ps. ``make stage-margins`` fails below 6 ps.
 In r23 the second pass at global route, which times late clock wires 10% slower, left every endpoint at +15.2 ps or
 more. Detailed routing left the worst hold at FF at +9.2 ps and no slew over its limit, so the ECO made no change.
 ``signoff`` read +9.16 ps at FF, worst from ``scan_in[12]`` to ``u_bmu.g_lane[7].g_pattern[0].g_reader[1].square_q[3]``.
-The block's worst hold is now at SS, where ``signoff`` read +7.94 ps from ``scan_in[8]`` to ``u_regs.cut_count[14]``.
-A chip flat run that reads the block's internal hold within 6 ps of the block's own figure sees no miss.
+In r33 the ECO found +6.9 ps at FF and one slew over its limit, which it repaired without adding hold buffers.
+``signoff`` read +6.91 ps at FF, worst from ``fbus_in_data[73]`` to ``u_fabric_bus.first_data[73]``, and +22.44 ps at
+SS. A chip flat run that reads the block's internal hold within 6 ps of the block's own figure sees no miss.
 
 Port budgets
 ------------
@@ -292,7 +293,7 @@ Scan
 ``scan_en`` high shifts every chain; the clock gates are open then. Functional mode holds ``scan_en`` low.
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, and each chain stays in one clock domain. The flops are
 ``SDFH`` cells, whose only output is inverted, so a chain of odd length returns its stream inverted. The lengths
-below are those of r30's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
+below are those of r33's final netlist, which ``scripts/scan_shift.py`` shifted through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +303,7 @@ below are those of r30's final netlist, which ``scripts/scan_shift.py`` shifted 
      - Flops
    * - 0 to 18
      - ``det_clk``
-     - 337, and 336 in chain 18
+     - 336 in chains 0, 1, 3, 5, 6, 8, 10, 12, 13, 15 and 17, 335 in the others
    * - 19, 20
      - ``fab_clk``
      - 291, 289
@@ -572,8 +573,8 @@ own, also break four copies of the views, each of which its check must fail:
 * one whose late FF view is written with both corners loaded (``tests/cases/handoff_two_corners.tcl``), for the
   clock-to-output check
 * one whose SS views are both the plain ``write_timing_model`` output from ``calibration/``
-  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r30's final database it fails with 1,167 port
-  slacks that read better than in the block in the ``func`` mode, up to 360 ps at ``fab_rst_n`` and 188 ps at
+  (``tests/cases/handoff_plain_model.tcl``), for the budget check. On r33's final database it fails with 1,168 port
+  slacks that read better than in the block in the ``func`` mode, up to 364 ps at ``fab_rst_n`` and 174 ps at
   ``apb_prdata``.
 * one whose ``spares.csv`` has one spare moved by a site and another left out (``tests/cases/break_handoff.tcl``),
   for the spare check
@@ -602,10 +603,10 @@ own, also break four copies of the views, each of which its check must fail:
      - each mode's SDC of each corner on ``tdmr_sova.v`` and ``tdmr_sova.spef`` in ``sta``
      - no warning on the SDC and nothing from ``check_setup``, except the 114 tied clock pins of the spare flops and,
        in shift mode, the endpoints behind clock gates, which OpenSTA leaves untimed with ``scan_en`` held at 1
-       (12,481 in r30). On r30's final database the ``func`` files gave 23.22 ps of setup slack at SS, and 8.16 ps
-       of hold at SS and 6.30 ps at FF, as ``signoff`` did. The ``shift`` file gave 12.01 ps of hold at FF, where
-       ``signoff`` reads 6.30 ps in shift mode (r23: 14.84 against 9.16, r20: 14.08 against 7.78, r15: 7.73 against
-       8.18, r14: 6.21 against 5.30). The cause of that difference has not been investigated
+       (12,455 in r33). On r33's final database the ``func`` files gave 28.84 ps of setup slack at SS, and 22.44 ps
+       of hold at SS and 6.91 ps at FF, as ``signoff`` did. The ``shift`` file gave 15.46 ps of hold at FF, where
+       ``signoff`` reads 6.91 ps in shift mode (r30: 12.01 against 6.30, r23: 14.84 against 9.16, r20: 14.08
+       against 7.78, r15: 7.73 against 8.18, r14: 6.21 against 5.30). The cause of that difference has not been investigated
    * - ``budgets_func_ss`` and the other three
      - both views of a corner in a wrapper of the block's own ports in ``sta``, with the mode's SDC from
        ``constraints/``
@@ -614,9 +615,9 @@ own, also break four copies of the views, each of which its check must fail:
        slack of each port group in both, and the least and the largest pessimism
    * - ``clock_to_output``
      - the ``func`` wrappers
-     - every output's late clock-to-output at FF is at most 90% of that at SS. On r30's final database the views gave
-       at most 64%, as on r23's, and a late FF view written with both corners loaded 100% (``apb_pready`` 246.82 against
-       246.78 ps)
+     - every output's late clock-to-output at FF is at most 90% of that at SS. On r33's final database the views gave
+       at most 65% (r30 and r23: 64%), and a late FF view written with both corners loaded 100% (``apb_pready``
+       246.18 against 245.76 ps)
    * - ``gds_top``, ``gds_pins``
      - ``tdmr_sova.gds`` in KLayout
      - the only top cell is ``tdmr_sova``, and every port and supply has a label in it

@@ -456,12 +456,12 @@ commit 0354cab each BMU lane got its own copy of the start flag (see `Start flag
 and r07, and that netlist starts at 45.93% on the frozen outline (61,842 cells, 5,937 scan flops, runs r10 and r12).
 At commits 196f73a and 24a6c23 the spare zone set and its loader (see `Zone loading`_) mended the latency of sector
 starts that load a zone set, which the bench measured at 29 cycles, and the scan chains went from 18 to 22 for the
-extra flops. That netlist started at 47.11% (62,880 cells, 7,108 scan flops, runs r28 to r30). At commits e8dd2de
-and 6381b38 ``smp_ready`` was made to fall for every edge at which E0 will hold its sample, and the zone-set copies
-no longer lock the spare. Before, a sample taken behind a drain hold could take 40 cycles to its pair, and a start
-in another zone after a one-sample sector waited 7 edges for its set (see ``design_review.rst``). The skid register
-went with the first change. That netlist starts at 47.22% (63,348 cells, 7,082 scan flops, run r32). The sizing
-counts above come from runs r01 and r02 and were not taken again for later RTL.
+extra flops. That netlist started at 47.11% (62,880 cells, 7,108 scan flops, runs r28 to r30). At commits e8dd2de,
+6381b38 and 3d95c36 ``smp_ready`` was made to fall for every edge at which E0 will hold its sample, and the zone-set
+copies no longer lock the spare. Before, a sample taken behind a drain hold could take 40 cycles to its pair, and a
+start in another zone after a one-sample sector waited 7 edges for its set (see ``design_review.rst``). The skid
+register went with the first change. The netlist of 3d95c36 starts at 47.56% (64,052 cells, 7,082 scan flops, run
+r33). The sizing counts above come from runs r01 and r02 and were not taken again for later RTL.
 
 Clocks and resets
 -----------------
@@ -511,7 +511,7 @@ and delay buffers. No gate sits behind another gate.
    * - Clock
      - Root
      - Clock gates
-     - Sinks (r32)
+     - Sinks (r33)
    * - ``det_clk``
      - port on the south edge (M5) at x = 118.0 um, in the gap between the second and third SRAM pair with the
        sample pins
@@ -527,7 +527,7 @@ and delay buffers. No gate sits behind another gate.
      - 126 flops
 
 The gates are counted in the synthesized netlist, one ``ICGx1`` for each ``sova_clock_gate``. Their places are those
-of the tree-stage database of r32.
+of the tree-stage database of r33.
 
 .. list-table::
    :header-rows: 1
@@ -540,40 +540,40 @@ of the tree-stage database of r32.
      - 38
      - 32 FIFO entries, FIFO pointers, output register, drain buffer (186 flops), deferred pair, drain state, drain
        pointer
-     - 65.0 to 206.2, 98.7 to 118.9
+     - 61.4 to 212.6, 95.2 to 120.8
    * - ``u_zone_regs``
      - 49
      - one spare pattern word each (32), and in each of the 8 lanes the levels and the weights in use, and the taps
        in use
-     - 67.2 to 209.3, 52.0 to 85.2
+     - 70.9 to 207.8, 50.1 to 88.7
    * - ``u_bmu``
      - 18
      - E2 and E3 valid bits, and in each of the 8 lanes the squares (E2) and the metrics (E3)
-     - 108.1 to 196.0, 64.7 to 90.9
+     - 109.2 to 192.7, 64.7 to 100.6
    * - ``u_filter_bank``
      - 9
      - flags, and for each of the 4 predictor sets the tap products and the filter outputs
-     - 74.6 to 119.9, 46.6 to 72.0
+     - 78.8 to 112.0, 52.5 to 74.7
    * - ``u_regs``
      - 6
      - operation, read data, scale, and the sector, cut and drop counters
-     - 27.0 to 126.5, 11.2 to 31.5
+     - 54.9 to 126.0, 6.3 to 31.5
    * - ``u_input``
      - 3
      - scale, E0 register, filter history
-     - 93.2 to 123.2, 31.2 to 52.5
+     - 85.0 to 122.9, 33.3 to 57.6
    * - ``u_rex``
      - 2
      - reliability rows (1,602 flops), step count
-     - 66.9 to 120.5, 97.1 to 109.5
+     - 67.1 to 116.5, 94.6 to 111.1
    * - ``u_acs``
      - 1
      - the E4 step (246 flops)
-     - 143.8, 106.2
+     - 153.3, 106.2
    * - ``u_loader``
      - 2
      - zone of the spare set, zone of the set in use
-     - 126.1 to 127.2, 26.9 to 35.0
+     - 125.2 to 127.5, 32.0 to 37.9
    * - ``u_fabric_bus`` (``fab_clk``)
      - 2
      - first and second bus stage, 288 flops each
@@ -581,7 +581,7 @@ of the tree-stage database of r32.
    * - ``u_apb`` (``pclk``)
      - 3
      - staging, operation, read data
-     - 22.7 to 24.6, 8.0 to 23.9
+     - 24.0 to 24.7, 5.3 to 24.7
 
 The trees are built as follows.
 

@@ -299,8 +299,11 @@ vectors-check``, ``make model-test``, ``make xcheck`` and ``make xcheck-fails`` 
 runs r12, r14 and r15 measured the RTL before the spare zone set, and r25 and r26 (``make signoff`` on 20372b7)
 measured its 29-cycle latency at loading starts. r30 (``make signoff`` on 87a2ff9, the RTL and bench before e8dd2de)
 gave 17 of 17 bench items, 100% of lines, 99.5% of branches and every mutant caught, with ``bench_latency_cycles=24``,
-and ``gatesim`` passed its 24 runs on the synthesized and final netlists. No netlist of e8dd2de or later RTL has been
-simulated.
+and ``gatesim`` passed its 24 runs on the synthesized and final netlists. r33 (``make signoff`` on a clean checkout of
+d3a7016, the RTL of 3d95c36 and this bench) gave the same bench, coverage and mutant figures as the bench run on
+0a9daf1 (17 of 17 items, 455 of 455 lines, 210 of 211 branches, 30 of 30 and 19 of 20 mutants,
+``bench_max_latency_cycles=24``, ``bench_start_idle_edges=5``), and ``gatesim`` passed its 24 runs on the
+synthesized and final netlists of 3d95c36.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +486,12 @@ sign-off (``make signoff``), not of ``make bench``. The bench has had its twelve
        ``gatesim``, ``equiv``, ``rtl``, ``structure`` and ``crossings`` passed. ``make scan-shift`` shifted all 22
        chains (126 to 337 flops, 64 s) with the 114 spare flops off the chains, and its failing test failed, and
        ``check-floorplan-final`` found the 22 chains in one domain each with 6 synchronizers whole.
+   * - r33
+     - 3d95c36
+     - as r30, without the skid register. ``gatesim`` (24 of 24), ``equiv``, ``rtl``, ``structure`` and
+       ``crossings`` passed. ``make scan-shift`` shifted all 22 chains (126 to 336 flops, 58 s) with the 114 spare
+       flops off the chains, its failing test failed, and ``check-floorplan-final`` found the 22 chains in one domain
+       each with 6 synchronizers whole.
 
 The scan shift simulation is ``scripts/scan_shift.py`` with ``tb/scan_shift_tb.sv``. It traces every chain through
 the final netlist and shifts a walking one, a walking zero and a random stream into all chains at once in Icarus, with
@@ -498,42 +507,43 @@ Own checks
 ----------
 
 ``make signoff`` runs ``signoff`` and then the project's own checks, whatever the verdict, and fails when any of them
-fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In r30 ``make signoff`` ended
-``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and
-``record`` not applicable (``record`` writes the figures to ``runs/signoff.csv`` under ``--record`` and compares
-nothing). Every own check passed, every twin failed as it must, and ``make`` ended without an error, 33 minutes after
-it started with every stage up to date. ``make handoff`` and ``make hold-buffers`` ran after it on the same database.
+fails. Each check has a twin that must fail on a broken input from ``tests/cases/``. In r33, a clean checkout of
+d3a7016, ``make signoff`` built every stage and ended without an error. Its second run in the same checkout, with
+every stage up to date and the lock of limits in reach, ended ``SIGNOFF PASS tdmr_sova: 28 passed``, with ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable (``record`` writes the figures to
+``runs/signoff.csv`` under ``--record`` and compares nothing). In both runs every own check passed and every twin
+failed as it must. ``make handoff`` and ``make hold-buffers`` ran after them on the same database.
 ``make analyses`` last ran on r21, whose layout is release 1.4's, so the ``power-split`` row is r21's.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - r30 result
+     - r33 result
      - Broken input of the twin
-     - Twin in r30
+     - Twin in r33
    * - ``check-utilization``
-     - 47.11% on the frozen outline (44% to 48%)
+     - 47.56% on the frozen outline (44% to 48%)
      - half the core (``die_area_half.mk``)
-     - 95.94%, failed
+     - 96.86%, failed
    * - ``check-floorplan-final``
      - every rule passed on the final database, the 114 spare flops counted apart
      - ``check-floorplan-fails`` (``break_floorplan.tcl``) runs in CI on the placed database
      - not run
    * - ``check-vt-final``
-     - 1,294 of 69,993 cells SLVT, 1.85% (cap 32%)
+     - 670 of 71,085 cells SLVT, 0.94% (cap 32%)
      - ``check-vt-fails`` (``break_vt.tcl``) runs in CI on the placed database
      - not run
    * - ``scan-shift``
-     - 22 of 22 chains (126 to 337 flops), 64 s
+     - 22 of 22 chains (126 to 336 flops), 58 s
      - one APB flop's scan enable tied low, one bus flop's scan input tied high (``break_scan_shift.tcl``)
-     - 6,820 of 7,108 flops on a chain, failed
+     - 7,081 of 7,082 flops on a chain, failed
    * - ``rc-correlation``
-     - 1,000 paths, mean 0.83%, worst 4.32%
+     - 1,000 paths, mean 0.90%, worst 3.44%
      - layer table at 1.5 times the fit (``layer_rc_scaled.tcl``)
-     - mean 11.37%, worst 22.45%, failed
+     - mean 11.95%, worst 17.90%, failed
    * - ``stage-margins``
-     - every stage less its margins at or below sign-off's +23.223 ps setup and +6.301 ps hold at FF, which keeps
+     - every stage less its margins at or below sign-off's +28.838 ps setup and +6.907 ps hold at FF, which keeps
        the 6 ps for the chip
      - margins of -100 ps (``stage_margins_negative.tcl``), and stages exactly at their margins
        (``stage_margins_equal.tcl``)
@@ -548,16 +558,16 @@ it started with every stage up to date. ``make handoff`` and ``make hold-buffers
      - failed on both cuts
    * - ``check-spares``
      - 57 complete groups at their planned places, locked and ``dont_touch``, 1,767 inputs on their ties, none of 741
-       outputs read, no spare flop among the 7,108 chained flops, 69,138 logic cells with the farthest 16.31 um from a
-       complete group (99th percentile 15.80 um, none over 20 um)
+       outputs read, no spare flop among the 7,082 chained flops, 70,230 logic cells with the farthest 16.34 um from a
+       complete group (99th percentile 15.82 um, none over 20 um)
      - group g05 moved 2 um, ``spare_g10_nand2/A`` on a logic net, group g20 removed (``break_spares.tcl``)
-     - failed on all three, and on 1,467 cells over 20 um
+     - failed on all three, and on 1,488 cells over 20 um
    * - ``spare-plan-check``
      - ``flow/spares.csv`` equal to the generator's plan from the floorplan database
      - the plan with one spare moved by a site
      - failed
    * - ``fingerprint``
-     - 168,456 instances, sha256 ``eede4353...``, one build only
+     - 169,895 instances, sha256 ``8a2ce910...``, one build only
      - the instance list with one filler moved by a site
      - 1 instance differs, failed
    * - ``power-split`` (``make analyses``)

@@ -317,3 +317,23 @@ with ideal clocks before the tree, from the flow's own reports. Cells are placed
      - not finished
      - not finished
      - 249.48 x 124.74
+   * - `r32 <r33_short_sectors.rst#r32-trial-build-of-6381b38>`_
+     - 6381b38; clean checkout
+     - GDS, sign-off with the old bench: every layout and timing check passed, bench checks failed; not signed off
+     - +27.0 (signoff, SS, extracted)
+     - 0
+     - +8.1 (signoff, SS and FF), ECO idle
+     - 0
+     - 0 router markers
+     - 70,136
+     - 249.48 x 124.74
+   * - `r33 <r33_short_sectors.rst#r33-sign-off-from-a-clean-checkout>`_
+     - 3d95c36; clean checkout of d3a7016
+     - GDS, ``make signoff``, ``SIGNOFF PASS`` (28 passed, lock compared in a second ``make signoff``)
+     - +28.8 (signoff, SS, extracted)
+     - 0
+     - +6.9 (signoff, FF; +22.4 at SS), ECO repaired one slew
+     - 0
+     - 0 router markers
+     - 71,085
+     - 249.48 x 124.74

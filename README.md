@@ -7,124 +7,119 @@ register-exchange reliability unit with a 16-decision window on both tracks. Eig
 written over APB4, and a 288-bit fabric bus crosses the block on its own clock. It is built flat on ASAP7 with
 OpenROAD-flow-scripts and the Tcl hooks in `flow/`.
 
-![routed layout, run r30](runs/r30_routed.png)
+![routed layout, run r33](runs/r33_routed.png)
 
-**Status: sign-off passes, not yet confirmed on a clean checkout.** Run r30 ended `SIGNOFF PASS tdmr_sova: 28
-passed`, with every own check passing, each failing test failing its broken input, and `make` ending without an
-error. `signoff/pending` is empty, and every target of the specification is met in r30. r30 was not a clean
-checkout: its build folder started empty, but the checkout moved while it ran (below), so the sign-off figures
-stand until a `make signoff` from a clean checkout repeats them. r31, a clean build of cb0dc7b, gave r30's synthesized
-netlist and placed and tree-stage databases byte for byte and r30's global-route figures, and was stopped in
-detailed routing. It was not signed off.
+**Status: signed off.** Run r33, a clean clone of d3a7016 with an empty `build/`, ran `make signoff NUM_CORES=8
+SIGNOFF_FLAGS=--record` without the checkout moving. It built every stage from the RTL, `signoff` passed every check
+it could make, every own check passed, each failing test failed its broken input, and `make` ended without an error.
+That first run found no lock folder beside the clone, so `lock` was not applicable there. A second `make signoff` in
+the same checkout, with the lock folder beside it and every stage up to date, ended `SIGNOFF PASS tdmr_sova: 28
+passed`, lock included, with the same figures. `signoff/pending` is empty, and every target of the specification is
+met in r33.
 
-The latency target was missed up to run r26: at a sector start that loaded a zone set, the first two pairs took 29
-detector cycles against at most 24, because the `smp_sos` sample waited in E0 while its set was read. From commit
-196f73a the block reads `smp_zone` at every edge as the zone of the next sector, a loader fills a spare zone set ahead
-of the start, and between sectors `smp_ready` waits for that set, so the wait comes before the sample is taken
-(`doc/interface.rst`, "Zone sets"). Every pair of the bench's `workload` now takes 24 cycles, loading starts after
-reset, at a zone change and after a rewrite included, and five directed tests cover each kind of loading start. The
-change adds 1,171 flops and needed 22 scan chains instead of 18 (24a6c23). It was laid out again on the frozen
-outline:
+Two stalls around sectors shorter than 17 samples were mended for r33. A sample taken right behind a drain hold waited
+in the skid register, so the first pair of a sector after a one-sample sector behind a long one could take 40 cycles
+against the bound of 24. From e8dd2de `smp_ready` is low for every edge at which E0 will still hold its sample, every
+taken sample enters E0 at once, and the skid register is gone. The spare zone set was locked from the take of a
+switching start until its weights were copied, so a start in another zone after a one-sample sector waited 7 edges for
+its set. From 6381b38 the copies run on three edges from the take whether or not E0 holds the start, the next load
+starts one edge after the take, and 3d95c36 removed a leftover flag that held such a start one edge in E0. The
+interface states both pauses ("Sample stream", "Zone sets"). The new tests `drain_short` and `zone_short` fail on the
+RTL before (40 cycles, 23 idle edges) and pass on 3d95c36 (24 cycles, at most 5 idle edges besides a drain pause).
 
-- r27 stopped in global placement, where 15 `det_clk` chains of 350 could not hold the new flops.
-- r28 (clean checkout of 24a6c23) failed `clocks` on port skew. The tree stage now restitches the scan chains before
-  it pulls the port registers to the mean, since a chain's first flop is a port register in functional timing.
-- r29 (empty `build/` on a new machine) failed `clocks` on clock slew (60.3 ps at TT). A leaf buffer that the tree
-  stage moves now goes halfway between its new driver and its registers.
-- r30 is r29's build folder. r29 built synthesis to placement in a checkout of f1ae9d7 with edits to two checks
-  (not stage inputs) not yet committed. r30 rebuilt the tree stage onward at c104e50. The checkout then moved to
-  87a2ff9 (bench, documents, empty pending list), and `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` rebuilt no
-  stage.
+- r32, a clean build of 6381b38, passed every layout and timing check of sign-off, but its bench was the old one,
+  and the new bench then found the leftover flag.
+- r33 is the sign-off above. The runs are recorded in `runs/r33_short_sectors.rst`.
 
-r30 reads +23.2 ps of setup at SS, and hold of +8.2 ps at SS and +6.3 ps at FF, extracted, which keeps the 6 ps of
-hold that the block leaves for the chip by 0.3 ps. The run is recorded in `runs/r30_zone_loading.rst`. What was not
-run or stays weak is listed under "Open points" below.
+r33 reads +28.8 ps of setup at SS, and hold of +22.4 ps at SS and +6.9 ps at FF, extracted, which keeps the 6 ps of
+hold that the block leaves for the chip by 0.9 ps. What was not run or stays weak is listed under "Open points" below.
 
 **RTL freeze.** The RTL was frozen at commit edf66ba with `PREDICTOR_SETS = 4`. The outline at 46% starting
 utilization on that netlist is 249.48 x 124.74 um (die_area_um2 31,120.14, core 245.16 x 120.42 um). The first freeze
 (c90b2cc, 252.72 x 126.36 um) was reopened for two faults found by a second reading of the plan (see
 `doc/design_review.rst`). A later RTL change needs a reason from a report, a review or a failing test. There have been
-two. At 0354cab each BMU lane got its own copy of the start flag, for the setup failure of runs r05 and r07. At
+three. At 0354cab each BMU lane got its own copy of the start flag, for the setup failure of runs r05 and r07. At
 196f73a and 24a6c23 the spare zone set and its loader mended the latency miss, and `SCAN_CHAINS` went from 18 to 22.
-That netlist starts at 47.11% on the frozen outline (62,880 cells, 7,108 scan flops), inside the 44% to 48% band that
-the utilization checks hold later netlists to.
+At e8dd2de, 6381b38 and 3d95c36 the two short-sector stalls above were mended. That netlist starts at 47.56% on the
+frozen outline (64,052 cells, 7,082 scan flops), inside the 44% to 48% band that the utilization checks hold later
+netlists to.
 
 ## Targets and results
 
-Every figure below is from run r30 on the RTL of 24a6c23: its `make signoff` at 87a2ff9, its own checks, `make
-handoff` and `make hold-buffers`, not from a clean checkout (see the status). The `Where` column names the run,
-commit and check.
+Every figure below is from run r33, a clean checkout of d3a7016 with the RTL of 3d95c36: its `make signoff`, its
+own checks, `make handoff` and `make hold-buffers`. The `Where` column names the run, commit and check.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +23.2 ps setup at SS, +6.3 ps hold (at FF; +8.2 ps at SS), extracted | r30 (87a2ff9), signoff |
-| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r30 (87a2ff9), bench `workload` |
-| Latency | at most 24 detector cycles | 24 for every pair of `workload`, loading starts included | r30 (87a2ff9), bench `workload`, signoff goal `bench_max_latency_cycles` |
-| Size | about 50,000 placed cells | 69,993 placed (4,670 hold buffers, 855 spare cells); 62,880 synthesized | r30 (87a2ff9), signoff, `make hold-buffers` |
-| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2); the present netlist starts at 47.11% on it | r30 (87a2ff9), `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
-| SLVT share | at most 32% of cells | 1.85% (1,294 cells) | r30 (87a2ff9), `scripts/check_vt.tcl` |
-| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r30 (87a2ff9), signoff |
-| Scan | chains of at most 350 flops, one domain each | 22 chains of 126 to 337 flops, 7,108 flops, each flushed in simulation; the 114 spare flops on no chain | r30 (87a2ff9), `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
-| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r30 (87a2ff9), `scripts/check_floorplan.tcl` |
-| Slew, capacitance | Liberty limits | met | r30 (87a2ff9), signoff `electrical` |
-| Static IR drop | at most 3% per rail | 1.29% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r30 (87a2ff9), signoff |
-| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 41.9 ps `det_clk` port skew at SS, 37.6 ps clock slew at TT | r30 (87a2ff9), signoff `clocks` |
-| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r30 (87a2ff9), signoff |
-| Power | | 52.7 mW at signoff, with the placeholder Liberty power of the SRAMs | r30 (87a2ff9), signoff |
-| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.83% mean, 4.32% worst | r30 (87a2ff9), `scripts/rc_correlation.tcl` |
-| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r30 (87a2ff9), `scripts/stage_margins.tcl` |
-| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +6.3 ps | r30 (87a2ff9), `scripts/stage_margins.tcl` |
-| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.31 um, 99th percentile 15.80 um, none over 20 um | r30 (87a2ff9), `scripts/check_spares.tcl` |
-| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); r31 repeats r30 up to global route, final not compared | r21 to r26 (release 1.4 flow), r31 (cb0dc7b); `runs/r23_release.rst`, `runs/r30_zone_loading.rst` |
+| Detector clock | 850 MHz at SS 0.63 V 100 C, 5% OCV | +28.8 ps setup at SS, +6.9 ps hold (at FF; +22.4 ps at SS), extracted | r33 (d3a7016), signoff |
+| Throughput | at least 2 LLR bits a cycle over back-to-back sectors | 2000 bits per 1000 cycles | r33 (d3a7016), bench `workload` |
+| Latency | at most 24 detector cycles | 24 for every pair of every bench run that measures it, `drain_short` and `zone_short` included | r33 (d3a7016), bench, signoff goal `bench_max_latency_cycles` |
+| Size | about 50,000 placed cells | 71,085 placed (4,898 hold buffers, 855 spare cells); 64,052 synthesized | r33 (d3a7016), signoff, `make hold-buffers` |
+| Outline | 2:1 at 46% starting utilization, frozen at RTL freeze | 249.48 x 124.74 um (31,120.14 um2); the present netlist starts at 47.56% on it | r33 (d3a7016), `scripts/check_utilization.tcl`, signoff goal `die_area_um2` |
+| SLVT share | at most 32% of cells | 0.94% (670 cells) | r33 (d3a7016), `scripts/check_vt.tcl` |
+| Fabric and APB clocks | 533 MHz, 100 MHz | met at SS in both modes | r33 (d3a7016), signoff |
+| Scan | chains of at most 350 flops, one domain each | 22 chains of 126 to 336 flops, 7,082 flops, each flushed in simulation; the 114 spare flops on no chain | r33 (d3a7016), `scripts/check_floorplan.tcl`, `scripts/scan_shift.py` |
+| Layers | signals M1 to M7, M8/M9 power | routed on M2 to M7 | r33 (d3a7016), `scripts/check_floorplan.tcl` |
+| Slew, capacitance | Liberty limits | met | r33 (d3a7016), signoff `electrical` |
+| Static IR drop | at most 3% per rail | 0.96% worst rail (estimate; signoff counts each SRAM at 4.92 mW) | r33 (d3a7016), signoff |
+| Clock trees | port registers within 5% of the period of the mean; clock slew at most 60 ps | 44.8 ps `det_clk` port skew at SS, 25.1 ps clock slew at TT | r33 (d3a7016), signoff `clocks` |
+| DRC, LVS | kit deck, no class beyond a stock block's | clean, 0 router markers | r33 (d3a7016), signoff |
+| Power | | 52.9 mW at signoff, with the placeholder Liberty power of the SRAMs | r33 (d3a7016), signoff |
+| Layer RC correlation | global route within 5% of extracted on average and 10% a path, 1,000 worst paths | 0.90% mean, 3.44% worst | r33 (d3a7016), `scripts/rc_correlation.tcl` |
+| Stage margins | no stage, less its margin, above the sign-off slack | met at every stage, setup and hold | r33 (d3a7016), `scripts/stage_margins.tcl` |
+| Hold kept for the chip (own target) | 6 ps at every corner on the final database | +6.9 ps | r33 (d3a7016), `scripts/stage_margins.tcl` |
+| Spare cells (own target) | a complete group within 20 um of every logic cell; fixed, tied, on no chain | 57 groups, farthest logic cell 16.34 um, 99th percentile 15.82 um, none over 20 um | r33 (d3a7016), `scripts/check_spares.tcl` |
+| Repeatable base layers (own target) | two rebuilds of a commit give the same final layout | shown for the flow of release 1.4 (r21 to r26); not run for 3d95c36 | r21 to r26 (release 1.4 flow); `runs/r23_release.rst` |
 
-The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 62,880 cells with
+The size estimate of about 50,000 placed cells is the specification's. Synthesis gives 64,052 cells with
 `PREDICTOR_SETS = 4`, the sizing value nearest the estimate (see the specification's sizing section), and the tree,
-repair and hold buffers and the spares bring the placed count to 69,993.
+repair and hold buffers and the spares bring the placed count to 71,085.
 
 Runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
 
 ## Closed
 
-Every target of the specification in the table above is met in r30, and `signoff` passes every check. Both flow
-figures are met: the layer RC correlation and the stage margins. The spare cells meet the 20 um rule, and the clock
-plan, scan chains, hand-off views with their read-back checks and the records of every deciding run are in place.
+Every target of the specification in the table above is met in r33, and `signoff` passes every check, from a clean
+checkout. Both flow figures are met: the layer RC correlation and the stage margins. The spare cells meet the 20 um
+rule, and the clock plan, scan chains, hand-off views with their read-back checks and the records of every deciding
+run are in place.
 
 ## Open points
 
-None of these misses a target of the specification in r30. They were not run, are estimates, or miss a target of the plan:
+None of these misses a target of the specification in r33. They were not run, are estimates, or miss a target of the plan:
 
-- The sign-off of the present design has not run from a clean checkout. r30's checkout moved between its stages and
-  its sign-off, as the status says.
-- r30's final layout is not shown to repeat. r31, a clean build of cb0dc7b, gave r30's synthesized netlist, placed
-  and tree-stage databases byte for byte and r30's global-route figures, and was stopped in detailed routing.
-- Hold at FF is +6.3 ps on a shift hop into `u_regs.data[27]`, 0.3 ps above the 6 ps kept for the chip.
-- 4,670 hold buffers, 1,513 more than r23. 1,811 sit on the copy from the spare zone set to the set in use, a
-  register-to-register path between the spare's word gates and the lanes' gates, whose subtrees arrive apart. 1,738 sit
-  on the 288 fabric bus data inputs, whose minimum input delay of 0, counted from a register near the clock's mean,
-  needs about 45 ps of data delay at FF. Balancing the two gated subtrees of the copy was not tried.
-- A start taken right behind a cut whose zone set is not current, in the zone of the set that the cut replaces, waits
-  in E0 for that set, and its first pair came 37 cycles after its sample in the bench's `gapless` run. A cut is a
-  framing error; the interface states the wait.
-- The bench's weaknesses on the loader are listed in `doc/verification.rst`: `STATUS` during a load, the edge at which
-  a write lands (inferred from `smp_ready`), at most one sample parked behind a waiting start, and unknowns that a
-  four-state simulation would leave in the spare after the loader reads unwritten SRAM words.
+- The lock of limits sits outside the repository, and `signoff` compares it only where it finds it beside the
+  checkout. r33's first `make signoff` did not find it, and its second, with every stage up to date, did.
+- r33's final layout is not shown to repeat: no second build of 3d95c36 was run.
+- Hold at FF is +6.9 ps on `fbus_in_data[73]`, 0.9 ps above the 6 ps kept for the chip.
+- 4,898 hold buffers. 2,094 sit on the copy from the spare zone set to the set in use, a register-to-register path
+  between the spare's word gates and the lanes' gates, whose subtrees arrive apart. 1,585 sit on the 288 fabric bus
+  data inputs, whose minimum input delay of 0, counted from a register near the clock's mean, needs about 45 ps of
+  data delay at FF. Balancing the two gated subtrees of the copy was not tried.
+- The bench's weaknesses are listed in `doc/verification.rst`, among them `STATUS` during a load, the edge at which a
+  write lands (inferred from `smp_ready`), the drain pause and the wait behind a held switching start checked only
+  for some lengths, and unknowns that a four-state simulation would leave in the spare after the loader reads
+  unwritten SRAM words. One control mutant survives (`done` inverted in the read-data capture enable of
+  `sova_apb`), which no legal input can show.
+- The netlist of 3d95c36 has 1,172 more synthesized cells than r30's although it has 26 flops fewer; the cause was
+  not looked into.
 - The database files of two rebuilds were not byte-identical in release 1.4: pin access stores the access points of a
   few masters in the order its threads finish. DEF, GDS, netlist and fingerprint repeated.
 - The SRAM has typical timing and no power data, so paths through it, its 2.5 mW per macro, the power and the IR drop
   are estimates. signoff's IR drop sees each SRAM at 4.92 mW; the drop at 2.5 mW per SRAM was not computed.
-- `make analyses` and the spare trial were not run on r30. The power table by domain in `doc/integration.rst` is
+- `make analyses` and the spare trial were not run on r33. The power table by domain in `doc/integration.rst` is
   r21's, and the clock arrivals and port-slack tables there are r23's. The trial metal-only change
   (`eco/spare_trial.tcl`, `make spare-trial`) ran last on r23's final database at commit b5d4dbc; it stays outside the
   build and CI.
 - The trial change passes `frozen` only with the clone and the 24 registers that read its loads under `except`, since
   `frozen`'s `logic` item takes a cloned register as a change. `equiv` and `rtl` prove the changed netlist equal.
 - The kit's extraction rules have one corner, so the same parasitics serve SS and FF, and the hand-off has one SPEF.
-- Through the hand-off views, ports in the `shift` mode read up to 106.3 ps worse than the block's own shift timing at
-  SS (r30), because OpenSTA clocks no register behind a clock gate with `scan_en` held, and the views keep those
+- Through the hand-off views, ports in the `shift` mode read up to 107.4 ps worse than the block's own shift timing at
+  SS (r33), because OpenSTA clocks no register behind a clock gate with `scan_en` held, and the views keep those
   paths. The views match the block at the SDC's loads and input slew only (`doc/integration.rst`).
-- The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target (ACS launches 27.1 ps
-  after REX captures at SS in r30), with setup met.
-- The layer RC table in use was fitted on r03's routed database; r30 correlates with it to 0.83% on average.
+- The pipeline interfaces BMU to ACS and ACS to REX lie outside the plan's 20 ps balance target (BMU launches 21.4 ps
+  after ACS captures, and ACS 25.0 ps before REX captures, at SS in r33), with setup met.
+- The layer RC table in use was fitted on r03's routed database; r33 correlates with it to 0.90% on average.
 - The FF corner is not the leakage corner of the kit's libraries (0.77 V, 0 C).
 - The DRC deck runs on 65 of the die's 325 windows in every sign-off run; the other windows are not checked by it.
 
@@ -230,8 +225,9 @@ falls below the ECO margin in `flow/stage_margins.tcl`, hold below the 6 ps kept
 Liberty limit. It then repairs slews 10% under the limit, resizes cells for setup and adds hold buffers up to 8 ps,
 and places and routes only what changed. Otherwise the routed database is copied. `eco.rpt` in the flow's reports
 gives the figures before and after, the cells added, the nets re-routed, and the router markers and time of each
-route. In r30 it found +23.2 ps of setup, +6.3 ps of hold and no slew over the limit, and copied the database. In
-r29 it added 3 hold buffers where routing had left +4.3 ps.
+route. In r33 it found +28.8 ps of setup, +6.9 ps of hold and one slew over the limit, which it repaired by changing 4
+nets. In r30 it found nothing to repair and copied the database, and in r29 it added 3 hold buffers where routing had
+left +4.3 ps.
 
 The tree stage renumbers its database by name (`flow/canonical_order.tcl`, with `flow/canonical_def.py`), so that the
 stages after it repeat from one rebuild to the next (specification, "Repeatable builds").
