@@ -185,8 +185,9 @@ CI time in seconds, measured on the shared machine (an 8-thread flow run beside 
 
 The same change on three earlier bases took 902 to 935 s in `.ci/run` with the same split. On the CI machine, with the
 flow on 6 cores and the bench on 9, CI passed commit 562f653 in 665 s (11.1 minutes, `.ci/run` with its
-installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of 87a2ff9, the
-commit that r30 signed off, passed with an empty HOME in 599 s. One of fc5b68f, whose CI
+installation), which is less than the flow side alone took on 6 cores here. A local `.ci/run` of b74c6f7, which
+carries r33's records, passed with an empty HOME in 552 s (bench side 182 s), and one of 87a2ff9, the commit that r30
+signed off, in 599 s. One of fc5b68f, whose CI
 inputs release 1.4 keeps, passed with an empty HOME in 767 s while two flow runs shared the machine, and one of
 ae0d3bd, with the bench that measures every pair's latency, in 644 s on an otherwise idle machine. One of aaf188c (release
 1.3) passed in 611 s: the bench side took 318 s, the flow to placement 552 s and the placement
