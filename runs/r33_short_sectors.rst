@@ -28,7 +28,18 @@ found +27.0 ps of setup and +8.1 ps of hold after routing and changed nothing.
 Sign-off in that checkout, whose bench still held the old ``smp_ready`` model, failed ``bench``, ``coverage``,
 ``mutants``, ``gatesim`` and ``record`` (wire 505,403 um against the recorded 492,892 um), and passed every layout
 and timing check: setup +27.0 ps at SS, hold +8.1 ps at SS and FF, ``det_clk`` port skew 40.5 ps, clock slew
-24.7 ps at TT, IR drop 1.67%, DRC and LVS clean. r32 was not signed off and is not the present design.
+24.7 ps at TT, IR drop 1.67%, DRC and LVS clean. r32 was not signed off and is not the present design::
+
+    PASS  clocks       22 of 22 items passed, 492 s
+    FAIL  bench        9 of 17 items passed, 542 s
+      fail run/test=stalls,seed=1: BENCH FAIL case stress: smp_ready is 0, expected 1 (28 samples in flight, sector
+        closed, zone 30 current, last sample in E0 from edge 8803 to 8820, drain until edge 8827)
+    FAIL  record       16 of 17 items passed, 0 s
+    SIGNOFF FAIL tdmr_sova (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim, record
+
+The new bench, run on 6381b38's RTL, then failed ``zone_short`` with ``smp_ready is 0, expected 1 (8 samples in
+flight, sector open, zone 2 current, last sample in E0 from edge 9354 to 9355)`` and ``load_reset`` with a first pair
+of 25 cycles, which 3d95c36 fixed.
 
 r33: sign-off from a clean checkout
 -----------------------------------
